@@ -126,8 +126,11 @@ A reset closes these ports. The core reset closes ``smp_tready`` and
 ``pkt_in_tready``. The fabric reset closes ``pkt_in_tready`` and
 ``pkt_out_tvalid``. Beats that the block accepted before the port closed
 and that had not reached the decoder are lost. No beat is accepted while
-the logic behind its port is in reset, and the first beat that a port
-accepts after a reset is processed normally.
+the FIFO end or register that takes it is in reset, and the first beat that a port
+accepts after a reset is processed normally. After a fabric reset,
+``pkt_in_tready`` may reopen a few clk_core cycles before the core packet
+decoder leaves reset. Beats accepted then wait in the input FIFO, and none
+is lost.
 
 ``smp_tready`` is high whenever the core is out of reset. Beats that
 arrive while the capture buffer is not recording are accepted and
@@ -154,8 +157,8 @@ They are cleared only while both resets are asserted together.
   is asserted, the output framing sends one ``ABORT`` beat (section 6.8)
   with ``tlast`` high as the first beat after the reset, which closes the
   cut packet. A beat that was presented without a handshake when a core
-  reset was asserted is held until it is accepted, and the ABORT beat
-  follows it.
+  reset was asserted is held until it is accepted. If that beat has no
+  ``tlast``, or ``out_open`` was set, the ABORT beat follows it.
 
 A cut packet is therefore never parsed as the start of a new one, and every
 report packet that the router sees ends with ``tlast``.
