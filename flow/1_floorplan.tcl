@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------
+# 1_floorplan.tcl    Outline, macros, rows, taps and pins
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_libraries
+read_verilog $netlist
+link_design cse_top
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# ----------------------------------------------------------------------
+# Outline from the synthesized area
+# ----------------------------------------------------------------------
+
+# Cells count with flops at their scan twin's size, macros with halos
+set cell_area  0.0
+set macro_area 0.0
+set lib_master [dict create]
+foreach master [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] getMasters] {
+  dict set lib_master [$master getName] $master
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + ([um [$master getWidth]] + 2 * $macro_halo) * ([um [$master getHeight]] + 2 * $macro_halo)}]
+    continue
+  }
+  regsub {_ASAP7_75t_L$} $name "" base
+  if {[dict exists $scan_twin $base]} {
+    set master [dict get $lib_master "[dict get $scan_twin $base]_ASAP7_75t_L"]
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set site       [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] findSite $site_name]
+set site_w     [um [$site getWidth]]
+set row_h      [um [$site getHeight]]
+set core_area  [expr {$macro_area + $cell_area / $start_utilization}]
+set core_w     [expr {sqrt($core_area * $aspect_width / $aspect_height)}]
+set core_w     [expr {ceil($core_w / $site_w / 2) * 2 * $site_w}]
+set core_h     [expr {ceil($core_w * $aspect_height / $aspect_width / $row_h / 2) * 2 * $row_h}]
+set die_w      [expr {$core_w + 2 * $core_margin}]
+set die_h      [expr {$core_h + 2 * $core_margin}]
+
+puts [format "outline: cells %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_w $core_h]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# Macros are found by master and path; an instance missing or doubled
+# stops the floorplan.
+proc find_macro {master path} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set name [string map {/ . \\ ""} [$inst getName]]
+    if {$name eq [string map {/ .} $path]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "macro $path ($master): [llength $found] instances found" }
+  return [lindex $found 0]
+}
+
+# Lower-left corner in core coordinates, whatever the orientation
+proc put_macro {inst x y orient} {
+  set x0 [expr {round(($::core_margin + $x) * $::dbu)}]
+  set y0 [expr {round(($::core_margin + $y) * $::dbu)}]
+  $inst setOrient $orient
+  $inst setLocation $x0 $y0
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * $x0 - [$box xMin]}] [expr {2 * $y0 - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
+set capture0 [find_macro fakeram_256x64   u_capture/u_sram0/u_macro]
+set capture1 [find_macro fakeram_256x64   u_capture/u_sram1/u_macro]
+set root0    [find_macro fakeram7_64x256  u_ref_store/u_sram_root0/u_macro]
+set root1    [find_macro fakeram7_64x256  u_ref_store/u_sram_root1/u_macro]
+set root2    [find_macro fakeram7_64x256  u_ref_store/u_sram_root2/u_macro]
+set ambig    [find_macro fakeram7_64x256  u_ref_store/u_sram_amb/u_macro]
+set map0     [find_macro fakeram7_256x256 u_map0/u_sram/u_macro]
+set map1     [find_macro fakeram7_256x256 u_map1/u_sram/u_macro]
+set map2     [find_macro fakeram7_256x256 u_map2/u_sram/u_macro]
+
+set capture_w [um [[$capture0 getMaster] getWidth]]
+set capture_h [um [[$capture0 getMaster] getHeight]]
+set ref_w     [um [[$root0 getMaster] getWidth]]
+set ref_h     [um [[$root0 getMaster] getHeight]]
+set map_w     [um [[$map0 getMaster] getWidth]]
+set map_h     [um [[$map0 getMaster] getHeight]]
+
+# Capture pair stacked on the west edge, pins facing east
+put_macro $capture0 0 0          MY
+put_macro $capture1 0 $capture_h MY
+
+# Map macros in the south band from the east edge, each with its own
+# channel on its west side
+set map_x [expr {$core_w - $map_w}]
+foreach map [list $map2 $map1 $map0] {
+  put_macro $map $map_x 0 R0
+  set map_x [expr {$map_x - $pin_channel - $map_w}]
+}
+set map0_channel [expr {[um [[$map0 getBBox] xMin]] - $core_margin - $pin_channel}]
+if {$map0_channel < $capture_w + 2 * $macro_halo} {
+  error "outline too narrow: the first map channel starts at $map0_channel um, inside the capture macros"
+}
+
+# Reference pairs in the north band from the west edge, each pair facing
+# across its own channel. The backs of the pairs are two halos apart.
+set ref_y [expr {$core_h - $ref_h}]
+set pair_x 0.0
+foreach {west east} [list $root0 $root1 $root2 $ambig] {
+  put_macro $west $pair_x $ref_y MY
+  set east_x [expr {$pair_x + $ref_w + $pin_channel}]
+  put_macro $east $east_x $ref_y R0
+  set pair_x [expr {$east_x + $ref_w + 2 * $macro_halo}]
+}
+set north_east_x [expr {$pair_x - 2 * $macro_halo}]
+set middle_low   [expr {max(2 * $capture_h, $map_h) + $macro_halo}]
+set middle_high  [expr {$ref_y - $macro_halo}]
+if {$north_east_x > $core_w - 2 * $site_w || $middle_high - $middle_low < 10.0} {
+  error "outline too small for the north band or the middle band"
+}
+puts [format "bands: middle y %.2f to %.2f, north-east from x %.2f" $middle_low $middle_high $north_east_x]
+
+# ----------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------
+
+# A hard blockage holds each halo, so the keep-outs stand in the DEF
+foreach inst [list $capture0 $capture1 $root0 $root1 $root2 $ambig $map0 $map1 $map2] {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# ----------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------
+
+# Row pieces under 14 um beside a macro would get no tap, so none stay
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+    }
+  }
+  return $names
+}
+
+set north_x [expr {[um [[$root2 getBBox] xMax]] + $macro_halo}]
+set amb_box [$ambig getBBox]
+
+set_io_pin_constraint -pin_names [port_names {smp_* clk_core rst_core_n}] \
+  -region [format "left:%.3f-%.3f" [expr {$core_margin + $middle_low}] [expr {$core_margin + $middle_high}]]
+set_io_pin_constraint -pin_names [port_names {pkt_* clk_fab rst_fab_n}] \
+  -region [format "top:%.3f-%.3f" $north_x [expr {$die_w - $pin_corner_keepout}]]
+set_io_pin_constraint -pin_names [port_names {scan_*}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$core_margin + $capture_w + $macro_halo}] [expr {[um [[$map0 getBBox] xMin]] - $macro_halo}]]
+
+# No north pin sits over the reference macro east of the second channel
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_corner_keepout \
+  -exclude [format "top:%.3f-%.3f" [expr {[um [$amb_box xMin]] - $macro_halo}] [expr {[um [$amb_box xMax]] + $macro_halo}]]
+
+# ----------------------------------------------------------------------
+# Checks and hand-over
+# ----------------------------------------------------------------------
+
+require_constraints $flow_dir/1_floorplan.check_setup.rpt
+require_legal_macros
+write_stage 1_floorplan

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------
+# settings.tcl    Layer settings of the floorplan check cases
+# ----------------------------------------------------------------------
+
+set pin_only_layer     M1
+set signal_bottom      M2
+set signal_top         M7
+set clock_bottom       M4
+set clock_top          M7
+set supply_top         M9
