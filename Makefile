@@ -100,3 +100,9 @@ early: $(FLOW_DIR)/7_detail_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)/$(FLOW_DIR)
+
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+
+-include scripts/checks.mk
