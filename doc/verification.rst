@@ -1,0 +1,418 @@
+.. ----------------------------------------------------------------------
+.. verification.rst    Test plan of the cse_top testbench
+.. ----------------------------------------------------------------------
+
+=====================================
+Echizen-CSE Verification Test Plan
+=====================================
+
+1. Testbench
+============
+
+``cse_tb`` is a self-checking testbench of ``cse_top``, written from the
+Interface Specification alone. It drives the block only through its ports
+and judges only what leaves them. Every command packet is built in the
+testbench from the packet tables of the Interface Specification, and every
+report is parsed and checked for its opcode, tag, length, ``tlast``, order
+and payload. An ABORT beat is accepted inside a packet, or right after a
+packet that was completed by a beat held across a reset, and nowhere else.
+Expected candidates and ambiguity results come from the
+reference model as case files. The design stands once, as ``dut``, and no
+parameter is overridden.
+
+The testbench is made of the parts listed below.
+
+.. table:: Testbench parts
+
+   ==============  ====================  ===========================================================
+   Part            File                  Function
+   ==============  ====================  ===========================================================
+   cse_tb          tb/cse_tb.sv          clocks, resets, sources, monitor and the runs
+   bench_steps     tb/cse_tb.sv          firmware steps and runs, as a class inside cse_tb
+   cse_port_check  tb/cse_port_check.sv  stream and reset rules at the ports (section 4)
+   cse_tb_pkg      tb/cse_tb_pkg.sv      packet codes, register map and the report record
+   ==============  ====================  ===========================================================
+
+The sources and the monitor run on their own clocks, as listed below.
+
+.. table:: Sources and monitor
+
+   ==============  ========  ==========================================================================
+   Process         Clock     Function
+   ==============  ========  ==========================================================================
+   sample source   clk_core  sends segment h of the case once it is released, filler beats otherwise
+   command source  clk_fab   sends the queued command beats, with optional random gaps on tvalid
+   report monitor  clk_fab   drives pkt_out_tready, assembles and checks report packets
+   ==============  ========  ==========================================================================
+
+The sample source follows the case files. Segment 1 is released by the
+ACK of the SEARCH and segment h by WINDOW_DONE h - 1, at the clk_fab edge
+where that report is transferred. Every beat of a segment is then
+recorded, and the segment ends at the last sample that its window needs.
+Filler beats carry random data and, where a run asks for it, strobes.
+Outside the workload and the reset runs the stream is idle between
+segments, because filler beats taken after recording restarts would count
+towards the strobe rule of section 6.1 of the Interface Specification.
+
+1.1 Clocks and resets
+---------------------
+
+The clocks and resets are applied as given below.
+
+.. table:: Clocks and resets
+
+   ==========  =======================================================================
+   Signal      Waveform
+   ==========  =======================================================================
+   clk_core    period from ``+period_ns`` (1.0 ns), first rising edge at 0.5 ns
+   clk_fab     period 2.004 ns, first rising edge at 1.372 ns
+   rst_core_n  low from time 0 to 62.8 ns, then low for 50 ns in the reset runs
+   rst_fab_n   low from time 0 to 60.5 ns, then low for 50 ns or longer in fab_reset
+   ==========  =======================================================================
+
+clk_fab is 0.2% slower than its nominal 2.0 ns, so its phase against
+clk_core moves by 4 ps a cycle and sweeps a whole clk_core period every
+0.5 us. Every reset pin moves a fraction of a cycle away from both clocks.
+The initial resets last more than 25 clk_fab cycles, beyond the 16 cycles
+of the slower clock that the Interface Specification requires.
+
+1.2 Case files
+--------------
+
+The reference model writes one folder per case under ``tests/cases/``. The
+testbench reads it with ``$readmemh`` from the project root. Every file
+starts with one comment line.
+
+.. table:: Case files
+
+   ==============  ============================================================================
+   File            Content
+   ==============  ============================================================================
+   config.hex      LAG_FIRST, NUM_LAGS, PRE, SHIFT, H, beats of segments 1 to 15, check flag
+   samples.hex     one beat a line, bit 48 the strobe and bits 47:0 the data, segments in order
+   ref0.hex        64 words of 256 bits for PSS macro 0, word k on line k
+   ref1.hex        the same for PSS macro 1
+   ref2.hex        the same for PSS macro 2
+   ref_amb.hex     the same for the ambiguity macro
+   offsets.hex     the 8 offset beats of AMBIGUITY
+   candidates.hex  the 8 expected CANDIDATES beats
+   amb_result.hex  the 8 expected AMB_RESULT beats
+   ==============  ============================================================================
+
+A missing or short file fails the run. The testbench checks that the
+sample file holds every beat that config.hex counts, and that the
+expected beats have their reserved bits at zero.
+
+1.3 Verdict
+-----------
+
+Every failed check prints a line that starts with ``BENCH FAIL``, and the
+run stops after 20 of them. A run ends with ``BENCH PASS`` as its last line
+only when no check failed and no report is left unconsumed. Every wait has
+its own time-out, derived from the window and sort lengths of the case, and
+a watchdog ends each run after 3 ms of simulated time.
+
+2. Firmware Steps
+=================
+
+The runs are built from the steps below, which follow the order that
+firmware uses.
+
+.. table:: Firmware steps
+
+   ================  ========================================================================
+   Step              Checks
+   ================  ========================================================================
+   read ID           ID is 0xC5E0_0000 plus R, and R is 4, 8 or 16
+   configure         CFG_WRITE of LAG_FIRST, NUM_LAGS, PRE and SHIFT, each answered with ACK
+   load references   REF_LOAD of 64 words into macros 0 to 2, each answered with ACK
+   search            ACK, WINDOW_DONE 1 to H with the SEARCH tag, then SEARCH_DONE with H
+   read candidates   CAND_READ answered with CANDIDATES, 8 beats equal to candidates.hex
+   status            STATUS equal to the value that the previous steps imply
+   ambiguity         REF_LOAD of macro 3, AMBIGUITY with offsets.hex, ACK, AMB_RESULT equal to
+                     amb_result.hex
+   ================  ========================================================================
+
+Each WINDOW_DONE must arrive after the last beat of its segment. Where the
+output port is not back-pressured, the time from that beat to the first
+beat of the WINDOW_DONE must be at most ``192 x L x 32/R + 256`` clk_core
+cycles. The ambiguity step runs in every case whose check flag is set,
+except in the workload.
+
+3. Runs
+=======
+
+The runs are selected with ``+test=NAME``. Each one is listed below with
+the case it uses, what it drives and what it checks.
+
+.. table:: Runs
+
+   ============  ===========  ===========================================================  ==========
+   Run           Case         Drives and checks                                            Findings
+   ============  ===========  ===========================================================  ==========
+   workload      workload     two back-to-back windows at L = 128, sort, CAND_READ, 20 us  R1, R2
+                              idle with STATUS reads, figures of section 5
+   accumulate    accumulate   four half-frames with saturating map entries                 R2
+   ties          ties         equal D values ranked by lag, bin and root                   R2
+   first_frame   first_frame  one half-frame with distinct energies in every bin           R1, R2
+   strobe        strobe       a strobe before max(0, P - F) recorded beats in segment 1    R4
+   ambiguity     ambiguity    check with invalid sequences, requests during the check      R2
+   backpressure  small        random tready and tvalid gaps, report queue filled           R3
+   core_reset    ambiguity    rst_core_n alone in mid-check, in mid-search, in mid-packet  R5, R6, R7
+                              and with report beats held
+   fab_reset     small        rst_fab_n alone in mid-packet, in mid-search and with a      R5, R6, R7
+                              report open
+   collisions    small        every request that meets another, faulty commands            R4
+   ============  ===========  ===========================================================  ==========
+
+3.1 Case runs
+-------------
+
+accumulate, ties, first_frame and strobe run the firmware steps once with
+their case and compare the candidates beat by beat. The window latency
+bound of section 2 is checked for every window. In strobe the early strobe
+must be skipped, which the model's candidates show, because the model
+takes the later strobe.
+
+3.2 workload
+------------
+
+The sample stream runs with filler beats from the first cycle to the end,
+through the correlation and the idle interval, and strobes are never sent
+in filler. Segment 2 leaves at the WINDOW_DONE 1 handshake, so the two
+windows run back to back. After the sort and the CAND_READ check the run
+stays idle for 20 us, with a STATUS read every 2 us that must read
+``0x0204`` (two half-frames, candidates valid). The sample stream must keep
+being accepted throughout.
+
+3.3 ambiguity
+-------------
+
+The run first sends AMBIGUITY before any search, which must be answered
+with NOT_READY. After the search and the CAND_READ check it loads macro 3
+and starts the check, followed at once by SEARCH, AMBIGUITY, a STATUS
+read, a one-word REF_LOAD of macro 3 and CAND_READ. SEARCH and AMBIGUITY
+must be answered with BUSY and CAND_READ with the valid candidates. The
+duration of a check is not specified, so the STATUS value and the answer
+to the REF_LOAD are judged by whether they left ahead of AMB_RESULT
+(check running: ambiguity_busy set, BUSY) or after it. AMB_RESULT must
+equal the model's, invalid flags included. A second check with the same
+offsets must give the same result, which shows that the refused load wrote
+nothing and that the capture buffer stayed frozen. AMBIGUITY packets of 4
+and 11 beats must be answered with LENGTH.
+
+3.4 backpressure
+----------------
+
+pkt_out_tready is high in 55% of the cycles at random, and 30% of the
+cycles are left empty on pkt_in_tvalid and smp_tvalid. The firmware steps
+run with every report beat and ``tlast`` checked. The run then holds
+pkt_out_tready low and queues 256 CFG_READ commands. pkt_in_tready must
+fall within 6 us, and once pkt_out_tready is released all 256 answers must
+arrive in order with the right values.
+
+3.5 core_reset
+--------------
+
+The run resets the core three times, as listed below.
+
+.. table:: Core reset events
+
+   ================================  ==================================================================
+   Moment                            Checks
+   ================================  ==================================================================
+   mid-check, CANDIDATES held        the held beat stays valid and stable through the reset, then
+   after 3 beats                     comes out followed by one ABORT beat with tlast, and no
+                                     AMB_RESULT follows. A CFG_READ of ID presented during the reset
+                                     is taken in the first cycle after pkt_in reopens and answered.
+                                     A sample beat is taken in the first cycle after smp_tready
+                                     rises. Registers read their reset values, and CAND_READ and
+                                     AMBIGUITY are answered with NOT_READY
+   mid-search and mid-REF_LOAD,      the load streams back to back when the reset falls. Its
+   CFG_DATA held                     remainder is accepted and discarded up to tlast, and the load
+                                     gets no answer. The held CFG_DATA comes out with no ABORT after
+                                     it, STATUS reads 0 and no WINDOW_DONE or SEARCH_DONE follows
+   after a new search and check,     the search and check give the model's candidates and result.
+   last CANDIDATES beat held         The held last beat completes the packet, and one ABORT beat
+                                     follows it because out_open was set
+   ================================  ==================================================================
+
+Data beats of the cut loads are command headers with the reserved tag
+0xEE, so any of them that were parsed would produce a report with that tag,
+which fails the run.
+
+3.6 fab_reset
+-------------
+
+The run resets the fabric side three times, as listed below.
+
+.. table:: Fabric reset events
+
+   ================================  ==================================================================
+   Moment                            Checks
+   ================================  ==================================================================
+   mid-REF_LOAD during window 1      the reset is held until 600 cycles after the latest end of the
+                                     window. The remainder of the load is discarded, a CFG_READ after
+                                     it is answered, and WINDOW_DONE, SEARCH_DONE and the candidates
+                                     follow the reset
+   mid-REF_LOAD, input stalled       the load stops after one word and one beat, so the decoder waits
+                                     with its clock gated, for 100 cycles before the reset. The
+                                     remainder sent after the reset is discarded and the next command
+                                     is parsed as a header
+   CANDIDATES held after 3 beats     pkt_out_tvalid falls at the first clk_fab edge. The first beat
+                                     after the reset is one ABORT with tlast. A CFG_READ presented
+                                     during the reset is taken in the first cycle after pkt_in reopens
+   ================================  ==================================================================
+
+A second search at the end shows that the references and the
+configuration were kept.
+
+3.7 collisions
+--------------
+
+The requests below are made in this order. Each must get the answer given
+in section 8 of the Interface Specification.
+
+.. table:: Collision requests
+
+   =========================================================  ===============================================
+   Request                                                    Expected
+   =========================================================  ===============================================
+   AMBIGUITY and CAND_READ before any search                  NOT_READY, STATUS 0, registers at reset values
+   opcodes 0x00, 0x07, 0x7F, 0x80, 0xFF and a 4-beat 0x42     OPCODE, rest of the packet discarded
+   CFG_WRITE of 2, CFG_READ of 3, SEARCH of 2, CAND_READ of    LENGTH, nothing started
+   2, AMBIGUITY of 1 and of 6 beats
+   CFG_WRITE to ID, STATUS, 0x05, 0x06, 0x08, 0xFF            ARGUMENT, ID unchanged
+   CFG_READ of 0x05 and 0x80                                  ARGUMENT
+   all-ones writes to the four registers                      only the listed bits are kept
+   SEARCH with NUM_LAGS 0, 129, 255 or H = 0                  ARGUMENT
+   SEARCH with a span of 513 (four ways)                      ARGUMENT
+   one SEARCH per root with a peak at lag 9 (section 3.8)     candidates of that root, lag 9, bins 1 to 8
+   SEARCH with a span of exactly 512 on zero samples          accepted, candidates with D = 0 ranked by bin
+                                                              then root
+   REF_LOAD ending inside word 30, words 60 to 64, no word    LENGTH, ARGUMENT, ARGUMENT, earlier words kept
+   strobes while not recording                                discarded
+   STATUS, SEARCH, AMBIGUITY, CAND_READ during the case       search_busy, BUSY, BUSY, NOT_READY
+   search
+   REF_LOAD of macro 1 and of macro 3 during the search       BUSY (nothing written), ACK
+   CFG_WRITE of SHIFT and NUM_LAGS during the search          ACK, new values read back
+   strobes during the window                                  discarded
+   CAND_READ at the last WINDOW_DONE                          NOT_READY ahead of SEARCH_DONE, else CANDIDATES
+   CAND_READ after the search                                 the model's candidates
+   SEARCH with the NUM_LAGS written during the search         ARGUMENT, candidates still valid
+   =========================================================  ===============================================
+
+The REF_LOAD faults leave macro 0 holding every word of the case, so the
+model's candidates at the end also show that the words before each fault
+were written and that the word past address 63 was not. Those candidates
+also show that the running search kept its own copies of SHIFT and
+NUM_LAGS and that the strobes during the window were discarded. The
+zero-sample search is checked without the model, because every energy is
+zero whatever the references hold.
+
+3.8 Bench-made searches
+-----------------------
+
+Three searches in collisions use samples and references that the testbench
+makes itself, so their candidates are worked out here rather than by the
+model. The window has F = 0, L = 16, P = 0, SHIFT = 0 and H = 1, and the
+segment holds 79 beats with the strobe first. Every antenna carries I = 31
+and Q = 0 at samples 9 to 72 and zero elsewhere. The references of one root
+are I = 1 and Q = 0 at every tap of every hypothesis, and those of the other
+two roots are zero.
+
+Lag 9 then overlaps the whole peak, so its real sum is 64 x 31 = 1984 and
+its imaginary sum is zero. Each antenna gives (1984 >> 5)^2 = 3844, every
+bin of lag 9 holds 4 x 3844 = 15,376, and D is 46,128 for bins 1 to 30 and
+30,752 for bins 0 and 31. Every other lag overlaps fewer samples. The
+expected candidates are therefore bins 1 to 8 of lag 9 of that root, all
+with D = 46,128. Because lag 9 has bit 3 set, a map that merged lags l and
+l + 8 would show a tie at lag 1 and fail the comparison.
+
+4. Port Rules
+=============
+
+``cse_port_check`` watches the ports from the 25th clk_fab cycle of the
+first reset, when the reset has acted, to the end of every run. Each rule
+below is an immediate assertion, and a failure ends the run.
+
+.. table:: Port assertions
+
+   ======================================================================  ==================
+   Rule                                                                    Interface section
+   ======================================================================  ==================
+   smp_tready, pkt_in_tready and pkt_out_tvalid are never unknown           3.1
+   pkt_out_tdata and pkt_out_tlast are never unknown while tvalid is high   3.1
+   pkt_out_tvalid, tdata and tlast hold until the handshake, except into   3.1
+   a fabric reset
+   smp_tready is low from the second clk_core edge of a core reset         3.1
+   pkt_in_tready is low from the fifth clk_fab edge of a core reset        3.1
+   pkt_in_tready and pkt_out_tvalid are low from the second clk_fab edge   3.1
+   of a fabric reset
+   smp_tready is high from 6 clk_core edges after the core reset ends      3.1
+   smp_tready changes only at clk_core edges, the packet outputs only at   3.1
+   clk_fab edges
+   ======================================================================  ==================
+
+Because the ports close before the logic behind them enters reset, 16
+cycles after the pin falls, these rules also show that no beat is accepted
+while that logic is in reset. Note that in the two-state simulator the
+unknown checks can never fail, so they count only in the four-state run.
+
+5. Workload Figures
+===================
+
+The workload run prints the lines below, which the sign-off limits and the
+power analysis read.
+
+.. table:: Workload figures
+
+   =====================  ===========================================================================
+   Line                   Meaning
+   =====================  ===========================================================================
+   FIGURE rows            R, from bits [7:0] of ID
+   FIGURE window_cycles   mean over both windows of clk_core cycles from the last beat of the
+                          segment to the first beat of its WINDOW_DONE, rounded
+   FIGURE load_start_ns   transfer of the first beat of segment 1
+   FIGURE load_end_ns     first beat of WINDOW_DONE 2
+   FIGURE idle_start_ns   end of the CAND_READ check
+   FIGURE idle_end_ns     20.1 us later
+   =====================  ===========================================================================
+
+The run fails when window_cycles exceeds ``786432/R + 256``.
+
+6. Review Findings
+==================
+
+The review findings that bear on function are covered as listed below.
+
+.. table:: Coverage of review findings
+
+   =======  ===================================================================================
+   Finding  Cover
+   =======  ===================================================================================
+   R1       first_frame (one half-frame) and workload, candidates compared with the model
+   R2       every case run, whose references differ per hypothesis and samples per antenna
+   R3       backpressure, and the hold rule of section 4 in every run
+   R4       strobe (early strobe skipped), collisions (span rule at 512 and 513)
+   R5       the four-state run of every test (no control output unknown after reset), and the
+            reset runs, including a fabric reset while the decoder clock is gated in mid-load
+   R6       core_reset and fab_reset, each with cut input and output packets and an access in
+            the first cycle after the port reopens
+   R7       core_reset and fab_reset with the closing rules of section 4, the resets falling
+            while a load streams back to back
+   =======  ===================================================================================
+
+The candidates give the eight strongest entries only, so R1 and R2 are
+covered as far as the model's cases make a wrong map entry reach the top
+eight. The testbench does not read the energy map.
+
+7. Running
+==========
+
+The sign-off bench check builds the testbench with Verilator and runs it
+once for each entry of the bench's plusargs in ``design.json``, with
+``+period_ns=1.0`` added last. The same files and plusargs also run in the
+four-state simulator named in ``tools/``. The ten runs take
+well under the 40 s that the sign-off check allows, and the workload is by
+far the longest of them.
