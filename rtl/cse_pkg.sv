@@ -13,6 +13,14 @@ package cse_pkg;
   localparam int MAX_LAGS   = 128;
   localparam int ROOTS      = 3;
   localparam int CAPTURE    = 512;
+  localparam int SEQUENCES  = 32;
+  localparam int FIELDS     = 16;
+  localparam int RESULTS    = ROWS * COLS;
+
+  // Index widths for ROWS of 4, 8 or 16
+  localparam int ROW_BITS   = (ROWS == 16) ? 4 : (ROWS == 8) ? 3 : 2;
+  localparam int GROUP_BITS = (GROUPS == 8) ? 3 : (GROUPS == 4) ? 2 : 1;
+  localparam int INDEX_BITS = ROW_BITS + 2;
 
   // Sample and reference fields
   localparam int SMP_BITS   = 6;
@@ -20,6 +28,8 @@ package cse_pkg;
   localparam int ACC_BITS   = 17;
   localparam int ENERGY     = 16;
   localparam int COMBINED   = 18;
+  localparam int TERM_BITS  = 11;
+  localparam int SCALED     = 12;
 
   // Command opcodes
   localparam logic [7:0] OP_CFG_WRITE   = 8'h01;
