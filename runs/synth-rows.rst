@@ -30,6 +30,7 @@ synthesized cells, 4.3% more. Clock tree and hold repair add more cells
 after placement. R = 8 therefore lands a few thousand cells under 50,000
 and R = 16 about 10,000 over it, so R stays 8.
 
-The R = 16 design also passed its unit benches and the top-level scenarios
-of the RTL's own checks, with a window latency of 92 cycles over the pass
-time, so the choice rests on size alone.
+The R = 16 design also ran through the scratch unit benches and top-level
+scenarios that were used while the RTL was written. All passed apart from
+one scenario whose expected ID value holds R = 8, and the window latency
+was 92 cycles over the pass time. The choice therefore rests on size alone.
