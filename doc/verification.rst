@@ -156,8 +156,10 @@ the case it uses, what it drives and what it checks.
    ties          ties         equal D values ranked by lag, bin and root                   R2
    first_frame   first_frame  one half-frame with distinct energies in every bin           R1, R2
    strobe        strobe       a strobe before max(0, P - F) recorded beats in segment 1    R4
-   ambiguity     ambiguity    check with invalid sequences, requests during the check      R2
-   backpressure  small        random tready and tvalid gaps, report queue filled           R3
+   ambiguity     ambiguity    check with invalid sequences, requests during the check,     R2
+                              a check that waits behind a held AMB_RESULT
+   backpressure  small        random tready and tvalid gaps, report queue filled, a        R3
+                              search that ends behind a held CANDIDATES
    core_reset    ambiguity    rst_core_n alone in mid-check, in mid-search, in mid-packet  R5, R6, R7
                               and with report beats held
    fab_reset     small        rst_fab_n alone in mid-packet, in mid-search and with a      R5, R6, R7
@@ -201,6 +203,16 @@ offsets must give the same result, which shows that the refused load wrote
 nothing and that the capture buffer stayed frozen. AMBIGUITY packets of 4
 and 11 beats must be answered with LENGTH.
 
+Last, pkt_out_tready is held low while a third check runs, with its ACK
+and 11 CFG_READ answers queued ahead of its AMB_RESULT. These 13 beats
+leave room in the report queue for the AMB_RESULT header but not for its
+body. A fourth AMBIGUITY is sent once the time-out of a check (26,384
+clk_core cycles) has passed, and it is accepted behind the held body.
+Once pkt_out_tready is released, the reports must arrive in command
+order, with both AMB_RESULT packets equal to the model's. Because no
+check length is specified, a BUSY answer to the fourth check is also
+accepted, with a note in the log.
+
 3.4 backpressure
 ----------------
 
@@ -211,10 +223,24 @@ pkt_out_tready low and queues 256 CFG_READ commands. pkt_in_tready must
 fall within 6 us, and once pkt_out_tready is released all 256 answers must
 arrive in order with the right values.
 
+The run ends with a search that completes while a CANDIDATES answer is
+held on pkt_out. With pkt_out_tready low, 12 CFG_READ commands, a CAND_READ
+and a SEARCH are sent, so the CANDIDATES header is queued and its body
+stalls. Segment 1 is released 100 clk_fab cycles after the SEARCH has
+been accepted at pkt_in, because its ACK is held as well. pkt_out_tready
+is released one window length plus 2000 cycles after the segment. The
+CANDIDATES packet must then carry the list of the previous search, and
+WINDOW_DONE 1 must leave ahead of the ACK that was ready with it. The
+candidates read after SEARCH_DONE must equal the model's.
+
 3.5 core_reset
 --------------
 
-The run resets the core three times, as listed below.
+After the first search, the four writable registers are written with
+values other than their reset values (LAG_FIRST 0x155, NUM_LAGS 0x5A, PRE
+0x1C3 and SHIFT 0xB, in this order) and read back after a CAND_READ. SHIFT
+is written last, because the last write must not come back after a reset.
+The run then resets the core three times, as listed below.
 
 .. table:: Core reset events
 
@@ -288,6 +314,8 @@ in section 8 of the Interface Specification.
    SEARCH with NUM_LAGS 0, 129, 255 or H = 0                  ARGUMENT
    SEARCH with a span of 513 (four ways)                      ARGUMENT
    one SEARCH per root with a peak at lag 9 (section 3.8)     candidates of that root, lag 9, bins 1 to 8
+   the root 0 peak with P = 100 and the strobe after 1100     the same candidates
+   recorded beats (section 3.8)
    SEARCH with a span of exactly 512 on zero samples          accepted, candidates with D = 0 ranked by bin
                                                               then root
    REF_LOAD ending inside word 30, words 60 to 64, no word    LENGTH, ARGUMENT, ARGUMENT, earlier words kept
@@ -313,7 +341,7 @@ zero whatever the references hold.
 3.8 Bench-made searches
 -----------------------
 
-Three searches in collisions use samples and references that the testbench
+Four searches in collisions use samples and references that the testbench
 makes itself, so their candidates are worked out here rather than by the
 model. The window has F = 0, L = 16, P = 0, SHIFT = 0 and H = 1, and the
 segment holds 79 beats with the strobe first. Every antenna carries I = 31
@@ -328,6 +356,13 @@ bin of lag 9 holds 4 x 3844 = 15,376, and D is 46,128 for bins 1 to 30 and
 expected candidates are therefore bins 1 to 8 of lag 9 of that root, all
 with D = 46,128. Because lag 9 has bit 3 set, a map that merged lags l and
 l + 8 would show a tie at lag 1 and fail the comparison.
+
+The fourth search repeats the root 0 peak with P = 100, and its segment
+holds 1100 zero beats ahead of the strobe. The count of recorded beats,
+which decides whether a strobe may be accepted, therefore passes its
+largest value of 1023 before the strobe comes. The window still lies
+within the last 512 samples, so the candidates are those of the first
+search.
 
 4. Port Rules
 =============
@@ -416,3 +451,55 @@ once for each entry of the bench's plusargs in ``design.json``, with
 four-state simulator named in ``tools/``. The ten runs take
 well under the 40 s that the sign-off check allows, and the workload is by
 far the longest of them.
+
+8. Limits of the Testbench
+==========================
+
+Some code cannot be reached, or changed, from the ports in functional
+mode. The coverage branches that no stimulus takes are listed below.
+
+.. table:: Branches that no stimulus takes
+
+   ==============================  =========================================================================
+   Branch                          Reason
+   ==============================  =========================================================================
+   cse_pkt_tx, state default       the state uses three of its four codes, and no input leads to the fourth
+   cse_regs, write default         a write is issued only for the four writable addresses. Every other
+                                   address is answered with ARGUMENT and writes nothing
+   cse_sort, phase wrap in FLUSH   FLUSH starts at phase 0 and ends at phase 1, so phase 2 is never reached
+   cse_reset_sync, scan_mode arm   scan_mode is held low in functional mode
+   ==============================  =========================================================================
+
+The mutants below change no port in functional mode, within the reset
+lengths of section 3 of the Interface Specification. Each reason holds
+for R = 8.
+
+.. table:: Mutants with no effect at the ports
+
+   ====================================  ==============================================================
+   Change                                Reason
+   ====================================  ==============================================================
+   decoder's search_accept not reset     it can differ only when a SEARCH header is taken at the first
+                                         edge of the decoder's reset. In a core reset the sequencer
+                                         enters reset at that edge and ignores it, and the register
+                                         copies that it takes are replaced by the next accepted search
+                                         before a check can read them. In a fabric reset the command
+                                         landing and the report queue close about 32 clk_core cycles
+                                         before the decoder's reset, so the decoder has stalled by then
+   check's lead_first not reset          running is cleared at the first edge of the logic reset, and
+                                         zeros fill the four flags within four more edges. The check's
+                                         clock runs through the reset, which lasts about 18 clk_core
+                                         cycles after the shortest legal pin pulse
+   amb_pending set by done in any state  done is a one-cycle pulse raised only in the AMB state. The
+                                         check's clock gate stays open for the next edge, which clears
+                                         done while the sequencer leaves AMB
+   map bank 2 request_valid stuck at 1   the extra reads return the word of the running pass with the
+                                         normal latency, and a write in the same cycle takes the macro
+                                         first. In the sort the side fields hold the last pass of the
+                                         window, group 3 with the forward flag set, so bank 2 issues no
+                                         read. At R = 16 the last pass has the flag clear and the sort
+                                         would read wrong words
+   scan_mode path of the reset           only scan_mode or scan_en high show them, and both are held
+   synchronizer, scan_en at a clock      low in functional mode
+   gate's test pin
+   ====================================  ==============================================================
