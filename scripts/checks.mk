@@ -1,0 +1,206 @@
+# ----------------------------------------------------------------------
+# checks.mk    Own checks of cse_top beside sign-off
+# ----------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECKS_DIR     := $(BUILD)/checks
+CHECK_THREADS  ?= 4
+KIT_LIB_DIR     = $(PLATFORM_DIR)/lib/NLDM
+CELL_MODELS    := $(CHECKS_DIR)/models/cells.v
+SRAM_MODELS    := $(sort $(wildcard sram/*.sv))
+BENCH_FILES    := tb/cse_tb_pkg.sv tb/cse_port_check.sv tb/cse_tb.sv
+OPENROAD       := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+VERILATOR      := verilator --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
+                  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
+
+ifneq ($(filter-out 1 2 3 4,$(CHECK_THREADS)),)
+$(error CHECK_THREADS must be 1 to 4)
+endif
+
+# ----------------------------------------------------------------------
+# Netlists and databases
+# ----------------------------------------------------------------------
+
+# The routed netlist once the layout has one, else the placed design
+PLACED_STAGE   ?= 7_detail_place
+PLACED_NETLIST := $(CHECKS_DIR)/netlist/$(PLACED_STAGE).v
+LATEST_NETLIST := $(if $(wildcard $(FLOW_DIR)/final.v),$(FLOW_DIR)/final.v,$(PLACED_NETLIST))
+LATEST_DEF     := $(if $(wildcard $(FLOW_DIR)/final.def),$(FLOW_DIR)/final.def,$(FLOW_DIR)/$(PLACED_STAGE).def)
+LATEST_SPEF    := $(firstword $(wildcard $(FLOW_DIR)/final.spef $(FLOW_DIR)/*.spef))
+START_DEF      ?= $(FLOW_DIR)/3_scan_swap.def
+SCAN_REPORT    ?= $(FLOW_DIR)/scan_chains.rpt
+
+XCHECK_NETLIST ?= $(LATEST_NETLIST)
+SCAN_NETLIST   ?= $(LATEST_NETLIST)
+POWER_NETLIST  ?= $(LATEST_NETLIST)
+POWER_DEF      ?= $(LATEST_DEF)
+POWER_SPEF     ?= $(LATEST_SPEF)
+SLVT_DEF       ?= $(LATEST_DEF)
+SLVT_SPEF      ?= $(LATEST_SPEF)
+
+$(CELL_MODELS): scripts/liberty_models.py
+	@mkdir -p $(dir $@)
+	python3 scripts/liberty_models.py --out $@ \
+	  $(foreach vt,L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach vt,LVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+# The layout is read as it stands: a check never starts a layout stage
+$(PLACED_NETLIST): $(FLOW_DIR)/$(PLACED_STAGE).def scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def CHECK_NETLIST=$@ \
+	  $(OPENROAD) scripts/write_netlist.tcl > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------
+
+XCHECK_ROOT    ?= .
+XCHECK_DIR     ?= $(CHECKS_DIR)/xcheck
+XCHECK_BENCH   := tests/xcheck/cse_xcheck_pins.sv tests/xcheck/cse_xcheck_tb.sv
+
+.PHONY: check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-selftest
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl: $(CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(abspath $(addprefix $(XCHECK_ROOT)/,$(RTL_ORDERED) $(SRAM_MODELS) $(XCHECK_BENCH))) \
+	  "-v $(abspath $(CELL_MODELS))" > $(XCHECK_DIR)/rtl.f
+	$(call run_fourstate_sim,$(XCHECK_DIR)/rtl.f,cse_xcheck_tb,$(XCHECK_DIR)/rtl.log)
+	@grep -h "^XCHECK" $(XCHECK_DIR)/rtl.log | sed 's/^XCHECK \([A-Z]*\)/XCHECK \1 rtl:/' || echo "XCHECK FAIL rtl: no verdict, see $(XCHECK_DIR)/rtl.log"
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/rtl.log
+
+check-xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(abspath $(SRAM_MODELS) $(XCHECK_NETLIST) $(XCHECK_BENCH)) \
+	  "-v $(abspath $(CELL_MODELS))" > $(XCHECK_DIR)/netlist.f
+	$(call run_fourstate_sim,$(XCHECK_DIR)/netlist.f,cse_xcheck_tb,$(XCHECK_DIR)/netlist.log)
+	@grep -h "^XCHECK" $(XCHECK_DIR)/netlist.log | sed 's|^XCHECK \([A-Z]*\)|XCHECK \1 $(notdir $(XCHECK_NETLIST)):|' \
+	  || echo "XCHECK FAIL $(notdir $(XCHECK_NETLIST)): no verdict, see $(XCHECK_DIR)/netlist.log"
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/netlist.log
+
+# A copy of the RTL with pkt_out_tvalid's reset taken out must fail
+XCHECK_FAULT   := $(CHECKS_DIR)/selftest/xcheck
+check-xcheck-selftest:
+	@rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)
+	@cp -r rtl sram tests $(XCHECK_FAULT)/
+	patch -s -d $(XCHECK_FAULT) -p1 < tests/faults/xcheck_tvalid_no_reset.patch
+	@if $(MAKE) --no-print-directory check-xcheck-rtl XCHECK_ROOT=$(XCHECK_FAULT) XCHECK_DIR=$(XCHECK_FAULT)/run; then \
+	  echo "SELFTEST FAIL check-xcheck passed on a register without reset"; exit 1; fi
+	@grep -q "^XCHECK FAIL" $(XCHECK_FAULT)/run/rtl.log
+	@echo "SELFTEST PASS check-xcheck fails on pkt_out_tvalid without reset"
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------
+
+SCAN_DIR       ?= $(CHECKS_DIR)/scan
+SCAN_BENCH     := tests/scan/cse_scan_tb.sv
+
+.PHONY: check-scan check-scan-selftest
+check-scan: $(SCAN_DIR)/obj/Vcse_scan_tb $(SCAN_REPORT)
+	python3 scripts/check_scan.py --report $(SCAN_REPORT) --simulation $< --log $(SCAN_DIR)/scan.log
+
+$(SCAN_DIR)/obj/Vcse_scan_tb: $(CELL_MODELS) $(SCAN_NETLIST) $(SRAM_MODELS) $(SCAN_BENCH) scripts/sim_netlist.py
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/sim_netlist.py $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	$(VERILATOR) --binary --top-module cse_scan_tb -Mdir $(SCAN_DIR)/obj \
+	  $(CELL_MODELS) $(SCAN_DIR)/netlist.v $(SRAM_MODELS) $(SCAN_BENCH) > $(SCAN_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
+
+# A copy of the netlist with one scan input cut from its chain must fail
+SCAN_FAULT     := $(CHECKS_DIR)/selftest/scan
+check-scan-selftest: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_FAULT)
+	python3 tests/faults/scan_broken_link.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_FAULT)/broken.v
+	@if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FAULT)/broken.v SCAN_DIR=$(SCAN_FAULT); then \
+	  echo "SELFTEST FAIL check-scan passed on a broken chain"; exit 1; fi
+	@grep -q "^SCAN FAIL" $(SCAN_FAULT)/scan.log
+	@echo "SELFTEST PASS check-scan fails on a broken chain link"
+
+# ----------------------------------------------------------------------
+# Idle to full-load power ratio
+# ----------------------------------------------------------------------
+
+POWER_DIR      ?= $(CHECKS_DIR)/power
+POWER_HARNESS  := scripts/power_activity.cpp
+
+.PHONY: check-power-ratio check-power-ratio-analysis check-power-ratio-selftest
+check-power-ratio: $(POWER_DIR)/rtl/Vcse_tb $(POWER_DIR)/netlist/Vcse_tb
+	python3 scripts/check_power_ratio.py --rtl-simulation $(POWER_DIR)/rtl/Vcse_tb \
+	  --netlist-simulation $(POWER_DIR)/netlist/Vcse_tb --netlist $(POWER_NETLIST) \
+	  --def $(POWER_DIR)/netlist/layout.def $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/func.sdc \
+	  --out $(POWER_DIR) --threads $(CHECK_THREADS)
+
+# The RTL run gives the intervals before the netlist run opens its activity files
+$(POWER_DIR)/rtl/Vcse_tb: $(CELL_MODELS) $(RTL_ORDERED) $(SRAM_MODELS) $(BENCH_FILES)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --binary --top-module cse_tb -Mdir $(dir $@) $^ > $(dir $@)build.log 2>&1 \
+	  || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+# SAIF needs --trace-underscore, or the netlist's numbered nets are left out.
+# The DEF is copied with the netlist, so that a layout run in between cannot
+# give the activity to another layout's nets.
+$(POWER_DIR)/netlist/Vcse_tb: $(CELL_MODELS) $(POWER_NETLIST) $(POWER_DEF) $(SRAM_MODELS) $(BENCH_FILES) \
+                              $(POWER_HARNESS) scripts/sim_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/sim_netlist.py $(POWER_NETLIST) $(dir $@)netlist.v
+	cp $(POWER_DEF) $(dir $@)layout.def
+	$(VERILATOR) --cc --exe --build -O3 --trace-saif --trace-underscore --trace-depth 2 \
+	  --top-module cse_tb -Mdir $(dir $@) $(CELL_MODELS) $(dir $@)netlist.v $(SRAM_MODELS) $(BENCH_FILES) \
+	  $(POWER_HARNESS) > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+# The activity files of the last run judged again, with no simulation
+check-power-ratio-analysis: $(POWER_DIR)/load.saif
+	python3 scripts/check_power_ratio.py --analysis-only --out $(POWER_DIR) --netlist $(POWER_NETLIST) \
+	  --def $(CHECKS_DIR)/power/netlist/layout.def $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/func.sdc \
+	  --threads $(CHECK_THREADS)
+
+# The idle interval judged with the load interval's activity must fail
+POWER_FAULT    := $(CHECKS_DIR)/selftest/power
+check-power-ratio-selftest: $(POWER_DIR)/load.saif
+	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)
+	python3 tests/faults/power_busy_idle.py $(POWER_DIR) $(POWER_FAULT)
+	@if $(MAKE) --no-print-directory check-power-ratio-analysis POWER_DIR=$(POWER_FAULT) > $(POWER_FAULT)/check.log 2>&1; then \
+	  cat $(POWER_FAULT)/check.log; echo "SELFTEST FAIL check-power-ratio passed with a busy idle interval"; exit 1; fi
+	@grep -h "^POWER-RATIO" $(POWER_FAULT)/check.log
+	@grep -q "^POWER-RATIO FAIL idle" $(POWER_FAULT)/check.log
+	@echo "SELFTEST PASS check-power-ratio fails with the load interval's activity in the idle interval"
+
+# The activity comes from the check itself, whatever its verdict
+$(POWER_DIR)/load.saif:
+	$(MAKE) --no-print-directory check-power-ratio || test -f $@
+
+# ----------------------------------------------------------------------
+# SLVT share, cell count, utilization and clock tree
+# ----------------------------------------------------------------------
+
+SLVT_DIR       ?= $(CHECKS_DIR)/slvt
+
+.PHONY: check-slvt check-slvt-selftest
+check-slvt:
+	@mkdir -p $(SLVT_DIR)
+	@START_DEF=$(START_DEF) $(OPENROAD) scripts/check_slvt.tcl > $(SLVT_DIR)/start.log 2>&1 \
+	  && grep -h "^start utilization" $(SLVT_DIR)/start.log || echo "start utilization  not measured, see $(SLVT_DIR)/start.log"
+	@CHECK_DEF=$(SLVT_DEF) CHECK_SDC=constraints/func.sdc $(if $(SLVT_SPEF),CHECK_SPEF=$(SLVT_SPEF)) \
+	  $(OPENROAD) scripts/check_slvt.tcl > $(SLVT_DIR)/slvt.log 2>&1 || true
+	@grep -v -E "^(\[INFO|\[WARNING|OpenROAD|Features|This program|license|Copyright|$$)" $(SLVT_DIR)/slvt.log
+	@grep -q "^SLVT PASS" $(SLVT_DIR)/slvt.log
+
+# A copy of the database with a third of its cells turned to SLVT must fail
+SLVT_FAULT     := $(CHECKS_DIR)/selftest/slvt
+check-slvt-selftest:
+	@mkdir -p $(SLVT_FAULT)
+	python3 tests/faults/slvt_overuse.py $(SLVT_DEF) $(SLVT_FAULT)/slvt.def
+	@if $(MAKE) --no-print-directory check-slvt SLVT_DEF=$(SLVT_FAULT)/slvt.def SLVT_DIR=$(SLVT_FAULT); then \
+	  echo "SELFTEST FAIL check-slvt passed with too many SLVT cells"; exit 1; fi
+	@grep -q "^SLVT share .*FAIL" $(SLVT_FAULT)/slvt.log
+	@echo "SELFTEST PASS check-slvt fails on an SLVT share above its limit"
+
+# ----------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------
+
+.PHONY: checks checks-selftest
+checks: check-xcheck check-scan check-power-ratio check-slvt
+checks-selftest: check-xcheck-selftest check-scan-selftest check-power-ratio-selftest check-slvt-selftest

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# report_power.tcl    Power of the layout for each activity file
+# ----------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+set lef_dir      $platform_dir/lef
+set lib_dir      $platform_dir/lib/NLDM
+set macro_names  {fakeram_256x64 fakeram7_64x256 fakeram7_256x256}
+set out_dir      $::env(POWER_OUT)
+
+# ----------------------------------------------------------------------
+# Design at the typical corner
+# ----------------------------------------------------------------------
+
+suppress_message STA 1212
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $macro_names { read_lef $lef_dir/$macro.lef }
+foreach vt {LVT SLVT} {
+  foreach group {SIMPLE INVBUF AO OA} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]] 0]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+# The macros have a typical view only
+foreach macro $macro_names { read_liberty $lib_dir/$macro.lib }
+
+read_def $::env(POWER_DEF)
+read_sdc $::env(POWER_SDC)
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  puts "parasitics: SPEF [file tail $::env(POWER_SPEF)]"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "parasitics: extracted from the routed DEF"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
+
+# ----------------------------------------------------------------------
+# One report per interval
+# ----------------------------------------------------------------------
+
+foreach {name saif} $::env(POWER_ACTIVITY) {
+  read_saif -scope $::env(POWER_SCOPE) $saif
+  report_activity_annotation > $out_dir/$name.annotation.rpt
+  report_power -digits 6 > $out_dir/$name.power.rpt
+  puts "interval $name: [file tail $saif]"
+}
