@@ -50,6 +50,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # Instantiated gates stay, also those that the logic holds open
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The reset bypass select stays as drawn, so case analysis can cut it
+set_dont_touch [get_cells -hierarchical {*u_pin_invert *u_mode_invert *u_bypass}]
+
 # ----------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------

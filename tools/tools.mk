@@ -45,3 +45,44 @@ endef
 define check_layout_log
 ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)" $(1)
 endef
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# Cells of the placed netlist at SS; the RTL instantiates LVT cells too
+EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_256x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQUIV_REF_LIBS = $(filter-out %_SLVT_SS_nldm_211120.lib.gz %_SLVT_SS_nldm_220122.lib.gz %_SLVT_SS_nldm_220123.lib,$(EQUIV_LIBS))
+
+# The checker refuses inputs in its working folder and paths through a
+# link, so the inputs go one folder below and it runs in the real path.
+# The scan outputs, which the RTL ties low, leave the reference and a
+# copy of the netlist; scan_en is held low in the job.
+# $(1) work folder, $(2) netlist, $(3) further netlist edits
+define prepare_equivalence
+rm -rf $(1) && mkdir -p $(1)/in/lib
+$(SYNTH_TOOL) ref --top cse_top $(foreach lib,$(EQUIV_REF_LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_ORDERED) > $(1)/ref.log 2>&1
+python3 scripts/edit_netlist.py --in $(2) --out $(1)/in/net.v --remove-port scan_out $(3)
+for lib in $(EQUIV_LIBS); do \
+  case $$lib in *.gz) gunzip -c $$lib > $(1)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(1)/in/lib/ ;; esac; done
+cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+sed -e "s|@LIBERTY@|$$(cd $(1) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)|" -e "s|@THREADS@|$(THREADS)|" \
+  tools/eqcheck.yaml > $(1)/job.yaml
+endef
+
+# Only exit 0 is a proof; 1 is a difference, 2 and above no answer
+define run_equivalence
+(cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1)
+endef
+
+define show_equivalence
+grep -h "Verdict" $(1)/eqcheck.log
+endef
+
+# The difference found must be the one put in
+define equivalence_found
+grep -q "Found difference for PO: $(2)" $(1)/eqcheck.log
+endef
