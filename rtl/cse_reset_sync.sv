@@ -11,6 +11,8 @@ module cse_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic pin_rst;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -22,7 +24,27 @@ module cse_reset_sync (
     end
   end
 
-  // Test mode takes the reset straight from the pin so that scan controls it
-  assign rst = scan_mode ? ~rst_n : stage2;
+  // Test mode bypass
+  // The select is built from kit cells that synthesis keeps, so that case
+  // analysis on scan_mode cuts the pin's path in functional mode. A mux
+  // left to synthesis gained a consensus term through which the raw pin
+  // reached every synchronous reset.
+  INVx1_ASAP7_75t_L u_pin_invert (
+    .A (rst_n),
+    .Y (pin_rst)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_invert (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (pin_rst),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst)
+  );
 
 endmodule
