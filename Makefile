@@ -58,10 +58,12 @@ $(SYNTH_DIR)/cse_top.v: $(STAMPS)/rtl-files.txt $(call stamp,$(RTL_ORDERED) tool
 	@$(call show_synthesis,$(SYNTH_DIR)/synth.log)
 
 # ----------------------------------------------------------------------
-# Layout through detailed placement
+# Layout stages
 # ----------------------------------------------------------------------
 
+# Behind the tree both modes are timed
 SHARED := flow/settings.tcl flow/common.tcl constraints/func.sdc
+TREE   := $(SHARED) constraints/shift.sdc
 
 $(FLOW_DIR)/1_floorplan.odb: $(call stamp,$(SYNTH_DIR)/cse_top.v flow/1_floorplan.tcl $(SHARED))
 $(FLOW_DIR)/2_power_grid.odb: $(call stamp,$(FLOW_DIR)/1_floorplan.odb flow/2_power_grid.tcl $(SHARED))
@@ -71,15 +73,56 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(call stamp,$(FLOW_DIR)/4_first_place.odb flow/5
 $(FLOW_DIR)/6_place.odb: $(call stamp,$(FLOW_DIR)/5_scan_stitch.odb flow/6_place.tcl $(SHARED))
 $(FLOW_DIR)/7_detail_place.odb: $(call stamp,$(FLOW_DIR)/6_place.odb flow/7_detail_place.tcl $(SHARED))
 
+$(FLOW_DIR)/8_cts.odb: $(call stamp,$(FLOW_DIR)/7_detail_place.odb flow/8_cts.tcl $(TREE))
+$(FLOW_DIR)/9_post_cts.odb: $(call stamp,$(FLOW_DIR)/8_cts.odb flow/9_post_cts.tcl $(TREE))
+$(FLOW_DIR)/10_global_route.odb: $(call stamp,$(FLOW_DIR)/9_post_cts.odb flow/10_global_route.tcl $(TREE))
+$(FLOW_DIR)/11_detail_route.odb: $(call stamp,$(FLOW_DIR)/10_global_route.odb flow/11_detail_route.tcl $(TREE))
+
 $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)
 	$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log) || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; }
 	@tail -n 4 $(FLOW_DIR)/$*.log
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts route
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/7_detail_place.odb
+cts: $(FLOW_DIR)/9_post_cts.odb
+route: $(FLOW_DIR)/11_detail_route.odb
+
+# ----------------------------------------------------------------------
+# Final database, GDS and picture
+# ----------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+LIB_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS     := fakeram_256x64 fakeram7_64x256 fakeram7_256x256
+
+$(FLOW_DIR)/final.odb: $(call stamp,$(FLOW_DIR)/11_detail_route.odb flow/12_final.tcl $(TREE))
+	$(call run_layout,flow/12_final.tcl,$(FLOW_DIR)/12_final.log) || { tail -n 30 $(FLOW_DIR)/12_final.log; exit 1; }
+	$(call check_layout_log,$(FLOW_DIR)/12_final.log) || { rm -f $@; exit 1; }
+	@grep -h "^final" $(FLOW_DIR)/12_final.log
+
+# Cells go in as instances of the kit's layouts; the SRAMs have none and
+# stay black boxes
+$(FLOW_DIR)/final.gds: $(call stamp,$(FLOW_DIR)/final.odb scripts/merge_gds.py)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --top cse_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LIB_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --black-box $(MACROS) --out $(FLOW_DIR)/final.tmp.gds > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+	mv $(FLOW_DIR)/final.tmp.gds $@
+	@tail -n 1 $(FLOW_DIR)/gds.log
+
+.PHONY: final gds image
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+image: $(FLOW_DIR)/layout.png
+
+# The picture comes from the open OpenROAD, which reads the DEF
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -n 20 $(FLOW_DIR)/image.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Checks of the placed design
@@ -96,6 +139,45 @@ check-floorplan-selftest:
 
 early: $(FLOW_DIR)/7_detail_place.odb
 	signoff run signoff/cse_top.toml --early $(FLOW_DIR)/7_detail_place.def
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Every stage from the RTL to the GDS, then the whole sign-off run. Run
+# one at a time; it takes about half an hour. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv, which the record check reads.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-timing
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/cse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Slack and electrical checks alone, between layouts
+signoff-timing: $(FLOW_DIR)/final.gds
+	signoff run signoff/cse_top.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/timing
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ----------------------------------------------------------------------
+
+EQUIV_DIR := $(BUILD)/eqcheck
+
+# The placed and stitched netlist against the RTL
+.PHONY: eqcheck eqcheck-selftest
+eqcheck: $(FLOW_DIR)/7_detail_place.odb
+	@$(call prepare_equivalence,$(EQUIV_DIR)/placed,$(FLOW_DIR)/7_detail_place.v,)
+	$(call run_equivalence,$(EQUIV_DIR)/placed) || { tail -n 20 $(EQUIV_DIR)/placed/eqcheck.log; exit 1; }
+	@$(call show_equivalence,$(EQUIV_DIR)/placed)
+
+# The same check on a copy whose smp_tready is inverted must find the
+# difference, and nothing else passes
+eqcheck-selftest: $(FLOW_DIR)/7_detail_place.odb
+	@$(call prepare_equivalence,$(EQUIV_DIR)/fault,$(FLOW_DIR)/7_detail_place.v,--invert-output smp_tready)
+	status=0; $(call run_equivalence,$(EQUIV_DIR)/fault) || status=$$?; \
+	  if [ $$status -eq 1 ] && $(call equivalence_found,$(EQUIV_DIR)/fault,smp_tready); then \
+	    echo "eqcheck-selftest: the inverted smp_tready was found"; \
+	  else tail -n 20 $(EQUIV_DIR)/fault/eqcheck.log; echo "eqcheck-selftest: exit $$status, 1 expected"; exit 1; fi
 
 .PHONY: clean-flow
 clean-flow:

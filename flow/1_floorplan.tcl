@@ -44,7 +44,7 @@ set row_h      [um [$site getHeight]]
 set core_area  [expr {$macro_area + $cell_area / $start_utilization}]
 set core_w     [expr {sqrt($core_area * $aspect_width / $aspect_height)}]
 set core_w     [expr {ceil($core_w / $site_w / 2) * 2 * $site_w}]
-set core_h     [expr {ceil($core_w * $aspect_height / $aspect_width / $row_h / 2) * 2 * $row_h}]
+set core_h     [expr {ceil($core_w * $aspect_height / $aspect_width / $core_h_step) * $core_h_step}]
 set die_w      [expr {$core_w + 2 * $core_margin}]
 set die_h      [expr {$core_h + 2 * $core_margin}]
 
@@ -55,6 +55,15 @@ initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_w $die_h] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# The macros' M4 pins sit at a fixed offset on the M4 pitch from their
+# origin. Macros flush with the bottom or top edge share one phase, since
+# the core height is a whole number of pitches, and the M4 tracks move to
+# that phase; otherwise the router finds no access to the pins.
+set m4 [[ord::get_db_tech] findLayer M4]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4]
+make_tracks M4 -x_offset $m4_x_offset -x_pitch $m4_x_pitch \
+  -y_offset [expr {fmod($core_margin + $macro_pin_offset, $macro_pin_pitch)}] -y_pitch $macro_pin_pitch
 
 # ----------------------------------------------------------------------
 # Macros
@@ -103,7 +112,7 @@ set map_h     [um [[$map0 getMaster] getHeight]]
 
 # Capture pair stacked on the west edge, pins facing east
 put_macro $capture0 0 0          MY
-put_macro $capture1 0 $capture_h MY
+put_macro $capture1 0 [expr {$capture_h + $macro_stack_gap}] MY
 
 # Map macros in the south band from the east edge, each with its own
 # channel on its west side
@@ -128,7 +137,7 @@ foreach {west east} [list $root0 $root1 $root2 $ambig] {
   set pair_x [expr {$east_x + $ref_w + 2 * $macro_halo}]
 }
 set north_east_x [expr {$pair_x - 2 * $macro_halo}]
-set middle_low   [expr {max(2 * $capture_h, $map_h) + $macro_halo}]
+set middle_low   [expr {max(2 * $capture_h + $macro_stack_gap, $map_h) + $macro_halo}]
 set middle_high  [expr {$ref_y - $macro_halo}]
 if {$north_east_x > $core_w - 2 * $site_w || $middle_high - $middle_low < 10.0} {
   error "outline too small for the north band or the middle band"

@@ -12,6 +12,9 @@ require_constraints $flow_dir/6_place.check_setup.rpt
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Every port that switches meets a buffer first
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis, so its tree is asked for by name
 estimate_parasitics -placement
 repair_design -case_ports

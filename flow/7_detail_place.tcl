@@ -81,4 +81,7 @@ close $worst
 report_tns
 report_wns
 
+# The netlist of the placed and stitched design goes to the equivalence
+# check; taps have no function.
+write_verilog -remove_cells $tap_cell $flow_dir/7_detail_place.v
 write_stage 7_detail_place

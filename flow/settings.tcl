@@ -11,6 +11,7 @@ set synth_dir    [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "bu
 set flow_dir     [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist      $synth_dir/cse_top.v
 set func_sdc     constraints/func.sdc
+set shift_sdc    constraints/shift.sdc
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 
@@ -36,6 +37,18 @@ set aspect_height      3
 set core_margin        1.08
 set site_name          asap7sc7p5t
 set macro_halo         2.0
+
+# Eight rows are also 45 M4 pitches, which keeps the macro pins of the
+# top and bottom bands on one track phase
+set core_h_step        2.16
+set macro_pin_pitch    0.048
+set macro_pin_offset   0.012
+set m4_x_offset        0.009
+set m4_x_pitch         0.036
+
+# The upper capture macro's lowest pin needs M4 spacing to the lower
+# macro's obstruction, so the stack keeps ten M4 pitches apart
+set macro_stack_gap    0.48
 set pin_channel        24.0
 set row_min_width      14.0
 
@@ -103,3 +116,61 @@ set lockup_cell        DLLx1_ASAP7_75t_L
 
 set place_density      0.64
 set place_seed         11
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     30
+set clock_sink_cluster 24
+
+# Ports whose registers the sign-off holds near the mean clock arrival
+set port_groups        {clk_core {smp_* scan_in* scan_out*} clk_fab {pkt_*}}
+
+# Coarse unit gates sit in a block this far inside the clk_core pin
+set root_gate_offset   6.0
+set root_gate_pitch    2.16
+
+# Each SRAM clock must lead the registers that drive its inputs by 40 ps
+# at the fast corner, where the macros' 50 ps hold binds. A longer lead
+# costs setup into the macro and hold on its read data, which leaves
+# 218 ps after the clock. Branches longer than the span get a second
+# buffer halfway.
+set sram_lead_least    40
+set sram_gate_cell     ICGx4_ASAP7_75t_L
+set sram_root_buffer   BUFx16f_ASAP7_75t_L
+set sram_branch_width  *2
+set sram_split_span    100.0
+
+# The clk_fab tree waits for clk_core's through a chain of these
+set fab_delay_buffer   BUFx4_ASAP7_75t_L
+set fab_tolerance      10.0
+set fab_delay_limit    20
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+set setup_margin       10
+set hold_margin        10
+set slvt_cap_pct       28.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# M5 to M7 are a tenth to a quarter used; less derating there clears
+# the mouth of the first reference channel
+set route_adjustments  {M2 0.30 M3 0.20 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
+set route_seed         11
+set route_time_limit   3000
+
+# ----------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------
+
+set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set image_width        800

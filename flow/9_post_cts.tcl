@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------
+# 9_post_cts.tcl    Setup and hold repair on the built trees
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_stage 8_cts $both_corners
+
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_modes
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
+
+# SLVT is free for repair from here on, up to its cap
+set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
+
+# The SRAM clock branches are long single wires, which the placement
+# estimate prices at the signal layers' resistance. Repair therefore works
+# on global-route parasitics, or it pads hundreds of SRAM inputs for hold
+# that the routed branches do not miss.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+reread_sdc
+report_corners "after the tree"
+report_slvt "after the tree"
+
+# ----------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -case_ports
+report_slvt "electrical repair"
+
+# ----------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+report_corners "setup repair"
+report_slvt "setup repair"
+
+# ----------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------
+
+set before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+puts "hold repair: $hold_cells cells added"
+report_corners "hold repair"
+report_slvt "hold repair"
+
+# ----------------------------------------------------------------------
+# Legal placement and hand-over
+# ----------------------------------------------------------------------
+
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+global_connect
+require_supplies
+estimate_parasitics -global_routing
+report_corners "post-tree placement"
+report_slvt "post-tree placement"
+report_port_registers "post-tree placement"
+
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout slew cap} > $flow_dir/9_post_cts.setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout slew cap} > $flow_dir/9_post_cts.hold.rpt
+report_clock_skew -setup > $flow_dir/9_post_cts.skew.rpt
+report_clock_latency > $flow_dir/9_post_cts.latency.rpt
+
+write_stage 9_post_cts

@@ -1,0 +1,7 @@
+date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cells
+2026-12-20,r01-macro-access,detailed route (stopped),62.7,0.0,15.0,4,not run,9036.3,52912
+2026-12-20,r02-first-final,final and sign-off slack,42.1,0.0,8.2,1,0,8810.0,50001
+2026-12-20,r03-both-modes,final and whole sign-off,55.2,0.0,4.4,1,0,8779.7,49898
+2026-12-20,r04-gate-copies,final and whole sign-off,39.5,0.0,3.0,1,0,8718.3,49195
+2026-12-20,r05-stitch-order,final (not signed off),34.7,0.0,-6.4,1,0,8777.5,49583
+2026-12-20,r06-new-synthesis,final and sign-off slack,107.6,0.0,2.0,2,0,8769.0,49277
