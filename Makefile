@@ -7,6 +7,7 @@ SHELL        := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build
 SYNTH_DIR    := $(BUILD)/synth
@@ -182,6 +183,23 @@ eqcheck-selftest: $(FLOW_DIR)/7_detail_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)/$(FLOW_DIR)
+
+# ----------------------------------------------------------------------
+# Test of every landing
+# ----------------------------------------------------------------------
+
+# The model's own tests, the bench with coverage and mutants, the flow
+# through placement with its floorplan, equivalence and early sign-off
+# checks. The sign-off subset writes to a folder of its own.
+.PHONY: test
+test:
+	python3 -m pytest -q tests/test_model.py
+	signoff validate signoff/cse_top.toml
+	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/landing
+	$(MAKE) place
+	$(MAKE) check-floorplan-selftest check-floorplan
+	$(MAKE) eqcheck
+	$(MAKE) early
 
 # ----------------------------------------------------------------------
 # Own checks
