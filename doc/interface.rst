@@ -202,6 +202,14 @@ The STATUS bits are given below.
    [11:8]  half_frames_done   half-frames completed in the current or last search
    ======  =================  ==================================================================
 
+``search_busy`` and ``ambiguity_busy`` fall, and ``candidates_valid`` and
+``result_valid`` rise, when the header of SEARCH_DONE or AMB_RESULT is
+handed to the report queue. A SEARCH or AMBIGUITY that arrives while that
+report still waits behind back-pressure is answered ``BUSY``. The sort of a
+new search waits until a CANDIDATES answer that is being sent is complete,
+and a new check waits likewise for the AMB_RESULT of the last one, so a
+payload never changes while it is sent.
+
 A search or check copies LAG_FIRST, NUM_LAGS, PRE and SHIFT when its command
 is accepted. Writes during a search or check are accepted and change only
 the registers, which the next command copies.
@@ -274,12 +282,19 @@ The error codes are given below.
    0x05    NOT_READY  the data that the command needs does not exist yet
    ======  =========  =====================================================================
 
+When a command has several faults, one ERROR is sent, with the first
+code in this order: ``OPCODE``, ``LENGTH``, ``BUSY``, ``NOT_READY``,
+``ARGUMENT``. An unknown opcode is answered at its header beat. A command
+with a faulty length is answered at its ``tlast``, and nothing of it is
+executed, except the whole words of a REF_LOAD (section 5.2).
+
 Commands are executed in the order in which they arrive. Each command gets
 exactly one answer (ACK, CFG_DATA, CANDIDATES or ERROR), and answers leave
 in command order. WINDOW_DONE, SEARCH_DONE and AMB_RESULT are sent when
 their event occurs and may come between two answers. Report packets are
 never interleaved. When an event report and an answer are ready in the
-same cycle, the event report goes first.
+same cycle, the event report goes first, so an answer that waits behind
+back-pressure may follow an event report that arose after its command.
 
 5.1 CFG_WRITE and CFG_READ
 --------------------------

@@ -202,6 +202,26 @@ utilisation_pct counts macros and cells over the whole core, and it is
 reported beside the specification's figure. The outline is recomputed from
 the synthesized area and fixed at RTL freeze.
 
+The frozen netlist of commit 3b40db0 gives the outline below. The core
+height is rounded up to steps of 2.16 um, which is eight rows and also 45
+M4 pitches, so that macros flush with the top and bottom core edges keep
+their pins on the M4 tracks. A margin of 1.08 um lies between die and
+core on every side.
+
+.. table:: Frozen outline
+
+   ==============================================  ======================
+   Figure                                          Value
+   ==============================================  ======================
+   Die                                             215.244 x 162.000 um
+   Core                                            213.084 x 159.840 um
+   Core area                                       34,059 um2
+   Core area less macros and halos                 14,750 um2
+   Standard-cell area after the scan swap          7,948 um2
+   Starting utilization                            53.9%
+   ==============================================  ======================
+
+
 6.2 Regions
 -----------
 

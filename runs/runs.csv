@@ -4,4 +4,4 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-20,r03-both-modes,final and whole sign-off,55.2,0.0,4.4,1,0,8779.7,49898
 2026-12-20,r04-gate-copies,final and whole sign-off,39.5,0.0,3.0,1,0,8718.3,49195
 2026-12-20,r05-stitch-order,final (not signed off),34.7,0.0,-6.4,1,0,8777.5,49583
-2026-12-20,r06-new-synthesis,final and sign-off slack,107.6,0.0,2.0,2,0,8769.0,49277
+2026-12-20,r06-new-synthesis,final and whole sign-off (PASS),107.6,0.0,2.0,2,0,8769.0,49277
