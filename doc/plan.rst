@@ -217,7 +217,7 @@ core on every side.
    Core                                            213.084 x 159.840 um
    Core area                                       34,059 um2
    Core area less macros and halos                 14,750 um2
-   Standard-cell area after the scan swap          7,948 um2
+   Standard-cell area after the scan swap          7,947 um2
    Starting utilization                            53.9%
    ==============================================  ======================
 
