@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------
+.. r01-macro-access.rst    Run r01, macro pin access and hold basis
+.. ----------------------------------------------------------------------
+
 ========================================
 Run r01: macro pin access and hold basis
 ========================================

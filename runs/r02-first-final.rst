@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------
+.. r02-first-final.rst    Run r02, first final database and slack
+.. ----------------------------------------------------------------------
+
 =====================================
 Run r02: first final database, slack
 =====================================

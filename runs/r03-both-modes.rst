@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------
+.. r03-both-modes.rst    Run r03, both modes timed in the flow
+.. ----------------------------------------------------------------------
+
 ================================
 Run r03: both modes, whole run 1
 ================================

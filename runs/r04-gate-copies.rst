@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------
+.. r04-gate-copies.rst    Run r04, gate copies and whole sign-off
+.. ----------------------------------------------------------------------
+
 =================================
 Run r04: gate copies, whole run 2
 =================================

@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------
+.. r05-stitch-order.rst    Run r05, scan order at a crossing
+.. ----------------------------------------------------------------------
+
 ===================================
 Run r05: scan order at a crossing
 ===================================

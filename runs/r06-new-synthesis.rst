@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------
+.. r06-new-synthesis.rst    Run r06, new netlist and whole sign-off
+.. ----------------------------------------------------------------------
+
 =====================================
 Run r06: flow of r04 on a new netlist
 =====================================
