@@ -1,4 +1,6 @@
 date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cells
+2026-12-20,synth-rows (R = 8),synthesis estimate,6,0,not timed,not routed,not run,6711.4,41607
+2026-12-20,synth-rows (R = 16),synthesis estimate,8,0,not timed,not routed,not run,9340.6,58611
 2026-12-20,r01-macro-access,detailed route (stopped),62.7,0.0,15.0,4,not run,9036.3,52912
 2026-12-20,r02-first-final,final and sign-off slack,42.1,0.0,8.2,1,0,8810.0,50001
 2026-12-20,r03-both-modes,final and whole sign-off,55.2,0.0,4.4,1,0,8779.7,49898
