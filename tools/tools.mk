@@ -46,6 +46,12 @@ define check_layout_log
 ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)" $(1)
 endef
 
+# Gcell edges over the derated capacity are only a note of the router
+# (GRT-9010), yet detailed routing must start with none
+define check_global_route_log
+! grep -E "\[INFO GRT-9010\]" $(1)
+endef
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
@@ -75,14 +81,14 @@ endef
 
 # Only exit 0 is a proof; 1 is a difference, 2 and above no answer
 define run_equivalence
-(cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1)
+(cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1)
 endef
 
 define show_equivalence
-grep -h "Verdict" $(1)/eqcheck.log
+grep -h "Verdict" $(1)/equivalence.log
 endef
 
 # The difference found must be the one put in
 define equivalence_found
-grep -q "Found difference for PO: $(2)" $(1)/eqcheck.log
+grep -q "Found difference for PO: $(2)" $(1)/equivalence.log
 endef
