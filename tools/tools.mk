@@ -36,6 +36,9 @@ endef
 # Layout
 # ----------------------------------------------------------------------
 
+# The ECO stage repairs routed timing through the layout tool's own command
+export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
 # $(1) stage script, $(2) log; the stage reads flow/settings.tcl itself
 define run_layout
 THREADS=$(THREADS) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
