@@ -78,18 +78,21 @@ $(FLOW_DIR)/8_cts.odb: $(call stamp,$(FLOW_DIR)/7_detail_place.odb flow/8_cts.tc
 $(FLOW_DIR)/9_post_cts.odb: $(call stamp,$(FLOW_DIR)/8_cts.odb flow/9_post_cts.tcl $(TREE))
 $(FLOW_DIR)/10_global_route.odb: $(call stamp,$(FLOW_DIR)/9_post_cts.odb flow/10_global_route.tcl $(TREE))
 $(FLOW_DIR)/11_detail_route.odb: $(call stamp,$(FLOW_DIR)/10_global_route.odb flow/11_detail_route.tcl $(TREE))
+$(FLOW_DIR)/12_eco.odb: $(call stamp,$(FLOW_DIR)/11_detail_route.odb flow/12_eco.tcl $(TREE))
 
 $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)
 	$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log) || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; }
+	$(if $(filter 10_global_route,$*),$(call check_global_route_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; })
 	@tail -n 4 $(FLOW_DIR)/$*.log
 
-.PHONY: floorplan place cts route
+.PHONY: floorplan place cts route eco
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/7_detail_place.odb
 cts: $(FLOW_DIR)/9_post_cts.odb
 route: $(FLOW_DIR)/11_detail_route.odb
+eco: $(FLOW_DIR)/12_eco.odb
 
 # ----------------------------------------------------------------------
 # Final database, GDS and picture
@@ -100,10 +103,10 @@ LIB_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS     := fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
-$(FLOW_DIR)/final.odb: $(call stamp,$(FLOW_DIR)/11_detail_route.odb flow/12_final.tcl $(TREE))
-	$(call run_layout,flow/12_final.tcl,$(FLOW_DIR)/12_final.log) || { tail -n 30 $(FLOW_DIR)/12_final.log; exit 1; }
-	$(call check_layout_log,$(FLOW_DIR)/12_final.log) || { rm -f $@; exit 1; }
-	@grep -h "^final" $(FLOW_DIR)/12_final.log
+$(FLOW_DIR)/final.odb: $(call stamp,$(FLOW_DIR)/12_eco.odb flow/13_final.tcl $(TREE))
+	$(call run_layout,flow/13_final.tcl,$(FLOW_DIR)/13_final.log) || { tail -n 30 $(FLOW_DIR)/13_final.log; exit 1; }
+	$(call check_layout_log,$(FLOW_DIR)/13_final.log) || { rm -f $@; exit 1; }
+	@grep -h "^final" $(FLOW_DIR)/13_final.log
 
 # Cells go in as instances of the kit's layouts; the SRAMs have none and
 # stay black boxes
@@ -120,6 +123,18 @@ $(FLOW_DIR)/final.gds: $(call stamp,$(FLOW_DIR)/final.odb scripts/merge_gds.py)
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 image: $(FLOW_DIR)/layout.png
+
+# Placement pictures by unit, large for the documents and small for the
+# README
+.PHONY: placement-image
+placement-image: $(FLOW_DIR)/placement.png
+
+$(FLOW_DIR)/placement.png $(FLOW_DIR)/placement-small.png &: $(FLOW_DIR)/final.odb scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(FLOW_DIR)/final.def \
+	  --lef $(LIB_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --image $(FLOW_DIR)/placement.png 1600 --image $(FLOW_DIR)/placement-small.png 800 \
+	  > $(FLOW_DIR)/placement.log 2>&1 || { cat $(FLOW_DIR)/placement.log; exit 1; }
+	@tail -n 2 $(FLOW_DIR)/placement.log
 
 # The picture comes from the open OpenROAD, which reads the DEF
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/layout_image.tcl
@@ -162,23 +177,23 @@ signoff-timing: $(FLOW_DIR)/final.gds
 # Equivalence of the placed netlist
 # ----------------------------------------------------------------------
 
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 
 # The placed and stitched netlist against the RTL
-.PHONY: eqcheck eqcheck-selftest
-eqcheck: $(FLOW_DIR)/7_detail_place.odb
+.PHONY: equivalence equivalence-selftest
+equivalence: $(FLOW_DIR)/7_detail_place.odb
 	@$(call prepare_equivalence,$(EQUIV_DIR)/placed,$(FLOW_DIR)/7_detail_place.v,)
-	$(call run_equivalence,$(EQUIV_DIR)/placed) || { tail -n 20 $(EQUIV_DIR)/placed/eqcheck.log; exit 1; }
+	$(call run_equivalence,$(EQUIV_DIR)/placed) || { tail -n 20 $(EQUIV_DIR)/placed/equivalence.log; exit 1; }
 	@$(call show_equivalence,$(EQUIV_DIR)/placed)
 
 # The same check on a copy whose smp_tready is inverted must find the
 # difference, and nothing else passes
-eqcheck-selftest: $(FLOW_DIR)/7_detail_place.odb
+equivalence-selftest: $(FLOW_DIR)/7_detail_place.odb
 	@$(call prepare_equivalence,$(EQUIV_DIR)/fault,$(FLOW_DIR)/7_detail_place.v,--invert-output smp_tready)
 	status=0; $(call run_equivalence,$(EQUIV_DIR)/fault) || status=$$?; \
 	  if [ $$status -eq 1 ] && $(call equivalence_found,$(EQUIV_DIR)/fault,smp_tready); then \
-	    echo "eqcheck-selftest: the inverted smp_tready was found"; \
-	  else tail -n 20 $(EQUIV_DIR)/fault/eqcheck.log; echo "eqcheck-selftest: exit $$status, 1 expected"; exit 1; fi
+	    echo "equivalence-selftest: the inverted smp_tready was found"; \
+	  else tail -n 20 $(EQUIV_DIR)/fault/equivalence.log; echo "equivalence-selftest: exit $$status, 1 expected"; exit 1; fi
 
 .PHONY: clean-flow
 clean-flow:
@@ -198,7 +213,7 @@ test:
 	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/landing
 	$(MAKE) place
 	$(MAKE) check-floorplan-selftest check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 # ----------------------------------------------------------------------

@@ -20,7 +20,10 @@ foreach {layer adjustment} $route_adjustments {
 # Route
 # ----------------------------------------------------------------------
 
-global_route -congestion_report_file $flow_dir/10_global_route.congestion.rpt -verbose
+# The router's early end stops its extra rounds on a plateau of one or
+# two tracks over the derated capacity; full rounds take them off
+global_route -congestion_report_file $flow_dir/10_global_route.congestion.rpt -verbose \
+  -congestion_iterations $route_congestion_rounds
 estimate_parasitics -global_routing
 reread_sdc
 report_corners "global route"

@@ -14,10 +14,22 @@ set dbu   [$block getDefUnits]
 proc um {value} { expr {double($value) / $::dbu} }
 
 # ----------------------------------------------------------------------
-# Outline from the synthesized area
+# Frozen outline
 # ----------------------------------------------------------------------
 
-# Cells count with flops at their scan twin's size, macros with halos
+set site    [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] findSite $site_name]
+set site_w  [um [$site getWidth]]
+set row_h   [um [$site getHeight]]
+set die_w   $die_width
+set die_h   $die_height
+set core_w  [expr {$die_w - 2 * $core_margin}]
+set core_h  [expr {$die_h - 2 * $core_margin}]
+if {abs($core_w / $site_w - round($core_w / $site_w)) > 1e-6 || abs($core_h / $core_h_step - round($core_h / $core_h_step)) > 1e-6} {
+  error "core $core_w x $core_h um is no whole number of sites and row pairs"
+}
+
+# Starting utilization counts flops at their scan twin's size and macros
+# with their halos
 set cell_area  0.0
 set macro_area 0.0
 set lib_master [dict create]
@@ -37,19 +49,14 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+set start_util [expr {$cell_area / ($core_w * $core_h - $macro_area)}]
 
-set site       [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] findSite $site_name]
-set site_w     [um [$site getWidth]]
-set row_h      [um [$site getHeight]]
-set core_area  [expr {$macro_area + $cell_area / $start_utilization}]
-set core_w     [expr {sqrt($core_area * $aspect_width / $aspect_height)}]
-set core_w     [expr {ceil($core_w / $site_w / 2) * 2 * $site_w}]
-set core_h     [expr {ceil($core_w * $aspect_height / $aspect_width / $core_h_step) * $core_h_step}]
-set die_w      [expr {$core_w + 2 * $core_margin}]
-set die_h      [expr {$core_h + 2 * $core_margin}]
-
-puts [format "outline: cells %.1f um2, macros with halos %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_w $core_h]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_w $die_h $core_w $core_h]
+puts [format "starting utilization %.4f (cells %.1f um2, macros with halos %.1f um2), band %.2f to %.2f" \
+  $start_util $cell_area $macro_area $start_util_low $start_util_high]
+if {$start_util < $start_util_low || $start_util > $start_util_high} {
+  error "starting utilization [format %.4f $start_util] leaves the band $start_util_low to $start_util_high"
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_w $die_h] \
@@ -90,6 +97,21 @@ proc put_macro {inst x y orient} {
   $inst setLocation $x0 $y0
   set box [$inst getBBox]
   $inst setLocation [expr {2 * $x0 - [$box xMin]}] [expr {2 * $y0 - [$box yMin]}]
+
+  # A gcell that the pin edge cuts loses the M4 tracks under the macro,
+  # though every track there carries a pin: the edge moves away from the
+  # body onto the next gcell line
+  set box   [$inst getBBox]
+  set gcell [expr {round($::route_gcell * $::dbu)}]
+  if {$orient eq "MY"} {
+    set shift [expr {[$box xMax] / $gcell * $gcell - [$box xMax]}]
+  } else {
+    set shift [expr {(-[$box xMin]) % $gcell}]
+  }
+  set core [$::block getCoreArea]
+  if {[$box xMin] + $shift >= [$core xMin] && [$box xMax] + $shift <= [$core xMax]} {
+    $inst setLocation [expr {[lindex [$inst getLocation] 0] + $shift}] [lindex [$inst getLocation] 1]
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -155,6 +177,23 @@ foreach inst [list $capture0 $capture1 $root0 $root1 $root2 $ambig $map0 $map1 $
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Every macro pin leaves on M4 towards the channel, so the horizontal
+# tracks just beyond a pin edge's halo are the macro's own. A strip of
+# lower cell density there leaves the cells room for their M2 wires.
+# It starts behind the end caps, which the placer may not move.
+set cap_w [expr {[um [[[ord::get_db] findMaster $tap_cell] getWidth]] + $site_w}]
+foreach inst [list $capture0 $capture1 $root0 $root1 $root2 $ambig $map0 $map1 $map2] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[um [$box xMax]] + $macro_halo + $cap_w}]
+    set x1 [expr {$x0 + $pin_strip_width}]
+  } else {
+    set x1 [expr {[um [$box xMin]] - $macro_halo - $cap_w}]
+    set x0 [expr {$x1 - $pin_strip_width}]
+  }
+  create_blockage -region [list $x0 [um [$box yMin]] $x1 [um [$box yMax]]] -max_density $pin_strip_density
 }
 
 # ----------------------------------------------------------------------

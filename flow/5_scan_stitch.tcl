@@ -155,6 +155,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
   }
+  # No first stage may feed a lockup latch either: where the domain
+  # changes, a first stage trades places with the nearest flop of its own
+  # run that is no first stage
+  for {set k 0} {$k < $last} {incr k} {
+    set here [lindex $members $k]
+    set domain [dict get $domain_of [$here getName]]
+    if {$domain eq [dict get $domain_of [[lindex $members [expr {$k + 1}]] getName]] || ![first_stage $here]} continue
+    set swapped 0
+    for {set j [expr {$k - 1}]} {$j >= 0} {incr j -1} {
+      set other [lindex $members $j]
+      if {[dict get $domain_of [$other getName]] ne $domain} break
+      if {![first_stage $other]} {
+        set members [lreplace $members $j $j $here]
+        set members [lreplace $members $k $k $other]
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} { error "chain $chain: first stage [$here getName] ends a run that has no other flop" }
+  }
   lappend chains $members
 }
 if {$next_core != [llength $core_order] || $next_fab != $fab_count} {
@@ -194,6 +214,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set domain [dict get $domain_of [$inst getName]]
     if {$previous ne "" && [dict get $domain_of [$previous getName]] ne $domain} {
       # A latch on the launching clock holds the bit for the other domain
+      if {[first_stage $previous]} { error "chain $chain: lockup latch behind first stage [$previous getName]" }
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$latches"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]

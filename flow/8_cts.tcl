@@ -118,6 +118,20 @@ set root_master [$db findMaster $sram_root_buffer]
 # resistance
 create_ndr -name sram_clock -width $sram_branch_width -spacing $sram_branch_width
 
+# The copies take their clock from the root buffer's net, above the
+# levels that feed the unit gates, which gives the SRAMs their lead over
+# the registers
+proc sram_clock_tap {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    if {[llength [$input getBTerms]]} break
+    set net $input
+  }
+  return $net
+}
+
 set copies [dict create]
 set sram_index 0
 foreach item $srams {
@@ -126,7 +140,8 @@ foreach item $srams {
   if {![dict exists $copies [$gate getName]]} {
     set name "sram_clock_gate_[dict size $copies]"
     set copy [odb::dbInst_create $block $gate_master $name]
-    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    foreach pin {ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    [$copy findITerm CLK] connect [sram_clock_tap [[$gate findITerm CLK] getNet]]
     [$copy findITerm GCLK] connect [odb::dbNet_create $block ${name}_out]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
@@ -188,6 +203,7 @@ set fab_y     [expr {[$core yMax] - $row_h}]
 set fab_delay [$db findMaster $fab_delay_buffer]
 set chain     0
 set chain_buffers {}
+set last_gap 0.0
 while {[set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_fab]}]] > $fab_tolerance && $chain < $fab_delay_limit} {
   set net    [$fab_port getNet]
   set buffer [odb::dbInst_create $block $fab_delay "clk_fab_delay_$chain"]
@@ -202,7 +218,26 @@ while {[set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_fab]}]] > $fa
   $buffer setPlacementStatus PLACED
   lappend chain_buffers $buffer
   incr chain
+  set last_gap $gap
   estimate_parasitics -placement
+}
+# The last buffer stays only if it brings the means closer
+if {$chain && abs($gap) > abs($last_gap)} {
+  set buffer [lindex $chain_buffers end]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set chain_buffers [lrange $chain_buffers 0 end-1]
+  incr chain -1
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_fab]}]
 }
 foreach buffer $chain_buffers { $buffer setDoNotTouch 1 }
 puts [format "clk_fab delay chain: %d buffers, clk_core ahead by %.1f ps at the slow corner" $chain $gap]

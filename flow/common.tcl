@@ -212,7 +212,7 @@ proc report_port_registers {stage} {
 
 # Lead of each SRAM clock over the mean of the registers that drive its
 # inputs, at the slow corner (late) and the fast corner (early)
-proc report_sram_leads {stage report} {
+proc report_sram_leads {stage report {required 0}} {
   global sram_lead_least
   set handle [open $report w]
   puts $handle [format "%-34s %9s %10s %10s" SRAM registers "slow ps" "fast ps"]
@@ -238,6 +238,15 @@ proc report_sram_leads {stage report} {
   set least [tcl::mathfunc::min {*}$least]
   puts [format "%s: SRAM clock lead at the fast corner, least %.1f ps" $stage $least]
   if {$least < $sram_lead_least} {
+    if {$required} { error "an SRAM clock leads its input registers by less than $sram_lead_least ps at the fast corner" }
     puts "warning: an SRAM clock leads its input registers by less than $sram_lead_least ps at the fast corner"
+  }
+}
+
+# Hold slack in every scene at least the floor, in ps
+proc require_hold {floor} {
+  foreach scene [sta::scenes] {
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    if {$hold < $floor} { error [format "hold WNS %.1f ps in %s, under the floor of %.1f ps" $hold [$scene name] $floor] }
   }
 }

@@ -31,10 +31,13 @@ set dont_use     {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 # Floorplan
 # ----------------------------------------------------------------------
 
-set start_utilization  0.54
-set aspect_width       4
-set aspect_height      3
+# Frozen outline; the floorplan stops when the netlist it places starts
+# outside the utilization band
+set die_width          215.244
+set die_height         162.000
 set core_margin        1.08
+set start_util_low     0.50
+set start_util_high    0.58
 set site_name          asap7sc7p5t
 set macro_halo         2.0
 
@@ -50,6 +53,11 @@ set m4_x_pitch         0.036
 # macro's obstruction, so the stack keeps ten M4 pitches apart
 set macro_stack_gap    0.48
 set pin_channel        24.0
+set pin_strip_width    2.16
+
+# The router's gcells start at the die origin
+set route_gcell        0.57
+set pin_strip_density  50
 set row_min_width      14.0
 
 # Flops are counted at the size of their scan twin
@@ -156,6 +164,11 @@ set fab_delay_limit    20
 
 set setup_margin       10
 set hold_margin        10
+
+# Hold on extracted wires after the routed repair; the floor is the
+# guard band that the flow requires
+set hold_guard         10
+set hold_floor         5
 set slvt_cap_pct       28.0
 
 # ----------------------------------------------------------------------
@@ -166,6 +179,7 @@ set slvt_cap_pct       28.0
 # the mouth of the first reference channel
 set route_adjustments  {M2 0.30 M3 0.20 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 set route_seed         11
+set route_congestion_rounds 100
 set route_time_limit   3000
 
 # ----------------------------------------------------------------------

@@ -16,8 +16,9 @@ from pathlib import Path
 # ----------------------------------------------------------------------
 
 TARGETS = {
-    "start_utilization": 0.54,
-    "utilization_tolerance": 0.01,
+    "die": [215.244, 162.0],
+    "core_margin": 1.08,
+    "start_utilization": [0.50, 0.58],
     "macro_halo": 2.0,
     "pin_channel": 24.0,
     "macro_orients": ["N", "FN"],
@@ -209,12 +210,30 @@ class Checker:
             width, height = self.masters[master]["size"]
             cells += width * height
         value = cells / (core_area - blocked)
-        target = self.targets["start_utilization"]
+        low, high = self.targets["start_utilization"]
         problems = []
-        if abs(value - target) > self.targets["utilization_tolerance"]:
-            problems.append(f"starting utilization {value:.4f}, target {target} within "
-                            f"{self.targets['utilization_tolerance']}")
+        if not low <= value <= high:
+            problems.append(f"starting utilization {value:.4f}, outside {low} to {high}")
         self.record("utilization", problems, round(value, 4))
+
+    def outline(self):
+        width, height = self.targets["die"]
+        margin = round(self.targets["core_margin"] * self.units)
+        want = (0, 0, round(width * self.units), round(height * self.units))
+        problems = []
+        if self.design["die"] != want:
+            problems.append(f"die {self.design['die']}, frozen outline {want}")
+        core = (want[0] + margin, want[1] + margin, want[2] - margin, want[3] - margin)
+        if self.core != core:
+            problems.append(f"rows span {self.core}, core {core}")
+        for key, value in (("die_width", width), ("die_height", height), ("core_margin", self.targets["core_margin"])):
+            try:
+                setting = float(self.settings.get(key))
+            except (TypeError, ValueError):
+                setting = None
+            if setting is None or abs(setting - value) > 1e-9:
+                problems.append(f"settings give {key} = {self.settings.get(key)}, frozen {value}")
+        self.record("outline", problems, f"{self.um(self.design['die'][2]):.3f} x {self.um(self.design['die'][3]):.3f} um")
 
     def keepouts(self):
         problems = []
@@ -400,7 +419,7 @@ class Checker:
         self.record("layers", problems)
 
     def run(self):
-        for check in (self.utilization, self.keepouts, self.taps, self.channels, self.orientation,
+        for check in (self.outline, self.utilization, self.keepouts, self.taps, self.channels, self.orientation,
                       self.pin_sides, self.scan_chains, self.layers):
             check()
         return self.results

@@ -8,3 +8,7 @@ set signal_top         M7
 set clock_bottom       M4
 set clock_top          M7
 set supply_top         M9
+
+set die_width          82.08
+set die_height         62.16
+set core_margin        1.08

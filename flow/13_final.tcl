@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# 12_final.tcl    Fill, final database, DEF, netlist and figures
+# 13_final.tcl    Fill, final database, DEF, netlist and figures
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
 
-read_stage 11_detail_route $both_corners
+read_stage 12_eco $both_corners
 set ::clock_tree_built 1
 read_modes
 
@@ -38,7 +38,8 @@ reread_sdc
 report_corners "final"
 report_slvt "final"
 report_port_registers "final"
-report_sram_leads "final" $flow_dir/final.sram_clock.rpt
+report_sram_leads "final" $flow_dir/final.sram_clock.rpt 1
+require_hold $hold_floor
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/final.electrical.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack > $flow_dir/final.setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack > $flow_dir/final.hold.rpt

@@ -91,7 +91,7 @@ the early sign-off of the placed design. It takes about 20 minutes.
 | `make signoff` | every stage from the RTL to the GDS, then the whole sign-off run |
 | `make checks` | the own checks: reset X check, scan shift, power ratio, SLVT share and figures |
 | `make checks-selftest` | each own check on a planted bad input, which it must fail |
-| `make eqcheck`, `make eqcheck-selftest` | equivalence of the placed netlist, and its check on an inverted output |
+| `make equivalence`, `make equivalence-selftest` | equivalence of the placed netlist, and its check on an inverted output |
 
 `make signoff` needs about 20 GB and takes about an hour on 8 threads. The
 build folder is `build/`, which is never committed.
@@ -151,7 +151,7 @@ the specification.
 - Four mutants survive that no functional run can see, and the test plan
   (`doc/verification.rst`, section 8) gives the reason for each.
 - The own checks' planted faults run from `make checks-selftest` and
-  `make eqcheck-selftest`, not as `[[fault]]` entries of the sign-off
+  `make equivalence-selftest`, not as `[[fault]]` entries of the sign-off
   configuration, whose `faults` check is therefore not applicable.
 
 ## Documents
