@@ -6,15 +6,23 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 RATIO_LIMIT = 14.0
 SCOPE = "TOP/cse_tb/dut"
 INTERVALS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+GROUPS = ("Clock", "Sequential", "Combinational", "Macro", "Pad", "Total")
+
+# A routed layout leaves a few drivers without a wire (unused macro and
+# adder outputs); far more means the parasitics never reached the timer.
+UNANNOTATED_LIMIT = 0.01
+
+# Pins left without activity fall back to a default toggle rate
+ANNOTATED_LIMIT = 0.99
 
 # ----------------------------------------------------------------------
 # Bench runs
@@ -44,7 +52,7 @@ def run_bench(command, log):
 
 
 def window_saif(path, start_ps, end_ps):
-    """The simulator counts the duration and high time from zero; both are
+    """The duration runs from time zero, and so may the low time; both are
     cut back to the window so that toggle rates are per window."""
     duration = end_ps - start_ps
     text = Path(path).read_text()
@@ -63,39 +71,128 @@ def window_saif(path, start_ps, end_ps):
 # ----------------------------------------------------------------------
 
 
-def analyze(name, saif, args):
+def analyze(name, saif, args, work):
     environment = dict(os.environ, POWER_DEF=args.def_file, POWER_SPEF=args.spef or "", POWER_SDC=args.sdc,
-                       POWER_OUT=args.out, POWER_SCOPE=SCOPE, POWER_ACTIVITY=f"{name} {saif}")
-    log = Path(args.out) / f"{name}.analysis.log"
+                       POWER_OUT=str(work), POWER_SCOPE=SCOPE, POWER_ACTIVITY=f"{name} {saif}")
+    log = work / f"{name}.analysis.log"
+    command = shlex.split(args.analysis) + ["scripts/report_power.tcl"]
     with open(log, "w") as handle:
-        status = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2",
-                                 "scripts/report_power.tcl"], env=environment, stdout=handle,
-                                stderr=subprocess.STDOUT).returncode
-    report = Path(args.out) / f"{name}.power.rpt"
+        status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+    report = work / f"{name}.power.rpt"
     if status or not report.exists():
         return None, f"power analysis of {name} failed, see {log}"
+
     groups = {}
     for line in report.read_text().splitlines():
         words = line.split()
-        if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
-            groups[words[0]] = float(words[4]) * 1e3
-    annotation = (Path(args.out) / f"{name}.annotation.rpt").read_text()
-    parasitics = re.search(r"^parasitics: (.*)$", log.read_text(), re.M)
-    groups["parasitics"] = parasitics.group(1) if parasitics else "unknown"
-    return groups, annotation_summary(annotation)
+        if words and words[0] in GROUPS:
+            if len(words) < 5:
+                return None, f"unread line in {report}: {line}"
+            groups[words[0]] = [float(word) * 1e3 for word in words[1:5]]
+    missing = [group for group in GROUPS if group not in groups]
+    if missing:
+        return None, f"no {', '.join(missing)} in {report}"
 
+    text = log.read_text()
+    setting = {}
+    for key in ("parasitics", "corner", "nets"):
+        match = re.search(rf"^{key}: (.*)$", text, re.M)
+        if not match:
+            return None, f"no {key} line in {log}"
+        setting[key] = match.group(1)
+    drivers = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    if not drivers:
+        return None, f"no parasitic annotation count in {log}"
+    setting["unannotated"] = int(drivers.group(1))
+    if "estimate" not in setting["parasitics"] and \
+            setting["unannotated"] > UNANNOTATED_LIMIT * int(setting["nets"]):
+        return None, (f"{setting['unannotated']} of {setting['nets']} net drivers have no parasitics "
+                      f"in the analysis of {name}, see {log}")
 
-def annotation_summary(text):
-    annotated = re.search(r"^\s*saif\s+(\d+)", text, re.M)
-    missing = re.search(r"^\s*unannotated\s+(\d+)", text, re.M)
+    annotation = (work / f"{name}.annotation.rpt").read_text()
+    annotated = re.search(r"^\s*saif\s+(\d+)", annotation, re.M)
+    unannotated = re.search(r"^\s*unannotated\s+(\d+)", annotation, re.M)
     if not annotated:
-        return "no pin annotated from the activity file"
-    total = int(annotated.group(1)) + (int(missing.group(1)) if missing else 0)
-    return f"{100.0 * int(annotated.group(1)) / total:.1f} % of {total} pins annotated"
+        return None, f"no pin annotated from {saif}, see {work / f'{name}.annotation.rpt'}"
+    total = int(annotated.group(1)) + (int(unannotated.group(1)) if unannotated else 0)
+    share = int(annotated.group(1)) / total
+    setting["activity"] = f"{100.0 * share:.1f} % of {total} pins annotated"
+    if share < ANNOTATED_LIMIT:
+        return None, f"only {setting['activity']} from {saif}"
+    return {"groups": groups, "setting": setting}, setting["activity"]
 
 
-def cell_power(groups):
-    return groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
+def power(result, group, column=3):
+    return result["groups"][group][column]
+
+
+def cell_power(result, column=3):
+    return sum(power(result, group, column) for group in ("Clock", "Sequential", "Combinational"))
+
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+TITLES = {"load": "full-load", "idle": "idle"}
+WORKLOADS = {"load": "windows 1 and 2 of the sustained workload, back to back",
+             "idle": "after the candidate read, packet port alive, no search pending"}
+ROWS = (("Clock tree", "Clock"), ("Registers", "Sequential"), ("Combinational logic", "Combinational"))
+RULE = "-" * 76
+
+
+def table_row(label, values):
+    return f"{label:<32}" + "".join(f"{value:>11.4f}" for value in values)
+
+
+def write_report(path, name, result, window, ratio_line, args):
+    setting = result["setting"]
+    start, end = (window[key] for key in INTERVALS[name])
+    cells = [cell_power(result, column) for column in range(4)]
+    macros = result["groups"]["Macro"]
+    lines = [
+        RULE,
+        f"{path.name}    Power of cse_top over the {TITLES[name]} interval",
+        RULE,
+        "Generated by scripts/check_power_ratio.py from the workload's activity.",
+        "",
+        f"Interval      {start} to {end} ns ({end - start} ns)",
+        f"Workload      {WORKLOADS[name]}",
+        f"Corner        {setting['corner']}",
+        f"Netlist       {Path(args.netlist).name if args.netlist else 'not given'} and its DEF",
+        f"Parasitics    {setting['parasitics']}",
+        f"              ({setting['unannotated']} of {setting['nets']} net drivers without parasitics)",
+        f"Activity      {setting['activity']}",
+        "SRAM macros   estimates, because their timing and power views are typical only",
+        "",
+        f"{'Group (mW)':<32}{'Internal':>11}{'Switching':>11}{'Leakage':>11}{'Total':>11}",
+        RULE,
+    ]
+    for label, group in ROWS:
+        lines.append(table_row(label, result["groups"][group]))
+    lines += [
+        RULE,
+        table_row("Standard cells", cells),
+        table_row("SRAM macros (estimate)", macros),
+        RULE,
+        table_row("Block (estimate)", [cell + macro for cell, macro in zip(cells, macros)]),
+        "",
+        "The clock tree holds every cell on a clock net, clock gates included.",
+        "",
+        ratio_line,
+        "",
+    ]
+    path.write_text("\n".join(lines))
+
+
+def intervals_of(out):
+    log = out / "netlist.log"
+    if not log.exists():
+        return None
+    window = figures(log.read_text())
+    if any(key not in window for pair in INTERVALS.values() for key in pair):
+        return None
+    return window
 
 
 # ----------------------------------------------------------------------
@@ -111,10 +208,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--analysis", required=True, help="command line that runs a Tcl script in the layout tool")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--analysis-only", action="store_true",
                         help="judge the activity files already in --out, with no simulation")
+    parser.add_argument("--reports", help="folder of the interval reports; implies --analysis-only")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -122,24 +220,24 @@ def main():
     notes = []
     if args.netlist and not Path(args.netlist).name.startswith("final"):
         notes.append("placed netlist without clock tree")
-    if args.analysis_only:
-        saif = {name: out / f"{name}.saif" for name in INTERVALS}
+    saif = {name: out / f"{name}.saif" for name in INTERVALS}
+    if args.analysis_only or args.reports:
         missing = [str(path) for path in saif.values() if not path.exists()]
         if missing:
             print(f"POWER-RATIO FAIL no {', '.join(missing)}")
             return 1
     else:
         # Intervals from the RTL run, activity from the netlist run
+        for path in saif.values():
+            path.unlink(missing_ok=True)
         status, text, _ = run_bench([args.rtl_simulation, "+test=workload"], out / "rtl.log")
         window = figures(text)
         if status or not verdict(text).startswith("BENCH PASS") or any(
                 key not in window for pair in INTERVALS.values() for key in pair):
             print(f"POWER-RATIO FAIL the RTL workload gave no intervals ({verdict(text)}), see {out / 'rtl.log'}")
             return 1
-        saif = {name: out / f"{name}.saif" for name in INTERVALS}
         command = [args.netlist_simulation, "+test=workload"]
         for name, (start, end) in INTERVALS.items():
-            saif[name].unlink(missing_ok=True)
             command.append(f"+activity={saif[name]},{window[start]},{window[end]}")
         status, text, seconds = run_bench(command, out / "netlist.log")
         netlist_window = figures(text)
@@ -163,27 +261,45 @@ def main():
         for name, (start, end) in INTERVALS.items():
             print(f"{name:<5} interval  {window[start]} to {window[end]} ns")
 
-    with ThreadPoolExecutor(max_workers=max(1, args.threads // 2)) as pool:
-        results = dict(zip(INTERVALS, pool.map(lambda name: analyze(name, saif[name], args), INTERVALS)))
-    for name, (groups, summary) in results.items():
-        if groups is None:
+    work = Path(args.reports) / "analysis" if args.reports else out
+    work.mkdir(parents=True, exist_ok=True)
+    results = {}
+    for name in INTERVALS:
+        result, summary = analyze(name, saif[name], args, work)
+        if result is None:
             print(f"POWER-RATIO FAIL {summary}")
             return 1
-        print(f"{name:<5} standard cells {cell_power(groups):9.4f} mW  (sequential {groups.get('Sequential', 0):.4f}, "
-              f"combinational {groups.get('Combinational', 0):.4f}, clock {groups.get('Clock', 0):.4f})  "
-              f"macros {groups.get('Macro', 0):.4f} mW  {summary}")
+        results[name] = result
+        print(f"{name:<5} standard cells {cell_power(result):9.4f} mW  (clock tree {power(result, 'Clock'):.4f}, "
+              f"registers {power(result, 'Sequential'):.4f}, combinational {power(result, 'Combinational'):.4f})  "
+              f"SRAM {power(result, 'Macro'):.4f} mW  {summary}")
 
-    parasitics = results["load"][0]["parasitics"]
+    parasitics = results["load"]["setting"]["parasitics"]
     notes.insert(0, f"parasitics: {parasitics}")
-    if "placement" in parasitics or "placed" in " ".join(notes):
+    if "estimate" in parasitics or "placed" in " ".join(notes):
         notes.insert(0, "estimate")
-    notes.append("typical corner, macros with typical-only views left out")
-    load = cell_power(results["load"][0])
-    idle = cell_power(results["idle"][0])
+    notes.append("typical corner, SRAM macros with typical-only views left out")
+    load = cell_power(results["load"])
+    idle = cell_power(results["idle"])
     ratio = 100.0 * idle / load if load > 0 else float("inf")
     state = "PASS" if ratio <= RATIO_LIMIT else "FAIL"
-    print(f"POWER-RATIO {state} idle {idle:.4f} mW over full load {load:.4f} mW is {ratio:.2f} %, "
-          f"at most {RATIO_LIMIT:.0f} % ({', '.join(notes)})")
+    verdict_line = (f"POWER-RATIO {state} idle {idle:.4f} mW over full load {load:.4f} mW is {ratio:.2f} %, "
+                    f"at most {RATIO_LIMIT:.0f} % ({', '.join(notes)})")
+    print(verdict_line)
+
+    # The reports are written whatever the ratio; the check gives the verdict
+    if args.reports:
+        window = intervals_of(out)
+        if window is None:
+            print(f"POWER-RATIO FAIL no workload intervals in {out / 'netlist.log'}")
+            return 1
+        ratio_line = (f"Idle over full load, standard cells with the clock tree: {idle:.4f} / {load:.4f} mW\n"
+                      f"= {ratio:.2f} %, at most {RATIO_LIMIT:.0f} % (Design Specification, section 7): {state}")
+        for name in INTERVALS:
+            path = Path(args.reports) / f"{name}.rpt"
+            write_report(path, name, results[name], window, ratio_line, args)
+            print(f"wrote {path}")
+        return 0
     return 0 if state == "PASS" else 1
 
 

@@ -5,6 +5,7 @@
 
 import argparse
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -22,9 +23,10 @@ def chain_lengths(report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the scan shift bench on a built simulation")
+    parser = argparse.ArgumentParser(description="Run the scan shift bench and judge its output")
     parser.add_argument("--report", required=True, help="chain report of the stitch stage")
-    parser.add_argument("--simulation", required=True, help="built bench executable")
+    parser.add_argument("--simulation", required=True,
+                        help="command line that runs the bench; the chain lengths follow as plusargs")
     parser.add_argument("--log", required=True)
     args = parser.parse_args()
 
@@ -39,7 +41,7 @@ def main():
 
     plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
     with open(args.log, "w") as log:
-        run = subprocess.run([args.simulation, *plusargs], stdout=log, stderr=subprocess.STDOUT)
+        run = subprocess.run([*shlex.split(args.simulation), *plusargs], stdout=log, stderr=subprocess.STDOUT)
     text = Path(args.log).read_text()
     for line in text.splitlines():
         if line.startswith("chain "):

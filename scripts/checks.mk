@@ -10,9 +10,6 @@ KIT_LIB_DIR     = $(PLATFORM_DIR)/lib/NLDM
 CELL_MODELS    := $(CHECKS_DIR)/models/cells.v
 SRAM_MODELS    := $(sort $(wildcard sram/*.sv))
 BENCH_FILES    := tb/cse_tb_pkg.sv tb/cse_port_check.sv tb/cse_tb.sv
-OPENROAD       := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
-VERILATOR      := verilator --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
-                  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
 ifneq ($(filter-out 1 2 3 4,$(CHECK_THREADS)),)
 $(error CHECK_THREADS must be 1 to 4)
@@ -49,7 +46,7 @@ $(CELL_MODELS): scripts/liberty_models.py
 $(PLACED_NETLIST): $(FLOW_DIR)/$(PLACED_STAGE).def scripts/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	CHECK_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def CHECK_NETLIST=$@ \
-	  $(OPENROAD) scripts/write_netlist.tcl > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
+	  $(LAYOUT_BATCH) scripts/write_netlist.tcl > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Four-state check after reset
@@ -98,15 +95,12 @@ SCAN_DIR       ?= $(CHECKS_DIR)/scan
 SCAN_BENCH     := tests/scan/cse_scan_tb.sv
 
 .PHONY: check-scan check-scan-selftest
-check-scan: $(SCAN_DIR)/obj/Vcse_scan_tb $(SCAN_REPORT)
-	python3 scripts/check_scan.py --report $(SCAN_REPORT) --simulation $< --log $(SCAN_DIR)/scan.log
-
-$(SCAN_DIR)/obj/Vcse_scan_tb: $(CELL_MODELS) $(SCAN_NETLIST) $(SRAM_MODELS) $(SCAN_BENCH) scripts/sim_netlist.py
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST) $(SRAM_MODELS) $(SCAN_BENCH) $(SCAN_REPORT)
 	@mkdir -p $(SCAN_DIR)
-	python3 scripts/sim_netlist.py $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
-	$(VERILATOR) --binary --top-module cse_scan_tb -Mdir $(SCAN_DIR)/obj \
-	  $(CELL_MODELS) $(SCAN_DIR)/netlist.v $(SRAM_MODELS) $(SCAN_BENCH) > $(SCAN_DIR)/build.log 2>&1 \
-	  || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
+	@printf '%s\n' $(abspath $(SRAM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH)) \
+	  "-v $(abspath $(CELL_MODELS))" > $(SCAN_DIR)/scan.f
+	python3 scripts/check_scan.py --report $(SCAN_REPORT) --log $(SCAN_DIR)/scan.log \
+	  --simulation "$(call fourstate_sim,$(SCAN_DIR)/scan.f,cse_scan_tb)"
 
 # A copy of the netlist with one scan input cut from its chain must fail
 SCAN_FAULT     := $(CHECKS_DIR)/selftest/scan
@@ -124,39 +118,38 @@ check-scan-selftest: $(SCAN_NETLIST)
 
 POWER_DIR      ?= $(CHECKS_DIR)/power
 POWER_HARNESS  := scripts/power_activity.cpp
+POWER_ARGS      = --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/func.sdc \
+                  --analysis "$(LAYOUT_BATCH)"
 
-.PHONY: check-power-ratio check-power-ratio-analysis check-power-ratio-selftest
+.PHONY: check-power-ratio check-power-ratio-analysis check-power-ratio-selftest power-reports
 check-power-ratio: $(POWER_DIR)/rtl/Vcse_tb $(POWER_DIR)/netlist/Vcse_tb
 	python3 scripts/check_power_ratio.py --rtl-simulation $(POWER_DIR)/rtl/Vcse_tb \
-	  --netlist-simulation $(POWER_DIR)/netlist/Vcse_tb --netlist $(POWER_NETLIST) \
-	  --def $(POWER_DIR)/netlist/layout.def $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/func.sdc \
-	  --out $(POWER_DIR) --threads $(CHECK_THREADS)
+	  --netlist-simulation $(POWER_DIR)/netlist/Vcse_tb --def $(POWER_DIR)/netlist/layout.def $(POWER_ARGS) \
+	  --out $(POWER_DIR)
 
 # The RTL run gives the intervals before the netlist run opens its activity files
 $(POWER_DIR)/rtl/Vcse_tb: $(CELL_MODELS) $(RTL_ORDERED) $(SRAM_MODELS) $(BENCH_FILES)
-	@mkdir -p $(dir $@)
-	$(VERILATOR) --binary --top-module cse_tb -Mdir $(dir $@) $^ > $(dir $@)build.log 2>&1 \
-	  || { tail -n 20 $(dir $@)build.log; exit 1; }
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	$(call build_power_rtl,$(dir $@),$^) > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
 
-# SAIF needs --trace-underscore, or the netlist's numbered nets are left out.
 # The DEF is copied with the netlist, so that a layout run in between cannot
-# give the activity to another layout's nets.
-$(POWER_DIR)/netlist/Vcse_tb: $(CELL_MODELS) $(POWER_NETLIST) $(POWER_DEF) $(SRAM_MODELS) $(BENCH_FILES) \
+# give the activity to another layout's nets. Content stamps rebuild the
+# bench also for an older layout named in their place.
+$(POWER_DIR)/netlist/Vcse_tb: $(CELL_MODELS) $(call stamp,$(POWER_NETLIST) $(POWER_DEF)) $(SRAM_MODELS) $(BENCH_FILES) \
                               $(POWER_HARNESS) scripts/sim_netlist.py
-	@mkdir -p $(dir $@)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
 	python3 scripts/sim_netlist.py $(POWER_NETLIST) $(dir $@)netlist.v
 	cp $(POWER_DEF) $(dir $@)layout.def
-	$(VERILATOR) --cc --exe --build -O3 --trace-saif --trace-underscore --trace-depth 2 \
-	  --top-module cse_tb -Mdir $(dir $@) $(CELL_MODELS) $(dir $@)netlist.v $(SRAM_MODELS) $(BENCH_FILES) \
-	  $(POWER_HARNESS) > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+	$(call build_power_netlist,$(dir $@),$(CELL_MODELS) $(dir $@)netlist.v $(SRAM_MODELS) $(BENCH_FILES) $(POWER_HARNESS)) \
+	  > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
 
 # The activity files of the last run judged again, with no simulation
-check-power-ratio-analysis: $(POWER_DIR)/load.saif
-	python3 scripts/check_power_ratio.py --analysis-only --out $(POWER_DIR) --netlist $(POWER_NETLIST) \
-	  --def $(CHECKS_DIR)/power/netlist/layout.def $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/func.sdc \
-	  --threads $(CHECK_THREADS)
+check-power-ratio-analysis:
+	python3 scripts/check_power_ratio.py --analysis-only --out $(POWER_DIR) \
+	  --def $(CHECKS_DIR)/power/netlist/layout.def $(POWER_ARGS)
 
-# The idle interval judged with the load interval's activity must fail
+# The idle interval judged with the load interval's activity must fail,
+# and so must parasitics that leave the timer without wires
 POWER_FAULT    := $(CHECKS_DIR)/selftest/power
 check-power-ratio-selftest: $(POWER_DIR)/load.saif
 	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)
@@ -166,10 +159,33 @@ check-power-ratio-selftest: $(POWER_DIR)/load.saif
 	@grep -h "^POWER-RATIO" $(POWER_FAULT)/check.log
 	@grep -q "^POWER-RATIO FAIL idle" $(POWER_FAULT)/check.log
 	@echo "SELFTEST PASS check-power-ratio fails with the load interval's activity in the idle interval"
+	python3 tests/faults/power_no_parasitics.py $(POWER_DIR) $(POWER_FAULT)/wires
+	@if $(MAKE) --no-print-directory check-power-ratio-analysis POWER_DIR=$(POWER_FAULT)/wires \
+	    POWER_SPEF=$(POWER_FAULT)/wires/parasitics.spef > $(POWER_FAULT)/wires/check.log 2>&1; then \
+	  cat $(POWER_FAULT)/wires/check.log; echo "SELFTEST FAIL check-power-ratio passed without wire parasitics"; exit 1; fi
+	@grep -h "^POWER-RATIO" $(POWER_FAULT)/wires/check.log
+	@grep -q "^POWER-RATIO FAIL .* net drivers have no parasitics" $(POWER_FAULT)/wires/check.log
+	@echo "SELFTEST PASS check-power-ratio fails when the timer sees no wires"
 
-# The activity comes from the check itself, whatever its verdict
-$(POWER_DIR)/load.saif:
-	$(MAKE) --no-print-directory check-power-ratio || test -f $@
+# The activity comes from the check itself, whatever its verdict, and is
+# made again only behind a new build of either bench
+$(POWER_DIR)/load.saif $(POWER_DIR)/idle.saif &: $(POWER_DIR)/rtl/Vcse_tb $(POWER_DIR)/netlist/Vcse_tb
+	$(MAKE) --no-print-directory check-power-ratio || test -f $(POWER_DIR)/load.saif -a -f $(POWER_DIR)/idle.saif
+
+# ----------------------------------------------------------------------
+# Power reports of both intervals
+# ----------------------------------------------------------------------
+
+# Written from the check's activity files whatever the ratio, which
+# check-power-ratio judges
+POWER_REPORT_DIR ?= $(BUILD)/power
+POWER_REPORTS    := $(POWER_REPORT_DIR)/idle.rpt $(POWER_REPORT_DIR)/load.rpt
+
+power-reports: $(POWER_REPORTS)
+
+$(POWER_REPORTS) &: $(POWER_DIR)/load.saif $(POWER_DIR)/idle.saif scripts/check_power_ratio.py scripts/report_power.tcl
+	python3 scripts/check_power_ratio.py --reports $(POWER_REPORT_DIR) --out $(POWER_DIR) \
+	  --def $(POWER_DIR)/netlist/layout.def $(POWER_ARGS)
 
 # ----------------------------------------------------------------------
 # SLVT share, cell count, utilization and clock tree
@@ -180,11 +196,11 @@ SLVT_DIR       ?= $(CHECKS_DIR)/slvt
 .PHONY: check-slvt check-slvt-selftest
 check-slvt:
 	@mkdir -p $(SLVT_DIR)
-	@START_DEF=$(START_DEF) $(OPENROAD) scripts/check_slvt.tcl > $(SLVT_DIR)/start.log 2>&1 \
+	@START_DEF=$(START_DEF) $(LAYOUT_BATCH) scripts/check_slvt.tcl > $(SLVT_DIR)/start.log 2>&1 \
 	  && grep -h "^start utilization" $(SLVT_DIR)/start.log || echo "start utilization  not measured, see $(SLVT_DIR)/start.log"
 	@CHECK_DEF=$(SLVT_DEF) CHECK_SDC=constraints/func.sdc $(if $(SLVT_SPEF),CHECK_SPEF=$(SLVT_SPEF)) \
-	  $(OPENROAD) scripts/check_slvt.tcl > $(SLVT_DIR)/slvt.log 2>&1 || true
-	@grep -v -E "^(\[INFO|\[WARNING|OpenROAD|Features|This program|license|Copyright|$$)" $(SLVT_DIR)/slvt.log
+	  $(LAYOUT_BATCH) scripts/check_slvt.tcl > $(SLVT_DIR)/slvt.log 2>&1 || true
+	@$(call layout_output,$(SLVT_DIR)/slvt.log)
 	@grep -q "^SLVT PASS" $(SLVT_DIR)/slvt.log
 
 # A copy of the database with a third of its cells turned to SLVT must fail

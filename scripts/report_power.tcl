@@ -25,6 +25,7 @@ foreach vt {LVT SLVT} {
 }
 # The macros have a typical view only
 foreach macro $macro_names { read_liberty $lib_dir/$macro.lib }
+puts "corner: typical, TT cells at 0.70 V and 25 C, typical SRAM views"
 
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
@@ -37,18 +38,28 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+
+# Extraction alone leaves the timer without wires, so the result goes
+# through a SPEF file that the timer reads back.
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   puts "parasitics: SPEF [file tail $::env(POWER_SPEF)]"
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  puts "parasitics: extracted from the routed DEF"
+  set spef_file $out_dir/extracted.[pid].spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+  puts "parasitics: extracted from the routed DEF with the kit's rules"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
   puts "parasitics: placement estimate"
 }
+
+report_parasitic_annotation
+puts "nets: [llength [get_nets *]]"
 
 # ----------------------------------------------------------------------
 # One report per interval

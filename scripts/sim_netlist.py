@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# sim_netlist.py    Netlist copy that the simulator can compile
+# sim_netlist.py    Netlist copy without instance and net name clashes
 # ----------------------------------------------------------------------
 
 import re
 import sys
 from pathlib import Path
 
-# The simulator refuses an instance that shares its name with a net, as
-# the layout's clock buffers do (sram_clock_0 drives net sram_clock_0).
-# Such instances get a suffix; nets and ports keep their names.
+# Verilator refuses an instance that shares its name with a net, as the
+# layout's clock buffers do (sram_clock_0 drives net sram_clock_0), and
+# the simulator warns of it. Such instances get a suffix, so that the
+# copy builds in both; nets and ports keep their names.
 source, target = sys.argv[1], sys.argv[2]
 text = Path(source).read_text()
 nets = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\S+?)\s*;", text, re.M))
