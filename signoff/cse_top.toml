@@ -135,3 +135,70 @@ reason = "test mode pin, held for the whole of a test"
 
 [power]
 mode = "func"
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# Each own check on its planted bad input, in a copy of the project and
+# its build. The two checks of the placed design name its database as old
+# (-o), so that make never starts a layout stage in the copy. needs lists
+# the built files over 1 MB that a command reads, which a copy of a build
+# over 3 GB otherwise leaves out.
+
+# Reset X check
+[[fault]]
+name    = "xcheck_tvalid_no_reset"
+patch   = "tests/faults/xcheck_tvalid_no_reset.patch"
+command = "make check-xcheck-rtl"
+says    = "XCHECK FAIL rtl:"
+
+# Scan shift
+[[fault]]
+name    = "scan_broken_link"
+build   = "python3 tests/faults/scan_broken_link.py build/flow/final.v build/flow/scan_chains.rpt build/flow/final.v"
+command = "make check-scan"
+says    = "SCAN FAIL 1 of 16 chains"
+needs   = ["build/flow/final.v"]
+
+# Idle to full-load power ratio. The analysis judges the activity files of
+# the last make check-power-ratio, because its netlist simulation takes
+# about 25 minutes.
+[[fault]]
+name    = "power_busy_idle"
+build   = "python3 tests/faults/power_busy_idle.py build/checks/power build/checks/power"
+command = "make check-power-ratio-analysis"
+says    = "POWER-RATIO FAIL idle"
+needs   = ["build/flow/final.v", "build/checks/power/load.saif", "build/checks/power/idle.saif",
+           "build/checks/power/netlist/layout.def"]
+
+# SLVT share
+[[fault]]
+name    = "slvt_overuse"
+build   = "python3 tests/faults/slvt_overuse.py build/flow/final.def build/flow/final.def"
+command = "make check-slvt"
+says    = "at most 28 %)  FAIL"
+needs   = ["build/flow/final.def", "build/flow/3_scan_swap.def"]
+
+# Floorplan and scan targets of the placed design
+[[fault]]
+name    = "floorplan_macro_turned"
+build   = "python3 tests/faults/floorplan_macro_turned.py build/flow/7_detail_place.def build/flow/7_detail_place.def"
+command = "make check-floorplan -o build/flow/7_detail_place.odb"
+says    = "FAIL  orientation"
+needs   = ["build/flow/7_detail_place.def", "build/flow/3_scan_swap.def"]
+
+# Equivalence of the placed netlist, with smp_tready inverted
+[[fault]]
+name    = "equivalence_inverted_output"
+build   = "python3 scripts/edit_netlist.py --in build/flow/7_detail_place.v --out build/flow/7_detail_place.v --invert-output smp_tready"
+command = "make equivalence THREADS=4 -o build/flow/7_detail_place.odb"
+says    = "smp_tready"
+needs   = ["build/flow/7_detail_place.v", "build/synth/stages/*"]
+
+# Lockup latch behind a synchronizer's first stage, against the stitch rule
+[[fault]]
+name  = "lockup_behind_stage1"
+build = "python3 tests/faults/lockup_behind_stage1.py build/flow/final.def build/flow/final.def"
+fails = "crossings"
+needs = ["build/flow/final.def"]

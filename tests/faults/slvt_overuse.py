@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 source, target = sys.argv[1], sys.argv[2]
-platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 lef = Path(platform) / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef"
 slvt_cells = set(re.findall(r"^MACRO (\S+)", lef.read_text(), re.M))
 
