@@ -12,7 +12,12 @@ read_modes
 # Fill
 # ----------------------------------------------------------------------
 
-# Every gap in every row is filled; the taps stay where they are
+# Every gap in every row is filled; the taps stay where they are. The
+# density strips beside the pin edges only guide placement, and fill
+# would leave them empty and cut the rows' wells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
