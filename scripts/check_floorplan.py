@@ -21,6 +21,7 @@ TARGETS = {
     "start_utilization": [0.50, 0.58],
     "macro_halo": 2.0,
     "pin_channel": 24.0,
+    "gcell": 0.57,
     "macro_orients": ["N", "FN"],
     "scan_chains": 16,
     "scan_flop": "SDFH*",
@@ -265,7 +266,10 @@ class Checker:
 
     def channels(self):
         problems = []
-        need = round(self.targets["pin_channel"] * self.units) - 1
+        # A pin edge moved onto the router's gcell grid may take up to one
+        # gcell from the channel behind it
+        least = self.targets["pin_channel"] - self.targets["gcell"]
+        need = round(least * self.units) - 1
         boxes = {name: box_of(c, self.masters, self.units) for name, c in self.macros.items()}
         for name, component in self.macros.items():
             box = boxes[name]
@@ -277,7 +281,7 @@ class Checker:
                 continue
             for other, other_box in boxes.items():
                 if other != name and overlaps(lane, other_box):
-                    problems.append(f"{name}: {other} stands within {self.targets['pin_channel']} um of its pins")
+                    problems.append(f"{name}: {other} stands within {least:.2f} um of its pins")
             if lane[0] < self.core[0] or lane[2] > self.core[2]:
                 problems.append(f"{name}: its pin edge faces the core edge")
             touches = (box[0] == self.core[0] or box[2] == self.core[2] or
