@@ -160,13 +160,18 @@ early: $(FLOW_DIR)/7_detail_place.odb
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every stage from the RTL to the GDS, then the whole sign-off run. Run
-# one at a time; it takes about half an hour. SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv, which the record check reads.
+# Every stage from the RTL to the GDS, the hand-off views and the own
+# checks, then the whole sign-off run. Run one at a time; it takes about
+# an hour and a half. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv, which the record check reads.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-timing
-signoff: $(FLOW_DIR)/final.gds
+# The own checks run first, since the sign-off's planted faults judge
+# their results
+.PHONY: signoff signoff-timing own-checks
+own-checks: checks check-floorplan equivalence power-reports
+
+signoff: $(FLOW_DIR)/final.gds views own-checks
 	signoff run signoff/cse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Slack and electrical checks alone, between layouts
@@ -221,3 +226,4 @@ test:
 # ----------------------------------------------------------------------
 
 -include scripts/checks.mk
+include flow/views.mk

@@ -202,3 +202,17 @@ name  = "lockup_behind_stage1"
 build = "python3 tests/faults/lockup_behind_stage1.py build/flow/final.def build/flow/final.def"
 fails = "crossings"
 needs = ["build/flow/final.def"]
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The committed abstract and timing models, against those that make views
+# writes from the final layout
+[[rebuilt]]
+committed = "views/cse_top.lef"
+built     = "build/views/cse_top.lef"
+
+[[rebuilt]]
+committed = "views/cse_top_*.lib"
+built     = "build/views/cse_top_*.lib"

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# views.mk    Hand-off views of cse_top from the final layout
+# ----------------------------------------------------------------------
+
+VIEWS_DIR    ?= $(BUILD)/views
+VIEWS_WORK   := $(VIEWS_DIR)/work
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+STA          := sta -exit -no_init -threads $(THREADS)
+
+export VIEWS_DIR
+
+VIEW_FILES  := cse_top.gds cse_top.lef cse_top.v cse_top_physical.v \
+               $(foreach corner,$(VIEW_CORNERS),cse_top_$(corner).lib cse_top_$(corner).spef \
+                 $(foreach mode,$(VIEW_MODES),cse_top_$(mode)_$(corner).sdc))
+VIEW_CHECKS := lef $(foreach corner,$(VIEW_CORNERS),model_$(corner) $(foreach mode,$(VIEW_MODES),sdc_$(mode)_$(corner)))
+
+# The views read the final layout as it stands and never start a layout
+# stage. final.def is written with the final database and stands for it.
+VIEW_LAYOUT := $(call stamp,$(FLOW_DIR)/final.def flow/settings.tcl flow/common.tcl flow/views_common.tcl)
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+.PHONY: views
+views: $(VIEWS_DIR)/SHA256SUMS
+	@cd $(VIEWS_DIR) && du -h --apparent-size $(VIEW_FILES)
+
+$(VIEWS_DIR)/SHA256SUMS: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(foreach check,$(VIEW_CHECKS),$(VIEWS_WORK)/$(check).ok)
+	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
+
+# The kit has no layout of the SRAMs. The merge keeps their three masters
+# as empty cells, so the GDS holds their placements and the wires to their
+# pins but nothing inside their outlines. The copy has its dates cleared.
+$(VIEWS_DIR)/cse_top.gds: $(VIEW_LAYOUT) $(call stamp,flow/views_gds.tcl)
+	@mkdir -p $(VIEWS_DIR)
+	@test $(FLOW_DIR)/final.gds -nt $(FLOW_DIR)/final.def || { echo "views: $(FLOW_DIR)/final.gds is older than the final layout"; exit 1; }
+	tclsh flow/views_gds.tcl $(FLOW_DIR)/final.gds $@
+
+$(VIEWS_DIR)/cse_top.lef $(VIEWS_DIR)/cse_top.v $(VIEWS_DIR)/cse_top_physical.v &: $(VIEW_LAYOUT) $(call stamp,flow/views_abstract.tcl)
+	@mkdir -p $(VIEWS_WORK)
+	$(call run_layout,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log) || { tail -n 30 $(VIEWS_WORK)/abstract.log; exit 1; }
+	$(call check_layout_log,$(VIEWS_WORK)/abstract.log)
+	@grep -h "^views" $(VIEWS_WORK)/abstract.log
+
+# One session a corner
+$(VIEWS_DIR)/cse_top_%.lib $(VIEWS_DIR)/cse_top_%.spef: $(VIEW_LAYOUT) $(call stamp,flow/views_model.tcl constraints/func.sdc)
+	@mkdir -p $(VIEWS_WORK)
+	VIEWS_CORNER=$* $(call run_layout,flow/views_model.tcl,$(VIEWS_WORK)/model_$*.log) || { tail -n 30 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	$(call check_layout_log,$(VIEWS_WORK)/model_$*.log)
+	@grep -h "^views" $(VIEWS_WORK)/model_$*.log
+
+# One session a mode and corner; the stem is MODE_CORNER
+$(VIEWS_DIR)/cse_top_%.sdc: $(VIEW_LAYOUT) $(call stamp,flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc)
+	@mkdir -p $(VIEWS_WORK)
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(call run_layout,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log) || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+	$(call check_layout_log,$(VIEWS_WORK)/sdc_$*.log)
+	@grep -h "^views" $(VIEWS_WORK)/sdc_$*.log
+
+# The abstract and the models are committed, and sign-off proves the
+# committed ones equal to those just built
+COMMITTED_VIEWS := cse_top.lef $(foreach corner,$(VIEW_CORNERS),cse_top_$(corner).lib)
+
+.PHONY: views-copy
+views-copy: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# ----------------------------------------------------------------------
+# Read-back checks
+# ----------------------------------------------------------------------
+
+$(VIEWS_WORK)/lef.ok: $(VIEWS_DIR)/cse_top.lef $(call stamp,flow/views_check_lef.tcl)
+	$(call run_layout,flow/views_check_lef.tcl,$(VIEWS_WORK)/lef_check.log) || { tail -n 30 $(VIEWS_WORK)/lef_check.log; exit 1; }
+	@grep -h "^views" $(VIEWS_WORK)/lef_check.log
+	@touch $@
+
+# The model as a cell of a top, timed with the functional constraints
+$(VIEWS_WORK)/model_%.ok: $(VIEWS_DIR)/cse_top_%.lib $(VIEWS_DIR)/cse_top_func_%.sdc $(VIEWS_DIR)/cse_top.v \
+                          $(call stamp,flow/views_check_model.tcl)
+	VIEWS_CORNER=$* $(STA) flow/views_check_model.tcl > $(VIEWS_WORK)/model_$*.check.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_WORK)/model_$*.check.log; exit 1; }
+	@grep -h "^views" $(VIEWS_WORK)/model_$*.check.log
+	@touch $@
+
+# Each stand-alone file on the final netlist with its corner's parasitics
+$(VIEWS_WORK)/sdc_%.ok: $(VIEWS_DIR)/cse_top_%.sdc $(VIEWS_DIR)/cse_top.v $(VIEWS_DIR)/cse_top_ss.spef \
+                        $(VIEWS_DIR)/cse_top_tt.spef $(VIEWS_DIR)/cse_top_ff.spef $(call stamp,flow/views_check_sdc.tcl)
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(STA) flow/views_check_sdc.tcl > $(VIEWS_WORK)/sdc_$*.check.log 2>&1 || { tail -n 30 $(VIEWS_WORK)/sdc_$*.check.log; exit 1; }
+	@grep -h "^views" $(VIEWS_WORK)/sdc_$*.check.log
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# Each read-back check on a damaged copy must fail, and name the damage:
+# clk_core moved to M3 in the abstract, the slow model without the
+# latest insertion delay of clk_core, and the slow functional
+# constraints with smp_tready misspelt
+VIEWS_FAULTS := $(VIEWS_WORK)/faults
+
+.PHONY: views-selftest
+views-selftest: views
+	rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
+	cd $(VIEWS_FAULTS) && for file in $(VIEW_FILES); do ln -s ../../$$file $$file; done
+	rm $(VIEWS_FAULTS)/cse_top.lef $(VIEWS_FAULTS)/cse_top_ss.lib $(VIEWS_FAULTS)/cse_top_func_ss.sdc
+	sed '/PIN clk_core/,/END clk_core/s/LAYER M4/LAYER M3/' $(VIEWS_DIR)/cse_top.lef > $(VIEWS_FAULTS)/cse_top.lef
+	sed '0,/timing_type : max_clock_tree_path;/s//timing_type : min_clock_tree_path;/' $(VIEWS_DIR)/cse_top_ss.lib > $(VIEWS_FAULTS)/cse_top_ss.lib
+	sed 's/get_ports smp_tready/get_ports smp_treddy/' $(VIEWS_DIR)/cse_top_func_ss.sdc > $(VIEWS_FAULTS)/cse_top_func_ss.sdc
+	! VIEWS_LEF=$(VIEWS_FAULTS)/cse_top.lef $(call run_layout,flow/views_check_lef.tcl,$(VIEWS_FAULTS)/lef.log)
+	grep -h "views lef: clk_core has M3" $(VIEWS_FAULTS)/lef.log
+	! VIEWS_SOURCE=$(VIEWS_FAULTS) VIEWS_CORNER=ss $(STA) flow/views_check_model.tcl > $(VIEWS_FAULTS)/model.log 2>&1
+	grep -h "views ss model: clk_core has no max clock tree path arc" $(VIEWS_FAULTS)/model.log
+	! VIEWS_SOURCE=$(VIEWS_FAULTS) VIEWS_CORNER=ss VIEWS_MODE=func $(STA) flow/views_check_sdc.tcl > $(VIEWS_FAULTS)/func.log 2>&1
+	grep -h "views ss func: .*'smp_treddy' not found" $(VIEWS_FAULTS)/func.log
+	@echo "views-selftest: the three damaged views were found"
