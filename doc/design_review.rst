@@ -19,7 +19,9 @@ Specification and the Interface Specification.
 Each finding below names its covering test or run. A finding whose cover
 has not yet run and passed is marked open. Run r06 is the routed layout of
 commit 3b40db0 with its whole sign-off run, whose bench, floorplan check
-and timing items are the covers named here.
+and timing items are the covers named here. Run r07 built the same RTL
+with the flow that closes R12, and its whole sign-off run passed the same
+covers.
 
 2. First Review
 ===============
@@ -105,9 +107,9 @@ The findings of the first review are listed below.
    * - R12
      - A 50 ps SRAM clock lead fails hold at the fast corner.
      - medium
-     - The lead is sized at the fast corner to at least 40 ps.
-     - Fast-corner hold into every SRAM pin in the first routed sign-off run.
-     - partly open: hold met in r06; three leads under 40 ps
+     - The SRAM gate copies take their clock from the root buffer's net, and the ECO stage stops below 40 ps of lead or 5 ps of hold on the routed extraction.
+     - Fast-corner hold into every SRAM pin in the routed sign-off run; the leads on the final extraction.
+     - closed: leads 53.1 to 101.7 ps at FF and hold met with its guard band in r07
    * - R13
      - North pins above the reference macros cannot be registered next to their pins.
      - medium

@@ -199,8 +199,8 @@ area is computed below.
 The core area is therefore 19,309 um2 plus the standard-cell area divided
 by 0.54, on a rectangle of width to height 4:3. The sign-off figure
 utilisation_pct counts macros and cells over the whole core, and it is
-reported beside the specification's figure. The outline is recomputed from
-the synthesized area and fixed at RTL freeze.
+reported beside the specification's figure. The outline was computed this
+way from the synthesized area once, at RTL freeze, and is fixed since.
 
 The frozen netlist of commit 3b40db0 gives the outline below. The core
 height is rounded up to steps of 2.16 um, which is eight rows and also 45
@@ -220,6 +220,17 @@ core on every side.
    Standard-cell area after the scan swap          7,947 um2
    Starting utilization                            53.9%
    ==============================================  ======================
+
+The die, the core margin and the utilization band below are numbers in the
+layout settings, so a new synthesis never moves the outline. The floorplan
+stage reports the starting utilization of the netlist that it places and
+stops when it leaves the band of 50% to 58%. The band lets the netlist
+change by about 7% either way. Below 50% the frozen outline holds area that
+the specification's size estimate does not need. Above 58% the tree, scan
+and repair cells, which added 15% to the cell area in run r07 (7,947 to
+9,164 um2), would fill the free core beyond the 0.64 placement density. The
+floorplan check of every landing holds the die and the core to the frozen
+outline.
 
 
 6.2 Regions
@@ -247,6 +258,51 @@ beside a macro get no tap cells, so macros are flush with the core edges.
                    holding its pair's load registers and slice selects
    North-east      packet FIFOs, decoder, registers, sequencer, sort and ambiguity control
    ==============  =============================================================================
+
+Every macro pin leaves on M4, one pin on each M4 track over most of a pin
+edge. Two rules keep that edge routable. A strip of 2.16 um beyond each pin
+edge's halo is given a 50% density limit, which the placer treats as a
+keep-out, so the strip is left to the pin wires and filled only by fill
+cells. Each macro that is not flush with the core edge also moves away
+from its channel until its pin edge lies on a line of the router's
+0.57 um gcell grid, since a gcell that the edge cuts loses the M4 tracks
+under the macro. The move may take up to one gcell from the channel behind
+the macro, so every pin edge keeps at least 23.43 um of channel (the map
+channels keep 23.75 um and more). Global routing must end with no gcell
+edge over its derated capacity.
+
+The correlator array has no region or fence. The placement picture of run
+r07 below shows it as one block in the west half of the core,
+from the first reference channel down into the channel between the capture
+macros and map 0, and about half of it lies in the middle band. A spine
+along the band would not fit, because the array's cells at the 0.64
+placement density need about 80% of the band. Its fanouts are short and
+point to point, since the array is systolic. On the final layout of run
+r06 the sample and reference nets into its edge were at most 25 um and
+43 um long (median 3 um and 5 um), and the worst setup paths by class were
+as follows.
+
+.. table:: Worst setup slack by path class, func mode at SS, run r06
+
+   ==============================  ============
+   Path class                      Slack (ps)
+   ==============================  ============
+   Array MAC products              +107.6
+   Sort combining                  +107.7
+   Array MAC accumulation          +115.1
+   Map accumulation loop           +125.0
+   SRAM write                      +425.0
+   SRAM read                       +520.0
+   ==============================  ============
+
+The worst MAC path is 14 gates deep with under 1 ps of wire delay per
+stage, so the limit is logic depth and not placement, and no region is
+needed.
+
+.. figure:: placement.png
+   :width: 100%
+
+   Placement of run r07, standard cells shaded by unit
 
 The sample port and clk_core enter on the west edge beside the middle band.
 The packet port and clk_fab enter on the north edge above the north-east
@@ -278,9 +334,26 @@ The SRAM clock pins are fed from a branch that reaches them ahead of their
 registers, so that the macros' 50 ps input hold is met without chains of
 hold buffers. The SRAM views are typical only, so the hold applies at the
 fast corner too, where clock buffers run at about 0.6 of their slow delay.
-The lead is therefore sized at the fast corner to at least 40 ps, which is
-65 to 70 ps at the slow corner, where the SRAM setup paths keep about
-750 ps. The register tree is built with a skew bound.
+The lead must be at least 40 ps at the fast corner on the final
+extraction. Each unit's SRAMs hang on a copy of its clock gate, which takes
+its clock from the root buffer's net, above the levels that feed the unit
+gates, and drives each SRAM over a single wide wire. The routed leads are
+53 to 101 ps at the fast corner and 136 to 203 ps at the slow corner (run
+r07), and setup into the macros keeps at least 360 ps. The cost of a long
+lead is hold on the read data of the map banks, whose registers sit close
+behind the macros: their read buses carry hold buffers where the lead
+exceeds about 50 ps. The register tree is built with a skew bound.
+
+Hold is repaired three times: after the tree and after global routing, on
+global-route parasitics with a 10 ps margin, and in the ECO stage on the
+routed layout's own extraction. Global-route parasitics read the register
+trees about 20 ps slower than the extraction does, which hid misses there
+in run r06. The ECO stage repairs to a 10 ps guard band on the extraction
+and stops the flow where any scene keeps less than 5 ps of hold or any
+SRAM less than 40 ps of lead. The guard band covers about 2 ps between the
+flow's extraction and sign-off's (run r06: 2.0 ps against 0.03 ps at the
+same endpoint) and 3 ps allowed for a rebuild whose placement differs, on
+top of the 5 ps that sign-off must show.
 
 The block searches for about 2% of each half-frame, so idle power
 dominates. Idle means that the packet port is alive and no search is

@@ -7,3 +7,9 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-20,r04-gate-copies,final and whole sign-off,39.5,0.0,3.0,1,0,8718.3,49195
 2026-12-20,r05-stitch-order,final (not signed off),34.7,0.0,-6.4,1,0,8777.5,49583
 2026-12-20,r06-new-synthesis,final and whole sign-off (PASS),107.6,0.0,2.0,2,0,8769.0,49277
+2026-12-20,r07a-lead-tap (trial),routed repair (stopped),not timed,not timed,not timed,2,not run,9037.5,53025
+2026-12-20,r07b-root-tap (trial),routed repair (flow figures),109.3,0.0,11.2,2,not run,9158.7,54027
+2026-12-20,r07c-full-rounds (trial),final and whole sign-off (FAIL: lvs wells; faults),116.2,0.0,10.9,0,0,9164.0,53997
+2026-12-20,r07d-maps-west (trial),global route (stopped),not timed,not timed,not timed,2,not run,not counted,not counted
+2026-12-20,r07e-corridor (trial),global route (stopped),not timed,not timed,not timed,3,not run,not counted,not counted
+2026-12-20,r07-closure,final and whole sign-off (PASS),116.2,0.0,10.9,0,0,9164.0,53997
