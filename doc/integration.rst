@@ -1,0 +1,423 @@
+.. ----------------------------------------------------------------------
+.. integration.rst    Placement and hook-up of the cse_top macro
+.. ----------------------------------------------------------------------
+
+======================================
+Echizen-CSE Integration Notes
+======================================
+
+1. Design
+=========
+
+``cse_top`` is delivered as one flat hard macro on ASAP7. It is signed off
+at the slow corner (SS, 0.63 V, 100 C) with clk_core at 1.0 GHz and
+clk_fab at 500 MHz, in functional mode and in scan shift mode. A top sees
+a cell of class BLOCK with its signal pins on the west, north and south
+edges, its supply pins on M9 and every routing layer below M9 closed. The
+timing model, the parasitics and the stand-alone constraints are given at
+the slow, typical and fast corners of the kit.
+
+The ports, registers and packets are specified in the Echizen-CSE
+Interface Specification, and the floorplan, clocking and test structure
+in the Echizen-CSE Design Specification. Every figure below was read from
+the views and reports of run r07, the current layout, unless a table
+names another source.
+
+2. Outline and Pins
+===================
+
+2.1 Outline
+-----------
+
+The die is 215.244 x 162.000 um, with its origin at the lower left corner,
+which is also the origin of the abstract (``FOREIGN cse_top 0 0``). The
+core is 213.084 x 159.840 um and lies 1.08 um inside the die on every
+side.
+
+The west-edge pins are on M4, which runs horizontally, and the north and
+south pins on M5, which runs vertically. The block may therefore be placed
+R0, MX, MY or R180. A quarter turn puts each pin on a layer that runs
+along its edge, and is not allowed.
+
+2.2 Signal pins
+---------------
+
+The signal pins are listed below by edge and bus, from the abstract. The
+position is the pin centre along its edge, y on the west edge and x on
+the north and south edges, in um from the die origin.
+
+.. table:: Signal pins by edge
+
+   =====  ===================  ===  =====  =====  ========  ========
+   Edge   Port                 Dir  Pins   Layer  From      To
+   =====  ===================  ===  =====  =====  ========  ========
+   West   smp_hf_strobe        in   1      M4     87.588    87.588
+   West   smp_tdata[47:0]      in   48     M4     87.684    92.196
+   West   smp_tvalid           in   1      M4     94.404    94.404
+   West   smp_tready           out  1      M4     95.172    95.172
+   West   clk_core             in   1      M4     111.972   111.972
+   West   rst_core_n           in   1      M4     112.068   112.068
+   North  pkt_in_tdata[63:0]   in   64     M5     133.932   149.004
+   North  pkt_in_tlast         in   1      M5     151.308   151.308
+   North  clk_fab              in   1      M5     188.652   188.652
+   North  rst_fab_n            in   1      M5     189.612   189.612
+   North  pkt_in_tvalid        in   1      M5     190.764   190.764
+   North  pkt_in_tready        out  1      M5     191.052   191.052
+   North  pkt_out_tvalid       out  1      M5     194.124   194.124
+   North  pkt_out_tready       in   1      M5     194.220   194.220
+   North  pkt_out_tlast        out  1      M5     194.316   194.316
+   North  pkt_out_tdata[63:0]  out  64     M5     195.276   209.580
+   South  scan_in[15:0]        in   16     M5     19.884    64.428
+   South  scan_out[15:0]       out  16     M5     55.212    57.228
+   South  scan_mode            in   1      M5     64.524    64.524
+   South  scan_en              in   1      M5     64.620    64.620
+   =====  ===================  ===  =====  =====  ========  ========
+
+The edges carry 53, 136 and 34 pins, and the east edge has none. Every
+pin is a rectangle of 0.024 x 0.084 um that reaches 0.084 um into the
+die, and neighbouring pins are at least 0.096 um apart, centre to centre.
+Bits of a bus are not in order along the edge, since the pins were placed
+next to their registers, so a top must take each position from the
+abstract.
+
+3. Supply and Layers
+====================
+
+3.1 Supply pins
+---------------
+
+VDD and VSS are each ten straps on M9, 1.6 um wide and running the full
+core height from y = 1.071 to 160.929 um. They come in pairs that repeat
+every 21.6 um, with VSS to the left and 2.0 um of space between the two.
+The left edges of the straps are given below.
+
+.. table:: Supply pins on M9
+
+   =====  =============================  =========================
+   Net    Left edge of strap k (um)      Straps
+   =====  =============================  =========================
+   VSS    3.28 + 21.6 k                  k = 0 to 9, up to 197.68
+   VDD    6.88 + 21.6 k                  k = 0 to 9, up to 201.28
+   =====  =============================  =========================
+
+A top must connect every strap, because the drop inside the block was
+analyzed with all twenty fed (section 7). It can lay its own M9 straps
+over the pins or run Pad-layer straps across them with V9 vias. The block
+has no other supply pin, and its SRAMs take their supply from the block's
+own grid.
+
+3.2 Layers
+----------
+
+The layers that the block uses are listed below, with the power grid's
+widths and pitches. A pitch is that of one net, and each layer holds VDD
+and VSS alternately.
+
+.. table:: Layer use
+
+   =====  ========================================  =====================  ==========
+   Layer  Use in the block                          Supply width / pitch   Abstract
+   =====  ========================================  =====================  ==========
+   M1     cell pins, supply rails                   0.018 / 0.54 um        obstructed
+   M2     signals, supply rails                     0.018 / 0.54 um        obstructed
+   M3     signals                                   --                     obstructed
+   M4     signals, clocks, west pins, SRAM pins     --                     obstructed
+   M5     signals, clocks, north and south pins,    0.12 / 5.4 um          obstructed
+          supply straps
+   M6     signals, clocks, supply straps            0.288 / 5.4 um         obstructed
+   M7     signals, clocks, supply straps            0.544 / 21.6 um        obstructed
+   M8     supply mesh                               1.6 / 21.6 um          obstructed
+   M9     supply pins                               1.6 / 21.6 um          open
+   =====  ========================================  =====================  ==========
+
+A top may route nothing over the block on M1 to M8. The abstract closes
+each of them over the whole die, M8 included, because M8 carries the
+block's own mesh. M9 holds nothing but the supply pins and is left open,
+so the top may route on M9 between the pins at the normal M9 spacing.
+
+4. Clocks and Port Timing
+=========================
+
+4.1 Clock insertion delay
+-------------------------
+
+The insertion delay of each clock is given below, from the
+clock-tree-path arcs of the timing models at zero input slew. The models
+hold the same arcs for input slews up to about 320 ps, which add up to
+47 ps at the slow corner.
+
+.. table:: Clock pins and insertion delay, run r07
+
+   ========  ======  ===============  ==============  ==============
+   Clock     Corner  Pin load (fF)    Earliest (ps)   Latest (ps)
+   ========  ======  ===============  ==============  ==============
+   clk_core  SS      3.59             88.5            314.1
+   clk_core  TT      3.77             68.1            235.6
+   clk_core  FF      4.05             57.1            191.7
+   clk_fab   SS      0.77             278.6           296.2
+   clk_fab   TT      0.80             207.7           218.6
+   clk_fab   FF      0.85             165.1           173.7
+   ========  ======  ===============  ==============  ==============
+
+The early end of clk_core is set by the SRAM clock pins, whose branch
+leads the registers on purpose (Design Specification, section 7). The
+clk_fab tree is delayed to match the clk_core registers, so both clocks
+reach their registers at about the same time.
+
+4.2 Port budgets
+----------------
+
+The block is timed against the port budgets below. A budget is the time
+left to the top outside the pin, and the block uses the rest of the
+period less the setup uncertainty. Every input is driven by a BUFx2 in
+sign-off, and every output drives the load given.
+
+.. table:: Port budgets in functional mode
+
+   ====================================================  ========  ==========  ===========  ==========
+   Ports                                                 Clock     Max (ps)    Min (ps)     Load (fF)
+   ====================================================  ========  ==========  ===========  ==========
+   smp_tvalid, smp_tdata, smp_hf_strobe (in)             clk_core  400         0            --
+   smp_tready (out)                                      clk_core  400         0            5
+   pkt_in_tvalid, pkt_in_tlast, pkt_in_tdata,            clk_fab   900         0            --
+   pkt_out_tready (in)
+   pkt_in_tready, pkt_out_tvalid, pkt_out_tlast,         clk_fab   900         0            10
+   pkt_out_tdata (out)
+   scan_in (in), scan_out (out)                          clk_core  500         0            5
+   ====================================================  ========  ==========  ===========  ==========
+
+Outside delays count from the mean clock arrival at the block's
+registers, not from the clock pin. A top must therefore clock its
+registers on these ports at the pin arrival plus the block's mean
+insertion delay, which the reference arrivals of section 4.3 bracket,
+and keep its own path within the budget from that edge.
+The minimum of 0 ps means that an input may change from that edge on,
+and that an output does not change before it.
+
+The two reset pins are asynchronous. They are bounded by 1,000 ps from
+the pin to the reset synchronizers, without clock latency and without a
+hold check. scan_en and scan_mode are held low by case analysis in
+functional mode and are not timed.
+
+4.3 Stand-alone constraints
+---------------------------
+
+The stand-alone constraint files source no other file. Each port delay
+in them is a plain number, the budget plus the clock arrival at one
+reference register near the mean, at the corner of the file. An input
+gets the budget plus the late arrival as its maximum and the early
+arrival as its minimum. An output gets the budget less the early arrival
+as its maximum and the late arrival, negated, as its minimum. The
+reference arrivals are given below.
+
+.. table:: Reference clock arrivals of the stand-alone constraints, run r07
+
+   ======  ========  ============  ===========
+   Corner  Clock     Early (ps)    Late (ps)
+   ======  ========  ============  ===========
+   SS      clk_core  274.643       324.071
+   SS      clk_fab   271.754       313.467
+   TT      clk_core  203.646       242.717
+   TT      clk_fab   201.591       231.565
+   FF      clk_core  164.848       195.964
+   FF      clk_fab   160.466       183.586
+   ======  ========  ============  ===========
+
+Inputs time as under the sign-off constraints, within 0.01 ps. Outputs come out
+up to 25.9 ps tighter, because a plain number loses the reconvergence
+credit that the reference register shares with the launching one. In
+shift mode the static timer passes no clock edge through the clock gates
+while scan_en is high, so the registers behind them are unclocked there.
+The shift files were compared with the layout tool's timing at the ports
+and are only read back by the static timer.
+
+4.4 Timing model
+----------------
+
+Each timing model was written in functional mode, one session per corner,
+from the functional constraints without their driving cells. Its arcs
+carry no derates, so a top applies its own. The typical model uses the
+kit's typical libraries, while the SRAMs inside have typical views at
+every corner (section 8).
+
+Timed as the only cell of a top under the stand-alone functional
+constraints, each model stays within -5.2 to +4.9 ps of the flat block's
+slack at every port check, resets aside. The model can therefore read up
+to 4.9 ps more slack than the block has, so a top must keep 5 ps of
+setup and hold margin at the block's ports beyond its own.
+
+5. Resets
+=========
+
+Each domain has its own active-low reset, rst_core_n on the west edge and
+rst_fab_n on the north edge. Both assert asynchronously and release
+through a two-flop synchronizer (Design Specification, section 5). Both
+clocks must run while either reset is asserted, and each reset must be
+held low for at least 16 cycles of the slower clock (Interface
+Specification, section 3). The power-on reset must assert both pins
+together, because only that clears the two packet framing flags (Interface
+Specification, section 3.2).
+
+A reset closes its ports in three steps. The port registers of the ports
+that it closes go low at the first edge of their own clock after the pin
+falls, or within four edges in the other domain. The logic behind them
+enters reset 16 cycles of its own clock after the pin falls. When the pin
+rises, the logic leaves reset after its synchronizer and the ports open
+one cycle later (Interface Specification, section 3.1). What each reset
+does alone at the ports is given below.
+
+.. table:: Reset of one domain alone, at the ports
+
+   ===============  =============================  =============================
+   Port or state    rst_core_n alone               rst_fab_n alone
+   ===============  =============================  =============================
+   smp_tready       low                            unchanged
+   pkt_in_tready    low                            low
+   pkt_out_tvalid   a beat already presented is    falls at the first clk_fab
+                    held until accepted            edge
+   Running search   abandoned                      continues, reports wait and
+   or check                                        are sent in order
+   Registers        cleared                        kept
+   SRAM contents    undefined                      kept
+   Packets in the   lost                           lost
+   FIFOs
+   ===============  =============================  =============================
+
+A report packet that a reset cuts is closed by one ABORT beat with tlast
+high, sent as the first beat after the reset. An input packet that a
+reset cuts is discarded up to its next tlast once the port reopens. The
+fabric router is expected to finish such a packet.
+
+6. Scan
+=======
+
+The block has full scan with 16 chains. The scan ports sit on the south
+edge and are hooked up as listed below.
+
+.. table:: Scan ports
+
+   ==============  ===============================================================
+   Port            Use
+   ==============  ===============================================================
+   scan_mode       high for the whole test and low in functional mode, bypasses
+                   the reset synchronizers so that the reset pins reach the
+                   logic directly
+   scan_en         high to shift, low to capture, low in functional mode
+   scan_in[i]      input of chain i
+   scan_out[i]     output of chain i, from a buffer behind its last flop
+   clk_core,       the tester clock, one waveform on both pins, 10 ns period
+   clk_fab         (100 MHz)
+   ==============  ===============================================================
+
+In shift mode the scan pins have 2,000 ps in and out and the reset pins
+2,000 ps in, against the mean clock arrival, and the functional ports keep
+their functional budgets. The chains of run r07 are listed below, from
+the stitch report.
+
+.. table:: Scan chains, run r07
+
+   ========  ======  ==============  =========================
+   Chains    Flops   Lockup latches  scan_out against scan_in
+   ========  ======  ==============  =========================
+   0 to 4    798     0               same polarity
+   5 to 7    797     0               inverted
+   8         797     2               inverted
+   9 to 15   797     0               inverted
+   ========  ======  ==============  =========================
+
+The flops are SDFH cells, which have only a QN output, so the chain
+inverts at every flop (Design Specification, section 8). A chain of an
+odd length therefore delivers at scan_out the inverse of what entered at
+scan_in. Where a chain passes
+from one clock domain to the other, a lockup latch (DLLx1) on the
+launching clock holds the bit for half a cycle. Chain 8 passes to
+clk_fab and back. A full load of the chains takes 798 shift cycles.
+
+7. Supply Current
+=================
+
+The current of the block is derived from the power of the whole sign-off
+run of run r07. That power is the average over the testbench's sustained
+workload (232.7 us, two windows back to back and then idle), in functional
+mode at the typical corner (TT, 0.70 V, 25 C). The current is that power
+divided by 0.70 V, and the same current flows in VDD and returns in VSS.
+The figures are given below.
+
+.. table:: Block current per rail, TT, sustained workload, run r07
+
+   ====================  ==========  ============
+   Part                  Power (mW)  Current (mA)
+   ====================  ==========  ============
+   Standard cells        18.4        26.3
+   SRAMs (estimate)      61.8        88.2
+   Block                 80.2        114.6
+   ====================  ==========  ============
+
+The SRAM share is an estimate. It holds the SRAM powers of the
+specification (44.0 mW, Design Specification, section 4) and the 17.8 mW
+that the SRAM views give. With ideal supplies at the M9 pins, the static
+drop inside the block is 6.9 mV (0.98%) on VDD and 7.3 mV (1.04%) on VSS.
+Activity came from a simulation without cell delays, so glitch power is
+left out. Sign-off gives no power at the slow or fast corner.
+
+8. SRAM Views
+=============
+
+The nine SRAM macros (three fakeram7_256x256, four fakeram7_64x256 and
+two fakeram_256x64) come with typical timing views only. The same typical
+view sits inside the slow and fast models, and sign-off derates it by
+10% each way. Every figure on a path through an SRAM is therefore an
+estimate. Every output of the block is driven by a register, so no port
+arc passes through an SRAM.
+
+The kit has no layout of the SRAMs. The GDS keeps their three masters as
+empty cells, placed and wired to, with no shapes inside their outlines. A
+top's DRC and LVS must treat them as black boxes at their LEF pins, as
+sign-off did. The kit has no LVS deck, and sign-off traced the metal and
+vias of the GDS to the cell pins without extracting devices.
+
+9. Views and Make Targets
+=========================
+
+The views are built from the final layout of the flow, and never start a
+layout stage. The files are listed below.
+
+.. table:: Hand-off views
+
+   ================================  ===============================================  ======================
+   File                              Content                                          Committed copy
+   ================================  ===============================================  ======================
+   cse_top.lef                       abstract: outline, pins and obstructions         views/cse_top.lef
+   cse_top.gds                       layout with empty SRAM cells and cleared dates   --
+   cse_top.v                         final netlist without taps and fill              --
+   cse_top_physical.v                final netlist with taps and fill                 --
+   cse_top_{ss,tt,ff}.lib            timing model of each corner                      views/cse_top_*.lib
+   cse_top_{ss,tt,ff}.spef           parasitics of each corner                        --
+   cse_top_{func,shift}_{ss,tt,      stand-alone constraints of each mode and         --
+   ff}.sdc                           corner
+   SHA256SUMS                        checksums of the files above                     --
+   ================================  ===============================================  ======================
+
+The kit has one set of extraction rules, so the three parasitics files
+hold the same extraction. The make targets are given below.
+
+.. table:: Make targets of the views
+
+   ===================  =====================================================================
+   Target               What it does
+   ===================  =====================================================================
+   make views           builds every view in build/views/ from the final layout, reads each
+                        back (the abstract against the layout, each model as a cell of a
+                        top, each constraint file on the final netlist) and writes
+                        SHA256SUMS
+   make views-copy      builds the views and copies the abstract and the three models into
+                        views/, which is committed
+   make views-selftest  runs each read-back check on a damaged copy, which it must fail:
+                        clk_core moved to M3 in the abstract, the slow model without the
+                        latest clk_core insertion delay, smp_tready misspelt in the slow
+                        functional constraints
+   ===================  =====================================================================
+
+The rebuilt check of sign-off compares the committed abstract and models
+in views/ with those just built in build/views/, so a layout change needs
+``make views-copy`` before sign-off.
