@@ -10,7 +10,7 @@ Run power: idle and full-load power, r07
 =========
 
 The sustained workload of the testbench ran on the final netlist of run
-r07, commit @COMMIT@, and the power of each interval that the bench reports
+r07 (flow of commit bc2c71b), and the power of each interval that the bench reports
 was analyzed on the routed layout at the typical corner, with parasitics
 extracted from the routed DEF. Standard-cell power at idle, clock tree
 included, is 9.62% of full load, against the limit of 14% in the Design
