@@ -167,11 +167,13 @@ early: $(FLOW_DIR)/7_detail_place.odb
 SIGNOFF_FLAGS ?=
 
 # The own checks run first, since the sign-off's planted faults judge
-# their results
+# their results. They run in a make of their own, which finds the final
+# netlist that this one has just built.
 .PHONY: signoff signoff-timing own-checks
 own-checks: checks check-floorplan equivalence power-reports
 
-signoff: $(FLOW_DIR)/final.gds views own-checks
+signoff: $(FLOW_DIR)/final.gds
+	$(MAKE) views own-checks
 	signoff run signoff/cse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Slack and electrical checks alone, between layouts
