@@ -13,3 +13,4 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-20,r07d-maps-west (trial),global route (stopped),not timed,not timed,not timed,2,not run,not counted,not counted
 2026-12-20,r07e-corridor (trial),global route (stopped),not timed,not timed,not timed,3,not run,not counted,not counted
 2026-12-20,r07-closure,final and whole sign-off (PASS),116.2,0.0,10.9,0,0,9164.0,53997
+2026-12-21,release-1.0 (fresh clone of b7db414),make signoff from empty build (PASS; record judged),116.2,0.0,10.9,0,0,9164.0,53997

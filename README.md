@@ -49,7 +49,8 @@ starts outside 50% to 58% utilization.
 
 Every figure below comes from run r07, which built the RTL of commit
 3b40db0 with the flow and constraints of commit bc2c71b, and from the
-whole sign-off run of that layout, unless the row names another run.
+whole sign-off run of that layout, unless the row names another run. The
+release run of section Release 1.0 gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -101,10 +102,21 @@ describe pins, supplies, clocks, resets, scan and the current per rail.
 
 ## Release 1.0
 
-Release 1.0 is made by `make signoff` from a fresh clone with an empty
-`build/`, which rebuilds every stage, the views and the own checks and
-runs the whole sign-off, judging the record of run r07. Its record is in
-`runs/`, and this section names its commit once it has run.
+**Release 1.0 is commit b7db414, and it is signed off.** A fresh clone of
+that commit, with an empty `build/`, ran `make signoff THREADS=8`. It
+rebuilt every stage, the hand-off views and the own checks, and the whole
+sign-off ended `SIGNOFF PASS cse_top: 31 passed; not applicable: frozen,
+antenna, levels`, with the record of run r07 judged (`record` 22 of 22),
+the committed views proved equal to the rebuilt ones (`rebuilt` 4 of 4)
+and the seven planted faults caught (`faults` 7 of 7). Its final DEF and
+netlist equal those of run r07 byte for byte, and every figure above is
+that run's (`runs/release-1.0.rst`).
+
+What is signed off is the block at 1.0 GHz in both modes at the slow,
+typical and fast corners, with its views. What stays open is listed under
+Open items; none of it fails a check of the specification. The SRAM
+timing views are typical only, so the SRAM paths and the power figures
+that include the SRAMs are estimates.
 
 ## Build and test
 
