@@ -356,7 +356,7 @@ The figures are given below.
 The SRAM share is an estimate. It holds the SRAM powers of the
 specification (44.0 mW, Design Specification, section 4) and the 17.8 mW
 that the SRAM views give. With ideal supplies at the M9 pins, the static
-drop inside the block is 6.9 mV (0.98%) on VDD and 7.3 mV (1.04%) on VSS.
+drop inside the block is 6.9 mV (0.98%) on VDD and 7.3 mV (1.05%) on VSS.
 Activity came from a simulation without cell delays, so glitch power is
 left out. Sign-off gives no power at the slow or fast corner.
 
