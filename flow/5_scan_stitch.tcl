@@ -81,24 +81,79 @@ proc hilbert_index {x y bits} {
   return $index
 }
 
+# Neighbours in a chain that hang on different units' trees share little
+# of their clock paths, and the derates on the rest cost them their hold:
+# after the tree, four in five such hops missed a 10 ps margin, against
+# one in sixty between flops of one clock gate. The curve therefore runs
+# through each unit's flops in turn, and within a unit through each clock
+# gate's flops in turn, units and gates taken in the order of their
+# centres along the curve.
+proc clock_group {inst} {
+  set net  [[$inst findITerm CLK] getNet]
+  set gate ""
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set name [$driver getName]
+    if {[string match u_gate_* $name]} { return [list $name $gate] }
+    if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} { set gate $name }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  list trunk $gate
+}
+
 set bits  10
 set span  [expr {max([$core dx], [$core dy])}]
+proc curve_index {x y} {
+  global core span bits
+  set hx [expr {int(double($x - [$core xMin]) / $span * ((1 << $bits) - 1))}]
+  set hy [expr {int(double($y - [$core yMin]) / $span * ((1 << $bits) - 1))}]
+  hilbert_index $hx $hy $bits
+}
+
 set fab_x 0.0
 set fab_y 0.0
 foreach domain {clk_core clk_fab} { set keyed($domain) {} }
+set centres [dict create]
 foreach inst $flops {
   lassign [$inst getLocation] x y
-  set hx [expr {int(double($x - [$core xMin]) / $span * ((1 << $bits) - 1))}]
-  set hy [expr {int(double($y - [$core yMin]) / $span * ((1 << $bits) - 1))}]
+  lassign [clock_group $inst] unit gate
   set domain [dict get $domain_of [$inst getName]]
-  lappend keyed($domain) [list [hilbert_index $hx $hy $bits] $inst $x $y]
+  lappend keyed($domain) [list [curve_index $x $y] $inst $x $y $unit "$unit/$gate"]
+  foreach key [list $unit "$unit/$gate"] {
+    lassign [expr {[dict exists $centres $key] ? [dict get $centres $key] : {0 0.0 0.0}}] count sum_x sum_y
+    dict set centres $key [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+  }
   if {$domain eq "clk_fab"} {
     set fab_x [expr {$fab_x + $x}]
     set fab_y [expr {$fab_y + $y}]
   }
 }
-set core_order [lsort -integer -index 0 $keyed(clk_core)]
-set fab_order  [lmap item [lsort -integer -index 0 $keyed(clk_fab)] { lindex $item 1 }]
+set centre_index [dict create]
+dict for {key sums} $centres {
+  lassign $sums count sum_x sum_y
+  dict set centre_index $key [curve_index [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Stable sorts, the least significant key first
+proc group_order {items} {
+  global centre_index
+  set items [lsort -integer -index 0 $items]
+  set items [lsort -dictionary -index 5 $items]
+  set items [lsort -command {apply {{a b} {
+    expr {[dict get $::centre_index [lindex $a 5]] - [dict get $::centre_index [lindex $b 5]]}
+  }}} $items]
+  set items [lsort -dictionary -index 4 $items]
+  lsort -command {apply {{a b} {
+    expr {[dict get $::centre_index [lindex $a 4]] - [dict get $::centre_index [lindex $b 4]]}
+  }}} $items
+}
+set core_order [group_order $keyed(clk_core)]
+set fab_order  [lmap item [group_order $keyed(clk_fab)] { lindex $item 1 }]
 
 set total [llength $flops]
 set base  [expr {$total / $scan_chains}]
