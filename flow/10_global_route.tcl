@@ -37,7 +37,13 @@ set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
+# As after the tree, hold repair sees the SRAM leads at their aim
+tune_sram_leads "global route"
+unset_dont_use $hold_delay_cells
+set_dont_use $hold_barred_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+unset_dont_use $hold_barred_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/10_global_route.congestion.rpt
 puts "global route repair: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"

@@ -183,6 +183,18 @@ foreach item $srams {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# SRAM leads
+# ----------------------------------------------------------------------
+
+# The root tap leads every SRAM by far more than the plan allows, and by
+# a different amount for each macro, since the units' trees differ in
+# depth and the branches in length. Each branch therefore gets its own
+# chain of delay buffers ahead of its root buffer, sized to the aim by
+# query.
+tune_sram_leads "tree"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # clk_fab behind clk_core
 # ----------------------------------------------------------------------
 

@@ -48,8 +48,17 @@ report_slvt "setup repair"
 # Hold
 # ----------------------------------------------------------------------
 
+# Global-route parasitics read some SRAM leads up to 25 ps longer than
+# the extraction will, which would pad read data for hold that the
+# routed layout does not miss. The chains are sized to the aim on these
+# parasitics for the repair, and the routed stage sizes them again.
+tune_sram_leads "after the tree"
 set before [llength [[ord::get_db_block] getInsts]]
+unset_dont_use $hold_delay_cells
+set_dont_use $hold_barred_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+unset_dont_use $hold_barred_cells
 set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 puts "hold repair: $hold_cells cells added"
 report_corners "hold repair"

@@ -212,34 +212,203 @@ proc report_port_registers {stage} {
 
 # Lead of each SRAM clock over the mean of the registers that drive its
 # inputs, at the slow corner (late) and the fast corner (early)
-proc report_sram_leads {stage report {required 0}} {
-  global sram_lead_least
-  set handle [open $report w]
-  puts $handle [format "%-34s %9s %10s %10s" SRAM registers "slow ps" "fast ps"]
-  set least {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set clock_pin [sta::find_pin $name/clk]
-    set registers {}
-    foreach pin [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -startpoints_only -flat] {
-      if {[get_property $pin is_register_clock]} { lappend registers $pin }
-    }
-    set leads {}
-    foreach property {arrival_max_rise arrival_min_rise} {
-      set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $registers { get_property $pin $property }]] / max([llength $registers], 1)}]
-      lappend leads [expr {$mean - [get_property $clock_pin $property]}]
-    }
-    lappend least [lindex $leads 1]
-    puts $handle [format "%-34s %9d %10.1f %10.1f" $name [llength $registers] {*}$leads]
+proc sram_input_registers {name} {
+  set registers {}
+  foreach pin [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} { lappend registers $pin }
   }
+  return $registers
+}
+
+proc sram_lead {name registers property} {
+  set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $registers { get_property $pin $property }]] / max([llength $registers], 1)}]
+  expr {$mean - [get_property [sta::find_pin $name/clk] $property]}
+}
+
+proc sram_instances {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend names [$inst getName] }
+  }
+  lsort $names
+}
+
+# Worst slack over the scenes of a macro's pins, by direction
+proc sram_pin_slack {name direction property} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == $direction"]
+  set slacks {}
+  foreach pin $pins {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    set slack [get_property $pin $property]
+    if {$slack ne "" && [string is double $slack] && abs($slack) < 1e6} { lappend slacks $slack }
+  }
+  expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "nan"}
+}
+
+# Root buffer of an SRAM's branch, behind the halfway buffer if any
+proc sram_branch_root {name} {
+  set block [ord::get_db_block]
+  set net   [[[$block findInst $name] findITerm clk] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sram_clock_* [$driver getName]]} { error "no branch root found for $name" }
+    if {[string match sram_clock_root_* [$driver getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Delay buffers ahead of a branch root, nearest first
+proc sram_delay_chain {root} {
+  set chain {}
+  set net [[$root findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sram_clock_delay_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# One more delay buffer straight ahead of a branch root, at its place
+proc add_sram_delay {root} {
+  global sram_delay_buffer
+  set block  [ord::get_db_block]
+  set index  [string range [$root getName] [string length sram_clock_root_] end]
+  set count  0
+  while {[$block findInst sram_clock_delay_${index}_$count] ne "NULL"} { incr count }
+  set name   sram_clock_delay_${index}_$count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_delay_buffer] $name]
+  set input  [[$root findITerm A] getNet]
+  set output [odb::dbNet_create $block ${name}_out]
+  $root setDoNotTouch 0
+  [$root findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  [$root findITerm A] connect $output
+  $root setDoNotTouch 1
+  lassign [$root getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
+# The delay buffer straight ahead of a branch root taken out
+proc remove_sram_delay {root} {
+  set buffer [lindex [sram_delay_chain $root] 0]
+  if {$buffer eq ""} { error "[$root getName] has no delay buffer to take out" }
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  $root setDoNotTouch 0
+  [$root findITerm A] disconnect
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  [$root findITerm A] connect $input
+  $root setDoNotTouch 1
+  return $input
+}
+
+# The size of the delay buffer next to a branch root that brings the
+# lead nearest the aim; returns the distance left
+proc size_sram_delay {name registers root} {
+  global sram_lead_aim sram_delay_sizes
+  set buffer [lindex [sram_delay_chain $root] 0]
+  set error  [expr {abs([sram_lead $name $registers arrival_min_rise] - $sram_lead_aim)}]
+  if {$buffer eq ""} { return $error }
+  set best [$buffer getMaster]
+  $buffer setDoNotTouch 0
+  foreach size $sram_delay_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    set next [expr {abs([sram_lead $name $registers arrival_min_rise] - $sram_lead_aim)}]
+    if {$next < $error} {
+      set best  [$buffer getMaster]
+      set error $next
+    }
+  }
+  $buffer swapMaster $best
+  $buffer setDoNotTouch 1
+  return $error
+}
+
+# The fewest whole delay buffers that leave the lead above the aim, and
+# one more, each with the best size next to the root; the closer of the
+# two stays. New nets have no parasitics until the next estimate or
+# extraction, and the buffers stand side by side, so their pin loads are
+# what counts.
+proc tune_sram_lead {name registers} {
+  global sram_lead_aim sram_delay_limit
+  set root [sram_branch_root $name]
+  while {[sram_lead $name $registers arrival_min_rise] < $sram_lead_aim && [llength [sram_delay_chain $root]]} {
+    remove_sram_delay $root
+  }
+  while {[llength [sram_delay_chain $root]] < $sram_delay_limit} {
+    add_sram_delay $root
+    if {[sram_lead $name $registers arrival_min_rise] < $sram_lead_aim} {
+      remove_sram_delay $root
+      break
+    }
+  }
+
+  set fewer [size_sram_delay $name $registers $root]
+  if {[llength [sram_delay_chain $root]] < $sram_delay_limit} {
+    add_sram_delay $root
+    if {[size_sram_delay $name $registers $root] >= $fewer} { remove_sram_delay $root }
+  }
+  sram_lead $name $registers arrival_min_rise
+}
+
+# Every SRAM's chain sized to the aim on the parasitics at hand; returns
+# the branch roots whose chains changed
+proc tune_sram_leads {stage} {
+  set changed {}
+  foreach name [sram_instances] {
+    set root   [sram_branch_root $name]
+    set before [lmap buffer [sram_delay_chain $root] { list [$buffer getName] [[$buffer getMaster] getName] }]
+    set lead   [tune_sram_lead $name [sram_input_registers $name]]
+    set chain  [sram_delay_chain $root]
+    set after  [lmap buffer $chain { list [$buffer getName] [[$buffer getMaster] getName] }]
+    set sizes  [lmap buffer $chain { string map {_ASAP7_75t_L ""} [[$buffer getMaster] getName] }]
+    puts [format "%s: SRAM lead %s %.1f ps at the fast corner, delay buffers %s" $stage $name $lead \
+      [expr {[llength $sizes] ? [join $sizes " "] : "none"}]]
+    if {$before ne $after} { lappend changed $root }
+  }
+  return $changed
+}
+
+# With required set, every lead at the fast corner must lie in the band
+proc report_sram_leads {stage report {required 0}} {
+  global sram_lead_least sram_lead_most
+  set handle [open $report w]
+  puts $handle [format "%-34s %9s %9s %9s %10s %10s %9s %9s" SRAM registers "lead SS" "lead FF" \
+    "setup in" "setup out" "hold in" "hold out"]
+  set leads {}
+  foreach name [sram_instances] {
+    set registers [sram_input_registers $name]
+    set slow [sram_lead $name $registers arrival_max_rise]
+    set fast [sram_lead $name $registers arrival_min_rise]
+    lappend leads $fast
+    puts $handle [format "%-34s %9d %9.1f %9.1f %10.1f %10.1f %9.1f %9.1f" $name [llength $registers] $slow $fast \
+      [sram_pin_slack $name input slack_max] [sram_pin_slack $name output slack_max] \
+      [sram_pin_slack $name input slack_min] [sram_pin_slack $name output slack_min]]
+  }
+  puts $handle "leads in ps; slacks in ps, worst over the scenes (setup binds at SS)"
   close $handle
   puts [read [set handle [open $report]]][close $handle]
-  set least [tcl::mathfunc::min {*}$least]
-  puts [format "%s: SRAM clock lead at the fast corner, least %.1f ps" $stage $least]
-  if {$least < $sram_lead_least} {
-    if {$required} { error "an SRAM clock leads its input registers by less than $sram_lead_least ps at the fast corner" }
-    puts "warning: an SRAM clock leads its input registers by less than $sram_lead_least ps at the fast corner"
+  set least [tcl::mathfunc::min {*}$leads]
+  set most  [tcl::mathfunc::max {*}$leads]
+  puts [format "%s: SRAM clock lead at the fast corner %.1f to %.1f ps" $stage $least $most]
+  if {$least < $sram_lead_least || $most > $sram_lead_most} {
+    set message "an SRAM clock lead at the fast corner lies outside $sram_lead_least to $sram_lead_most ps"
+    if {$required} { error $message }
+    puts "warning: $message"
   }
 }
 

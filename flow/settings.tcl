@@ -143,15 +143,27 @@ set root_gate_offset   6.0
 set root_gate_pitch    2.16
 
 # Each SRAM clock must lead the registers that drive its inputs by 40 ps
-# at the fast corner, where the macros' 50 ps hold binds. A longer lead
-# costs setup into the macro and hold on its read data, which leaves
-# 218 ps after the clock. Branches longer than the span get a second
-# buffer halfway.
+# at the fast corner, where the macros' 50 ps hold binds. Beyond 55 ps
+# the read data of a bank whose registers sit close behind it misses
+# hold at the slow corner, where the lead is twice as long and the
+# macro's own delays stay typical. Branches longer than the span get a
+# second buffer halfway.
 set sram_lead_least    40
+set sram_lead_most     55
 set sram_gate_cell     ICGx4_ASAP7_75t_L
 set sram_root_buffer   BUFx16f_ASAP7_75t_L
 set sram_branch_width  *2
 set sram_split_span    100.0
+
+# Each branch waits behind its own chain of delay buffers, of 11 to 18 ps
+# each at the fast corner, and the one next to the root takes the size
+# that brings the lead nearest the aim. The routed stage sizes the chains
+# again on the extraction.
+set sram_lead_aim      47.5
+set sram_delay_buffer  BUFx4_ASAP7_75t_L
+set sram_delay_sizes   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_delay_limit   10
 
 # The clk_fab tree waits for clk_core's through a chain of these
 set fab_delay_buffer   BUFx4_ASAP7_75t_L
@@ -164,6 +176,13 @@ set fab_delay_limit    20
 
 set setup_margin       10
 set hold_margin        10
+
+# Hold repair takes the smallest buffer it may. With BUFx2 barred and the
+# kit's two longest delay cells freed (the platform bars them with every
+# fractional-drive cell), it takes BUFx3, HB3 and HB4, of 14 to 30 ps at
+# the fast corner, where BUFx2 and HB1 give about 10 ps.
+set hold_delay_cells   {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_barred_cells  {BUFx2_ASAP7_75t_L}
 
 # Hold on extracted wires after the routed repair; the floor is the
 # guard band that the flow requires
