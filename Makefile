@@ -140,6 +140,15 @@ $(FLOW_DIR)/placement.png $(FLOW_DIR)/placement-small.png &: $(FLOW_DIR)/final.o
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -n 20 $(FLOW_DIR)/image.log; exit 1; }
 
+# Hold cells of the final layout by path class and unit
+.PHONY: hold-census
+hold-census: $(FLOW_DIR)/final.hold_census.rpt
+
+$(FLOW_DIR)/final.hold_census.rpt $(FLOW_DIR)/final.hold_census.csv &: $(FLOW_DIR)/final.odb scripts/hold_census.tcl
+	CENSUS_STAGE=final CENSUS_REPORT=$(FLOW_DIR)/final.hold_census.rpt CENSUS_CSV=$(FLOW_DIR)/final.hold_census.csv \
+	  $(call run_layout,scripts/hold_census.tcl,$(FLOW_DIR)/hold_census.log) || { tail -n 20 $(FLOW_DIR)/hold_census.log; exit 1; }
+	@tail -n 16 $(FLOW_DIR)/final.hold_census.rpt
+
 # ----------------------------------------------------------------------
 # Checks of the placed design
 # ----------------------------------------------------------------------
