@@ -93,6 +93,27 @@ def analyze(name, saif, args, work):
     if missing:
         return None, f"no {', '.join(missing)} in {report}"
 
+    hold_report = work / f"{name}.hold.rpt"
+    if not hold_report.exists():
+        return None, f"no hold cell report {hold_report}"
+    hold_lines = hold_report.read_text().splitlines()
+    count = re.match(r"hold cells: (\d+)$", hold_lines[0]) if hold_lines else None
+    if not count:
+        return None, f"no hold cell count in {hold_report}"
+    hold = [0.0] * 4
+    found = 0
+    for line in hold_lines[1:]:
+        words = line.split()
+        if len(words) == 5 and words[4].startswith("hold"):
+            try:
+                values = [float(word) * 1e3 for word in words[:4]]
+            except ValueError:
+                return None, f"unread line in {hold_report}: {line}"
+            hold = [total + value for total, value in zip(hold, values)]
+            found += 1
+    if found != int(count.group(1)):
+        return None, f"{found} of {count.group(1)} hold cells read from {hold_report}"
+
     text = log.read_text()
     setting = {}
     for key in ("parasitics", "corner", "nets"):
@@ -119,7 +140,7 @@ def analyze(name, saif, args, work):
     setting["activity"] = f"{100.0 * share:.1f} % of {total} pins annotated"
     if share < ANNOTATED_LIMIT:
         return None, f"only {setting['activity']} from {saif}"
-    return {"groups": groups, "setting": setting}, setting["activity"]
+    return {"groups": groups, "setting": setting, "hold": hold, "hold_count": found}, setting["activity"]
 
 
 def power(result, group, column=3):
@@ -171,6 +192,7 @@ def write_report(path, name, result, window, ratio_line, args):
     for label, group in ROWS:
         lines.append(table_row(label, result["groups"][group]))
     lines += [
+        table_row(f"  of which hold cells ({result['hold_count']})", result["hold"]),
         RULE,
         table_row("Standard cells", cells),
         table_row("SRAM macros (estimate)", macros),
@@ -178,6 +200,7 @@ def write_report(path, name, result, window, ratio_line, args):
         table_row("Block (estimate)", [cell + macro for cell, macro in zip(cells, macros)]),
         "",
         "The clock tree holds every cell on a clock net, clock gates included.",
+        "Hold cells are buffers off the clock nets, so they count as combinational logic.",
         "",
         ratio_line,
         "",

@@ -69,5 +69,10 @@ foreach {name saif} $::env(POWER_ACTIVITY) {
   read_saif -scope $::env(POWER_SCOPE) $saif
   report_activity_annotation > $out_dir/$name.annotation.rpt
   report_power -digits 6 > $out_dir/$name.power.rpt
+  set hold [get_cells -quiet hold*]
+  set handle [open $out_dir/$name.hold.rpt w]
+  puts $handle "hold cells: [llength $hold]"
+  close $handle
+  if {[llength $hold]} { report_power -instances $hold -digits 6 >> $out_dir/$name.hold.rpt }
   puts "interval $name: [file tail $saif]"
 }
