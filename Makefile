@@ -110,13 +110,14 @@ $(FLOW_DIR)/final.odb: $(call stamp,$(FLOW_DIR)/12_eco.odb flow/13_final.tcl $(T
 
 # Cells go in as instances of the kit's layouts; the SRAMs have none and
 # stay black boxes
-$(FLOW_DIR)/final.gds: $(call stamp,$(FLOW_DIR)/final.odb scripts/merge_gds.py)
+$(FLOW_DIR)/final.gds: $(call stamp,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def scripts/merge_gds.py)
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --top cse_top \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(LIB_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --black-box $(MACROS) --out $(FLOW_DIR)/final.tmp.gds > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
 	mv $(FLOW_DIR)/final.tmp.gds $@
+	md5sum $(FLOW_DIR)/final.def > $(FLOW_DIR)/final.gds.source
 	@tail -n 1 $(FLOW_DIR)/gds.log
 
 .PHONY: final gds image

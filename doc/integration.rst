@@ -235,16 +235,58 @@ and are only read back by the static timer.
 ----------------
 
 Each timing model was written in functional mode, one session per corner,
-from the functional constraints without their driving cells. Its arcs
-carry no derates, so a top applies its own. The typical model uses the
-kit's typical libraries, while the SRAMs inside have typical views at
-every corner (section 8).
+from the functional constraints without their driving cells. Its setup
+and hold arcs include the block's 5% derates. Its delay arcs (clock to
+output and clock tree) include none, so a top derates them with its own
+figures. The typical model uses the kit's typical libraries, while the
+SRAMs inside have typical views at every corner (section 8).
 
-Timed as the only cell of a top under the stand-alone functional
-constraints, each model stays within -5.2 to +4.9 ps of the flat block's
-slack at every port check, resets aside. The model can therefore read up
-to 4.9 ps more slack than the block has, so a top must keep 5 ps of
-setup and hold margin at the block's ports beyond its own.
+The model holds each input's port net as one lumped pin load, and its
+arcs also hold the wire delay of that net. A top that times its driver
+into the pin load therefore counts the net twice. This is pessimistic on
+the late side of a check, but the early side reads too much slack, by up
+to 4.9 ps of hold at smp_hf_strobe, whose port net is the longest at
+14.3 fF. Each written model is therefore adjusted with the early wire
+delay of every port net, timed in the same session. The hold arcs of an
+input are raised by the delay of its own net. The setup arcs are raised
+by the delay of their clock's net (0.47 to 0.56 ps on clk_core), and the
+early clock-to-output arcs are lowered by it. Where a port net is long,
+the adjusted model reads less slack than the block on both sides, by up
+to 5.7 ps at smp_hf_strobe.
+
+The resets are bounded without clock latency (section 4.2). The writer
+times them against their clock instead, so it folds the insertion delay
+into their setup arcs and leaves out the bypass inputs of the reset
+synchronizers, which the bound also reaches. The written arcs read 160
+to 310 ps more slack than the block. The reset arcs of each model are
+therefore timed again in the same session, for both edges of the pin, as
+the bound less the worst slack from the pin at each point of the table.
+They hold no clock latency, so a top must bound the resets the same way,
+with ``set_max_delay -ignore_clock_latency``. Timed as an ordinary input
+of its clock, a reset arc is pessimistic by the insertion delay.
+
+Each model was read back as the only cell of a top, timed under the
+stand-alone functional constraints of its corner, and compared with the
+layout tool's flat timing of the final layout of run r07 under the same
+constraints, by ``make views THREADS=4``. The range of model slack less
+flat slack over every port check is given below, with the two resets
+also shown alone.
+
+.. table:: Model slack less flat slack at the port checks, run r07
+
+   ======  ===========  ==========  =============  ===============  ==============
+   Corner  Checks       Least (ps)  Greatest (ps)  rst_core_n (ps)  rst_fab_n (ps)
+   ======  ===========  ==========  =============  ===============  ==============
+   SS      436          -4.95       -0.04          -0.15            -0.14
+   TT      436          -4.70       -0.04          -0.13            -0.11
+   FF      436          -5.72       -0.05          -0.12            -0.10
+   ======  ===========  ==========  =============  ===============  ==============
+
+No model reads more slack than the block at any port check, so a top
+needs no margin of its own for the model at the block's ports. The
+read-back fails where a model reads more than 0.01 ps more slack than the
+block, which the two decimals of the Liberty values allow, or more than
+10 ps less.
 
 5. Resets
 =========

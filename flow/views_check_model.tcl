@@ -16,10 +16,11 @@ set held_inputs    {scan_en scan_mode}
 set no_hold_inputs {rst_core_n rst_fab_n}
 set clocks         {clk_core clk_fab}
 
-# The model's check arcs hold the block's inner port paths, of up to
-# about 100 ps, without the 5% derates, which the top gives to delays
-# only. Port checks may move by a tenth of that.
-set tolerance 10.0
+# A model may read less slack than the flat block, by 10 ps at most,
+# but never more. The Liberty values have two decimals, so a check may
+# gain 0.01 ps from rounding.
+set pessimism 10.0
+set rounding  0.01
 
 read_cell_libraries $process {}
 foreach macro $macro_names { read_liberty $lib_dir/$macro.lib }
@@ -99,10 +100,50 @@ foreach line [split [string trim [read_text $report]] "\n"] {
   fault "check_setup: $line"
 }
 
-# The resets' bound ignores the clock latency that the model folds into
-# their arcs, so they are not compared
-lassign [compare_ports $views_work/ports_func_$corner.txt $tolerance $no_hold_inputs] compared least greatest untimed
-foreach check $untimed { fault "$check is not timed" }
+# ----------------------------------------------------------------------
+# Port checks against the flat block
+# ----------------------------------------------------------------------
+
+# Every check of the flat block, resets included, as the worst slack
+# from or to the pin
+set flat  [read_text $views_work/ports_func_$corner.txt]
+set sides [lmap {port side slack} $flat { list $port $side }]
+foreach name $no_hold_inputs {
+  if {[list $name max] ni $sides} { fault "the flat block has no setup check on $name" }
+}
+set compared   0
+set changes    {}
+set optimistic {}
+foreach {port side slack} $flat {
+  set object [get_ports $port]
+  set option [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+  set slacks [lmap end [find_timing_paths $option $object -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    get_property $end slack
+  }]
+  if {![llength $slacks]} { fault "$port $side is not timed"; continue }
+  set here   [tcl::mathfunc::min {*}$slacks]
+  set change [expr {$here - $slack}]
+  lappend changes $change
+  incr compared
+  if {$port in $no_hold_inputs} {
+    puts [format "%s: %s %s, slack %.2f ps, %.2f ps in the flat block, model less flat block %+.2f ps" \
+      $prefix $port $side $here $slack $change]
+  }
+  if {$change > $rounding} {
+    lappend optimistic [list $change $port $side $here $slack]
+  } elseif {$change < -$pessimism} {
+    fault [format "%s %s: slack %.2f ps, %.2f ps in the flat block, more than %.0f ps less" $port $side $here $slack $pessimism]
+  }
+}
+foreach entry [lsort -real -decreasing -index 0 $optimistic] {
+  lassign $entry change port side here slack
+  fault [format "%s %s: slack %.2f ps, %.2f ps in the flat block, %.2f ps more" $port $side $here $slack $change]
+}
+if {!$compared} {
+  fault "no port check of ports_func_$corner.txt is timed"
+} else {
+  puts [format "%s: %d port checks, resets included, model less flat block %+.2f to %+.2f ps, %d more than %.2f ps" \
+    $prefix $compared [tcl::mathfunc::min {*}$changes] [tcl::mathfunc::max {*}$changes] [llength $optimistic] $rounding]
+}
 verdict $prefix "the top around $model"
-puts [format "%s: %d port checks, model less flat block %+.2f to %+.2f ps, resets aside" $prefix $compared $least $greatest]
 puts "$prefix: [file tail $model] reads back and times at a top"
