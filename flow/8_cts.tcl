@@ -191,6 +191,11 @@ estimate_parasitics -placement
 # depth and the branches in length. Each branch therefore gets its own
 # chain of delay buffers ahead of its root buffer, sized to the aim by
 # query.
+foreach name [sram_instances] {
+  set lead [sram_lead $name [sram_input_registers $name] arrival_min_rise]
+  puts [format "tree: SRAM root tap %s %.1f ps at the fast corner" $name $lead]
+  if {$lead < $sram_lead_least} { puts "warning: the root tap of $name leads by less than $sram_lead_least ps" }
+}
 tune_sram_leads "tree"
 estimate_parasitics -placement
 

@@ -233,15 +233,21 @@ proc sram_instances {} {
   lsort $names
 }
 
-# Worst slack over the scenes of a macro's pins, by direction
-proc sram_pin_slack {name direction property} {
-  set pins [get_pins -of_objects [get_cells $name] -filter "direction == $direction"]
-  set slacks {}
-  foreach pin $pins {
-    if {[get_property $pin lib_pin_name] eq "clk"} continue
-    set slack [get_property $pin $property]
-    if {$slack ne "" && [string is double $slack] && abs($slack) < 1e6} { lappend slacks $slack }
+# Worst slack into a macro's data pins or out of its read data, in one
+# scene
+proc sram_slack {name side delay scene} {
+  set cell [get_cells $name]
+  if {$side eq "in"} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
+    }
+    set ends [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count 1]
+  } else {
+    set ends [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] \
+      -path_delay $delay -scenes $scene -group_path_count 1]
   }
+  set slacks [lmap end $ends { get_property $end slack }]
   expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "nan"}
 }
 
@@ -383,23 +389,27 @@ proc tune_sram_leads {stage} {
   return $changed
 }
 
-# With required set, every lead at the fast corner must lie in the band
+# With required set, every lead at the fast corner must lie in the band.
+# Setup binds at the slow corner, input hold at the fast corner and read
+# hold at the slow one, where the lead is longest and the macros' typical
+# delays are not.
 proc report_sram_leads {stage report {required 0}} {
   global sram_lead_least sram_lead_most
   set handle [open $report w]
-  puts $handle [format "%-34s %9s %9s %9s %10s %10s %9s %9s" SRAM registers "lead SS" "lead FF" \
-    "setup in" "setup out" "hold in" "hold out"]
+  puts $handle [format "%-34s %9s %8s %8s %9s %9s %9s %9s %9s" SRAM registers "lead SS" "lead FF" \
+    "setup in" "setup out" "hold in" "hold out" "hold out"]
+  puts $handle [format "%-34s %9s %8s %8s %9s %9s %9s %9s %9s" "" "" "" "" SS SS FF FF SS]
   set leads {}
   foreach name [sram_instances] {
     set registers [sram_input_registers $name]
     set slow [sram_lead $name $registers arrival_max_rise]
     set fast [sram_lead $name $registers arrival_min_rise]
     lappend leads $fast
-    puts $handle [format "%-34s %9d %9.1f %9.1f %10.1f %10.1f %9.1f %9.1f" $name [llength $registers] $slow $fast \
-      [sram_pin_slack $name input slack_max] [sram_pin_slack $name output slack_max] \
-      [sram_pin_slack $name input slack_min] [sram_pin_slack $name output slack_min]]
+    puts $handle [format "%-34s %9d %8.1f %8.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name [llength $registers] $slow $fast \
+      [sram_slack $name in max slow] [sram_slack $name out max slow] \
+      [sram_slack $name in min fast] [sram_slack $name out min fast] [sram_slack $name out min slow]]
   }
-  puts $handle "leads in ps; slacks in ps, worst over the scenes (setup binds at SS)"
+  puts $handle "leads and slacks in ps, functional mode"
   close $handle
   puts [read [set handle [open $report]]][close $handle]
   set least [tcl::mathfunc::min {*}$leads]
