@@ -16,6 +16,11 @@ requirements and gave further cases, none of which had been run. The plan
 was fixed after each review, and the fixes are part of the Design
 Specification and the Interface Specification.
 
+A third review read the changed SRAM clock section of the Design
+Specification (section 7) and its scan order (section 8) against the
+requirements alone, and worked the leads, the read-data hold and a
+rebuild's spread through them with numbers.
+
 Each finding below names its covering test or run. A finding whose cover
 has not yet run and passed is marked open. Run r06 is the routed layout of
 commit 3b40db0 with its whole sign-off run, whose bench, floorplan check
@@ -164,3 +169,107 @@ rule that now stands in the specification.
      - The configuration is copied when a search or check is accepted. Further SEARCH and AMBIGUITY commands are answered BUSY until it ends.
      - Bench run collisions.
      - closed: passes in r06
+
+4. Third Review
+===============
+
+The findings of the third review are listed below. Run r08 is the layout
+of release 1.1 with its whole sign-off run. Its per-corner slack at the
+macro pins comes from the final stage's lead report, and its hold cells
+by class from ``make hold-census``.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - T1
+     - The 55 ps ceiling lies above the 50 ps point at which run r07's map read buses took hold chains. Scaled to the slow corner, a map macro at 55 ps would miss the read hold guard band by 10 to 33 ps.
+     - high
+     - The ceiling is now derived from the read hold measured at the slow corner on the final extraction, per macro. The r07 chains came from repair on global-route parasitics, which read the leads up to 25 ps long, and the chains are now sized on those parasitics before that repair.
+     - Run r08: read hold at SS 41.6 ps or more, no hold cell on read data, the guard band kept up to 56 ps at FF on map 2 and 61 ps or more on the others.
+     - closed
+   * - T2
+     - The ECO stop tests the mean lead at the fast corner, a proxy, and misses read hold at the slow corner. It can also stop a layout whose input hold is met.
+     - high
+     - The ECO and final stages also stop on any scene under 5 ps of hold, which times every input and read path at both corners. The lead report gives input hold at FF and read hold at FF and SS for each macro, and the census counts hold cells on SRAM paths. The 40 ps floor stays as the plan's rule, and a stop on it is reported plainly.
+     - Run r08 lead report and census (no hold cell on any SRAM path).
+     - closed
+   * - T3
+     - A root tap that leads by less than 40 ps has no remedy, and a chain sized on global-route parasitics reads short on the extraction.
+     - high
+     - Each sizing also removes buffers, and the ECO sizing empties chains where needed. The tree stage reports each root-tap lead and warns below 40 ps. Section 7 names the remedies, which are not automatic.
+     - Run r08: three chains emptied in the ECO stage, ambiguity macro 35.0 ps at its root tap on estimates and 45.6 ps on the extraction.
+     - open: no automatic remedy for a short root tap
+   * - T4
+     - The plan says the lead doubles at the slow corner. The measured ratio is 2.2 to 2.7.
+     - medium
+     - Section 7 gives the measured ratio and derives the ceiling with each macro's own ratio.
+     - Run r08 lead report.
+     - closed
+   * - T5
+     - The plan says hold binds at the fast corner, while its own argument puts read hold at the slow corner, and the table does not name the corner of its hold column.
+     - medium
+     - Section 7 states that input hold binds at FF and read hold at SS. The report and the table give input hold at FF and read hold at FF and SS.
+     - Run r08 lead report.
+     - closed
+   * - T6
+     - The 40 ps floor is not derived, and the lead is a mean while hold binds at the earliest register.
+     - medium
+     - Section 7 states where the floor comes from and gives the measured input hold slack, which times every register. No hold cell sits ahead of a macro input.
+     - Run r08: input hold at FF 22.7 ps or more.
+     - closed
+   * - T7
+     - The plan does not say whether the leads and the repairs use the sign-off derates.
+     - medium
+     - Section 7 states that the leads are measured, and the repairs run, with the constraints' derates.
+     - Flow constraints (functional mode, both corners).
+     - closed
+   * - T8
+     - The 5 ps hold stop does not add up against a flow-to-sign-off difference of 2 ps, and the requirements give no 5 ps figure.
+     - medium
+     - The 5 ps guard band is the plan's own margin on top of sign-off's zero. The ECO stage repairs to 10 ps, and the differences between the flow's extraction and sign-off's are recorded for each run.
+     - Run r08: flow 12.5 ps, sign-off 11.9 ps at FF.
+     - closed
+   * - T9
+     - The clock-gating checks at the gate copies, which take an early clock, are neither addressed nor reported.
+     - medium
+     - Sign-off times them as clock-gating setup and hold. Section 7 gives the worst enable setup.
+     - Run r08: 190.1 ps or more at SS.
+     - closed
+   * - T10
+     - Figures that rest on the typical-only SRAM views are not marked as estimates.
+     - medium
+     - The table of leads and macro slack is marked as estimates.
+     - Section 7.
+     - closed
+   * - T11
+     - Section 3.1 says that the inactive reference macros are clock-gated, while all four share the reference store's gate copy.
+     - low
+     - Section 3.1 now says that they keep their chip enable low.
+     - RTL of the reference store.
+     - closed
+   * - T12
+     - The sizing procedure is ambiguous about undershoot, the buffer that is sized, its range and the branches that share a copy.
+     - low
+     - Section 7 states the procedure step by step, with the size range and the order of sizing.
+     - Section 7.
+     - closed
+   * - T13
+     - The grouped scan order still has hops between clock gates and units, whose shift hold is not given.
+     - medium
+     - Shift hold is repaired in every repair stage like any other hold path, and section 8 gives the hops of the grouped order by class.
+     - Run r08 census: 1,522 hold cells on scan shift (r07: 4,288).
+     - closed
+   * - T14
+     - Root names several things, and the final extraction is not defined.
+     - low
+     - Section 7 calls the branch's buffer the branch driver and defines the final extraction as the flow's own.
+     - Section 7.
+     - closed
+

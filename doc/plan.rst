@@ -92,7 +92,9 @@ one a cycle, so the energy unit and the map banks take one energy a cycle.
 
 Passes run with the group changing fastest, then the lag, then the root.
 Only one map bank and one PSS reference macro are therefore active at a
-time, and the others are clock-gated.
+time. The other map banks are clock-gated by their unit gates. The
+reference macros share the reference store's gate, and those that are
+not read keep their chip enable low.
 
 3.2 Accumulation loop
 ---------------------
@@ -272,7 +274,7 @@ channels keep 23.75 um and more). Global routing must end with no gcell
 edge over its derated capacity.
 
 The correlator array has no region or fence. The placement picture of run
-r07 below shows it as one block in the west half of the core,
+r08 below shows it as one block in the west half of the core,
 from the first reference channel down into the channel between the capture
 macros and map 0, and about half of it lies in the middle band. A spine
 along the band would not fit, because the array's cells at the 0.64
@@ -302,7 +304,7 @@ needed.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of run r07, standard cells shaded by unit
+   Placement of run r08, standard cells shaded by unit
 
 The sample port and clk_core enter on the west edge beside the middle band.
 The packet port and clk_fab enter on the north edge above the north-east
@@ -330,30 +332,107 @@ for each register bank with an enable. Only the FIFO synchronizers, the
 sequencer state and the configuration registers remain on the ungated
 trunk.
 
-The SRAM clock pins are fed from a branch that reaches them ahead of their
+The SRAM clock pins are fed from branches that reach them ahead of their
 registers, so that the macros' 50 ps input hold is met without chains of
-hold buffers. The SRAM views are typical only, so the hold applies at the
-fast corner too, where clock buffers run at about 0.6 of their slow delay.
-The lead must be at least 40 ps at the fast corner on the final
-extraction. Each unit's SRAMs hang on a copy of its clock gate, which takes
-its clock from the root buffer's net, above the levels that feed the unit
-gates, and drives each SRAM over a single wide wire. The routed leads are
-53 to 101 ps at the fast corner and 136 to 203 ps at the slow corner (run
-r07), and setup into the macros keeps at least 360 ps. The cost of a long
-lead is hold on the read data of the map banks, whose registers sit close
-behind the macros: their read buses carry hold buffers where the lead
-exceeds about 50 ps. The register tree is built with a skew bound.
+hold buffers. Each unit's SRAMs hang on a copy of its clock gate, which
+takes its clock from the root buffer's net, above the levels that feed the
+unit gates. Behind the copy each macro has a branch driver (BUFx16f) of
+its own, which drives the clock pin over a single wide wire. A branch
+longer than 100 um has a second driver halfway. The gate copies' enables
+keep at least 190 ps of setup at the slow corner (run r08).
+
+The lead of an SRAM is the mean clock arrival of the registers that drive
+its inputs less the arrival at its clock pin, with the constraints'
+derates (5% on cells and wires, 10% on the macros). It must lie between
+40 and 55 ps at the fast corner on the final extraction, which is the
+flow's own extraction of the routed layout in the final stage. The lead
+is 2.2 to 2.7 times as long at the slow corner, while the macros' views
+are typical only and their delays stay the same. Input hold therefore
+binds at the fast corner, and hold on the read data at the slow corner.
+The floor of 40 ps comes from the input hold of runs r06 and r07 and
+keeps at least 22 ps of input hold slack in run r08, with no hold cell
+ahead of any macro input. The ceiling protects the read data. On the
+final extraction of run r08, the read data of every macro keeps its
+10 ps guard band at the slow corner up to a lead of 56 ps at the fast
+corner (map 2), and of 61 ps or more on the other macros, with the leads
+scaled by each macro's own ratio. In run r07 the map banks' read buses
+took a hold chain on every bit at leads above about 50 ps. Those chains
+came from hold repair on global-route parasitics, which read the leads
+up to 25 ps longer than the extraction does.
+
+The root tap alone leads by 53 to 102 ps at the fast corner (run r07),
+because the units' trees differ in depth and the branches in length.
+Each branch therefore has its own chain of delay buffers between the gate
+copy and its branch driver, sized by timing queries to an aim of
+47.5 ps. A sizing starts from the chain as it stands. It removes the
+buffer next to the branch driver while the lead lies below the aim, and
+adds BUFx4 buffers there, of 11 to 18 ps each at the fast corner, while
+the lead lies above it. It then compares the chain whose lead is just
+above the aim with the chain of one buffer more, each with the buffer
+next to the branch driver sized from BUFx2 to BUFx12f (a range of about
+7 ps), and keeps the one whose lead comes nearer the aim. Branches that
+share a gate copy are sized in turn, and every lead is measured again
+after the last one.
+
+The chains are sized four times, each time on the parasitics that the
+next repair uses: on placement estimates when the tree is built, on
+global-route parasitics before each of the two hold repairs ahead of
+routing, and on the extraction in the ECO stage, whose changed nets are
+routed again and extracted before hold is repaired there. Sized on
+global-route parasitics, the chains keep those repairs from padding read
+data that the routed layout does not miss. On the extraction the ECO
+sizing then takes out what those parasitics added. In run r08 it left
+three chains empty and ended with leads of 42.4 to 48.4 ps. The ECO and
+final stages stop the flow when any lead lies outside 40 to 55 ps or any
+scene keeps less than 5 ps of hold.
+
+A chain can only slow its branch. A macro whose root tap leads by less
+than 40 ps on the extraction stops the flow in the ECO stage, and no
+automatic remedy follows. The tree stage reports each root-tap lead on
+placement estimates and warns below 40 ps. The reference store's
+ambiguity macro read 35.0 ps there in run r08 and 45.6 ps on the
+extraction. A remedy would take that gate copy's clock from the clk_core
+port above the root buffer, or accept hold cells ahead of that macro's
+inputs.
+
+The leads and the slack at the macros' pins on the final extraction of
+run r08 are given below. They are estimates, because the SRAM views are
+typical only.
+
+.. table:: SRAM clock leads and slack at the macro pins, run r08 (ps, estimates)
+
+   ==================================  =======  =======  ===========  ============  ==========  ===========  ===========
+   SRAM                                Lead SS  Lead FF  Setup in SS  Setup out SS  Hold in FF  Hold out FF  Hold out SS
+   ==================================  =======  =======  ===========  ============  ==========  ===========  ===========
+   u_capture.u_sram0.u_macro           111.3    47.2     511.2        731.8         35.8        124.3        74.5
+   u_capture.u_sram1.u_macro           103.4    47.5     524.2        727.6         38.3        122.0        78.3
+   u_map0.u_sram.u_macro               105.2    43.4     594.1        764.2         24.8        110.5        53.1
+   u_map1.u_sram.u_macro               114.6    48.4     604.8        774.2         28.8        109.7        48.9
+   u_map2.u_sram.u_macro               114.2    44.0     581.1        775.8         22.7        110.8        41.6
+   u_ref_store.u_sram_amb.u_macro      117.8    44.1     543.0        569.0         28.6        141.1        86.9
+   u_ref_store.u_sram_root0.u_macro    99.5     42.4     407.1        524.6         55.0        127.0        80.2
+   u_ref_store.u_sram_root1.u_macro    112.7    46.2     396.2        540.1         52.1        120.8        63.9
+   u_ref_store.u_sram_root2.u_macro    122.9    48.0     460.4        576.1         31.6        134.7        79.8
+   ==================================  =======  =======  ===========  ============  ==========  ===========  ===========
+
+The register tree is built with a skew bound.
 
 Hold is repaired three times: after the tree and after global routing, on
 global-route parasitics with a 10 ps margin, and in the ECO stage on the
-routed layout's own extraction. Global-route parasitics read the register
-trees about 20 ps slower than the extraction does, which hid misses there
-in run r06. The ECO stage repairs to a 10 ps guard band on the extraction
-and stops the flow where any scene keeps less than 5 ps of hold or any
-SRAM less than 40 ps of lead. The guard band covers about 2 ps between the
-flow's extraction and sign-off's (run r06: 2.0 ps against 0.03 ps at the
-same endpoint) and 3 ps allowed for a rebuild whose placement differs, on
-top of the 5 ps that sign-off must show.
+routed layout's own extraction. Each repair takes the smallest buffer it
+may. BUFx2 is therefore barred while they run, and the kit's HB3 and HB4
+delay cells, which the platform bars with the other fractional-drive
+cells, are freed. The repairs then use BUFx3, HB3 and HB4, which add 14
+to 30 ps each at the fast corner, against about 10 ps for BUFx2 or HB1.
+
+Sign-off requires hold slack of zero or more, and this specification
+keeps a guard band of 5 ps on top in every mode and corner. The ECO stage
+repairs to 10 ps on the extraction and stops the flow where any scene
+keeps less than 5 ps. The extra 5 ps cover the difference between the
+flow's extraction and sign-off's, which was 2.0 ps at the worst endpoint
+of run r06 and 0.6 ps in run r08 (12.5 ps against 11.9 ps at the fast
+corner), and a rebuild whose placement differs from the run that was
+signed off.
 
 The block searches for about 2% of each half-frame, so idle power
 dominates. Idle means that the packet port is alive and no search is
@@ -370,7 +449,24 @@ need it, and may be at most 28% of the cells.
 
 Full scan uses 16 chains whose lengths differ by at most one flop. Flops
 are swapped to SDFH after the floorplan and stitched by location after the
-first global placement. SDFH has only a QN output, so each chain inverts
+first global placement. The order follows a Hilbert curve through each
+unit's flops in turn, and within a unit through each clock gate's flops
+in turn, units and gates taken in the order of their centres. Neighbours
+under different units' trees share little of their clock paths, and the
+derates on the rest cost their shift paths the hold margin. The table
+below counts the hops that miss 10 ps of hold after the tree, on
+placement estimates, for the curve order without groups (run r08a) and
+with them (run r08). Shift hold is repaired with every other hold path.
+
+.. table:: Scan hops after the tree, by the clock paths of their two flops
+
+   ===================================  ============  ============
+   Hops                                 r08a          r08
+   ===================================  ============  ============
+   Between units' trees                 553 of 690    2 of 10
+   Within a unit, between clock gates   609 of 4,367  152 of 1,255
+   Within one clock gate                132 of 7,682  187 of 11,472
+   ===================================  ============  ============ SDFH has only a QN output, so each chain inverts
 between flops. A chain passes from one clock domain to the other through a
 lockup latch (DLLx1), and no chain ends on a synchronizer's first stage.
 The reset synchronizers are the only non-scan flops, and scan_mode

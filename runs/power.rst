@@ -1,23 +1,28 @@
 .. ----------------------------------------------------------------------
-.. power.rst    Idle and full-load power of the release layout
+.. power.rst    Idle and full-load power of the release layouts
 .. ----------------------------------------------------------------------
 
-==========================================
-Run power: idle and full-load power, r07
-==========================================
+================================================
+Run power: idle and full-load power, r07 and r08
+================================================
 
 1. Result
 =========
 
-The sustained workload of the testbench ran on the final netlist of run
-r07 (flow of commit bc2c71b), and the power of each interval that the bench reports
-was analyzed on the routed layout at the typical corner, with parasitics
-extracted from the routed DEF. Standard-cell power at idle, clock tree
-included, is 9.62% of full load, against the limit of 14% in the Design
-Specification, section 7. The SRAM macros have typical-only views, so
-their figures and every total that holds them are estimates.
+The sustained workload of the testbench ran on the final netlist of each
+run, and the power of each interval that the bench reports was analyzed
+on the routed layout at the typical corner, with parasitics extracted
+from the routed DEF (``make power-reports``, run by ``make signoff``). Run
+r08 is the layout of release 1.1 and run r07 that of release 1.0. The r07
+reports were written again from its own activity files and layout by the
+current check, which adds the hold cells' share, and gave the same group
+figures as before. Standard-cell power at idle, clock tree included, is
+9.89% of full load in r08 (r07: 9.62%), against the limit of 14% in the
+Design Specification, section 7. The SRAM macros have typical-only views,
+so their figures and every total that holds them are estimates.
 
-The two intervals are given below in ns, as the bench printed them.
+The two intervals are given below in ns, as the bench printed them. They
+are the same in both runs.
 
 .. table:: Workload intervals
 
@@ -28,30 +33,71 @@ The two intervals are given below in ns, as the bench printed them.
    Idle        212,193   232,293   20,100
    ==========  ========  ========  ===========
 
-The full-load report (``make power-reports``, ``load.rpt``) gives::
+The full-load power by group compares as follows, in mW.
+
+.. table:: Full-load power, TT (mW)
+
+   ================================  ========  ========
+   Group                             r07       r08
+   ================================  ========  ========
+   Clock tree                        5.8882    5.7096
+   Registers                         8.7061    8.6944
+   Combinational logic               6.7167    5.9601
+   Hold cells, within the above      1.1006    0.3195
+   Standard cells                    21.3110   20.3641
+   SRAM macros (estimate)            20.1135   20.1111
+   Block (estimate)                  41.4245   40.4752
+   ================================  ========  ========
+
+The idle power by group compares as follows, in mW.
+
+.. table:: Idle power, TT (mW)
+
+   ================================  ========  ========
+   Group                             r07       r08
+   ================================  ========  ========
+   Clock tree                        1.4166    1.4615
+   Registers                         0.4355    0.4354
+   Combinational logic               0.1972    0.1179
+   Hold cells, within the above      0.1389    0.0503
+   Standard cells                    2.0494    2.0148
+   SRAM macros (estimate)            1.1601    1.1601
+   Block (estimate)                  3.2095    3.1749
+   ================================  ========  ========
+
+The hold cells are buffers off the clock nets, so they count as
+combinational logic. Their share of the standard-cell power fell from
+5.2% to 1.6% at full load and from 6.8% to 2.5% at idle, with 2,828 cells
+in place of 9,653. The clock tree rose by 0.05 mW at idle, a difference
+between the two trees that was not analyzed further. The ratio rose from 9.62% to 9.89%, because full load fell by 0.95 mW and
+idle by 0.03 mW.
+
+The r08 full-load report (``load.rpt``) gives::
 
     Group (mW)                         Internal  Switching    Leakage      Total
-    Clock tree                           2.6288     3.2515     0.0079     5.8882
-    Registers                            7.2943     1.3757     0.0362     8.7061
-    Combinational logic                  2.9267     3.7510     0.0390     6.7167
-    Standard cells                      12.8498     8.3781     0.0831    21.3110
-    SRAM macros (estimate)              18.7993     0.1541     1.1601    20.1135
-    Block (estimate)                    31.6490     8.5323     1.2432    41.4245
+    Clock tree                           2.5273     3.1752     0.0070     5.7096
+    Registers                            7.2877     1.3707     0.0361     8.6944
+    Combinational logic                  2.3246     3.6068     0.0287     5.9601
+      of which hold cells (2828)         0.2434     0.0730     0.0030     0.3195
+    Standard cells                      12.1396     8.1528     0.0718    20.3641
+    SRAM macros (estimate)              18.7993     0.1517     1.1601    20.1111
+    Block (estimate)                    30.9388     8.3045     1.2319    40.4752
 
-The idle report (``idle.rpt``) gives::
+The r08 idle report (``idle.rpt``) gives::
 
     Group (mW)                         Internal  Switching    Leakage      Total
-    Clock tree                           0.6484     0.7590     0.0092     1.4166
-    Registers                            0.3981     0.0004     0.0370     0.4355
-    Combinational logic                  0.1084     0.0361     0.0528     0.1972
-    Standard cells                       1.1550     0.7954     0.0990     2.0494
+    Clock tree                           0.7017     0.7516     0.0082     1.4615
+    Registers                            0.3981     0.0004     0.0369     0.4354
+    Combinational logic                  0.0501     0.0270     0.0407     0.1179
+      of which hold cells (2828)         0.0292     0.0170     0.0041     0.0503
+    Standard cells                       1.1500     0.7790     0.0858     2.0148
     SRAM macros (estimate)               0.0000     0.0000     1.1601     1.1601
-    Block (estimate)                     1.1550     0.7954     1.2591     3.2095
+    Block (estimate)                     1.1500     0.7790     1.2459     3.1749
 
-    Idle over full load, standard cells with the clock tree: 2.0494 / 21.3110 mW
-    = 9.62 %, at most 14 % (Design Specification, section 7): PASS
+    Idle over full load, standard cells with the clock tree: 2.0148 / 20.3641 mW
+    = 9.89 %, at most 14 % (Design Specification, section 7): PASS
 
-The clock tree takes 69% of the idle standard-cell power. The SRAM clocks
+The clock tree takes 73% of the idle standard-cell power. The SRAM clocks
 do not toggle at idle, so the macros draw their leakage alone there.
 
 2. Changes to the Analysis

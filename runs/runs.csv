@@ -14,3 +14,8 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-20,r07e-corridor (trial),global route (stopped),not timed,not timed,not timed,3,not run,not counted,not counted
 2026-12-20,r07-closure,final and whole sign-off (PASS),116.2,0.0,10.9,0,0,9164.0,53997
 2026-12-21,release-1.0 (fresh clone of b7db414),make signoff from empty build (PASS; record judged),116.2,0.0,10.9,0,0,9164.0,53997
+2026-12-21,r08a-branch-chains (trial),final (global-route stop passed by hand),108.6,0.0,12.0,1,not run,8784.5,51313
+2026-12-21,r08b-grouped-scan (trial),final and sign-off timing (PASS),109.7,0.0,12.5,0,not run,8567.6,47224
+2026-12-21,r08c-quiet-handover (trial),final (flow figures; setup under 100 ps),92.0,0.0,12.5,0,not run,8605.7,47336
+2026-12-21,r08d-lockup-taps (trial),global route (stopped),not timed,not timed,not timed,2,not run,not counted,not counted
+2026-12-21,r08-leads-and-hold,final and whole sign-off (PASS),115.4,0.0,11.9,0,0,8567.6,47224
