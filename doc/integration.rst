@@ -20,8 +20,8 @@ the slow, typical and fast corners of the kit.
 The ports, registers and packets are specified in the Echizen-CSE
 Interface Specification, and the floorplan, clocking and test structure
 in the Echizen-CSE Design Specification. Every figure below was read from
-the views and reports of run r07, the current layout, unless a table
-names another source.
+the views and reports of run r08, the current layout, unless the text
+or a table names another run.
 
 2. Outline and Pins
 ===================
@@ -146,17 +146,17 @@ clock-tree-path arcs of the timing models at zero input slew. The models
 hold the same arcs for input slews up to about 320 ps, which add up to
 47 ps at the slow corner.
 
-.. table:: Clock pins and insertion delay, run r07
+.. table:: Clock pins and insertion delay, run r08
 
    ========  ======  ===============  ==============  ==============
    Clock     Corner  Pin load (fF)    Earliest (ps)   Latest (ps)
    ========  ======  ===============  ==============  ==============
-   clk_core  SS      3.59             88.5            314.1
-   clk_core  TT      3.77             68.1            235.6
-   clk_core  FF      4.05             57.1            191.7
-   clk_fab   SS      0.77             278.6           296.2
-   clk_fab   TT      0.80             207.7           218.6
-   clk_fab   FF      0.85             165.1           173.7
+   clk_core  SS      3.37             146.7           280.0
+   clk_core  TT      3.55             115.0           209.6
+   clk_core  FF      3.83             96.0            172.0
+   clk_fab   SS      0.74             264.1           280.8
+   clk_fab   TT      0.77             196.9           209.0
+   clk_fab   FF      0.82             157.8           167.1
    ========  ======  ===============  ==============  ==============
 
 The early end of clk_core is set by the SRAM clock pins, whose branch
@@ -210,21 +210,22 @@ arrival as its minimum. An output gets the budget less the early arrival
 as its maximum and the late arrival, negated, as its minimum. The
 reference arrivals are given below.
 
-.. table:: Reference clock arrivals of the stand-alone constraints, run r07
+.. table:: Reference clock arrivals of the stand-alone constraints, run r08
 
    ======  ========  ============  ===========
    Corner  Clock     Early (ps)    Late (ps)
    ======  ========  ============  ===========
-   SS      clk_core  274.643       324.071
-   SS      clk_fab   271.754       313.467
-   TT      clk_core  203.646       242.717
-   TT      clk_fab   201.591       231.565
-   FF      clk_core  164.848       195.964
-   FF      clk_fab   160.466       183.586
+   SS      clk_core  247.473       301.514
+   SS      clk_fab   257.350       297.587
+   TT      clk_core  186.648       222.673
+   TT      clk_fab   191.768       220.986
+   FF      clk_core  150.753       179.967
+   FF      clk_fab   153.910       175.609
    ======  ========  ============  ===========
 
-Inputs time as under the sign-off constraints, within 0.01 ps. Outputs come out
-up to 25.9 ps tighter, because a plain number loses the reconvergence
+Inputs time as under the sign-off constraints, within 0.01 ps. Outputs come
+out up to 41.3 ps tighter at the slow corner, 25.1 ps at the typical and
+22.1 ps at the fast, because a plain number loses the reconvergence
 credit that the reference register shares with the launching one. In
 shift mode the static timer passes no clock edge through the clock gates
 while scan_en is high, so the registers behind them are unclocked there.
@@ -244,21 +245,21 @@ SRAMs inside have typical views at every corner (section 8).
 The model holds each input's port net as one lumped pin load, and its
 arcs also hold the wire delay of that net. A top that times its driver
 into the pin load therefore counts the net twice. This is pessimistic on
-the late side of a check, but the early side reads too much slack, by up
-to 4.9 ps of hold at smp_hf_strobe, whose port net is the longest at
-14.3 fF. Each written model is therefore adjusted with the early wire
-delay of every port net, timed in the same session. The hold arcs of an
-input are raised by the delay of its own net. The setup arcs are raised
-by the delay of their clock's net (0.47 to 0.56 ps on clk_core), and the
-early clock-to-output arcs are lowered by it. Where a port net is long,
-the adjusted model reads less slack than the block on both sides, by up
-to 5.7 ps at smp_hf_strobe.
+the late side of a check, but the early side reads too much slack. In
+run r07 the excess reached 4.9 ps of hold at smp_hf_strobe, whose port
+net was then the longest at 14.3 fF. Each written model is therefore
+adjusted with the early wire delay of every port net, timed in the same
+session. The hold arcs of an input are raised by the delay of its own
+net. The setup arcs are raised by the delay of their clock's net (0.37
+to 0.45 ps on clk_core), and the early clock-to-output arcs are lowered
+by it. Where a port net is long, the adjusted model reads less slack
+than the block on both sides, by up to 3.8 ps in run r08.
 
 The resets are bounded without clock latency (section 4.2). The writer
 times them against their clock instead, so it folds the insertion delay
 into their setup arcs and leaves out the bypass inputs of the reset
-synchronizers, which the bound also reaches. The written arcs read 160
-to 310 ps more slack than the block. The reset arcs of each model are
+synchronizers, which the bound also reaches. In run r08 the written arcs read 161
+to 318 ps more slack than the block. The reset arcs of each model are
 therefore timed again in the same session, for both edges of the pin, as
 the bound less the worst slack from the pin at each point of the table.
 They hold no clock latency, so a top must bound the resets the same way,
@@ -267,19 +268,19 @@ of its clock, a reset arc is pessimistic by the insertion delay.
 
 Each model was read back as the only cell of a top, timed under the
 stand-alone functional constraints of its corner, and compared with the
-layout tool's flat timing of the final layout of run r07 under the same
-constraints, by ``make views THREADS=4``. The range of model slack less
+layout tool's flat timing of the final layout of run r08 under the same
+constraints, by ``make views THREADS=8``. The range of model slack less
 flat slack over every port check is given below, with the two resets
 also shown alone.
 
-.. table:: Model slack less flat slack at the port checks, run r07
+.. table:: Model slack less flat slack at the port checks, run r08
 
    ======  ===========  ==========  =============  ===============  ==============
    Corner  Checks       Least (ps)  Greatest (ps)  rst_core_n (ps)  rst_fab_n (ps)
    ======  ===========  ==========  =============  ===============  ==============
-   SS      436          -4.95       -0.04          -0.15            -0.14
-   TT      436          -4.70       -0.04          -0.13            -0.11
-   FF      436          -5.72       -0.05          -0.12            -0.10
+   SS      436          -3.81       -0.04          -0.76            -0.09
+   TT      436          -3.39       -0.04          -0.76            -0.09
+   FF      436          -3.49       -0.04          -0.76            -0.08
    ======  ===========  ==========  =============  ===============  ==============
 
 No model reads more slack than the block at any port check, so a top
@@ -353,52 +354,53 @@ edge and are hooked up as listed below.
 
 In shift mode the scan pins have 2,000 ps in and out and the reset pins
 2,000 ps in, against the mean clock arrival, and the functional ports keep
-their functional budgets. The chains of run r07 are listed below, from
+their functional budgets. The chains of run r08 are listed below, from
 the stitch report.
 
-.. table:: Scan chains, run r07
+.. table:: Scan chains, run r08
 
    ========  ======  ==============  =========================
    Chains    Flops   Lockup latches  scan_out against scan_in
    ========  ======  ==============  =========================
    0 to 4    798     0               same polarity
-   5 to 7    797     0               inverted
-   8         797     2               inverted
-   9 to 15   797     0               inverted
+   5         797     0               inverted
+   6, 7      797     2 each          inverted
+   8 to 15   797     0               inverted
    ========  ======  ==============  =========================
 
 The flops are SDFH cells, which have only a QN output, so the chain
 inverts at every flop (Design Specification, section 8). A chain of an
 odd length therefore delivers at scan_out the inverse of what entered at
-scan_in. Where a chain passes
-from one clock domain to the other, a lockup latch (DLLx1) on the
-launching clock holds the bit for half a cycle. Chain 8 passes to
-clk_fab and back. A full load of the chains takes 798 shift cycles.
+scan_in. Where a chain passes from one clock domain to the other, a
+lockup latch (DLLx1, or DLLx2 where placement upsized it) on the
+launching clock holds the bit for half a cycle. Chains 6 and 7 each pass
+from clk_core to clk_fab and back, and every chain starts and ends on a
+clk_core flop. A full load of the chains takes 798 shift cycles.
 
 7. Supply Current
 =================
 
 The current of the block is derived from the power of the whole sign-off
-run of run r07. That power is the average over the testbench's sustained
+of run r08. That power is the average over the testbench's sustained
 workload (232.7 us, two windows back to back and then idle), in functional
 mode at the typical corner (TT, 0.70 V, 25 C). The current is that power
 divided by 0.70 V, and the same current flows in VDD and returns in VSS.
 The figures are given below.
 
-.. table:: Block current per rail, TT, sustained workload, run r07
+.. table:: Block current per rail, TT, sustained workload, run r08
 
    ====================  ==========  ============
    Part                  Power (mW)  Current (mA)
    ====================  ==========  ============
-   Standard cells        18.4        26.3
+   Standard cells        17.6        25.1
    SRAMs (estimate)      61.8        88.2
-   Block                 80.2        114.6
+   Block                 79.3        113.4
    ====================  ==========  ============
 
 The SRAM share is an estimate. It holds the SRAM powers of the
 specification (44.0 mW, Design Specification, section 4) and the 17.8 mW
 that the SRAM views give. With ideal supplies at the M9 pins, the static
-drop inside the block is 6.9 mV (0.98%) on VDD and 7.3 mV (1.05%) on VSS.
+drop inside the block is 7.7 mV (1.10%) on VDD and 7.1 mV (1.02%) on VSS.
 Activity came from a simulation without cell delays, so glitch power is
 left out. Sign-off gives no power at the slow or fast corner.
 
@@ -454,10 +456,11 @@ hold the same extraction. The make targets are given below.
                         SHA256SUMS
    make views-copy      builds the views and copies the abstract and the three models into
                         views/, which is committed
-   make views-selftest  runs each read-back check on a damaged copy, which it must fail:
-                        clk_core moved to M3 in the abstract, the slow model without the
-                        latest clk_core insertion delay, smp_tready misspelt in the slow
-                        functional constraints
+   make views-selftest  runs the read-back checks on four damaged views, each of which must
+                        fail: clk_core moved to M3 in the abstract, the slow model without
+                        the latest clk_core insertion delay, the fast model with the hold
+                        arc of smp_tdata[0] lowered by 2 ps, and smp_tready misspelt in the
+                        slow functional constraints
    ===================  =====================================================================
 
 The rebuilt check of sign-off compares the committed abstract and models

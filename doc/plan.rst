@@ -468,7 +468,7 @@ with them (run r08). Shift hold is repaired with every other hold path.
    Within one clock gate                132 of 7,682  187 of 11,472
    ===================================  ============  ============ SDFH has only a QN output, so each chain inverts
 between flops. A chain passes from one clock domain to the other through a
-lockup latch (DLLx1), and no chain ends on a synchronizer's first stage.
+lockup latch (DLLx1, which placement repair may upsize), and no chain ends on a synchronizer's first stage.
 The reset synchronizers are the only non-scan flops, and scan_mode
 bypasses them.
 
