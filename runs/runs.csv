@@ -19,3 +19,4 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-21,r08c-quiet-handover (trial),final (flow figures; setup under 100 ps),92.0,0.0,12.5,0,not run,8605.7,47336
 2026-12-21,r08d-lockup-taps (trial),global route (stopped),not timed,not timed,not timed,2,not run,not counted,not counted
 2026-12-21,r08-leads-and-hold,final and whole sign-off (PASS),115.4,0.0,11.9,0,0,8567.6,47224
+2026-12-21,release-1.1 (fresh clone of 1a5752f),make signoff from empty build (PASS; record judged),115.4,0.0,11.9,0,0,8567.6,47224

@@ -116,10 +116,15 @@ now read no more slack than the block at any port check, resets included.
 The run record is `runs/r08-leads-and-hold.rst`, and the third design
 review (`doc/design_review.rst`, section 4) covers the changed clock plan.
 
-The figures of this README are those of run r08 and its whole sign-off
-run. Release 1.1 is made as release 1.0 was: a fresh clone of the release
-commit, with an empty `build/`, runs `make signoff` once, and
-`runs/release-1.1.rst` compares its figures with these.
+**Release 1.1 is commit 1a5752f, and it is signed off.** A fresh clone of
+that commit, with an empty `build/`, ran `make signoff THREADS=8` in 68
+minutes. It rebuilt every stage, the hand-off views and the own checks,
+and the whole sign-off ended `SIGNOFF PASS cse_top: 31 passed; not
+applicable: frozen, antenna, levels`, with the record of run r08 judged
+(`record` 22 of 22), the committed views proved equal to the rebuilt ones
+(`rebuilt` 4 of 4) and the seven planted faults caught (`faults` 7 of 7).
+Its DEFs, final netlist and views equal those of run r08 byte for byte,
+and every figure above is that run's (`runs/release-1.1.rst`).
 
 ## Release 1.0
 
