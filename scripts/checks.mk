@@ -214,9 +214,28 @@ check-slvt-selftest:
 	@echo "SELFTEST PASS check-slvt fails on an SLVT share above its limit"
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+SPARE_DEF      ?= $(LATEST_DEF)
+SPARE_DIR      ?= $(CHECKS_DIR)/spares
+SPARE_LEFS     := $(LIB_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: spare-report check-spares-selftest
+spare-report:
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --settings flow/settings.tcl \
+	  --report $(SPARE_DIR)/spares.rpt --csv $(SPARE_DIR)/spares.csv
+
+# Hand-written DEFs, one clean and each other with one planted fault
+check-spares-selftest:
+	python3 scripts/spare_report.py --selftest tests/cases/spares --lef $(SPARE_LEFS)
+
+# ----------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------
 
 .PHONY: checks checks-selftest
-checks: check-xcheck check-scan check-power-ratio check-slvt
-checks-selftest: check-xcheck-selftest check-scan-selftest check-power-ratio-selftest check-slvt-selftest
+checks: check-xcheck check-scan check-power-ratio check-slvt spare-report
+checks-selftest: check-xcheck-selftest check-scan-selftest check-power-ratio-selftest check-slvt-selftest \
+                 check-spares-selftest

@@ -196,6 +196,14 @@ command = "make equivalence THREADS=4 -o build/flow/7_detail_place.odb"
 says    = "smp_tready"
 needs   = ["build/flow/7_detail_place.v", "build/synth/stages/*"]
 
+# Spare cells, with one spare's output joined to a used net
+[[fault]]
+name    = "spare_output_used"
+build   = "python3 tests/faults/spare_output_used.py build/flow/final.def build/flow/final.def"
+command = "make spare-report"
+says    = "spare output on a net"
+needs   = ["build/flow/final.def"]
+
 # Lockup latch behind a synchronizer's first stage, against the stitch rule
 [[fault]]
 name  = "lockup_behind_stage1"
