@@ -6,7 +6,7 @@
 # routes the changed nets, extracts again and undoes a round that loses.
 # OpenROAD has no single command for this, so the ECO stage calls it
 # through this hook.
-proc routed_repair {hold_margin extract_options route_options} {
-  repair_routed_timing -hold_margin $hold_margin -setup_margin 0 \
+proc routed_repair {setup_margin hold_margin extract_options route_options} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
     -extract_args $extract_options -route_args $route_options
 }
