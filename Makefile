@@ -72,7 +72,8 @@ $(FLOW_DIR)/3_scan_swap.odb: $(call stamp,$(FLOW_DIR)/2_power_grid.odb flow/3_sc
 $(FLOW_DIR)/4_first_place.odb: $(call stamp,$(FLOW_DIR)/3_scan_swap.odb flow/4_first_place.tcl $(SHARED))
 $(FLOW_DIR)/5_scan_stitch.odb: $(call stamp,$(FLOW_DIR)/4_first_place.odb flow/5_scan_stitch.tcl $(SHARED))
 $(FLOW_DIR)/6_place.odb: $(call stamp,$(FLOW_DIR)/5_scan_stitch.odb flow/6_place.tcl $(SHARED))
-$(FLOW_DIR)/7_detail_place.odb: $(call stamp,$(FLOW_DIR)/6_place.odb flow/7_detail_place.tcl $(SHARED))
+$(FLOW_DIR)/6_spare_cells.odb: $(call stamp,$(FLOW_DIR)/6_place.odb flow/6_spare_cells.tcl $(SHARED))
+$(FLOW_DIR)/7_detail_place.odb: $(call stamp,$(FLOW_DIR)/6_spare_cells.odb flow/7_detail_place.tcl $(SHARED))
 
 $(FLOW_DIR)/8_cts.odb: $(call stamp,$(FLOW_DIR)/7_detail_place.odb flow/8_cts.tcl $(TREE))
 $(FLOW_DIR)/9_post_cts.odb: $(call stamp,$(FLOW_DIR)/8_cts.odb flow/9_post_cts.tcl $(TREE))
@@ -149,6 +150,21 @@ $(FLOW_DIR)/final.hold_census.rpt $(FLOW_DIR)/final.hold_census.csv &: $(FLOW_DI
 	CENSUS_STAGE=final CENSUS_REPORT=$(FLOW_DIR)/final.hold_census.rpt CENSUS_CSV=$(FLOW_DIR)/final.hold_census.csv \
 	  $(call run_layout,scripts/hold_census.tcl,$(FLOW_DIR)/hold_census.log) || { tail -n 20 $(FLOW_DIR)/hold_census.log; exit 1; }
 	@tail -n 16 $(FLOW_DIR)/final.hold_census.rpt
+
+# Free tracks of the gcell edges at the first reference channel's mouth,
+# by the router's own figures, with a model of its capacity checked
+# against its totals
+MOUTH_AREA   = $(shell sed -n 's/^set mouth_area *{\(.*\)}/\1/p' flow/settings.tcl)
+MOUTH_MARGIN = $(shell sed -n 's/^set mouth_margin *//p' flow/settings.tcl)
+
+.PHONY: channel-margin
+channel-margin: $(FLOW_DIR)/10_global_route.margin.rpt
+
+$(FLOW_DIR)/10_global_route.margin.rpt: $(FLOW_DIR)/10_global_route.odb scripts/channel_margin.tcl
+	MARGIN_STAGE=10_global_route MARGIN_AREA="$(MOUTH_AREA)" MARGIN_FREE=$(MOUTH_MARGIN) MARGIN_REPORT=$@.tmp \
+	  $(call run_layout,scripts/channel_margin.tcl,$(FLOW_DIR)/channel_margin.log) || { tail -n 20 $(FLOW_DIR)/channel_margin.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h "^channel margin" $(FLOW_DIR)/channel_margin.log
 
 # ----------------------------------------------------------------------
 # Checks of the placed design

@@ -73,7 +73,7 @@ set before [llength [[ord::get_db_block] getInsts]]
 source $::env(ROUTED_REPAIR_HOOK)
 unset_dont_use $hold_delay_cells
 set_dont_use $hold_barred_cells
-routed_repair $hold_guard $extract_options \
+routed_repair $routed_setup_margin $hold_guard $extract_options \
   [list -or_seed $route_seed -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top]
 set_dont_use $hold_delay_cells
 unset_dont_use $hold_barred_cells

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_stage 6_place
+read_stage 6_spare_cells
 read_constraints
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 

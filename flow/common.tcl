@@ -96,14 +96,44 @@ proc require_supplies {} {
 }
 
 # check_setup must find nothing: no unconstrained endpoint, no unclocked
-# register, no loop
+# register, no loop. A spare flop is the one exception, and only while
+# its clock pin sits on its own group's tie-low net.
+proc spare_clock_held {name} {
+  if {![regexp {^(spare_g[0-9]+)_[a-z0-9_]+$} $name -> group]} { return 0 }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { return 0 }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getName] ne "${group}_lo"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne "${group}_tielo"} { return 0 }
+  }
+  return 1
+}
+
 proc require_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
-  set text [string trim [read [set handle [open $report]]]][close $handle]
+  set kept {}
+  set spares 0
+  foreach line [split [read [set handle [open $report]]] "\n"][close $handle] {
+    if {[regexp {^\s+(\S+)/CLK$} $line -> name] && [spare_clock_held $name]} {
+      incr spares
+      continue
+    }
+    if {[string trim $line] ne ""} { lappend kept $line }
+  }
+
+  # A heading left with no pins under it was the spares' alone
+  set text {}
+  foreach line $kept next [lrange $kept 1 end] {
+    if {[regexp {unclocked register/latch pin} $line] && ![regexp {^\s} $next]} continue
+    lappend text $line
+  }
+  set text [join $text "\n"]
   if {$text ne ""} {
     puts $text
     error "check_setup found gaps in the constraints, see $report"
   }
+  puts "check_setup: clean but for $spares spare flops, clocks held low"
 }
 
 # Macros lie inside the core, on the grid, unturned and apart

@@ -119,11 +119,62 @@ set scan_map           {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_7
 set lockup_cell        DLLx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# One group's cells: label, cell and count. The flops are the design's
+# own scan cell, and a register with a reset takes a spare AND2 or OR2 in
+# front, as the design's registers do.
+set spare_mix {
+  ff     SDFHx1_ASAP7_75t_L   3
+  icg    ICGx1_ASAP7_75t_L    1
+  nand2_ NAND2x1_ASAP7_75t_L  2
+  nor2_  NOR2x1_ASAP7_75t_L   2
+  and2   AND2x2_ASAP7_75t_L   1
+  or2    OR2x2_ASAP7_75t_L    1
+  nand3  NAND3x1_ASAP7_75t_L  1
+  nor3   NOR3x1_ASAP7_75t_L   1
+  aoi22  AOI22x1_ASAP7_75t_L  1
+  oai22  OAI22x1_ASAP7_75t_L  1
+  ao22   AO22x1_ASAP7_75t_L   1
+  xor2   XOR2x2_ASAP7_75t_L   1
+  inv1_  INVx1_ASAP7_75t_L    2
+  inv2   INVx2_ASAP7_75t_L    1
+  buf2   BUFx2_ASAP7_75t_L    1
+  buf4   BUFx4_ASAP7_75t_L    1
+  buf8   BUFx8_ASAP7_75t_L    1
+  hb4    HB4xp67_ASAP7_75t_L  1
+}
+set spare_tie_low       TIELOx1_ASAP7_75t_L
+set spare_tie_high      TIEHIx1_ASAP7_75t_L
+set spare_rows          4
+
+# Every flop ends within this Manhattan distance of a group with a free
+# flop; control and status logic gets the shorter reach
+set spare_reach_control 15.0
+set spare_reach_other   25.0
+set spare_control_units {u_regs u_sequencer u_bridge u_pkt_rx u_pkt_tx u_sort u_map0 u_map1 u_map2}
+set spare_data_words    {*.storage* *.write_data* *.read_stage* *.read_data*}
+set spare_bin           2.0
+
+# No group beside the clk_core pin, where the root gates go, nor in the
+# mouths of the two reference channels, where routing is tightest (x0 y0
+# x1 y1 in um)
+set spare_root_keepout  12.0
+set spare_keepouts      {{34 104 62 124} {126 104 156 124}}
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
 set place_density      0.64
 set place_seed         11
+
+# The first reference channel's read path sits in a fence across the
+# channel's mouth, between the pin strips, this far below and above the
+# macros' lower edge
+set read_fence_below   12.0
+set read_fence_above   6.0
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -190,6 +241,12 @@ set hold_guard         10
 set hold_floor         5
 set slvt_cap_pct       28.0
 
+# The routed repair aims setup at the release's 100 ps at the slow corner
+# and 10 ps more for the spread against sign-off. Aimed at after the
+# tree, the same slack took 1,500 cells more, and global routing then
+# overflowed.
+set routed_setup_margin 110
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
@@ -200,6 +257,11 @@ set route_adjustments  {M2 0.30 M3 0.20 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 set route_seed         11
 set route_congestion_rounds 100
 set route_time_limit   3000
+
+# The first reference channel's mouth, where the margin report looks, and
+# the free tracks that its worst edge should keep
+set mouth_area         {34 100 66 127}
+set mouth_margin       2
 
 # ----------------------------------------------------------------------
 # Final

@@ -394,8 +394,10 @@ class Checker:
             problems.append(f"{len(lengths)} complete chains, {self.targets['scan_chains']} required")
         if lengths and max(lengths) - min(lengths) > 1:
             problems.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+        # Spare flops stay off the chains; the spare report checks their ties
         missing = [n for n, c in components.items()
-                   if fnmatch.fnmatchcase(c["master"], flop_pattern) and n not in chained]
+                   if fnmatch.fnmatchcase(c["master"], flop_pattern) and n not in chained
+                   and not re.fullmatch(r"spare_g\d+_\w+", n)]
         if missing:
             problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
         self.record("scan_chains", problems, lengths)
