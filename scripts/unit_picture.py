@@ -31,6 +31,7 @@ GROUPS = [
     ("control", "Sequencer, registers", 0x000075),
     ("clock", "Clock tree", 0x505050),
     ("repair", "Repair buffers", 0xB4B4B4),
+    ("spare", "Spare cells", 0x000000),
 ]
 
 UNIT_PREFIXES = {
@@ -282,6 +283,8 @@ def classify(design, masters):
             cell.unit = unit_of_name(cell.name)
         elif master.cell_class in PHYSICAL_CLASSES or PHYSICAL_NAMES.match(cell.master) or cell.name.startswith("PHY_EDGE"):
             cell.group = "physical"
+        elif re.match(r"spare_g\d+_", cell.name):
+            cell.group = "spare"
         else:
             cell.unit = unit_of_name(cell.name)
             if cell.name in clock_drivers:
