@@ -18,7 +18,8 @@ INTERVALS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns",
 GROUPS = ("Clock", "Sequential", "Combinational", "Macro", "Pad", "Total")
 
 # A routed layout leaves a few drivers without a wire (unused macro and
-# adder outputs); far more means the parasitics never reached the timer.
+# adder outputs, and the spare cells' open outputs, which are not
+# counted); far more means the parasitics never reached the timer.
 UNANNOTATED_LIMIT = 0.01
 
 # Pins left without activity fall back to a default toggle rate
@@ -93,26 +94,30 @@ def analyze(name, saif, args, work):
     if missing:
         return None, f"no {', '.join(missing)} in {report}"
 
-    hold_report = work / f"{name}.hold.rpt"
-    if not hold_report.exists():
-        return None, f"no hold cell report {hold_report}"
-    hold_lines = hold_report.read_text().splitlines()
-    count = re.match(r"hold cells: (\d+)$", hold_lines[0]) if hold_lines else None
-    if not count:
-        return None, f"no hold cell count in {hold_report}"
-    hold = [0.0] * 4
-    found = 0
-    for line in hold_lines[1:]:
-        words = line.split()
-        if len(words) == 5 and words[4].startswith("hold"):
-            try:
-                values = [float(word) * 1e3 for word in words[:4]]
-            except ValueError:
-                return None, f"unread line in {hold_report}: {line}"
-            hold = [total + value for total, value in zip(hold, values)]
-            found += 1
-    if found != int(count.group(1)):
-        return None, f"{found} of {count.group(1)} hold cells read from {hold_report}"
+    shares = {}
+    for kind, prefix in (("hold", "hold"), ("spare", "spare_g")):
+        share_report = work / f"{name}.{kind}.rpt"
+        if not share_report.exists():
+            return None, f"no {kind} cell report {share_report}"
+        share_lines = share_report.read_text().splitlines()
+        count = re.match(rf"{kind} cells: (\d+)$", share_lines[0]) if share_lines else None
+        if not count:
+            return None, f"no {kind} cell count in {share_report}"
+        total = [0.0] * 4
+        found = 0
+        for line in share_lines[1:]:
+            words = line.split()
+            if len(words) == 5 and words[4].startswith(prefix):
+                try:
+                    values = [float(word) * 1e3 for word in words[:4]]
+                except ValueError:
+                    return None, f"unread line in {share_report}: {line}"
+                total = [part + value for part, value in zip(total, values)]
+                found += 1
+        if found != int(count.group(1)):
+            return None, f"{found} of {count.group(1)} {kind} cells read from {share_report}"
+        shares[kind] = (total, found)
+    hold, found = shares["hold"]
 
     text = log.read_text()
     setting = {}
@@ -121,10 +126,15 @@ def analyze(name, saif, args, work):
         if not match:
             return None, f"no {key} line in {log}"
         setting[key] = match.group(1)
-    drivers = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    drivers = re.search(r"^Found (\d+) unannotated drivers\.\n((?:\s+\S+\n)*)", text, re.M)
     if not drivers:
         return None, f"no parasitic annotation count in {log}"
-    setting["unannotated"] = int(drivers.group(1))
+    pins = drivers.group(2).split()
+    if len(pins) != int(drivers.group(1)):
+        return None, f"{len(pins)} of {drivers.group(1)} unannotated drivers listed in {log}"
+    # Spare cells leave their outputs open by design, so they have no wire
+    setting["spare_outputs"] = sum(1 for pin in pins if re.match(r"\\?spare_g\d+_", pin))
+    setting["unannotated"] = len(pins) - setting["spare_outputs"]
     if "estimate" not in setting["parasitics"] and \
             setting["unannotated"] > UNANNOTATED_LIMIT * int(setting["nets"]):
         return None, (f"{setting['unannotated']} of {setting['nets']} net drivers have no parasitics "
@@ -140,7 +150,8 @@ def analyze(name, saif, args, work):
     setting["activity"] = f"{100.0 * share:.1f} % of {total} pins annotated"
     if share < ANNOTATED_LIMIT:
         return None, f"only {setting['activity']} from {saif}"
-    return {"groups": groups, "setting": setting, "hold": hold, "hold_count": found}, setting["activity"]
+    return {"groups": groups, "setting": setting, "hold": hold, "hold_count": found,
+            "spare": shares["spare"][0], "spare_count": shares["spare"][1]}, setting["activity"]
 
 
 def power(result, group, column=3):
@@ -182,7 +193,8 @@ def write_report(path, name, result, window, ratio_line, args):
         f"Corner        {setting['corner']}",
         f"Netlist       {Path(args.netlist).name if args.netlist else 'not given'} and its DEF",
         f"Parasitics    {setting['parasitics']}",
-        f"              ({setting['unannotated']} of {setting['nets']} net drivers without parasitics)",
+        f"              ({setting['unannotated']} of {setting['nets']} net drivers without parasitics, "
+        f"{setting['spare_outputs']} open spare outputs besides)",
         f"Activity      {setting['activity']}",
         "SRAM macros   estimates, because their timing and power views are typical only",
         "",
@@ -193,6 +205,7 @@ def write_report(path, name, result, window, ratio_line, args):
         lines.append(table_row(label, result["groups"][group]))
     lines += [
         table_row(f"  of which hold cells ({result['hold_count']})", result["hold"]),
+        table_row(f"  of which spare cells ({result['spare_count']})", result["spare"]),
         RULE,
         table_row("Standard cells", cells),
         table_row("SRAM macros (estimate)", macros),

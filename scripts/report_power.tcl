@@ -58,7 +58,7 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   puts "parasitics: placement estimate"
 }
 
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 puts "nets: [llength [get_nets *]]"
 
 # ----------------------------------------------------------------------
@@ -74,5 +74,10 @@ foreach {name saif} $::env(POWER_ACTIVITY) {
   puts $handle "hold cells: [llength $hold]"
   close $handle
   if {[llength $hold]} { report_power -instances $hold -digits 6 >> $out_dir/$name.hold.rpt }
+  set spares [get_cells -quiet spare_g*]
+  set handle [open $out_dir/$name.spare.rpt w]
+  puts $handle "spare cells: [llength $spares]"
+  close $handle
+  if {[llength $spares]} { report_power -instances $spares -digits 6 >> $out_dir/$name.spare.rpt }
   puts "interval $name: [file tail $saif]"
 }
