@@ -5,17 +5,17 @@ cse_top,bench_load_end_ns,199474
 cse_top,bench_load_start_ns,2094
 cse_top,bench_rows,8
 cse_top,bench_window_cycles,98363
-cse_top,cell_area_um2,8567.63
+cse_top,cell_area_um2,8805.68
 cse_top,core_area_um2,34059.3
 cse_top,die_area_um2,34869.5
 cse_top,excepted_endpoints,2270
 cse_top,exceptions,10
-cse_top,hold_slack_ns,0.011907
+cse_top,hold_slack_ns,0.011837
 cse_top,max_delays_ns,1
 cse_top,period_ns,1
-cse_top,power_mw,79.3483
-cse_top,setup_slack_ns,0.115433
+cse_top,power_mw,79.8124
+cse_top,setup_slack_ns,0.116327
 cse_top,synth_cells,41552
 cse_top,timed_endpoints,57716
 cse_top,window_latency_cycles,59
-cse_top,wire_length_um,408795
+cse_top,wire_length_um,412313
