@@ -21,6 +21,13 @@ Specification (section 7) and its scan order (section 8) against the
 requirements alone, and worked the leads, the read-data hold and a
 rebuild's spread through them with numbers.
 
+A fourth review read the new spare-cell section of the Design
+Specification (section 9) and its floorplan change at the first
+reference channel (section 6.2) against the requirements alone. It
+worked a status bit in the map units, a reset value changed in the
+register file, a setup miss mended with a spare buffer, and the spares'
+effect on scan, power and placement through the plan with numbers.
+
 Each finding below names its covering test or run. A finding whose cover
 has not yet run and passed is marked open. Run r06 is the routed layout of
 commit 3b40db0 with its whole sign-off run, whose bench, floorplan check
@@ -273,3 +280,109 @@ by class from ``make hold-census``.
      - Section 7.
      - closed
 
+5. Fourth Review
+================
+
+The findings of the fourth review are listed below. Run r09 is the
+layout of release 1.2 with its whole sign-off run.
+
+.. list-table:: Fourth review
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - S1
+     - A change that puts three spare flops of one group on the chain nearest to them makes that chain three flops longer than the shortest, and the nearest hop may be a lockup latch or under another clock gate, where shift hold was short in run r08.
+     - medium
+     - The flop joins the shortest chain whose nearest hop lies under the same clock gate and is no lockup latch. Three flops of one change take three chains.
+     - Section 9.
+     - closed
+   * - S2
+     - A counter behind the group's clock gate never clocks in shift mode, because the gate's SE stays tied low, and its chain breaks there.
+     - high
+     - A used clock gate's SE goes to scan_en and its ENA takes the enable ORed with the unit's reset, as on the design's own gates.
+     - Section 9.
+     - closed
+   * - S3
+     - The plan names no clock source for a new flop in the map units. The SRAM branch would clock it over 100 ps early and move the macro's lead, and a bank whose gate is off loses a clear at the start of a window.
+     - high
+     - A new flop takes a leaf net of its own unit's register tree, never an SRAM branch, and a clear acts only while the unit gate is on.
+     - Section 9.
+     - closed
+   * - S4
+     - A status bit in the window report needs a field. A reserved bit that the RTL drives with 0 is removed by synthesis, with its FIFO column, and no spare can bring it back.
+     - medium
+     - Section 9 states the bound. Keeping reserved report bits as real flops needs an RTL change, and the RTL is frozen.
+     - None: no RTL change in this release.
+     - open
+   * - S5
+     - The plan does not say how a spare change is proved: against the patched RTL, with only metal and vias changed, in both modes.
+     - medium
+     - Section 9 lists the proof: equivalence to the patched RTL, every instance's master and place against the base, timing in both modes at every corner.
+     - A metal-only change run through sign-off; none has been run.
+     - open
+   * - S6
+     - A reset changed from 0 to 1 on a register that synthesis keeps inverted (SDFH has only QN) needs AND2, the reverse of the plan's table.
+     - low
+     - The gate is chosen by the stored polarity, read from the netlist.
+     - Section 9.
+     - closed
+   * - S7
+     - A spare buffer cannot mend a miss on the array's products, which are 14 gates deep with little wire delay, and it costs 24 to 49 ps at SS.
+     - low
+     - The table limits a buffer fix to wire-bound nets.
+     - Section 9.
+     - closed
+   * - S8
+     - The floorplan's 58% ceiling was set without the spares, which add about 187 um2 of fixed cells inside the free core.
+     - medium
+     - The starting utilization stays measured before the spares, and the run record gives the placed density with them. The band itself is unchanged.
+     - Run r09: starting utilization and final cell area in the run record.
+     - closed
+   * - S9
+     - The read-data pins fill the lowest 12.3 um of each reference macro's pin edge, and the region stops 6 um above the lower edge, so half the bits turn south inside the channel.
+     - medium
+     - Kept as built. Trial r09h, a fence 12 um above the edge on the channel's east half, also routed clean, and neither kept two free tracks at the mouth.
+     - Run r09 trials r09g and r09h; the margin target stays open.
+     - open
+   * - S10
+     - The region's benefit was not shown by any run, and the second channel's mouth is left free.
+     - medium
+     - The run record gives the worst edges at the first mouth for r08 and every trial of release 1.2, and global routing of the whole die ends with no overflow.
+     - Run r09 record, section 3.
+     - closed
+   * - S11
+     - The mouths that spare groups avoid have no size.
+     - low
+     - The layout settings give both mouths as rectangles, and the run record lists them.
+     - Layout settings, spare_keepouts.
+     - closed
+   * - S12
+     - Cell count, SLVT share and utilization can pass or fail depending on whether the spares are counted.
+     - medium
+     - Section 9 states that these figures include the spares and that the starting utilization is taken before them.
+     - Section 9; run r09 figures.
+     - closed
+   * - S13
+     - The spares' leakage raises the idle to full-load ratio, and the plan keeps no budget for it.
+     - low
+     - The ratio is measured on the final netlist with the spares, at the typical corner of the power check, and the run record gives it beside run r08's.
+     - Run r09 power check.
+     - closed
+   * - S14
+     - The chain check would flag the spare flops as flops on no chain, and each tie-low cell drives about 50 inputs on a dont-touch net.
+     - low
+     - The chain check passes over spare flops by name, and the spare report checks their ties. Sign-off's electrical check judges the tie nets' load.
+     - Run r09 floorplan check and sign-off electrical check.
+     - closed
+   * - S15
+     - The text repeats the mouth rule, cites common lore for the 2% share, uses a metaphor and mixes count formats.
+     - low
+     - Section 9 was rewritten.
+     - Section 9.
+     - closed

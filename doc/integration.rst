@@ -20,7 +20,7 @@ the slow, typical and fast corners of the kit.
 The ports, registers and packets are specified in the Echizen-CSE
 Interface Specification, and the floorplan, clocking and test structure
 in the Echizen-CSE Design Specification. Every figure below was read from
-the views and reports of run r08, the current layout, unless the text
+the views and reports of run r09, the current layout, unless the text
 or a table names another run.
 
 2. Outline and Pins
@@ -146,17 +146,17 @@ clock-tree-path arcs of the timing models at zero input slew. The models
 hold the same arcs for input slews up to about 320 ps, which add up to
 47 ps at the slow corner.
 
-.. table:: Clock pins and insertion delay, run r08
+.. table:: Clock pins and insertion delay, run r09
 
    ========  ======  ===============  ==============  ==============
    Clock     Corner  Pin load (fF)    Earliest (ps)   Latest (ps)
    ========  ======  ===============  ==============  ==============
-   clk_core  SS      3.37             146.7           280.0
-   clk_core  TT      3.55             115.0           209.6
-   clk_core  FF      3.83             96.0            172.0
-   clk_fab   SS      0.74             264.1           280.8
-   clk_fab   TT      0.77             196.9           209.0
-   clk_fab   FF      0.82             157.8           167.1
+   clk_core  SS      3.53             142.8           279.8
+   clk_core  TT      3.71             111.4           211.0
+   clk_core  FF      3.99             93.6            172.1
+   clk_fab   SS      0.74             255.8           271.8
+   clk_fab   TT      0.77             189.6           201.1
+   clk_fab   FF      0.82             150.8           159.9
    ========  ======  ===============  ==============  ==============
 
 The early end of clk_core is set by the SRAM clock pins, whose branch
@@ -210,22 +210,22 @@ arrival as its minimum. An output gets the budget less the early arrival
 as its maximum and the late arrival, negated, as its minimum. The
 reference arrivals are given below.
 
-.. table:: Reference clock arrivals of the stand-alone constraints, run r08
+.. table:: Reference clock arrivals of the stand-alone constraints, run r09
 
    ======  ========  ============  ===========
    Corner  Clock     Early (ps)    Late (ps)
    ======  ========  ============  ===========
-   SS      clk_core  247.473       301.514
-   SS      clk_fab   257.350       297.587
-   TT      clk_core  186.648       222.673
-   TT      clk_fab   191.768       220.986
-   FF      clk_core  150.753       179.967
-   FF      clk_fab   153.910       175.609
+   SS      clk_core  247.736       295.131
+   SS      clk_fab   248.709       287.664
+   TT      clk_core  184.442       220.266
+   TT      clk_fab   184.537       212.892
+   FF      clk_core  149.563       177.053
+   FF      clk_fab   147.079       168.755
    ======  ========  ============  ===========
 
 Inputs time as under the sign-off constraints, within 0.01 ps. Outputs come
-out up to 41.3 ps tighter at the slow corner, 25.1 ps at the typical and
-22.1 ps at the fast, because a plain number loses the reconvergence
+out up to 36.7 ps tighter at the slow corner, 25.3 ps at the typical and
+20.2 ps at the fast, because a plain number loses the reconvergence
 credit that the reference register shares with the launching one. In
 shift mode the static timer passes no clock edge through the clock gates
 while scan_en is high, so the registers behind them are unclocked there.
@@ -253,7 +253,7 @@ session. The hold arcs of an input are raised by the delay of its own
 net. The setup arcs are raised by the delay of their clock's net (0.37
 to 0.45 ps on clk_core), and the early clock-to-output arcs are lowered
 by it. Where a port net is long, the adjusted model reads less slack
-than the block on both sides, by up to 3.8 ps in run r08.
+than the block on both sides, by up to 5.8 ps in run r09.
 
 The resets are bounded without clock latency (section 4.2). The writer
 times them against their clock instead, so it folds the insertion delay
@@ -268,19 +268,19 @@ of its clock, a reset arc is pessimistic by the insertion delay.
 
 Each model was read back as the only cell of a top, timed under the
 stand-alone functional constraints of its corner, and compared with the
-layout tool's flat timing of the final layout of run r08 under the same
+layout tool's flat timing of the final layout of run r09 under the same
 constraints, by ``make views THREADS=8``. The range of model slack less
 flat slack over every port check is given below, with the two resets
 also shown alone.
 
-.. table:: Model slack less flat slack at the port checks, run r08
+.. table:: Model slack less flat slack at the port checks, run r09
 
    ======  ===========  ==========  =============  ===============  ==============
    Corner  Checks       Least (ps)  Greatest (ps)  rst_core_n (ps)  rst_fab_n (ps)
    ======  ===========  ==========  =============  ===============  ==============
-   SS      436          -3.81       -0.04          -0.76            -0.09
-   TT      436          -3.39       -0.04          -0.76            -0.09
-   FF      436          -3.49       -0.04          -0.76            -0.08
+   SS      436          -4.24       -0.04          -0.24            -0.10
+   TT      436          -5.83       -0.04          -0.20            -0.10
+   FF      436          -5.45       -0.04          -0.18            -0.09
    ======  ===========  ==========  =============  ===============  ==============
 
 No model reads more slack than the block at any port check, so a top
@@ -354,10 +354,10 @@ edge and are hooked up as listed below.
 
 In shift mode the scan pins have 2,000 ps in and out and the reset pins
 2,000 ps in, against the mean clock arrival, and the functional ports keep
-their functional budgets. The chains of run r08 are listed below, from
-the stitch report.
+their functional budgets. The chains of run r09 are listed below, from
+the stitch report. The spare flops are on no chain (section 7).
 
-.. table:: Scan chains, run r08
+.. table:: Scan chains, run r09
 
    ========  ======  ==============  =========================
    Chains    Flops   Lockup latches  scan_out against scan_in
@@ -377,34 +377,70 @@ launching clock holds the bit for half a cycle. Chains 6 and 7 each pass
 from clk_core to clk_fab and back, and every chain starts and ends on a
 clk_core flop. A full load of the chains takes 798 shift cycles.
 
-7. Supply Current
+7. Spare Cells
+==============
+
+The block holds groups of spare cells for metal-only changes after
+tape-out (Design Specification, section 9). Each group is a block of four
+rows with three SDFHx1 flops, an ICGx1 clock gate, NAND2, NOR2, AND2, OR2,
+NAND3, NOR3, AOI22, OAI22, AO22, XOR2, inverters, BUFx2, BUFx4, BUFx8, an
+HB4 delay cell and a TIELOx1 and TIEHIx1 pair. Every input of a group's
+cells sits on the group's net spare_gNN_lo, driven by its TIELOx1, and
+every output is open, the TIEHIx1's included. The flops' clock pins and
+the clock gate's clock and enable are held low, so the spares never
+toggle and draw only leakage. The spare flops are on no scan chain.
+
+The groups are listed by ``make spare-report``, with their cells, their
+centres and each unit's largest distance to a group with a free flop. An
+integrator must keep the following.
+
+.. table:: What an integrator keeps
+
+   ==========================  ====================================================================
+   Item                        Rule
+   ==========================  ====================================================================
+   Spare instances             spare_gNN_*, FIXED and dont-touch, kept in every netlist and layout
+                               handed on, and never removed by a top's optimization
+   Tie nets                    spare_gNN_lo, dont-touch, never buffered or merged with another tie
+   Scan and power figures      counted without the spares, which are off the chains and static
+   Constraint checks           the spare flops' clock pins are unclocked by design, and a top's
+                               timing check reports them as such
+   ==========================  ====================================================================
+
+A metal-only change lifts the dont-touch of the cells and tie net that it
+uses, cuts their inputs from the tie net and wires them into the logic. A
+flop that it uses takes its clock from the nearest leaf of its unit's
+tree, or from the group's clock gate with the gate's clock and enable
+wired, and joins a scan chain as the Design Specification describes.
+
+8. Supply Current
 =================
 
 The current of the block is derived from the power of the whole sign-off
-of run r08. That power is the average over the testbench's sustained
+of run r09. That power is the average over the testbench's sustained
 workload (232.7 us, two windows back to back and then idle), in functional
 mode at the typical corner (TT, 0.70 V, 25 C). The current is that power
 divided by 0.70 V, and the same current flows in VDD and returns in VSS.
 The figures are given below.
 
-.. table:: Block current per rail, TT, sustained workload, run r08
+.. table:: Block current per rail, TT, sustained workload, run r09
 
    ====================  ==========  ============
    Part                  Power (mW)  Current (mA)
    ====================  ==========  ============
-   Standard cells        17.6        25.1
-   SRAMs (estimate)      61.8        88.2
-   Block                 79.3        113.4
+   Standard cells        18.0        25.8
+   SRAMs (estimate)      61.8        88.3
+   Block                 79.8        114.0
    ====================  ==========  ============
 
 The SRAM share is an estimate. It holds the SRAM powers of the
 specification (44.0 mW, Design Specification, section 4) and the 17.8 mW
 that the SRAM views give. With ideal supplies at the M9 pins, the static
-drop inside the block is 7.7 mV (1.10%) on VDD and 7.1 mV (1.02%) on VSS.
-Activity came from a simulation without cell delays, so glitch power is
-left out. Sign-off gives no power at the slow or fast corner.
+drop inside the block is 6.5 mV (0.93%) on VDD and 6.75 mV (0.96%) on
+VSS. Activity came from a simulation without cell delays, so glitch
+power is left out. Sign-off gives no power at the slow or fast corner.
 
-8. SRAM Views
+9. SRAM Views
 =============
 
 The nine SRAM macros (three fakeram7_256x256, four fakeram7_64x256 and
@@ -420,8 +456,8 @@ top's DRC and LVS must treat them as black boxes at their LEF pins, as
 sign-off did. The kit has no LVS deck, and sign-off traced the metal and
 vias of the GDS to the cell pins without extracting devices.
 
-9. Views and Make Targets
-=========================
+10. Views and Make Targets
+==========================
 
 The views are built from the final layout of the flow, and never start a
 layout stage. The files are listed below.

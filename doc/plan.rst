@@ -273,8 +273,26 @@ the macro, so every pin edge keeps at least 23.43 um of channel (the map
 channels keep 23.75 um and more). Global routing must end with no gcell
 edge over its derated capacity.
 
+The reference read path has a placement region across the first
+reference channel's mouth. Each of the 256 read register bits takes
+root 0's and root 1's read data and a partial result from the second
+channel through one AO221 in front of the register. Left free, those
+cells and the registers pile against root 1's pin edge and south-west
+corner, while the array fills the west of the channel. The second
+channel's 256 partial results then arrive under root 1, beside the
+first channel's read data coming down the halo column, and meet the
+east-west wires that run below and over root 1. In the final layout of
+run r08 the edges at that corner had no free track left, and trial
+layouts overflowed there by one or two tracks. The region holds every
+standard cell on root 0's and root 1's read data and each read
+register with the cell that drives it (531 cells). It spans the channel
+between the pin strips, from 12 um below to 6 um above the macros'
+lower edge, and other cells may share it. The read data then fans out
+across the channel, and the partial results turn south ahead of the
+corner. Spare groups keep out of both reference channels' mouths.
+
 The correlator array has no region or fence. The placement picture of run
-r08 below shows it as one block in the west half of the core,
+r09 below shows it as one block in the west half of the core,
 from the first reference channel down into the channel between the capture
 macros and map 0, and about half of it lies in the middle band. A spine
 along the band would not fit, because the array's cells at the 0.64
@@ -304,7 +322,7 @@ needed.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of run r08, standard cells shaded by unit
+   Placement of run r09, standard cells shaded by unit, spare cells in black
 
 The sample port and clk_core enter on the west edge beside the middle band.
 The packet port and clk_fab enter on the north edge above the north-east
@@ -396,23 +414,23 @@ port above the root buffer, or accept hold cells ahead of that macro's
 inputs.
 
 The leads and the slack at the macros' pins on the final extraction of
-run r08 are given below. They are estimates, because the SRAM views are
+run r09 are given below. They are estimates, because the SRAM views are
 typical only.
 
-.. table:: SRAM clock leads and slack at the macro pins, run r08 (ps, estimates)
+.. table:: SRAM clock leads and slack at the macro pins, run r09 (ps, estimates)
 
    ==================================  =======  =======  ===========  ============  ==========  ===========  ===========
    SRAM                                Lead SS  Lead FF  Setup in SS  Setup out SS  Hold in FF  Hold out FF  Hold out SS
    ==================================  =======  =======  ===========  ============  ==========  ===========  ===========
-   u_capture.u_sram0.u_macro           111.3    47.2     511.2        731.8         35.8        124.3        74.5
-   u_capture.u_sram1.u_macro           103.4    47.5     524.2        727.6         38.3        122.0        78.3
-   u_map0.u_sram.u_macro               105.2    43.4     594.1        764.2         24.8        110.5        53.1
-   u_map1.u_sram.u_macro               114.6    48.4     604.8        774.2         28.8        109.7        48.9
-   u_map2.u_sram.u_macro               114.2    44.0     581.1        775.8         22.7        110.8        41.6
-   u_ref_store.u_sram_amb.u_macro      117.8    44.1     543.0        569.0         28.6        141.1        86.9
-   u_ref_store.u_sram_root0.u_macro    99.5     42.4     407.1        524.6         55.0        127.0        80.2
-   u_ref_store.u_sram_root1.u_macro    112.7    46.2     396.2        540.1         52.1        120.8        63.9
-   u_ref_store.u_sram_root2.u_macro    122.9    48.0     460.4        576.1         31.6        134.7        79.8
+   u_capture.u_sram0.u_macro           116.1    50.2     420.7        748.8         37.3        122.9        70.2
+   u_capture.u_sram1.u_macro           102.2    47.9     439.8        732.9         35.8        123.7        78.0
+   u_map0.u_sram.u_macro               118.0    50.9     593.2        778.2         28.2        107.5        43.9
+   u_map1.u_sram.u_macro               116.3    49.0     596.4        776.0         26.0        107.1        43.8
+   u_map2.u_sram.u_macro               109.4    42.7     596.5        774.0         20.6        113.9        51.6
+   u_ref_store.u_sram_amb.u_macro      121.4    47.9     516.8        462.0         28.7        158.3        106.2
+   u_ref_store.u_sram_root0.u_macro    104.0    46.7     417.4        677.6         54.3        126.8        81.7
+   u_ref_store.u_sram_root1.u_macro    110.6    46.9     413.9        689.1         63.2        126.4        74.5
+   u_ref_store.u_sram_root2.u_macro    112.2    46.3     493.1        458.3         28.6        144.5        98.3
    ==================================  =======  =======  ===========  ============  ==========  ===========  ===========
 
 The register tree is built with a skew bound.
@@ -466,14 +484,137 @@ with them (run r08). Shift hold is repaired with every other hold path.
    Between units' trees                 553 of 690    2 of 10
    Within a unit, between clock gates   609 of 4,367  152 of 1,255
    Within one clock gate                132 of 7,682  187 of 11,472
-   ===================================  ============  ============ SDFH has only a QN output, so each chain inverts
+   ===================================  ============  ============
+
+SDFH has only a QN output, so each chain inverts
 between flops. A chain passes from one clock domain to the other through a
 lockup latch (DLLx1, which placement repair may upsize), and no chain ends on a synchronizer's first stage.
-The reset synchronizers are the only non-scan flops, and scan_mode
-bypasses them.
+The reset synchronizers are the only functional non-scan flops, and
+scan_mode bypasses them. The spare flops (section 9) stay off the
+chains.
 
-9. Sign-off Names
-=================
+9. Spare Cells
+==============
+
+The layout holds groups of unused cells, so that a functional or timing
+fix found after the masks are made can be built by changing metal and
+vias alone. The next release is to apply such a change to this base.
+The changes expected, and what each takes from a group, are listed
+below.
+
+.. table:: Changes expected after tape-out
+
+   ======================================  =====================================================================
+   Change                                  Spare cells used
+   ======================================  =====================================================================
+   A status bit or a small counter         one to three flops, with XOR2, NAND2 or AO22 for the next state
+   A register field or its reset value     a flop per bit, the clock gate for its write enable, and AND2 or
+                                           OR2 in front of D, chosen by the stored polarity
+   A decode or select fix                  NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AO22 and inverters
+   A timing fix on a wire-bound net        BUFx4 or BUFx8 to split a load or drive a long wire, HB4 for hold
+   ======================================  =====================================================================
+
+The design's registers reset synchronously, because no flop of the
+kit's scan family has a reset pin, so a register with a reset is a flop
+with a gate in front of it. SDFH has only a QN output, so synthesis may
+keep a register inverted. A reset to 1 then takes AND2 with the active
+low reset, and a reset to 0 takes OR2, the reverse of the plain case,
+and the change reads the polarity from the netlist. A spare buffer can
+only mend a path whose loss is in its wires. The array's products are
+logic-bound, 14 gates deep, and a buffer there costs 24 to 49 ps at SS
+and mends nothing. Every group holds the same cells.
+
+.. table:: Cells of one spare group
+
+   ======================  =====  ===========================================================
+   Cell                    Count  Use
+   ======================  =====  ===========================================================
+   SDFHx1                  3      flops, the same cell as the design's own
+   ICGx1                   1      clock gate for new flops, with an enable of its own
+   NAND2x1, NOR2x1         2, 2   logic of both polarities
+   AND2x2, OR2x2           1, 1   reset to 0 or 1, and plain logic
+   NAND3x1, NOR3x1         1, 1   three-input decode
+   AOI22x1, OAI22x1        1, 1   complex gates of both polarities
+   AO22x1                  1      select between two signals
+   XOR2x2                  1      counter step, parity, inversion under control
+   INVx1, INVx2            2, 1   inversion
+   BUFx2, BUFx4, BUFx8     1, 1   repowering and load splitting (one each)
+   HB4xp67                 1      hold delay
+   TIELOx1, TIEHIx1        1, 1   constant inputs of the group
+   ======================  =====  ===========================================================
+
+A group is a block of four rows, 3.24 um wide, with 25 cells and
+3.5 um2 of cell area. The spares' count and share of area are given by
+the spare report of each run, and those of the release in the README.
+Cell counts, the SLVT share and the utilization are given with the
+spares, and the floorplan's starting utilization is taken before them.
+
+Groups are placed by the stage that follows the timing-driven placement,
+so that they sit where the flops have landed. Every flop must end within
+a reach of a group centre, measured as Manhattan distance on the final
+layout: 15 um for control and status logic and 25 um for all other
+logic. Control and status logic is every flop of the register file, the
+sequencer, the packet bridge, the sort and the map units, except the
+FIFO storage and the map data words. The shorter reach makes the groups
+denser there. Flops are counted in bins of 2 um, and the stage covers
+them greedily: the next group goes to the free spot that covers the most
+flops not yet covered, counting each flop within its reach less one bin.
+A spot is four whole rows with a site of room at each side, clear of
+fixed cells, halos, pin strips, the root gate block beside the clk_core
+pin, the read-path fence and the two reference channels' mouths (section
+6.2). Legalization then moves the cells that the groups cover.
+
+Every input of a group's cells sits on one net driven by the group's
+TIELOx1, so each input is held low by a tie cell and never by a supply
+rail. The TIEHIx1 output is left open, for a change that needs a 1.
+Every other output is left open. The flops' clock pins and the clock
+gate's clock and enable are held low, so no spare toggles, and idle and
+full-load power differ from a design without spares only by the spares'
+leakage, which is counted in both at the typical corner of the power
+check. The flops hold no reset pin to tie. The spare flops' clock pins
+are the only unclocked register pins that the flow's constraint check
+lets pass, and only while they sit on their own group's tie net.
+
+The spare flops are not on the scan chains, and the chain check passes
+over flops named as spares. A chain flop needs a live clock in shift
+mode, so a spare on a chain would toggle in every test and, on a clock
+that functional mode also runs, in mission mode too. The spares' pins
+count as untestable faults.
+
+A change that uses spares follows these rules.
+
+- A new flop takes its clock from a leaf net of its own unit's register
+  tree, never from an SRAM branch, whose lead would move. Where it needs
+  an enable, it hangs behind the group's clock gate, whose CLK then takes
+  that leaf, whose SE goes to scan_en and whose ENA takes the enable ORed
+  with the unit's reset, as on the design's own gates. A register that
+  clears at the start of a window clears only while its unit gate is on.
+- The flop joins the shortest chain whose hop nearest to it lies under
+  the same clock gate and is no lockup latch, by cutting the hop and
+  wiring SI and QN, and its SE goes to the nearest scan_en buffer. Three
+  flops of one change take three different chains, so the chains still
+  differ by at most one flop.
+- The cells and tie net used lose their dont-touch, and their inputs are
+  cut from the tie net.
+- The change is proved on the final database: the patched netlist
+  against the patched RTL, every instance's master and place unchanged
+  against the base, and timing in both modes at every corner.
+
+A status bit added to a report needs a field for it. A reserved bit that
+the RTL drives with 0 is removed by synthesis, and no spare can bring
+back the FIFO column that carried it, so such a change is bounded by the
+report fields that exist.
+
+The spares are placed FIXED, so no placement, legalization or ECO step
+moves them, and they and their tie nets are marked dont-touch, so that
+repair neither resizes, removes nor buffers them. Fill goes only into
+free sites. The placed netlist is proved equal to the RTL with the
+spares in it, and the spare report (``make spare-report``) lists them by
+type and group, checks that no spare output reaches a used net, and gives
+each unit's largest distance to a group with a free flop.
+
+10. Sign-off Names
+==================
 
 The single level is ``cse_top``, configured in ``signoff/cse_top.toml``,
 which includes the locked ``signoff/cse_top.limits.toml``. The modes are

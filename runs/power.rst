@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 ================================================
-Run power: idle and full-load power, r07 and r08
+Run power: idle and full-load power, r08 and r09
 ================================================
 
 1. Result
@@ -13,13 +13,11 @@ The sustained workload of the testbench ran on the final netlist of each
 run, and the power of each interval that the bench reports was analyzed
 on the routed layout at the typical corner, with parasitics extracted
 from the routed DEF (``make power-reports``, run by ``make signoff``). Run
-r08 is the layout of release 1.1 and run r07 that of release 1.0. The r07
-reports were written again from its own activity files and layout by the
-current check, which adds the hold cells' share, and gave the same group
-figures as before. Standard-cell power at idle, clock tree included, is
-9.89% of full load in r08 (r07: 9.62%), against the limit of 14% in the
-Design Specification, section 7. The SRAM macros have typical-only views,
-so their figures and every total that holds them are estimates.
+r09 is the layout of release 1.2 and run r08 that of release 1.1.
+Standard-cell power at idle, clock tree included, is 10.90% of full load
+in r09 (r08: 9.89%), against the limit of 14% in the Design
+Specification, section 7. The SRAM macros have typical-only views, so
+their figures and every total that holds them are estimates.
 
 The two intervals are given below in ns, as the bench printed them. They
 are the same in both runs.
@@ -38,15 +36,16 @@ The full-load power by group compares as follows, in mW.
 .. table:: Full-load power, TT (mW)
 
    ================================  ========  ========
-   Group                             r07       r08
+   Group                             r08       r09
    ================================  ========  ========
-   Clock tree                        5.8882    5.7096
-   Registers                         8.7061    8.6944
-   Combinational logic               6.7167    5.9601
-   Hold cells, within the above      1.1006    0.3195
-   Standard cells                    21.3110   20.3641
-   SRAM macros (estimate)            20.1135   20.1111
-   Block (estimate)                  41.4245   40.4752
+   Clock tree                        5.7096    6.0875
+   Registers                         8.6944    8.6337
+   Combinational logic               5.9601    6.1257
+   Hold cells, within the above      0.3195    0.2861
+   Spare cells, within the above     none      0.0018
+   Standard cells                    20.3641   20.8469
+   SRAM macros (estimate)            20.1111   20.1291
+   Block (estimate)                  40.4752   40.9760
    ================================  ========  ========
 
 The idle power by group compares as follows, in mW.
@@ -54,51 +53,57 @@ The idle power by group compares as follows, in mW.
 .. table:: Idle power, TT (mW)
 
    ================================  ========  ========
-   Group                             r07       r08
+   Group                             r08       r09
    ================================  ========  ========
-   Clock tree                        1.4166    1.4615
-   Registers                         0.4355    0.4354
-   Combinational logic               0.1972    0.1179
-   Hold cells, within the above      0.1389    0.0503
-   Standard cells                    2.0494    2.0148
+   Clock tree                        1.4615    1.7303
+   Registers                         0.4354    0.4366
+   Combinational logic               0.1179    0.1054
+   Hold cells, within the above      0.0503    0.0383
+   Spare cells, within the above     none      0.0018
+   Standard cells                    2.0148    2.2723
    SRAM macros (estimate)            1.1601    1.1601
-   Block (estimate)                  3.2095    3.1749
+   Block (estimate)                  3.1749    3.4324
    ================================  ========  ========
 
-The hold cells are buffers off the clock nets, so they count as
-combinational logic. Their share of the standard-cell power fell from
-5.2% to 1.6% at full load and from 6.8% to 2.5% at idle, with 2,828 cells
-in place of 9,653. The clock tree rose by 0.05 mW at idle, a difference
-between the two trees that was not analyzed further. The ratio rose from 9.62% to 9.89%, because full load fell by 0.95 mW and
-idle by 0.03 mW.
+The 1,325 spare cells draw 1.8 uW of leakage and no internal or
+switching power in either interval, so their clock and input ties hold.
+The ratio rose from 9.89% to 10.90% because the clock tree's idle power
+rose by 0.27 mW, and full load by 0.48 mW. The tree of r09 was built
+around the read-path fence and the spare groups, and the routed repair
+aimed setup at 110 ps; which of these raised the tree's power was not
+analyzed.
 
-The r08 full-load report (``load.rpt``) gives::
-
-    Group (mW)                         Internal  Switching    Leakage      Total
-    Clock tree                           2.5273     3.1752     0.0070     5.7096
-    Registers                            7.2877     1.3707     0.0361     8.6944
-    Combinational logic                  2.3246     3.6068     0.0287     5.9601
-      of which hold cells (2828)         0.2434     0.0730     0.0030     0.3195
-    Standard cells                      12.1396     8.1528     0.0718    20.3641
-    SRAM macros (estimate)              18.7993     0.1517     1.1601    20.1111
-    Block (estimate)                    30.9388     8.3045     1.2319    40.4752
-
-The r08 idle report (``idle.rpt``) gives::
+The r09 full-load report (``load.rpt``) gives::
 
     Group (mW)                         Internal  Switching    Leakage      Total
-    Clock tree                           0.7017     0.7516     0.0082     1.4615
-    Registers                            0.3981     0.0004     0.0369     0.4354
-    Combinational logic                  0.0501     0.0270     0.0407     0.1179
-      of which hold cells (2828)         0.0292     0.0170     0.0041     0.0503
-    Standard cells                       1.1500     0.7790     0.0858     2.0148
+    Clock tree                           2.8312     3.2485     0.0078     6.0875
+    Registers                            7.2995     1.2974     0.0368     8.6337
+    Combinational logic                  2.3866     3.7085     0.0306     6.1257
+      of which hold cells (2355)         0.2162     0.0674     0.0025     0.2861
+      of which spare cells (1325)        0.0000     0.0000     0.0018     0.0018
+    Standard cells                      12.5173     8.2544     0.0752    20.8469
+    SRAM macros (estimate)              18.7993     0.1697     1.1601    20.1291
+    Block (estimate)                    31.3166     8.4242     1.2353    40.9760
+
+The r09 idle report (``idle.rpt``) gives::
+
+    Group (mW)                         Internal  Switching    Leakage      Total
+    Clock tree                           0.9190     0.8023     0.0090     1.7303
+    Registers                            0.3986     0.0004     0.0376     0.4366
+    Combinational logic                  0.0411     0.0215     0.0427     0.1054
+      of which hold cells (2355)         0.0222     0.0128     0.0033     0.0383
+      of which spare cells (1325)        0.0000     0.0000     0.0018     0.0018
+    Standard cells                       1.3587     0.8242     0.0893     2.2723
     SRAM macros (estimate)               0.0000     0.0000     1.1601     1.1601
-    Block (estimate)                     1.1500     0.7790     1.2459     3.1749
+    Block (estimate)                     1.3587     0.8242     1.2494     3.4324
 
-    Idle over full load, standard cells with the clock tree: 2.0148 / 20.3641 mW
-    = 9.89 %, at most 14 % (Design Specification, section 7): PASS
+    Idle over full load, standard cells with the clock tree: 2.2723 / 20.8469 mW
+    = 10.90 %, at most 14 % (Design Specification, section 7): PASS
 
-The clock tree takes 73% of the idle standard-cell power. The SRAM clocks
+The clock tree takes 76% of the idle standard-cell power. The SRAM clocks
 do not toggle at idle, so the macros draw their leakage alone there.
+The r07 and r08 reports are in the record of release 1.1 (this file at
+tag release-1.1).
 
 2. Changes to the Analysis
 ==========================
@@ -148,7 +153,8 @@ The figures of run r06 under each method are compared below.
   against OpenROAD above.
 - 45 net drivers have no parasitics. They are the unused read outputs of
   the two capture macros (bits 48 to 63) and 13 carry outputs of full
-  adders, which drive no load and have no wire.
+  adders, which drive no load and have no wire. The 1,272 open outputs of
+  the spare cells have none either, and the check counts them apart.
 - Both simulators count one toggle for every pin that is high when the
   activity window opens. With that toggle taken off the 116,413 pins that
   stay high through the idle window, idle power fell by 1.4 uW (0.06%)

@@ -20,3 +20,20 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-21,r08d-lockup-taps (trial),global route (stopped),not timed,not timed,not timed,2,not run,not counted,not counted
 2026-12-21,r08-leads-and-hold,final and whole sign-off (PASS),115.4,0.0,11.9,0,0,8567.6,47224
 2026-12-21,release-1.1 (fresh clone of 1a5752f),make signoff from empty build (PASS; record judged),115.4,0.0,11.9,0,0,8567.6,47224
+2026-12-21,r09a-spares-first-place (trial),global route (stopped),not timed,not timed,not timed,1,not run,not counted,not counted
+2026-12-21,r09b-spares-after-place (trial),global route (stopped),not timed,not timed,not timed,1,not run,not counted,not counted
+2026-12-21,r09c-read-pin-keepout (trial),global route (stopped),not timed,not timed,not timed,1,not run,not counted,not counted
+2026-12-21,r09d-mouth-rows-free (trial),global route (stopped),not timed,not timed,not timed,3,not run,not counted,not counted
+2026-12-21,r09e-fence-below-mouth (trial),global route (stopped),86.2 (GR),0.0,not timed,1,not run,not counted,not counted
+2026-12-21,r09f-mirrored-references (trial),global route (stopped),109.5 (GR),0.0,not timed,21,not run,not counted,not counted
+2026-12-21,r09g-fence-across-mouth (trial),final (flow figures; setup under 100 ps),82.5,0.0,13.4,0,not run,8729.3,48353
+2026-12-21,r09h-narrow-fence 4 threads (trial),final (flow figures; setup under 100 ps),83.1,0.0,not kept,0,not run,not kept,not kept
+2026-12-21,r09i-no-fence (trial),global route (stopped),104.7 (GR),0.0,not timed,1,not run,not counted,not counted
+2026-12-21,r09j-mouth-density-50 (trial),global route (stopped),67.1 (GR),0.0,not timed,2,not run,not counted,not counted
+2026-12-21,r09k-mouth-density-30 (trial),global route (stopped),65.5 (GR),0.0,not timed,2,not run,not counted,not counted
+2026-12-21,r09l-m2-derate-0.25 (trial),global route (stopped),98.6 (GR),0.0,not timed,1,not run,not counted,not counted
+2026-12-21,r09m-m4-derate-0.15 (trial),global route (stopped),102.2 (GR),0.0,not timed,2,not run,not counted,not counted
+2026-12-21,r09n-shared-region (trial),ECO (stopped on a 39.7 ps root-tap lead),83.8 (GR),0.0,not timed,0,not run,not counted,not counted
+2026-12-21,r09o-small-fence (trial),global route (stopped),72.9 (GR),0.0,not timed,1,not run,not counted,not counted
+2026-12-21,r09p-repair-aim-90 (trial),global route (stopped),126.1 (GR),0.0,not timed,1,not run,not counted,not counted
+2026-12-21,r09-spares-and-channel,final and whole sign-off (PASS),116.3,0.0,11.8,0,0,8805.7,48756

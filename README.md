@@ -6,30 +6,33 @@ built as one flat hard macro, `cse_top`, on ASAP7 at 1.0 GHz (SS, 0.63 V,
 the three PSS roots at 32 frequency hypotheses in an 8 x 4 array of complex
 multiply-accumulate cells, adds the energies of several half-frames into a
 lag-by-bin map for each root, keeps the eight strongest candidates, and
-checks each of them against SSS and CRS references. It holds about 47,000
-placed standard cells and nine SRAM macros.
+checks each of them against SSS and CRS references. It holds about 49,000
+placed standard cells, 1,325 of them spare cells for metal-only changes,
+and nine SRAM macros.
 
 ![Placement of cse_top by unit](doc/placement-small.png)
 
 The picture, made by `make placement-image`, shows the placed block of run
-r08 (215 x 162 um) with its cells shaded by unit. The map macros lie along
-the south edge, the reference macros along the north edge and the capture
-macros at the west edge. The correlator array fills the west half between
-them, and the packet bridge, sort and control sit in the north-east. The
-routed layout of the same run, drawn by `make image`, is in
-`doc/layout.png`.
+r09 (215 x 162 um) with its cells shaded by unit and the spare groups in
+black. The map macros lie along the south edge, the reference macros along
+the north edge and the capture macros at the west edge. The correlator
+array fills the west half between them, and the packet bridge, sort and
+control sit in the north-east. The reference store's read path sits in a
+fence across the mouth of the first reference channel. The routed layout
+of the same run, drawn by `make image`, is in `doc/layout.png`.
 
 ## Status
 
-**Signed off.** The whole sign-off run of the routed layout of run r08
-ended `SIGNOFF PASS cse_top: 30 passed; not applicable: frozen, antenna,
-levels, record`, in both modes (func and shift) at the slow, typical
+**Signed off.** The whole sign-off run of the routed layout of run r09
+ended `SIGNOFF PASS cse_top: 30 passed; not applicable: frozen, antenna, levels, record`, in both modes (func and shift) at the slow, typical
 and fast corners, with the record written by that run (`--record`). The
 planted faults of the own checks and the committed hand-off views are
-judged in it (`faults` 7 of 7, `rebuilt` 4 of 4), and the own checks below
-pass. The hold slack keeps the 5 ps guard band in every mode and corner,
-every SRAM clock leads its registers by 42.4 to 48.4 ps at the fast
-corner, and no hold cell sits on an SRAM path.
+judged in it (`faults` 8 of 8, `rebuilt` 4 of 4), and the own checks
+below pass. The hold slack keeps the 5 ps guard band in every mode and
+corner, and every SRAM clock leads its registers by 42.7 to 50.9 ps at
+the fast corner. One target of release 1.2 is missed and listed in
+`signoff/pending`: the worst gcell edge at the mouth of the first
+reference channel keeps no free track, against two (Open items).
 
 RTL freeze is declared at commit 3b40db0, and from here on an RTL change
 needs a reason from a report, a review or a failing test. The outline is
@@ -43,44 +46,48 @@ starts outside 50% to 58% utilization.
 | Macros with 2 um halos | 19,309 um2 |
 | Standard cells after the scan swap | 7,947 um2 |
 | Starting utilization, cells over the core less macros and halos | 53.9% |
-| Sign-off `utilisation_pct`, cells, taps and macros over the core (routed) | 72.5% |
+| Sign-off `utilisation_pct`, cells, taps and macros over the core (routed) | 73.2% |
 
 ## Targets and results
 
-Every figure below comes from run r08, which built the RTL of commit
-3b40db0 with the flow and constraints of commit a75a40e, and from the
+Every figure below comes from run r09, which built the RTL of commit
+3b40db0 with the flow and constraints of commit 5849ce0, and from the
 whole sign-off run of that layout, unless the row names another run.
-Release 1.0 (run r07) is given beside the rows that release 1.1 changed.
+Release 1.1 (run r08) is given beside the rows that release 1.2 changed.
 
-| Target | Specification | Measured | r07 | Run |
+| Target | Specification | Measured | r08 | Run |
 |---|---|---|---|---|
-| Clock clk_core | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps; setup at least +100 ps at SS for this release | setup +115.4 ps (func, SS), hold +11.9 ps (FF) | +116.2 ps, +10.9 ps | r08 sign-off |
-| Clock clk_fab | 500 MHz, setup uncertainty 60 ps, hold 8 ps | met within the figures above | met | r08 sign-off |
-| Scan shift mode | 100 MHz | setup +4.64 ns (SS), hold +11.9 ps (FF) | +4.78 ns | r08 sign-off |
-| Hold guard band | 5 ps at sign-off in every mode and corner (Design Specification, section 7) | +11.9 ps at FF, +19.5 ps at TT, +34.2 ps at SS | +10.9, +18.5, +27.1 ps | r08 sign-off |
-| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 42.4 to 48.4 ps (99.5 to 122.9 ps at SS, estimates) | 53.1 to 101.7 ps | r08 flow |
-| Hold cells | at most 5,000 | 2,828, none on an SRAM path | 9,653 | r08 census |
-| Placed cells | at most 50,000 | 47,224 | 53,997 | r08 sign-off |
-| Derates | 5% OCV, 10% on the typical-only SRAMs | `sdc` items pass | pass | r08 sign-off |
-| West budgets (`smp_`) | 400 ps in and out | met | met | r08 sign-off |
-| North budgets (`pkt_`) | 900 ps in and out | met | met | r08 sign-off |
+| Clock clk_core | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps; setup at least +100 ps at SS for this release | setup +116.3 ps (func, SS), hold +11.8 ps (FF) | +115.4 ps, +11.9 ps | r09 sign-off |
+| Clock clk_fab | 500 MHz, setup uncertainty 60 ps, hold 8 ps | met within the figures above | met | r09 sign-off |
+| Scan shift mode | 100 MHz; setup at least as in r08 for this release | setup +4.80 ns (SS), hold +11.8 ps (FF) | +4.64 ns | r09 sign-off |
+| Hold guard band | 5 ps at sign-off in every mode and corner (Design Specification, section 7) | +11.8 ps at FF, +19.0 ps at TT, +33.8 ps at SS | +11.9, +19.5, +34.2 ps | r09 sign-off |
+| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 42.7 to 50.9 ps (102.2 to 121.4 ps at SS, estimates) | 42.4 to 48.4 ps | r09 flow |
+| Hold cells | at most 5,000 | 2,355, two of them on SRAM write data | 2,828 | r09 census |
+| Placed cells | at most 50,000 | 48,756, spares included | 47,224 | r09 sign-off |
+| Spare cells | groups for metal-only changes, about 2% of cell area, every flop within reach (Design Specification, section 9) | 1,325 cells in 53 groups, 183.9 um2 (2.13%), reach met | none | r09 spare report |
+| Derates | 5% OCV, 10% on the typical-only SRAMs | `sdc` items pass | pass | r09 sign-off |
+| West budgets (`smp_`) | 400 ps in and out | met | met | r09 sign-off |
+| North budgets (`pkt_`) | 900 ps in and out | met | met | r09 sign-off |
 | Row count | 4 to 16, nearest 50,000 cells | R = 8 | R = 8 | synth-rows |
 | Throughput | 98,304 cycles per window at R = 8 | 98,363 cycles from last sample to WINDOW_DONE | same | r07 bench, RTL unchanged |
 | Window latency | at most 256 cycles over 786,432/R | 59 cycles | same | r07 bench, RTL unchanged |
-| Outline | 4:3 at 54% starting utilization, die 34,800 to 34,940 um2 | 215.244 x 162.000 um (34,869.5 um2), 53.9% | same | r08 |
-| Global routing | no gcell edge over its derated capacity | none | none | r08 flow |
-| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | r08 sign-off |
-| SLVT share | at most 28% of cells | 0% (0 of 47,224 cells) | 0% | r08 own check |
-| Static IR drop | at most 3% per rail | 1.10% on VDD (7.7 mV), 1.02% on VSS, fed at the M9 pins | 1.05% | r08 sign-off |
-| Idle power | at most 14% of full load, clock tree included | 9.89% (2.01 mW idle, 20.36 mW full load, estimate) | 9.62% | r08 own check |
-| Full scan | 16 balanced chains, clock gating throughout | 16 chains of 797 to 798 flops, shift simulation passes | same | r08 own check |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations (38,776 stock markers not judged), LVS 7 of 7 | 0 violations, LVS 7 of 7 | r08 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same | r08 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% and 90.0% | same | r08 sign-off |
+| Outline | 4:3 at 54% starting utilization, die 34,800 to 34,940 um2 | 215.244 x 162.000 um (34,869.5 um2), 53.9% before the spares | same | r09 |
+| Global routing | no gcell edge over its derated capacity, in every trial layout of this release | none in r09; 13 of 16 trials overflowed by 1 to 21 tracks | none | r09 flow and trials |
+| Margin at the first reference channel's mouth | worst gcell edge at least 2 tracks under its derated capacity | **missed**: 0 free horizontal, 2 free vertical | 0 and 0 | r09 channel margin |
+| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | r09 sign-off |
+| SLVT share | at most 28% of cells | 0% (0 of 48,756 cells) | 0% | r09 own check |
+| Static IR drop | at most 3% per rail | 0.93% on VDD (6.5 mV), 0.96% on VSS, fed at the M9 pins | 1.10%, 1.02% | r09 sign-off |
+| Idle power | at most 14% of full load, clock tree included | 10.90% (2.27 mW idle, 20.85 mW full load, estimate) | 9.89% | r09 own check |
+| Full scan | 16 balanced chains, clock gating throughout | 16 chains of 797 to 798 flops, shift simulation passes; spare flops off the chains | same | r09 own check |
+| Timing models | no more optimistic than flat timing | model less flat -5.83 to -0.04 ps | -3.81 to -0.04 ps | r09 views |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations (39,310 stock markers not judged), LVS 7 of 7 | 0 violations, LVS 7 of 7 | r09 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same | r09 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% and 90.0% | same | r09 sign-off |
 
-Power at the typical corner over the sustained workload is 79.3 mW (r07:
-80.2 mW), of which 61.8 mW is the SRAM estimate. The SRAM timing views are typical
-only, so every figure on a path through an SRAM is an estimate.
+Power at the typical corner over the sustained workload is 79.8 mW (r08:
+79.3 mW), of which the SRAM estimate is the larger part. The SRAM timing
+views are typical only, so every figure on a path through an SRAM is an
+estimate.
 
 ## Hand-off views
 
@@ -101,30 +108,31 @@ describe pins, supplies, clocks, resets, scan and the current per rail.
 | Idle and full-load power reports | `build/power/idle.rpt`, `build/power/load.rpt` | `make power-reports` |
 | Read-back checks on damaged copies | | `make views-selftest` |
 
+## Release 1.2
+
+Release 1.2 adds spare cells for metal-only changes and moves the
+reference store's read path into a fence across the mouth of the first
+reference channel, with the same RTL (commit 3b40db0) in the frozen
+outline. A stage after placement places 53 groups of 25 fixed,
+dont-touch spare cells, each flop of the design within 15 um of a group
+with a free flop in control logic and within 25 um elsewhere, with every
+input tied low by the group's tie cell and every output open (Design
+Specification, section 9; Integration Notes, section 7). The fence ends
+the overflow at root 1's corner that the spares brought back, and the
+routed repair now aims setup at 110 ps to win back what the fence cost
+the array. The run record is `runs/r09-spares-and-channel.rst`, and the
+fourth design review (`doc/design_review.rst`, section 5) covers the
+spare plan and the fence.
+
+The figures above are those of run r09 and its whole sign-off run.
+Release 1.2 is made from the commit that holds them, by a fresh clone's
+`make signoff` with an empty `build/` (`runs/release-1.2.rst`).
+
 ## Release 1.1
 
-Release 1.1 recovers the area and power that release 1.0 spent on hold
-cells, with the same RTL (commit 3b40db0) in the frozen outline. Each SRAM
-clock branch has its own delay chain, sized by timing queries to a lead of
-47.5 ps at the fast corner, and the ECO stage sizes the chains again on
-the routed extraction and stops the flow on any lead outside 40 to 55 ps.
-The scan chains run through each unit's flops, and within a unit each
-clock gate's flops, in turn. Hold repair uses longer cells. The hold cells
-fell from 9,653 to 2,828, the placed cells from 53,997 to 47,224 and the
-standard-cell power at full load from 21.31 to 20.36 mW. The timing models
-now read no more slack than the block at any port check, resets included.
-The run record is `runs/r08-leads-and-hold.rst`, and the third design
-review (`doc/design_review.rst`, section 4) covers the changed clock plan.
-
-**Release 1.1 is commit 1a5752f, and it is signed off.** A fresh clone of
-that commit, with an empty `build/`, ran `make signoff THREADS=8` in 68
-minutes. It rebuilt every stage, the hand-off views and the own checks,
-and the whole sign-off ended `SIGNOFF PASS cse_top: 31 passed; not
-applicable: frozen, antenna, levels`, with the record of run r08 judged
-(`record` 22 of 22), the committed views proved equal to the rebuilt ones
-(`rebuilt` 4 of 4) and the seven planted faults caught (`faults` 7 of 7).
-Its DEFs, final netlist and views equal those of run r08 byte for byte,
-and every figure above is that run's (`runs/release-1.1.rst`).
+Release 1.1 is commit 1a5752f (run r08), tag `release-1.1`, signed off by
+a fresh clone's `make signoff` (`runs/release-1.1.rst`). Its figures
+stand beside those of release 1.2 in the table of targets.
 
 ## Release 1.0
 
@@ -143,12 +151,14 @@ the early sign-off of the placed design. It takes about 20 minutes.
 | Target | What it builds or checks |
 |---|---|
 | `make synth` | synthesis at the slow corner |
-| `make place` | floorplan, power grid, scan swap and stitching, placement |
+| `make place` | floorplan, power grid, scan swap and stitching, placement, spare cells |
 | `make route`, `make eco`, `make final`, `make gds` | clock tree, repair, routing, repair on the routed layout, fill, GDS |
 | `make image`, `make placement-image` | the layout picture and the placement picture by unit |
 | `make views` | the hand-off views and their read-back checks |
 | `make hold-census` | the hold cells of the final layout by path class and unit |
-| `make checks` | the own checks: reset X check, scan shift, power ratio, SLVT share and figures |
+| `make spare-report` | the spare cells by type and group, their ties and each unit's reach to a free spare flop |
+| `make channel-margin` | the free tracks of the gcell edges at the first reference channel's mouth |
+| `make checks` | the own checks: reset X check, scan shift, power ratio, SLVT share and figures, spare report |
 | `make checks-selftest`, `make views-selftest` | each own check on a planted bad input, which it must fail |
 | `make equivalence`, `make equivalence-selftest` | equivalence of the placed netlist, and its check on an inverted output |
 | `make signoff` | every stage from the RTL to the GDS, the views and the own checks, then the whole sign-off run |
@@ -174,17 +184,19 @@ which the project's own scripts cover (`scripts/checks.mk`). Each one is
 entered with its planted bad input as a `[[fault]]` of the sign-off
 configuration, so the sign-off's `faults` check shows it failing there.
 
-| Check | Script | Result (run r08) |
+| Check | Script | Result (run r09) |
 |---|---|---|
 | Four-state outputs after reset, RTL and final netlist | `make check-xcheck` | no unknown control output in 600 cycles after reset |
-| Scan shift through all 16 chains, final netlist | `make check-scan` | 16 chains, longest 798 flops, 1,660 shift cycles |
-| Idle to full-load standard-cell power | `make check-power-ratio` | 9.89% (2.01 mW idle, 20.36 mW full load, estimate) |
-| SLVT share, placed cells, utilization, skew and insertion delay | `make check-slvt` | 0% SLVT, 47,224 cells, 53.9%, clk_core latency up to 261 ps (the SRAM clocks lead) |
+| Scan shift through all 16 chains, final netlist | `make check-scan` | 16 chains, longest 798 flops |
+| Idle to full-load standard-cell power | `make check-power-ratio` | 10.90% (2.27 mW idle, 20.85 mW full load, estimate) |
+| SLVT share, placed cells, utilization, skew and insertion delay | `make check-slvt` | 0% SLVT, 48,756 cells, 53.9% |
+| Spare cells: ties, open outputs, fixed placement, reach | `make spare-report` | 1,325 cells in 53 groups, connectivity clean, reach met |
 | Floorplan and scan targets of the placed design | `make check-floorplan` | 9 of 9 |
-| Equivalence of the placed netlist | `make equivalence` | proved equal to the RTL |
+| Equivalence of the placed netlist, spares in it | `make equivalence` | proved equal to the RTL |
 
 `make hold-census` counts the hold cells of the final layout by path class
-and unit. It is a report, not a check.
+and unit, and `make channel-margin` the free tracks at the first
+reference channel's mouth. They are reports, not checks.
 
 Flat timing across a hierarchy does not apply to `cse_top`. The macro is
 hardened as one flat level with no hardened block inside it, so the
@@ -193,45 +205,36 @@ macros included, in one flat database.
 
 ## Open items
 
-These points were found and left open. None of them fails a check of
-the specification.
+These points were found and left open. Only the first is a target of
+the release, and it stands in `signoff/pending`. None of them fails a
+check of the specification.
 
-- Shift setup at the slow corner is +4.64 ns against +4.78 ns in release
-  1.0. The worst path runs into a lockup latch that captures on the half
-  cycle, from a flop whose output drives a buffer tree. Two trials that
-  restored it cost functional setup (+92.0 ps) or one to two tracks of
-  global routing (`runs/r08-leads-and-hold.rst`, section 4).
-- Global routing ends with no overflow on r08, but two of the four trial
-  layouts of this release overflowed by one or two tracks at the mouth of
-  the first reference channel, where the read data of the two reference
-  channels meet under the middle reference macros. Small changes ahead of
-  routing move the result.
+- The worst gcell edges at the mouth of the first reference channel keep
+  no free horizontal track and two free vertical tracks, against the
+  release's target of two. Sixteen trials moved the read multiplexers,
+  kept rows free, mirrored the reference macros, limited the density and
+  lowered the derating. The fence across the mouth is the only change
+  that routed clean, and it gave the best figure. What limits it is the
+  east-west capacity between the two reference channels, which a write
+  bus and a read bus of 256 bits each share with the array's wires
+  (`runs/r09-spares-and-channel.rst`, section 3).
+- No metal-only change has yet been made with the spares. The procedure
+  of the Design Specification, section 9, is untried, and a status bit
+  in a report needs a report field that the frozen RTL provides (design
+  review S4, S5).
+- Two hold cells sit on a root macro's write data, where release 1.1 had
+  none. Input hold at the fast corner stays at 20.6 ps or more.
 - A chain can only slow its SRAM branch. A macro whose root tap leads by
   less than 40 ps on the extraction stops the flow in the ECO stage, and no
-  automatic remedy follows (design review T3). The tree stage warns.
-- 2,828 hold cells remain, on scan shift (1,522), other register paths
-  (707), crossings timed in shift mode (307) and ports (292). Their causes
-  are read in the run record, and none was changed beyond the scan order.
-- The static drop on VDD rose from 0.98% to 1.10%, beside the SRAM branch
-  drivers and their delay chains next to the root gates. It stays far
-  under the 3% limit.
+  automatic remedy follows (design review T3). Trial r09n stopped on map
+  2 at 39.7 ps.
+- The idle to full-load ratio rose from 9.89% to 10.90%, with 0.27 mW
+  more clock-tree power at idle, whose cause was not analyzed. The spares
+  draw 1.8 uW of leakage.
+- The static drop fell to 0.93% on VDD and 0.96% on VSS (release 1.1: 1.10% and 1.02%); the VSS peak sits at the SRAM branch drivers beside the root gates.
 - The map macros' channels are 23.75 um and 23.97 um wide, 0.25 um and
   0.03 um less than the nominal 24 um, because pin edges move onto the
   router's gcell grid. The floorplan check allows one gcell less.
-- The pin-edge strips are placement keep-outs in effect, since the placer
-  takes their density limit as a blockage.
-- The idle power ratio rests on typical-only SRAM views and leaves the
-  SRAM estimates out, so it is an estimate.
-- The correlator array has no placement region. It lies as one block in
-  the west half, half of it in the middle band, and its fanouts are short
-  (Design Specification, section 6.2).
-- Four mutants survive that no functional run can see, and the test plan
-  (`doc/verification.rst`, section 8) gives the reason for each.
-- The timing models are pessimistic by up to 3.8 ps at the longest input
-  port nets, measured with the stand-alone constraints' BUFx2 drivers
-  only. The stand-alone constraints leave shift timing to the layout
-  tool, since OpenSTA passes no clock edge through a clock gate whose test
-  enable is high (Integration Notes, section 4).
 
 ## Documents
 
@@ -239,7 +242,7 @@ the specification.
 |---|---|
 | `doc/plan.rst` | Design Specification: sizing, floorplan, clocking and test |
 | `doc/interface.rst` | Interface Specification: ports, registers, packets and every outcome at the ports |
-| `doc/integration.rst` | Integration Notes: outline, pins, supplies, clocks, resets, scan, current, views |
+| `doc/integration.rst` | Integration Notes: outline, pins, supplies, clocks, resets, scan, spare cells, current, views |
 | `doc/verification.rst` | testbench and test plan |
 | `doc/design_review.rst` | faults found in the plan, their fixes and covering runs |
 | `runs/` | table of runs (`runs.csv`), a record of each run that decided something, the power reports (`power.rst`) and the sign-off figures (`signoff.csv`) |
