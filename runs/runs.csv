@@ -37,3 +37,4 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-21,r09o-small-fence (trial),global route (stopped),72.9 (GR),0.0,not timed,1,not run,not counted,not counted
 2026-12-21,r09p-repair-aim-90 (trial),global route (stopped),126.1 (GR),0.0,not timed,1,not run,not counted,not counted
 2026-12-21,r09-spares-and-channel,final and whole sign-off (PASS),116.3,0.0,11.8,0,0,8805.7,48756
+2026-12-21,release-1.2 (fresh clone of 0d6f256),make signoff from empty build (PASS; record judged),116.3,0.0,11.8,0,0,8805.7,48756

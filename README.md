@@ -32,7 +32,9 @@ below pass. The hold slack keeps the 5 ps guard band in every mode and
 corner, and every SRAM clock leads its registers by 42.7 to 50.9 ps at
 the fast corner. One target of release 1.2 is missed and listed in
 `signoff/pending`: the worst gcell edge at the mouth of the first
-reference channel keeps no free track, against two (Open items).
+reference channel keeps no free track, against two, and 13 of the 16
+trial layouts of the release overflowed, though run r09 routes clean
+(Open items).
 
 RTL freeze is declared at commit 3b40db0, and from here on an RTL change
 needs a reason from a report, a review or a failing test. The outline is
@@ -72,7 +74,7 @@ Release 1.1 (run r08) is given beside the rows that release 1.2 changed.
 | Throughput | 98,304 cycles per window at R = 8 | 98,363 cycles from last sample to WINDOW_DONE | same | r07 bench, RTL unchanged |
 | Window latency | at most 256 cycles over 786,432/R | 59 cycles | same | r07 bench, RTL unchanged |
 | Outline | 4:3 at 54% starting utilization, die 34,800 to 34,940 um2 | 215.244 x 162.000 um (34,869.5 um2), 53.9% before the spares | same | r09 |
-| Global routing | no gcell edge over its derated capacity, in every trial layout of this release | none in r09; 13 of 16 trials overflowed by 1 to 21 tracks | none | r09 flow and trials |
+| Global routing | no gcell edge over its derated capacity, in every trial layout of this release | **missed** for the trials: none in r09, but 13 of 16 trial layouts overflowed by 1 to 21 tracks | none | r09 flow and trials |
 | Margin at the first reference channel's mouth | worst gcell edge at least 2 tracks under its derated capacity | **missed**: 0 free horizontal, 2 free vertical | 0 and 0 | r09 channel margin |
 | Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | r09 sign-off |
 | SLVT share | at most 28% of cells | 0% (0 of 48,756 cells) | 0% | r09 own check |
@@ -125,8 +127,11 @@ fourth design review (`doc/design_review.rst`, section 5) covers the
 spare plan and the fence.
 
 The figures above are those of run r09 and its whole sign-off run.
-Release 1.2 is made from the commit that holds them, by a fresh clone's
-`make signoff` with an empty `build/` (`runs/release-1.2.rst`).
+Release 1.2 is commit 0d6f256, which holds them, tag `release-1.2`. A
+fresh clone of it ran `make signoff THREADS=8` with an empty `build/`
+and ended `SIGNOFF PASS cse_top: 31 passed; not applicable: frozen,
+antenna, levels`, with the record check comparing its figures to those
+of run r09 (22 of 22), in 88 minutes (`runs/release-1.2.rst`).
 
 ## Release 1.1
 
@@ -206,7 +211,7 @@ macros included, in one flat database.
 ## Open items
 
 These points were found and left open. Only the first is a target of
-the release, and it stands in `signoff/pending`. None of them fails a
+the release; its margin part stands in `signoff/pending`. None of them fails a
 check of the specification.
 
 - The worst gcell edges at the mouth of the first reference channel keep
@@ -217,7 +222,15 @@ check of the specification.
   that routed clean, and it gave the best figure. What limits it is the
   east-west capacity between the two reference channels, which a write
   bus and a read bus of 256 bits each share with the array's wires
-  (`runs/r09-spares-and-channel.rst`, section 3).
+  (`runs/r09-spares-and-channel.rst`, section 3). The same target asked
+  that every trial layout of the release route with no overflow: 13 of
+  the 16 trials overflowed by 1 to 21 tracks, so that part is missed too,
+  though run r09 routes clean.
+- The routed-repair stage's incremental global route leaves 7 gcell
+  edges 7 tracks over their derated capacity (the router reports free
+  tracks on each), and detailed routing then ends with no violation. The
+  global-route stage itself ends with none. Release 1.1's layout was not
+  read for this (`runs/release-1.2.rst`, section 4).
 - No metal-only change has yet been made with the spares. The procedure
   of the Design Specification, section 9, is untried, and a status bit
   in a report needs a report field that the frozen RTL provides (design
