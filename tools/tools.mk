@@ -56,6 +56,18 @@ define check_global_route_log
 endef
 
 # ----------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------
+
+# $(1) cone, $(2) mapped netlist, $(3) cell types, $(4) log
+define run_eco_mapping
+ECO_CONE=$(1) ECO_MAPPED=$(2) ECO_SPARE_TYPES="$(3)" $(SYNTH_TOOL) tools/eco_map.tcl > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+endef
+
+# A CNF file and a proof file; exit 10 is satisfiable, 20 proved
+ECO_SOLVER := $(EQUIV_TOOL) sat
+
+# ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
 
