@@ -76,7 +76,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=clip",
+      "+test=clip_cases"
     ],
     "timescale": "1ns/1ps"
   },

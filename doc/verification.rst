@@ -97,11 +97,13 @@ starts with one comment line.
    offsets.hex     the 8 offset beats of AMBIGUITY
    candidates.hex  the 8 expected CANDIDATES beats
    amb_result.hex  the 8 expected AMB_RESULT beats
+   clips.hex       STATUS bits [6:5] after half-frames 1 to h, on line h, for h = 1 to H
    ==============  ============================================================================
 
 A missing or short file fails the run. The testbench checks that the
-sample file holds every beat that config.hex counts, and that the
-expected beats have their reserved bits at zero.
+sample file holds every beat that config.hex counts, that the expected
+beats have their reserved bits at zero, and that clips.hex sets no bit
+outside [6:5].
 
 1.3 Verdict
 -----------
@@ -111,6 +113,10 @@ run stops after 20 of them. A run ends with ``BENCH PASS`` as its last line
 only when no check failed and no report is left unconsumed. Every wait has
 its own time-out, derived from the window and sort lengths of the case, and
 a watchdog ends each run after 3 ms of simulated time.
+
+The runs clip and clip_cases are made of named checks. Each check prints
+its name when it starts and ``passed`` or ``failed`` when it ends, and its
+failure lines carry the name.
 
 2. Firmware Steps
 =================
@@ -123,12 +129,14 @@ firmware uses.
    ================  ========================================================================
    Step              Checks
    ================  ========================================================================
-   read ID           ID is 0xC5E0_0000 plus R, and R is 4, 8 or 16
+   read ID           ID is 0xC5E0_0000 plus revision 1 in [11:8] and R in [7:0], and R is 4, 8
+                     or 16
    configure         CFG_WRITE of LAG_FIRST, NUM_LAGS, PRE and SHIFT, each answered with ACK
    load references   REF_LOAD of 64 words into macros 0 to 2, each answered with ACK
    search            ACK, WINDOW_DONE 1 to H with the SEARCH tag, then SEARCH_DONE with H
    read candidates   CAND_READ answered with CANDIDATES, 8 beats equal to candidates.hex
-   status            STATUS equal to the value that the previous steps imply
+   status            STATUS equal to the value that the previous steps imply, with the clip bits
+                     of the last completed search from clips.hex, or zero after a core reset
    ambiguity         REF_LOAD of macro 3, AMBIGUITY with offsets.hex, ACK, AMB_RESULT equal to
                      amb_result.hex
    ================  ========================================================================
@@ -139,6 +147,13 @@ beat of the WINDOW_DONE must be at most ``192 x L x 32/R + 256`` clk_core
 cycles. The ambiguity step runs in every case whose check flag is set,
 except in the workload.
 
+STATUS is also read after each WINDOW_DONE h before the last, and must
+show the search busy with h half-frames done. Its clip bits must hold
+those of half-frames 1 to h in clips.hex, and may hold those of half-frame
+h + 1, because segment h + 1 has already left. The clip runs hold segment
+h + 1 back until that read is answered, so there the clip bits must equal
+those of half-frame h.
+
 3. Runs
 =======
 
@@ -147,25 +162,31 @@ the case it uses, what it drives and what it checks.
 
 .. table:: Runs
 
-   ============  ===========  ===========================================================  ==========
-   Run           Case         Drives and checks                                            Findings
-   ============  ===========  ===========================================================  ==========
-   workload      workload     two back-to-back windows at L = 128, sort, CAND_READ, 20 us  R1, R2
-                              idle with STATUS reads, figures of section 5
-   accumulate    accumulate   four half-frames with saturating map entries                 R2
-   ties          ties         equal D values ranked by lag, bin and root                   R2
-   first_frame   first_frame  one half-frame with distinct energies in every bin           R1, R2
-   strobe        strobe       a strobe before max(0, P - F) recorded beats in segment 1    R4
-   ambiguity     ambiguity    check with invalid sequences, requests during the check,     R2
-                              a check that waits behind a held AMB_RESULT
-   backpressure  small        random tready and tvalid gaps, report queue filled, a        R3
-                              search that ends behind a held CANDIDATES
-   core_reset    ambiguity    rst_core_n alone in mid-check, in mid-search, in mid-packet  R5, R6, R7
-                              and with report beats held
-   fab_reset     small        rst_fab_n alone in mid-packet, in mid-search and with a      R5, R6, R7
-                              report open
-   collisions    small        every request that meets another, faulty commands            R4
-   ============  ===========  ===========================================================  ==========
+   ============  ============  ===========================================================  ==========
+   Run           Case          Drives and checks                                            Findings
+   ============  ============  ===========================================================  ==========
+   workload      workload      two back-to-back windows at L = 128, sort, CAND_READ, 20 us  R1, R2
+                               idle with STATUS reads, figures of section 5
+   accumulate    accumulate    four half-frames with saturating map entries                 R2
+   ties          ties          equal D values ranked by lag, bin and root                   R2
+   first_frame   first_frame   one half-frame with distinct energies in every bin           R1, R2
+   strobe        strobe        a strobe before max(0, P - F) recorded beats in segment 1    R4
+   ambiguity     ambiguity     check with invalid sequences, requests during the check,     R2
+                               a check that waits behind a held AMB_RESULT
+   backpressure  small         random tready and tvalid gaps, report queue filled, a        R3
+                               search that ends behind a held CANDIDATES
+   core_reset    ambiguity     rst_core_n alone in mid-check, in mid-search, in mid-packet  R5, R6, R7
+                               and with report beats held
+   fab_reset     small         rst_fab_n alone in mid-packet, in mid-search and with a      R5, R6, R7
+                               report open
+   collisions    small         every request that meets another, faulty commands            R4
+   clip          clip,         clip bits after a clipping search, kept and cleared by       --
+                 clip_shift    commands and resets, revision in ID
+   clip_cases    energy_clip,  each clip bit alone, an energy of exactly 65,535, a clip in  --
+                 map_clip,     the last pass
+                 edge,
+                 last_pass
+   ============  ============  ===========================================================  ==========
 
 3.1 Case runs
 -------------
@@ -364,6 +385,87 @@ largest value of 1023 before the strobe comes. The window still lies
 within the last 512 samples, so the candidates are those of the first
 search.
 
+3.9 clip
+--------
+
+The case clip holds one strong cell of root 1, received on two paths
+three samples apart (lags 2 and 5, bin 17), with F = -4, L = 8, P = 40,
+SHIFT = 0 and H = 2. Energies and map adds saturate in both half-frames,
+21 map entries reach 65,535, and all eight candidates have D = 196,605, so
+the sort orders them by lag and then by bin. Its check uses references
+copied from antenna 0 of the buffer, whose energies also saturate at
+SHIFT 0. The case clip_shift holds the same samples, references and
+offsets at SHIFT 4, the smallest SHIFT at which neither clip bit is set.
+
+The run makes the checks below in this order. Segment h + 1 is held back
+until the STATUS read after WINDOW_DONE h is answered.
+
+.. table:: Checks of clip
+
+   ================================  ==================================================================
+   Check                             Steps and expected outcome
+   ================================  ==================================================================
+   revision in ID                    ID reads 0xC5E0_0100 plus R
+   strong cell at SHIFT 0, STATUS    search of clip. STATUS reads 0x0161 after WINDOW_DONE 1. A
+   at SEARCH_DONE                    CFG_READ of STATUS sent at the clk_fab edge that completes
+                                     SEARCH_DONE reads 0x0264, and the candidates equal the model's
+   kept through SEARCH answered      CFG_WRITE of NUM_LAGS 0, SEARCH, NUM_LAGS written back, SEARCH
+   ARGUMENT and LENGTH               with H = 0, a SEARCH of two beats. The first two are answered
+                                     with ARGUMENT, the last with LENGTH, and STATUS reads 0x0264
+   kept through a check, and         AMBIGUITY followed at once by SEARCH and AMBIGUITY, which are
+   SEARCH and AMBIGUITY answered     answered with BUSY. AMB_RESULT equals the model's, and STATUS
+   BUSY                              reads 0x026C
+   kept through a fabric reset,      a CFG_READ of STATUS presented during a 25-cycle rst_fab_n pulse
+   STATUS in the first cycle after   is taken in the first cycle after pkt_in reopens and reads
+   it                                0x026C
+   cleared by the next accepted      search of clip_shift with a CFG_READ of STATUS right behind the
+   SEARCH, no clip at SHIFT 4        SEARCH, which reads search_busy with both clip bits clear. At the
+                                     end STATUS reads 0x0204, and the candidates equal the model's
+   not set by a check whose          CFG_WRITE of SHIFT 0 and a check of clip on the same buffer.
+   energies saturate                 AMB_RESULT equals the model's, and STATUS reads 0x020C
+   cleared by a core reset in        search of clip, STATUS 0x0161 after WINDOW_DONE 1, then a
+   mid-search, STATUS in the first   25-cycle rst_core_n pulse in window 2. A CFG_READ of STATUS
+   cycle after it                    presented during the reset is taken in the first cycle after
+                                     pkt_in reopens and reads 0. No report follows
+   ================================  ==================================================================
+
+Bit 4 (recording) is left out of the reads after WINDOW_DONE and right
+behind a SEARCH. Bit 3 (result_valid) is left out after a search that
+follows a check, as in every run, so 0x0204 stands for 0x0204 or 0x020C.
+
+3.10 clip_cases
+---------------
+
+Four cases of one lag isolate the clip rules. Their references hold one
+value p on all 64 taps, so hypothesis (r, b) on antenna a sums to S_a x
+conj(p), where S_a is the sum of the antenna's 64 window samples. Each
+case is searched with the firmware steps and a CFG_READ of STATUS sent at
+the clk_fab edge that completes SEARCH_DONE. The cases are listed below.
+
+.. table:: Cases of clip_cases
+
+   ===========  =====  =  ==================================================================  ==========
+   Case         SHIFT  H  Design                                                              Clip bits
+   ===========  =====  =  ==================================================================  ==========
+   energy_clip  0      1  antenna 0 alone, S_0 = 620 - 710j. p = -8 - 8j at three              0x20
+                          hypotheses gives energies near 110,000, whose map entries hold
+                          exactly 65,535
+   map_clip     0      2  four antennas with \|S_a\| near 330. No energy exceeds 14,138, the  0x00, 0x40
+                          map peaks at 55,094 after half-frame 1, and three entries pass
+                          65,535 in half-frame 2
+   last_pass    0      1  four antennas with \|S_a\| near 800, p = -8 - 8j at root 2, bin 31   0x60
+                          alone, which lies in the last pass of the window for every R
+   edge         3      1  antenna 0 alone, S_0 = -1919 - 720j against p = -8 - 8j at root 1,  0x00
+                          bin 12. The sums 21,112 and -9,592 give (659^2 + 300^2) >> 3 =
+                          65,535 exactly, and SHIFT 2 would clip
+   ===========  =====  =  ==================================================================  ==========
+
+The cases run in the order of the table, and the clip bits are given
+after each half-frame. The read after WINDOW_DONE 1 of map_clip must show
+no clip bit, because segment 2 is held back until it is answered. edge
+follows last_pass, whose window ends with bin 31 clipping in every add, so
+a clip bit taken from values left in the pipeline would show in edge.
+
 4. Port Rules
 =============
 
@@ -448,9 +550,28 @@ eight. The testbench does not read the energy map.
 The sign-off bench check builds the testbench with Verilator and runs it
 once for each entry of the bench's plusargs in ``design.json``, with
 ``+period_ns=1.0`` added last. The same files and plusargs also run in the
-four-state simulator named in ``tools/``. The ten runs take
+four-state simulator named in ``tools/``. The twelve runs take
 well under the 40 s that the sign-off check allows, and the workload is by
 far the longest of them.
+
+With revision 1 of the block, nine runs fail in the four-state simulator,
+as listed below. Every run passes in Verilator.
+
+.. table:: Runs that fail in the four-state simulator
+
+   ===================================  ===================================================================
+   Runs                                 Failure
+   ===================================  ===================================================================
+   workload, accumulate, ties,          the port rule "pkt_out data unknown while valid" fails on the
+   first_frame, strobe, ambiguity,      CFG_DATA of a STATUS read during or after the first search that
+   backpressure, core_reset,            adds into map words never written before, unless an add of that
+   clip_cases                           search saturates. STATUS[6] is then unknown, because the map bank
+                                        takes the carry of all 16 fields of a word, and a field without an
+                                        addend adds zero to a value that the SRAM model holds unknown
+   ===================================  ===================================================================
+
+fab_reset, collisions and clip pass, because none of their STATUS reads
+follows such a search.
 
 8. Limits of the Testbench
 ==========================

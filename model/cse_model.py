@@ -57,6 +57,10 @@ REG_PRE       = 0x03
 REG_SHIFT     = 0x04
 REG_STATUS    = 0x07
 
+STATUS_ENERGY_CLIPPED = 1 << 5
+STATUS_MAP_CLIPPED    = 1 << 6
+STATUS_CLIPS          = STATUS_ENERGY_CLIPPED | STATUS_MAP_CLIPPED
+
 REPORT_BEATS = {
     ACK:         1,
     CFG_DATA:    1,
@@ -82,7 +86,8 @@ REGISTER_RESET = {
     REG_SHIFT:     0,
 }
 
-ID_BASE = 0xC5E00000
+ID_BASE  = 0xC5E00000
+REVISION = 1
 
 
 def sign_extend(value, bits):
@@ -139,7 +144,12 @@ def search_error(config, half_frames):
 
 @dataclass
 class Registers:
-    """Configuration registers as seen through CFG_WRITE and CFG_READ."""
+    """Configuration registers as seen through CFG_WRITE and CFG_READ.
+
+    An accepted SEARCH and a core reset clear the clip bits of STATUS, and
+    nothing else does. A fabric reset, a refused SEARCH, an ambiguity check
+    and every CFG_WRITE leave them.
+    """
     rows:   int = 8
     values: dict = field(default_factory=lambda: dict(REGISTER_RESET))
     status: int = 0
@@ -153,7 +163,7 @@ class Registers:
     def read(self, address):
         """Returns (error, value)."""
         if address == REG_ID:
-            return None, ID_BASE + self.rows
+            return None, ID_BASE | (REVISION << 8) | self.rows
         if address == REG_STATUS:
             return None, self.status & 0xFFFF
         if address in REGISTER_MASK:
@@ -167,6 +177,23 @@ class Registers:
             pre=self.values[REG_PRE],
             shift=self.values[REG_SHIFT],
         )
+
+    def search(self, half_frames, busy=False):
+        """Error code of a SEARCH, or None when it is accepted (ACK)."""
+        if busy:
+            return ERR_BUSY
+        error = search_error(self.config(), half_frames)
+        if error is None:
+            self.status &= ~STATUS_CLIPS
+        return error
+
+    def record_clips(self, result, halves=None):
+        """Clip bits of a search after half-frames 1 to `halves` (all by default)."""
+        self.status |= result.clip_status(halves)
+
+    def core_reset(self):
+        self.values = dict(REGISTER_RESET)
+        self.status = 0
 
 
 # ----------------------------------------------------------------------
@@ -282,11 +309,15 @@ def correlate(sample_i, sample_q, ref_i, ref_q):
     return real, imag
 
 
-def energy(real, imag, shift):
-    """Energy of complex sums: >> 5 (arithmetic), square, add, >> SHIFT, saturate."""
+def raw_energy(real, imag, shift):
+    """Energy of complex sums before saturation: >> 5 (arithmetic), square, add, >> SHIFT."""
     real = np.right_shift(np.asarray(real, dtype=np.int64), 5)
     imag = np.right_shift(np.asarray(imag, dtype=np.int64), 5)
-    return saturate((real * real + imag * imag) >> shift)
+    return (real * real + imag * imag) >> shift
+
+
+def energy(real, imag, shift):
+    return saturate(raw_energy(real, imag, shift))
 
 
 def lag_samples(block, config):
@@ -304,26 +335,38 @@ def window_sums(block, ref_i, ref_q, config):
     return np.stack([s[0] for s in sums]), np.stack([s[1] for s in sums])
 
 
-def window_energies(block, ref_i, ref_q, config):
+def window_raw_energies(block, ref_i, ref_q, config):
     real, imag = window_sums(block, ref_i, ref_q, config)
-    return energy(real, imag, config.shift)
+    return raw_energy(real, imag, config.shift)
+
+
+def window_energies(block, ref_i, ref_q, config):
+    return saturate(window_raw_energies(block, ref_i, ref_q, config))
 
 
 # ----------------------------------------------------------------------
 # Energy map
 # ----------------------------------------------------------------------
 
-def accumulate(energy_map, energies, first):
+def accumulate_clipped(energy_map, energies, first):
     """Add one window's energies (roots, lags, bins, antennas) into the map.
 
     The adds saturate one at a time, antenna 0 to 3. The first half-frame
-    starts from zero.
+    starts from zero. Returns the map and the entries at which an add
+    exceeded 65,535.
     """
     shape = energies.shape[:3]
     result = np.zeros(shape, dtype=np.int64) if first else np.array(energy_map, dtype=np.int64)
+    clipped = np.zeros(shape, dtype=bool)
     for antenna in range(ANTENNAS):
-        result = saturate(result + energies[..., antenna])
-    return result
+        total = result + energies[..., antenna]
+        clipped |= total > ENERGY_MAX
+        result = saturate(total)
+    return result, clipped
+
+
+def accumulate(energy_map, energies, first):
+    return accumulate_clipped(energy_map, energies, first)[0]
 
 
 def map_words(energy_map, root):
@@ -387,15 +430,33 @@ def top_candidates(combined, count=CANDIDATE_COUNT):
 
 @dataclass
 class SearchResult:
-    captures:   list
-    energies:   list
-    maps:       list
-    combined:   np.ndarray
-    candidates: list
+    """Per half-frame captures, energies, maps and clip masks, then the sort.
+
+    energy_clips holds the energies (roots, lags, bins, antennas) over
+    65,535 before saturation, and map_clips the entries (roots, lags, bins)
+    at which an add saturated.
+    """
+    captures:     list
+    energies:     list
+    maps:         list
+    combined:     np.ndarray
+    candidates:   list
+    energy_clips: list = field(default_factory=list)
+    map_clips:    list = field(default_factory=list)
 
     @property
     def energy_map(self):
         return self.maps[-1]
+
+    def clip_status(self, halves=None):
+        """STATUS clip bits after half-frames 1 to `halves` (all by default)."""
+        halves = len(self.maps) if halves is None else halves
+        status = 0
+        if any(clips.any() for clips in self.energy_clips[:halves]):
+            status |= STATUS_ENERGY_CLIPPED
+        if any(clips.any() for clips in self.map_clips[:halves]):
+            status |= STATUS_MAP_CLIPPED
+        return status
 
 
 def run_search(segments, ref_i, ref_q, config):
@@ -403,19 +464,23 @@ def run_search(segments, ref_i, ref_q, config):
 
     ref_i and ref_q hold the PSS macros as (roots, taps, bins).
     """
-    captures, energies, maps = [], [], []
+    captures, energies, maps, energy_clips, map_clips = [], [], [], [], []
     energy_map = None
     for half, (words, strobes) in enumerate(segments):
         block = capture(words, strobes, config)
         if block is None or not block.frozen:
             raise ValueError(f"half-frame {half + 1}: window incomplete")
-        window = window_energies(block, ref_i, ref_q, config)
-        energy_map = accumulate(energy_map, window, first=half == 0)
+        raw = window_raw_energies(block, ref_i, ref_q, config)
+        window = saturate(raw)
+        energy_map, clipped = accumulate_clipped(energy_map, window, first=half == 0)
         captures.append(block)
         energies.append(window)
         maps.append(energy_map)
+        energy_clips.append(raw > ENERGY_MAX)
+        map_clips.append(clipped)
     combined = combine(energy_map)
-    return SearchResult(captures, energies, maps, combined, top_candidates(combined))
+    return SearchResult(captures, energies, maps, combined, top_candidates(combined),
+                        energy_clips, map_clips)
 
 
 # ----------------------------------------------------------------------

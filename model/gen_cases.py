@@ -135,16 +135,16 @@ def cell_bursts(rng, config, root, lag, bin_index, amplitude, sss=None, crs=None
 # references share a quarter-turn pattern u(j), which cancels in the
 # product, so every sum is X * conj(W) with W the sum of the block's taps.
 
-def split_sum(rng, total, count):
-    """`count` integers in [-7, 7] that add up to `total`."""
-    if abs(total) > 7 * count:
+def split_sum(rng, total, count, limit=7):
+    """`count` integers in [-limit, limit] that add up to `total`."""
+    if abs(total) > limit * count:
         raise ValueError(f"{total} cannot be split into {count} taps")
     parts = np.full(count, total // count)
     parts[:total % count] += 1
     for _ in range(4 * count):
         a, b = rng.integers(0, count, 2)
         step = int(rng.integers(1, 4))
-        if a != b and parts[a] + step <= 7 and parts[b] - step >= -7:
+        if a != b and parts[a] + step <= limit and parts[b] - step >= -limit:
             parts[a] += step
             parts[b] -= step
     return parts
@@ -193,6 +193,44 @@ def separated_segment(rng, config, lead, window, noise):
     rows = lead + config.first_lag + np.arange(model.TAPS)
     i[rows], q[rows] = window
     return i, q
+
+
+# ----------------------------------------------------------------------
+# Flat designs
+# ----------------------------------------------------------------------
+
+# With one lag and references that hold one value p on all 64 taps, the
+# sum of hypothesis (r, b) on antenna a is S_a * conj(p), where S_a is the
+# sum of the antenna's 64 window samples. A design sets each S_a and each
+# p, so every energy and map entry of the window is known in advance.
+
+def flat_window(rng, sums):
+    """Window samples (64, antennas) whose sums are the complex `sums`."""
+    i = np.stack([split_sum(rng, int(s.real), model.TAPS, 31) for s in sums], axis=1)
+    q = np.stack([split_sum(rng, int(s.imag), model.TAPS, 31) for s in sums], axis=1)
+    return i, q
+
+
+def flat_references(values):
+    """PSS macros (roots, taps, bins) holding values (roots, bins) on every tap."""
+    return quantize(np.repeat(values[:, None, :], model.TAPS, axis=1), -8, 7)
+
+
+def small_values(rng, limit):
+    """Reference values (roots, bins) with parts in [-limit, limit]."""
+    shape = (model.ROOTS, model.BINS)
+    return rng.integers(-limit, limit + 1, shape) + 1j * rng.integers(-limit, limit + 1, shape)
+
+
+def flat_case(name, rng, config, sums, values):
+    """Case of one lag whose half-frame h has the antenna sums sums[h]."""
+    pss = flat_references(values)
+    lead = config.strobe_lead + 3
+    segments = []
+    for half_sums in sums:
+        i, q = separated_segment(rng, config, lead, flat_window(rng, half_sums), 6.0)
+        segments.append(segment(i, q, [lead]))
+    return Case(name, config, segments, pss), model.run_search(segments, *pss, config)
 
 
 # ----------------------------------------------------------------------
@@ -246,6 +284,9 @@ def write_case(case, result, summary):
     beats = [r.beat() for r in results] if results else [0] * model.CANDIDATE_COUNT
     write_lines(directory / "amb_result.hex", [f"{b:016x}" for b in beats])
 
+    clips = [result.clip_status(half) for half in range(1, len(case.segments) + 1)]
+    write_lines(directory / "clips.hex", [f"{c:08x}" for c in clips])
+
 
 def read_lines(path):
     return [int(line, 16) for line in path.read_text().splitlines()
@@ -280,6 +321,7 @@ def read_case(directory):
                        for b in read_lines(directory / "candidates.hex")],
         "amb_result": [model.AmbiguityResult.from_beat(b)
                        for b in read_lines(directory / "amb_result.hex")],
+        "clips":      read_lines(directory / "clips.hex"),
     }
 
 
@@ -332,6 +374,22 @@ def expect_distinct(result, name):
 
 def saturated(energy_map):
     return int(np.count_nonzero(energy_map == model.ENERGY_MAX))
+
+
+def clip_trace(result):
+    """STATUS clip bits after each half-frame."""
+    return [result.clip_status(half) for half in range(1, len(result.maps) + 1)]
+
+
+def check_raw_energies(block, ref_i, ref_q, offsets, shift):
+    """Antenna energies (sequences, antennas) of a check before saturation."""
+    energies = []
+    for sequence, offset in enumerate(offsets):
+        sample_i, sample_q = block.block(int(offset), model.TAPS)
+        real, imag = model.correlate(sample_i, sample_q, ref_i[:, sequence, None],
+                                     ref_q[:, sequence, None])
+        energies.append(model.raw_energy(real[0], imag[0], shift))
+    return np.array(energies)
 
 
 def lowest_shift(segments, pss, config, limit):
@@ -652,6 +710,163 @@ def case_small():
     return case, result, {"notes": notes}
 
 
+def strong_cell():
+    """Two paths of one strong cell at SHIFT 0, and a check whose references
+    are copied from the buffer, so that its energies saturate too."""
+    rng = np.random.default_rng(808)
+    config = model.Config(first_lag=-4, num_lags=8, pre=40, shift=0)
+    step = 1 / 256
+    pss = pss_tables(step)
+    root, lag, bin_index = 1, 2, 17
+    lead = config.strobe_lead + 5
+
+    segments = []
+    for _ in range(2):
+        bursts = cell_bursts(rng, config, root, lag, bin_index, 40.0)
+        bursts += cell_bursts(rng, config, root, lag + 3, bin_index, 24.0)
+        i, q = noisy_samples(rng, config, lead, bursts, 3.0, step)
+        segments.append(segment(i, q, [lead]))
+    block = model.capture(*segments[-1], config)
+
+    # The pair that matches alternates, and the other takes its references one sample later
+    amb_i = np.zeros((model.TAPS, model.SEQUENCES), dtype=np.int64)
+    amb_q = np.zeros_like(amb_i)
+    offsets = []
+    for candidate in range(model.CANDIDATE_COUNT):
+        base = -3 + candidate % 6
+        for pair in range(2):
+            for symbol in range(2):
+                offset = base - 24 * symbol
+                source = offset + (pair != candidate % 2)
+                sample_i, sample_q = block.block(source, model.TAPS)
+                sequence = 4 * candidate + 2 * pair + symbol
+                ref_i, ref_q = reference(sample_i[:, 0] + 1j * sample_q[:, 0])
+                amb_i[:, sequence], amb_q[:, sequence] = ref_i, ref_q
+                offsets.append(offset)
+    return config, segments, pss, (amb_i, amb_q), offsets
+
+
+def case_clip():
+    config, segments, pss, amb, offsets = strong_cell()
+    case = Case("clip", config, segments, pss, amb, offsets)
+    result = model.run_search(segments, *pss, config)
+    block = result.captures[-1]
+    results = model.run_ambiguity(block, *amb, offsets, config)
+
+    trace = clip_trace(result)
+    rules = tie_rules(result)
+    check = check_raw_energies(block, *amb, offsets, config.shift)
+    expect(trace == [model.STATUS_CLIPS] * 2, f"clip: clip bits by half-frame {trace}")
+    expect(all(c.energy == 3 * model.ENERGY_MAX for c in result.candidates),
+           "clip: candidates not all saturated")
+    expect("lag" in rules[:7], f"clip: no tie ordered by lag: {rules}")
+    expect(int(check.max()) > model.ENERGY_MAX, "clip: no energy of the check saturates")
+    expect(len({r.choice for r in results}) == 2, "clip: every check chooses the same pair")
+    notes = [f"span {config.span}, SHIFT {config.shift}, clip bits by half-frame "
+             f"{[hex(t) for t in trace]}",
+             f"saturated entries {saturated(result.energy_map)}, order rules {rules}",
+             f"check energies up to {int(check.max())} before saturation"]
+    return case, result, {"ambiguity": results, "notes": notes}
+
+
+def case_clip_shift():
+    config, segments, pss, amb, offsets = strong_cell()
+    for shift in range(1, 16):
+        trial = model.Config(config.first_lag, config.num_lags, config.pre, shift)
+        result = model.run_search(segments, *pss, trial)
+        if result.clip_status() == 0:
+            break
+    below = model.Config(config.first_lag, config.num_lags, config.pre, shift - 1)
+    case = Case("clip_shift", trial, segments, pss, amb, offsets)
+    results = model.run_ambiguity(result.captures[-1], *amb, offsets, trial)
+
+    expect(clip_trace(result) == [0, 0], "clip_shift: clips at the SHIFT found")
+    expect(model.run_search(segments, *pss, below).clip_status() != 0,
+           "clip_shift: one SHIFT less does not clip")
+    notes = [f"smallest SHIFT without a clip {shift}, map peak {int(result.energy_map.max())}",
+             f"order rules {tie_rules(result)}"]
+    return case, result, {"ambiguity": results, "notes": notes}
+
+
+def case_energy_clip():
+    rng = np.random.default_rng(909)
+    config = model.Config(first_lag=0, num_lags=1, pre=6, shift=0)
+    values = small_values(rng, 5)
+    strong = ((0, 4), (1, 19), (2, 30))
+    for root, bin_index in strong:
+        values[root, bin_index] = -8 - 8j
+
+    # Antenna 0 alone, so a saturated energy enters its map entry unchanged
+    case, result = flat_case("energy_clip", rng, config, [[620 - 710j, 0, 0, 0]], values)
+
+    trace = clip_trace(result)
+    clipped = [tuple(int(v) for v in e) for e in np.argwhere(result.energy_clips[0].any(axis=3))]
+    expect(trace == [model.STATUS_ENERGY_CLIPPED], f"energy_clip: clip bits {trace}")
+    expect(clipped == [(r, 0, b) for r, b in strong], f"energy_clip: clipped at {clipped}")
+    expect(saturated(result.energy_map) == len(strong), "energy_clip: map entries at 65535")
+    notes = [f"energies over 65535 at {clipped}, map entries at 65535 "
+             f"{saturated(result.energy_map)}, clip bits {[hex(t) for t in trace]}"]
+    return case, result, {"notes": notes}
+
+
+def case_map_clip():
+    rng = np.random.default_rng(1010)
+    config = model.Config(first_lag=0, num_lags=1, pre=6, shift=0)
+    values = small_values(rng, 4)
+    values[0, 9], values[1, 22], values[2, 3] = -8 - 8j, 7 - 8j, -8 + 7j
+    antenna_sums = [300 + 150j, -200 + 260j, 310 - 120j, -250 - 220j]
+    case, result = flat_case("map_clip", rng, config, [antenna_sums, antenna_sums], values)
+
+    trace = clip_trace(result)
+    largest = max(int(e.max()) for e in result.energies)
+    first_map = int(result.maps[0].max())
+    expect(trace == [0, model.STATUS_MAP_CLIPPED], f"map_clip: clip bits {trace}")
+    expect(largest < model.ENERGY_MAX, "map_clip: an energy reaches 65535")
+    notes = [f"largest energy {largest}, map peak {first_map} after half-frame 1, "
+             f"clip bits {[hex(t) for t in trace]}"]
+    return case, result, {"notes": notes}
+
+
+def case_last_pass():
+    rng = np.random.default_rng(1111)
+    config = model.Config(first_lag=0, num_lags=1, pre=6, shift=0)
+    values = small_values(rng, 3)
+    values[2, 31] = -8 - 8j
+    antenna_sums = [780 - 150j, -420 + 690j, 640 + 480j, -500 - 610j]
+    case, result = flat_case("last_pass", rng, config, [antenna_sums], values)
+
+    # Bin 31 of root 2 lies in the last pass whatever R is
+    trace = clip_trace(result)
+    energy_at = [tuple(int(v) for v in e) for e in np.argwhere(result.energy_clips[0].any(axis=3))]
+    map_at = [tuple(int(v) for v in e) for e in np.argwhere(result.map_clips[0])]
+    expect(trace == [model.STATUS_CLIPS], f"last_pass: clip bits {trace}")
+    expect(energy_at == map_at == [(2, 0, 31)], f"last_pass: clips at {energy_at}, {map_at}")
+    notes = [f"clips at root 2, lag 0, bin 31 only, clip bits {[hex(t) for t in trace]}"]
+    return case, result, {"notes": notes}
+
+
+def case_edge():
+    rng = np.random.default_rng(1212)
+    config = model.Config(first_lag=0, num_lags=1, pre=6, shift=3)
+    values = small_values(rng, 6)
+    values[1, 12] = -8 - 8j
+
+    # S * conj(p) = 21112 - 9592j gives 659^2 + 300^2 = 524281, which SHIFT 3 takes to 65535
+    case, result = flat_case("edge", rng, config, [[-1919 - 720j, 0, 0, 0]], values)
+
+    trace = clip_trace(result)
+    peak = int(result.energies[0].max())
+    below = model.Config(config.first_lag, config.num_lags, config.pre, config.shift - 1)
+    expect(trace == [0], f"edge: clip bits {trace}")
+    expect(peak == int(result.energy_map.max()) == model.ENERGY_MAX, f"edge: peak energy {peak}")
+    expect(int(result.energies[0][1, 0, 12, 0]) == model.ENERGY_MAX, "edge: peak not at root 1, bin 12")
+    lower = model.run_search(case.segments, *case.pss, below).clip_status()
+    expect(lower == model.STATUS_ENERGY_CLIPPED, f"edge: clip bits {lower:#x} one SHIFT lower")
+    notes = [f"peak energy and map entry {peak} at SHIFT {config.shift}, clip bits "
+             f"{[hex(t) for t in trace]}"]
+    return case, result, {"notes": notes}
+
+
 CASE_BUILDERS = {
     "workload":    case_workload,
     "accumulate":  case_accumulate,
@@ -660,6 +875,12 @@ CASE_BUILDERS = {
     "strobe":      case_strobe,
     "ambiguity":   case_ambiguity,
     "small":       case_small,
+    "clip":        case_clip,
+    "clip_shift":  case_clip_shift,
+    "energy_clip": case_energy_clip,
+    "map_clip":    case_map_clip,
+    "last_pass":   case_last_pass,
+    "edge":        case_edge,
 }
 
 

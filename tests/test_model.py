@@ -18,7 +18,8 @@ sys.path.insert(0, str(MODEL_DIR))
 import cse_model as model                                    # noqa: E402
 import gen_cases                                             # noqa: E402
 
-CASE_NAMES = ["workload", "accumulate", "ties", "first_frame", "strobe", "ambiguity", "small"]
+CASE_NAMES = ["workload", "accumulate", "ties", "first_frame", "strobe", "ambiguity", "small",
+              "clip", "clip_shift", "energy_clip", "map_clip", "last_pass", "edge"]
 
 
 def counting_stream(count, strobes):
@@ -166,6 +167,17 @@ def test_energy_steps():
     assert model.energy(32 * 181 + 31, 32 * 1 + 31, 1) == 16381
 
 
+def test_energy_clip_threshold():
+    # 659^2 + 300^2 = 524281 lands on 65535 exactly at SHIFT 3, and -9592 >> 5 is -300
+    assert model.raw_energy(21112, -9592, 3) == 65535
+    assert model.raw_energy(21112, -9592, 2) == 131070
+    assert model.raw_energy(32 * 256, 0, 0) == 65536
+    assert model.raw_energy(32 * 256 - 1, 0, 0) == 255 * 255
+    assert model.raw_energy(-32 * 256, 0, 0) == 65536
+    assert model.raw_energy(-32 * 256 + 1, 0, 0) == 65536
+    assert model.raw_energy(-32 * 256 + 1, 0, 1) == 32768
+
+
 def test_window_against_loops():
     rng = np.random.default_rng(5)
     config = model.Config(first_lag=-3, num_lags=3, pre=2, shift=1)
@@ -205,6 +217,49 @@ def test_accumulate_saturates_in_order():
     assert first[2, 0, 9] == 0
     second = model.accumulate(first, window, first=False)
     assert second[1, 0, 3] == 20 and second[0, 0, 0] == 65535
+
+
+def test_accumulate_clips_only_above_65535():
+    window = np.zeros((3, 1, 32, 4), dtype=np.int64)
+    window[0, 0, 0] = [65535, 0, 0, 0]
+    window[0, 0, 1] = [30000, 35535, 0, 0]
+    window[0, 0, 2] = [30000, 35536, 0, 0]
+    window[1, 0, 0] = [65535, 0, 0, 1]
+    window[2, 0, 5] = [16384, 16384, 16384, 16383]
+    first, clipped = model.accumulate_clipped(None, window, first=True)
+    assert first[0, 0, :3].tolist() == [65535, 65535, 65535]
+    assert first[2, 0, 5] == 65535
+    assert [tuple(e) for e in np.argwhere(clipped)] == [(0, 0, 2), (1, 0, 0)]
+
+    # A saturated entry clips again only when something is added to it
+    nothing = np.zeros_like(window)
+    _, clipped = model.accumulate_clipped(first, nothing, first=False)
+    assert not clipped.any()
+    one = np.zeros_like(window)
+    one[2, 0, 5, 3] = 1
+    _, clipped = model.accumulate_clipped(first, one, first=False)
+    assert [tuple(e) for e in np.argwhere(clipped)] == [(2, 0, 5)]
+
+
+def test_search_clips_by_half_frame():
+    # Every sample I = 20 and references of 7 on one bin of root 0: each
+    # antenna sums 64 x 140 = 8960, or (8960 >> 5)^2 = 78,400 before SHIFT
+    config = model.Config(first_lag=0, num_lags=1, pre=0, shift=1)
+    words = [model.pack_sample([20] * 4, [0] * 4)] * 64
+    flags = [1] + [0] * 63
+    ref_i = np.zeros((3, 64, 32), dtype=np.int64)
+    ref_q = np.zeros_like(ref_i)
+    ref_i[0, :, 3] = 7
+    result = model.run_search([(words, flags)] * 2, ref_i, ref_q, config)
+    assert int(result.energies[0][0, 0, 3, 0]) == 39200
+    assert [result.clip_status(h) for h in (0, 1, 2)] == [0, model.STATUS_MAP_CLIPPED,
+                                                          model.STATUS_MAP_CLIPPED]
+    assert [tuple(e) for e in np.argwhere(result.map_clips[0])] == [(0, 0, 3)]
+
+    config = model.Config(first_lag=0, num_lags=1, pre=0, shift=0)
+    result = model.run_search([(words, flags)], ref_i, ref_q, config)
+    assert result.clip_status() == model.STATUS_CLIPS
+    assert int(result.energy_clips[0].sum()) == 4
 
 
 def test_map_words():
@@ -356,7 +411,7 @@ def test_report_decoding():
 
 def test_registers():
     registers = model.Registers(rows=8)
-    assert registers.read(model.REG_ID) == (None, 0xC5E0_0008)
+    assert registers.read(model.REG_ID) == (None, 0xC5E0_0108)
     assert registers.read(model.REG_NUM_LAGS) == (None, 128)
     assert registers.write(model.REG_LAG_FIRST, 0xFFFF_FFC0) is None
     assert registers.read(model.REG_LAG_FIRST) == (None, 0x3C0)
@@ -368,6 +423,56 @@ def test_registers():
     assert registers.read(0x06) == (model.ERR_ARGUMENT, 0)
 
 
+def test_id_revision():
+    assert model.REVISION == 1
+    for rows in (4, 8, 16):
+        _, value = model.Registers(rows=rows).read(model.REG_ID)
+        assert value >> 12 == 0xC5E00 and (value >> 8) & 0xF == 1 and value & 0xFF == rows
+
+
+def test_clip_bits_set_and_clear():
+    _, result, _ = gen_cases.replay(gen_cases.CASES_DIR / "clip")
+    registers = model.Registers(rows=8)
+    for address, value in ((model.REG_LAG_FIRST, -4), (model.REG_NUM_LAGS, 8), (model.REG_PRE, 40)):
+        registers.write(address, value & 0x3FF)
+
+    def clips():
+        return registers.read(model.REG_STATUS)[1] & model.STATUS_CLIPS
+
+    assert registers.search(2) is None and clips() == 0
+    registers.record_clips(result, 1)
+    assert clips() == model.STATUS_CLIPS
+
+    # Kept by writes and by refused searches, BUSY and ARGUMENT alike
+    assert registers.write(model.REG_SHIFT, 4) is None
+    assert registers.search(2, busy=True) == model.ERR_BUSY
+    assert registers.search(0) == model.ERR_ARGUMENT
+    registers.write(model.REG_NUM_LAGS, 0)
+    assert registers.search(2) == model.ERR_ARGUMENT
+    assert clips() == model.STATUS_CLIPS
+
+    # Cleared by an accepted search, which then sets only its own
+    registers.write(model.REG_NUM_LAGS, 8)
+    assert registers.search(2) is None and clips() == 0
+    _, quiet, _ = gen_cases.replay(gen_cases.CASES_DIR / "clip_shift")
+    registers.record_clips(quiet)
+    assert clips() == 0
+    registers.record_clips(result)
+    assert clips() == model.STATUS_CLIPS
+
+    # Cleared by a core reset, with the registers
+    registers.core_reset()
+    assert clips() == 0 and registers.read(model.REG_NUM_LAGS) == (None, 128)
+
+
+def test_clip_bits_of_the_cases():
+    expected = {"accumulate": [0, 0x40, 0x40, 0x60], "clip": [0x60, 0x60], "clip_shift": [0, 0],
+                "energy_clip": [0x20], "map_clip": [0, 0x40], "last_pass": [0x60], "edge": [0]}
+    for name, trace in expected.items():
+        case, _, _ = gen_cases.replay(gen_cases.CASES_DIR / name)
+        assert case["clips"] == trace, name
+
+
 # ----------------------------------------------------------------------
 # Generated cases
 # ----------------------------------------------------------------------
@@ -376,6 +481,7 @@ def test_registers():
 def test_case_replays(name):
     case, result, results = gen_cases.replay(gen_cases.CASES_DIR / name)
     assert result.candidates == case["candidates"]
+    assert [result.clip_status(h) for h in range(1, len(result.maps) + 1)] == case["clips"]
     if case["ambiguity"]:
         assert results == case["amb_result"]
     else:
