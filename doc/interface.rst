@@ -175,7 +175,7 @@ and ignore writes. Reset values apply after a core reset.
    =======  =========  ======  ========  ========  =================================================
    Address  Name       Access  Bits      Reset     Function
    =======  =========  ======  ========  ========  =================================================
-   0x00     ID         R       [31:0]    --        0xC5E0_0000 plus R in [7:0]
+   0x00     ID         R       [31:0]    --        0xC5E0_0000 plus revision in [11:8] and R in [7:0]
    0x01     LAG_FIRST  RW      [9:0]     0         signed offset of map lag 0 from the strobe, in samples
    0x02     NUM_LAGS   RW      [7:0]     128       number of lags in the window, 1 to 128
    0x03     PRE        RW      [8:0]     0         samples kept ahead of map lag 0 for SSS and CRS
@@ -199,6 +199,9 @@ The STATUS bits are given below.
    [2]     candidates_valid   the candidate list belongs to the last completed search
    [3]     result_valid       the ambiguity result belongs to the last completed check
    [4]     recording          the capture buffer is recording
+   [5]     energy_clipped     an energy of the current or last search was saturated (section 6.3)
+   [6]     map_clipped        an add into the energy map of the current or last search saturated
+                              (section 6.4)
    [11:8]  half_frames_done   half-frames completed in the current or last search
    ======  =================  ==================================================================
 
@@ -209,6 +212,33 @@ report still waits behind back-pressure is answered ``BUSY``. The sort of a
 new search waits until a CANDIDATES answer that is being sent is complete,
 and a new check waits likewise for the AMB_RESULT of the last one, so a
 payload never changes while it is sent.
+
+``energy_clipped`` is set when an energy of a search exceeds 65,535 after
+the shift by SHIFT and is saturated. An energy of exactly 65,535 does not
+set it, and the energies of an ambiguity check never do. ``map_clipped``
+is set when an add into the energy map of any root, in any half-frame,
+exceeds 65,535 and is saturated. Both bits are cleared when a SEARCH is
+accepted (answered ACK) and by a core reset. They are kept through a
+fabric reset alone, a SEARCH or AMBIGUITY answered with ERROR, an
+ambiguity check and every CFG_WRITE. Firmware that finds either bit set
+after SEARCH_DONE can repeat the search with a larger SHIFT, since ties at
+65,535 are then ordered by lag and bin and not by energy.
+
+A clip shows in STATUS at most two clk_core cycles after the saturated
+energy or sum is registered. A STATUS read that is executed after
+SEARCH_DONE was sent shows every clip of that search, those of its last
+pass included.
+
+The revision in ``ID[11:8]`` is given below.
+
+.. table:: Revisions
+
+   ========  ======================================================
+   Revision  Block
+   ========  ======================================================
+   0         without ``energy_clipped`` and ``map_clipped``
+   1         with ``energy_clipped`` and ``map_clipped`` in STATUS
+   ========  ======================================================
 
 A search or check copies LAG_FIRST, NUM_LAGS, PRE and SHIFT when its command
 is accepted. Writes during a search or check are accepted and change only

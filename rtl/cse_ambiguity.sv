@@ -244,6 +244,7 @@ module cse_ambiguity
   logic [6:0]        energy_side;
   logic              early_unused;
   logic [6:0]        early_side_unused;
+  logic              clipped_unused;
 
   cse_energy #(
     .SIDE (7)
@@ -259,7 +260,8 @@ module cse_ambiguity
     .early_side  (early_side_unused),
     .out_valid   (energy_valid),
     .out_energy  (energy),
-    .out_side    (energy_side)
+    .out_side    (energy_side),
+    .clipped     (clipped_unused)
   );
 
   // ------------------------------------------------------------------

@@ -5,7 +5,8 @@
 module cse_energy
   import cse_pkg::*;
 #(
-  parameter int SIDE = 1
+  parameter int SIDE = 1,
+  parameter bit CLIP = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -22,7 +23,10 @@ module cse_energy
 
   output logic                out_valid,
   output logic [ENERGY-1:0]   out_energy,
-  output logic [SIDE-1:0]     out_side
+  output logic [SIDE-1:0]     out_side,
+
+  // Saturation of the energy beside out_valid, with CLIP set
+  output logic                clipped
 );
 
   localparam int STAGES = 5;
@@ -117,6 +121,18 @@ module cse_energy
 
   always_ff @(posedge clk) begin
     out_energy <= (|shifted[23:ENERGY]) ? {ENERGY{1'b1}} : shifted[ENERGY-1:0];
+  end
+
+  if (CLIP) begin : g_clip
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        clipped <= 1'b0;
+      end else begin
+        clipped <= valid[STAGES-1] && (|shifted[23:ENERGY]);
+      end
+    end
+  end else begin : g_no_clip
+    assign clipped = 1'b0;
   end
 
   assign out_valid = valid[STAGES];

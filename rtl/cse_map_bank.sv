@@ -37,7 +37,10 @@ module cse_map_bank
   input  logic                  sort_shift,
   output logic [ENERGY-1:0]     sort_bin,
 
-  output logic                  final_write
+  output logic                  final_write,
+
+  // An add of the last cycle saturated
+  output logic                  clipped
 );
 
   // ------------------------------------------------------------------
@@ -151,7 +154,8 @@ module cse_map_bank
   // Update loop, one saturating add per field a cycle
   // ------------------------------------------------------------------
 
-  logic [255:0] write_data;
+  logic [255:0]      write_data;
+  logic [FIELDS-1:0] saturated;
 
   // The upper byte is added for both carries and selected by the lower
   // byte's carry, which keeps this loop within one cycle
@@ -170,6 +174,7 @@ module cse_map_bank
     assign high_sum       = {1'b0, base[15:8]} + {1'b0, addend[15:8]};
     assign high_carry_sum = {1'b0, base[15:8]} + {1'b0, addend[15:8]} + 9'd1;
     assign total          = {low_sum[8] ? high_carry_sum : high_sum, low_sum[7:0]};
+    assign saturated[f]   = add_enable[f] && total[ENERGY];
 
     always_ff @(posedge clk) begin
       if (add_valid) begin
@@ -177,6 +182,32 @@ module cse_map_bank
       end
     end
   end
+
+  // The saturations leave the loop through registers, two fields to each,
+  // so that the check hangs one gate on the adders' carries. They load
+  // with the sums, so they share the sums' clock gate. Only the field
+  // that adds may carry; the others hold words that may never have been
+  // written.
+  logic [FIELDS/2-1:0] saturated_pair;
+  logic                added;
+
+  always_ff @(posedge clk) begin
+    if (add_valid) begin
+      for (int p = 0; p < FIELDS / 2; p++) begin
+        saturated_pair[p] <= saturated[2*p] || saturated[2*p+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      added <= 1'b0;
+    end else begin
+      added <= add_valid;
+    end
+  end
+
+  assign clipped = added && (|saturated_pair);
 
   // ------------------------------------------------------------------
   // Macro port, one read and one write a pass

@@ -17,6 +17,9 @@ package cse_pkg;
   localparam int FIELDS     = 16;
   localparam int RESULTS    = ROWS * COLS;
 
+  // Revision in ID[11:8]
+  localparam logic [3:0] REVISION = 4'd1;
+
   // Index widths for ROWS of 4, 8 or 16
   localparam int ROW_BITS   = (ROWS == 16) ? 4 : (ROWS == 8) ? 3 : 2;
   localparam int GROUP_BITS = (GROUPS == 8) ? 3 : (GROUPS == 4) ? 2 : 1;

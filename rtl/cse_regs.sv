@@ -35,7 +35,9 @@ module cse_regs
   input  logic        candidates_valid,
   input  logic        result_valid,
   input  logic        recording,
-  input  logic [3:0]  halves_done
+  input  logic [3:0]  halves_done,
+  input  logic        energy_clip,
+  input  logic [2:0]  map_clip
 );
 
   // ------------------------------------------------------------------
@@ -141,18 +143,36 @@ module cse_regs
   end
 
   // ------------------------------------------------------------------
+  // Clip flags of the current or last search
+  // ------------------------------------------------------------------
+
+  logic energy_clipped;
+  logic map_clipped;
+
+  always_ff @(posedge clk) begin
+    if (rst || search_accept) begin
+      energy_clipped <= 1'b0;
+      map_clipped    <= 1'b0;
+    end else begin
+      energy_clipped <= energy_clipped || energy_clip;
+      map_clipped    <= map_clipped || (|map_clip);
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Reads
   // ------------------------------------------------------------------
 
   logic [15:0] status;
 
-  assign status = {4'd0, halves_done, 3'd0, recording, result_valid, candidates_valid, amb_busy, search_busy};
+  assign status = {4'd0, halves_done, 1'b0, map_clipped, energy_clipped, recording, result_valid,
+                   candidates_valid, amb_busy, search_busy};
 
   always_comb begin
     read_legal = 1'b1;
     read_data  = '0;
     case (access_address)
-      REG_ID:        read_data = 32'hC5E0_0000 | 32'(ROWS);
+      REG_ID:        read_data = 32'hC5E0_0000 | {20'd0, REVISION, 8'(ROWS)};
       REG_LAG_FIRST: read_data = {22'd0, lag_first_reg};
       REG_NUM_LAGS:  read_data = {24'd0, num_lags_reg};
       REG_PRE:       read_data = {23'd0, pre_reg};

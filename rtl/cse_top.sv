@@ -204,6 +204,8 @@ module cse_top
   logic        candidates_valid;
   logic        result_valid;
   logic [3:0]  halves_done;
+  logic        energy_clip;
+  logic [2:0]  map_clip;
   logic        recording;
 
   cse_pkt_rx u_pkt_rx (
@@ -275,7 +277,9 @@ module cse_top
     .candidates_valid (candidates_valid),
     .result_valid     (result_valid),
     .recording        (recording),
-    .halves_done      (halves_done)
+    .halves_done      (halves_done),
+    .energy_clip      (energy_clip),
+    .map_clip         (map_clip)
   );
 
   logic [2:0]  body_index;
@@ -509,7 +513,8 @@ module cse_top
   logic [ENERGY-1:0] energy;
 
   cse_energy #(
-    .SIDE (SIDE)
+    .SIDE (SIDE),
+    .CLIP (1'b1)
   ) u_energy (
     .clk         (clk_energy),
     .rst         (core_rst),
@@ -523,7 +528,8 @@ module cse_top
     .early_side  (early_side),
     .out_valid   (energy_valid),
     .out_energy  (energy),
-    .out_side    (energy_side)
+    .out_side    (energy_side),
+    .clipped     (energy_clip)
   );
 
   logic [1:0]            request_root;
@@ -584,7 +590,8 @@ module cse_top
     .sort_load       (bank_load),
     .sort_shift      (bank_shift),
     .sort_bin        (sort_bin[0]),
-    .final_write     (bank_final_write[0])
+    .final_write     (bank_final_write[0]),
+    .clipped         (map_clip[0])
   );
 
   cse_map_bank #(
@@ -613,7 +620,8 @@ module cse_top
     .sort_load       (bank_load),
     .sort_shift      (bank_shift),
     .sort_bin        (sort_bin[1]),
-    .final_write     (bank_final_write[1])
+    .final_write     (bank_final_write[1]),
+    .clipped         (map_clip[1])
   );
 
   cse_map_bank #(
@@ -642,7 +650,8 @@ module cse_top
     .sort_load       (bank_load),
     .sort_shift      (bank_shift),
     .sort_bin        (sort_bin[2]),
-    .final_write     (bank_final_write[2])
+    .final_write     (bank_final_write[2]),
+    .clipped         (map_clip[2])
   );
 
   cse_sort u_sort (
