@@ -17,7 +17,16 @@ STAMPS       := $(BUILD)/stamps
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 RTL_ORDERED  := rtl/cse_pkg.sv $(filter-out rtl/cse_pkg.sv,$(RTL_FILES))
 
-export THREADS PLATFORM_DIR SYNTH_DIR FLOW_DIR
+# The layout is built from the base RTL of release 1.2, which is rtl/
+# with the metal-only change taken out again; the change is then wired on
+# the routed base from spare cells
+ECO_PATCH    := eco/clip_status.patch
+BASE_DIR     := $(BUILD)/base
+BASE_RTL     := $(addprefix $(BASE_DIR)/,$(RTL_ORDERED))
+ECO_DIR      := $(BUILD)/eco
+ECO_SYNTH    := $(ECO_DIR)/synth
+
+export THREADS PLATFORM_DIR SYNTH_DIR FLOW_DIR ECO_DIR
 
 include tools/tools.mk
 
@@ -46,17 +55,50 @@ $(STAMPS)/rtl-files.txt: FORCE
 FORCE:
 
 # ----------------------------------------------------------------------
+# Base RTL
+# ----------------------------------------------------------------------
+
+# Rewritten on every call, so that the stamps judge its content
+$(BASE_DIR)/rtl.done: FORCE
+	@rm -rf $(BASE_DIR)/rtl.tmp && mkdir -p $(BASE_DIR)/rtl.tmp
+	@cp -r rtl $(BASE_DIR)/rtl.tmp/
+	@patch -s -R -p1 -d $(BASE_DIR)/rtl.tmp < $(ECO_PATCH) || { echo "base RTL: $(ECO_PATCH) does not take out of rtl/"; exit 1; }
+	@mkdir -p $(BASE_DIR)/rtl
+	@for file in $(BASE_DIR)/rtl.tmp/rtl/*; do cmp -s $$file $(BASE_DIR)/rtl/$$(basename $$file) || cp $$file $(BASE_DIR)/rtl/; done
+	@rm -rf $(BASE_DIR)/rtl.tmp
+	@touch $@
+
+$(BASE_RTL): $(BASE_DIR)/rtl.done ;
+
+.PHONY: base-rtl eco-patch
+base-rtl: $(BASE_DIR)/rtl.done
+
+# The patch is the difference of rtl/ from the commit of release 1.2
+BASE_COMMIT := 0d6f256
+eco-patch:
+	{ sed -n '1,/^$$/p' $(ECO_PATCH); git diff $(BASE_COMMIT) -- rtl; } > $(ECO_PATCH).tmp
+	mv $(ECO_PATCH).tmp $(ECO_PATCH)
+
+# ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
-.PHONY: synth
+.PHONY: synth eco-synth
 synth: $(SYNTH_DIR)/cse_top.v
+eco-synth: $(ECO_SYNTH)/cse_top.v
 
-$(SYNTH_DIR)/cse_top.v: $(STAMPS)/rtl-files.txt $(call stamp,$(RTL_ORDERED) tools/synth.tcl constraints/func.sdc)
+$(SYNTH_DIR)/cse_top.v: $(STAMPS)/rtl-files.txt $(call stamp,$(BASE_RTL) tools/synth.tcl constraints/func.sdc)
 	@mkdir -p $(SYNTH_DIR)
-	$(call run_synthesis,$(SYNTH_DIR),$(RTL_ORDERED),constraints/func.sdc,$(SYNTH_DIR)/synth.log)
+	$(call run_synthesis,$(SYNTH_DIR),$(BASE_RTL),constraints/func.sdc,$(SYNTH_DIR)/synth.log)
 	$(call check_synthesis_log,$(SYNTH_DIR)/synth.log)
 	@$(call show_synthesis,$(SYNTH_DIR)/synth.log)
+
+# The patched RTL, for the change's logic and for sign-off's equivalence
+$(ECO_SYNTH)/cse_top.v: $(STAMPS)/rtl-files.txt $(call stamp,$(RTL_ORDERED) tools/synth.tcl constraints/func.sdc)
+	@mkdir -p $(ECO_SYNTH)
+	$(call run_synthesis,$(ECO_SYNTH),$(RTL_ORDERED),constraints/func.sdc,$(ECO_SYNTH)/synth.log)
+	$(call check_synthesis_log,$(ECO_SYNTH)/synth.log)
+	@$(call show_synthesis,$(ECO_SYNTH)/synth.log)
 
 # ----------------------------------------------------------------------
 # Layout stages
@@ -104,22 +146,72 @@ LIB_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS     := fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
-$(FLOW_DIR)/final.odb: $(call stamp,$(FLOW_DIR)/12_eco.odb flow/13_final.tcl $(TREE))
+# The base layout: fill, DEF and netlist of release 1.2's layout
+$(FLOW_DIR)/13_final.odb: $(call stamp,$(FLOW_DIR)/12_eco.odb flow/13_final.tcl flow/figures.tcl $(TREE))
 	$(call run_layout,flow/13_final.tcl,$(FLOW_DIR)/13_final.log) || { tail -n 30 $(FLOW_DIR)/13_final.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/13_final.log) || { rm -f $@; exit 1; }
-	@grep -h "^final" $(FLOW_DIR)/13_final.log
+	@grep -h "^13_final" $(FLOW_DIR)/13_final.log
+
+# ----------------------------------------------------------------------
+# Metal-only change on the base layout
+# ----------------------------------------------------------------------
+
+# The patched RTL's logic for the registers that are new or that the
+# change names, cut at nets of the base that the solver proves equal,
+# mapped onto the spare cell types and placed on free spares
+ECO_REGISTERS   := u_pkt_rx.answer_data*
+ECO_SPARE_TYPES := NAND2x1 NOR2x1 NAND3x1 NOR3x1 AOI22x1 OAI22x1 AO22x1 XOR2x2 INVx1 BUFx2
+ECO_LIBS         = $(filter-out %fakeram_256x64.lib %fakeram7_64x256.lib %fakeram7_256x256.lib,$(EQUIV_LIBS))
+
+.PHONY: eco-patch-netlist
+eco-patch-netlist: $(ECO_DIR)/patch.tcl
+
+$(ECO_DIR)/cone.v $(ECO_DIR)/cone.json &: $(call stamp,$(FLOW_DIR)/13_final.v $(ECO_SYNTH)/cse_top.v scripts/eco_cone.py)
+	@mkdir -p $(ECO_DIR)
+	python3 scripts/eco_cone.py --base $(FLOW_DIR)/13_final.v --patched $(ECO_SYNTH)/cse_top.v \
+	  --lib $(ECO_LIBS) --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --solver "$(ECO_SOLVER)" --work $(ECO_DIR)/proofs \
+	  --module $(ECO_DIR)/cone.v --json $(ECO_DIR)/cone.json | tee $(ECO_DIR)/cone.log
+
+$(ECO_DIR)/mapped.v: $(call stamp,$(ECO_DIR)/cone.v tools/eco_map.tcl)
+	$(call run_eco_mapping,$(ECO_DIR)/cone.v,$@,$(addsuffix _ASAP7_75t_L,$(ECO_SPARE_TYPES)),$(ECO_DIR)/map.log)
+
+$(ECO_DIR)/patch.tcl: $(call stamp,$(ECO_DIR)/mapped.v $(ECO_DIR)/cone.json $(FLOW_DIR)/13_final.def scripts/eco_spares.py)
+	python3 scripts/eco_spares.py --cone $(ECO_DIR)/cone.json --mapped $(ECO_DIR)/mapped.v \
+	  --base $(FLOW_DIR)/13_final.v --def $(FLOW_DIR)/13_final.def --patched $(ECO_SYNTH)/cse_top.v \
+	  --lib $(ECO_LIBS) --tcl $@.tmp --report $(ECO_DIR)/patch.rpt
+	mv $@.tmp $@
+
+$(FLOW_DIR)/final.odb: $(call stamp,$(FLOW_DIR)/13_final.odb $(ECO_DIR)/patch.tcl flow/14_metal_eco.tcl flow/figures.tcl $(TREE))
+	$(call run_layout,flow/14_metal_eco.tcl,$(FLOW_DIR)/14_metal_eco.log) || { tail -n 30 $(FLOW_DIR)/14_metal_eco.log; exit 1; }
+	$(call check_layout_log,$(FLOW_DIR)/14_metal_eco.log) || { rm -f $@; exit 1; }
+	@grep -h "^final\|^metal eco" $(FLOW_DIR)/14_metal_eco.log
 
 # Cells go in as instances of the kit's layouts; the SRAMs have none and
-# stay black boxes
+# stay black boxes. $(1) stage
+define merge_gds
+$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/$(1).def --top cse_top \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(LIB_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  --black-box $(MACROS) --out $(FLOW_DIR)/$(1).tmp.gds > $(FLOW_DIR)/$(1).gds.log 2>&1 || { cat $(FLOW_DIR)/$(1).gds.log; exit 1; }
+mv $(FLOW_DIR)/$(1).tmp.gds $(FLOW_DIR)/$(1).gds
+md5sum $(FLOW_DIR)/$(1).def > $(FLOW_DIR)/$(1).gds.source
+tail -n 1 $(FLOW_DIR)/$(1).gds.log
+endef
+
 $(FLOW_DIR)/final.gds: $(call stamp,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def scripts/merge_gds.py)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --top cse_top \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(LIB_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	  --black-box $(MACROS) --out $(FLOW_DIR)/final.tmp.gds > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
-	mv $(FLOW_DIR)/final.tmp.gds $@
-	md5sum $(FLOW_DIR)/final.def > $(FLOW_DIR)/final.gds.source
-	@tail -n 1 $(FLOW_DIR)/gds.log
+	@$(call merge_gds,final)
+
+# The base layout's GDS, for the masks that the change touches
+$(FLOW_DIR)/13_final.gds: $(call stamp,$(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.def scripts/merge_gds.py)
+	@$(call merge_gds,13_final)
+
+.PHONY: mask-diff
+mask-diff: $(FLOW_DIR)/final.masks.rpt
+
+$(FLOW_DIR)/final.masks.rpt: $(FLOW_DIR)/13_final.gds $(FLOW_DIR)/final.gds scripts/mask_diff.py
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(FLOW_DIR)/13_final.gds --final $(FLOW_DIR)/final.gds --top cse_top \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --report $@
 
 .PHONY: final gds image
 final: $(FLOW_DIR)/final.odb
@@ -212,16 +304,18 @@ signoff-timing: $(FLOW_DIR)/final.gds
 
 EQUIV_DIR := $(BUILD)/equivalence
 
-# The placed and stitched netlist against the RTL
+# The placed and stitched netlist against the base RTL it was built from
+EQUIV_RTL := $(BASE_RTL)
+
 .PHONY: equivalence equivalence-selftest
-equivalence: $(FLOW_DIR)/7_detail_place.odb
+equivalence: $(FLOW_DIR)/7_detail_place.odb $(BASE_DIR)/rtl.done
 	@$(call prepare_equivalence,$(EQUIV_DIR)/placed,$(FLOW_DIR)/7_detail_place.v,)
 	$(call run_equivalence,$(EQUIV_DIR)/placed) || { tail -n 20 $(EQUIV_DIR)/placed/equivalence.log; exit 1; }
 	@$(call show_equivalence,$(EQUIV_DIR)/placed)
 
 # The same check on a copy whose smp_tready is inverted must find the
 # difference, and nothing else passes
-equivalence-selftest: $(FLOW_DIR)/7_detail_place.odb
+equivalence-selftest: $(FLOW_DIR)/7_detail_place.odb $(BASE_DIR)/rtl.done
 	@$(call prepare_equivalence,$(EQUIV_DIR)/fault,$(FLOW_DIR)/7_detail_place.v,--invert-output smp_tready)
 	status=0; $(call run_equivalence,$(EQUIV_DIR)/fault) || status=$$?; \
 	  if [ $$status -eq 1 ] && $(call equivalence_found,$(EQUIV_DIR)/fault,smp_tready); then \

@@ -26,7 +26,7 @@ LATEST_NETLIST := $(if $(wildcard $(FLOW_DIR)/final.v),$(FLOW_DIR)/final.v,$(PLA
 LATEST_DEF     := $(if $(wildcard $(FLOW_DIR)/final.def),$(FLOW_DIR)/final.def,$(FLOW_DIR)/$(PLACED_STAGE).def)
 LATEST_SPEF    := $(firstword $(wildcard $(FLOW_DIR)/final.spef $(FLOW_DIR)/*.spef))
 START_DEF      ?= $(FLOW_DIR)/3_scan_swap.def
-SCAN_REPORT    ?= $(FLOW_DIR)/scan_chains.rpt
+SCAN_REPORT    ?= $(FLOW_DIR)/final.scan_chains.rpt
 
 XCHECK_NETLIST ?= $(LATEST_NETLIST)
 SCAN_NETLIST   ?= $(LATEST_NETLIST)
@@ -221,13 +221,18 @@ SPARE_DEF      ?= $(LATEST_DEF)
 SPARE_DIR      ?= $(CHECKS_DIR)/spares
 SPARE_LEFS     := $(LIB_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# The list of spares taken by a metal-only change describes final.def alone,
+# so any other DEF is read without it
+SPARE_USED     ?= $(if $(filter $(FLOW_DIR)/final.def,$(SPARE_DEF)),$(wildcard $(FLOW_DIR)/final.spares_used.txt))
+
 .PHONY: spare-report check-spares-selftest
 spare-report:
 	@mkdir -p $(SPARE_DIR)
 	python3 scripts/spare_report.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --settings flow/settings.tcl \
-	  --report $(SPARE_DIR)/spares.rpt --csv $(SPARE_DIR)/spares.csv
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(SPARE_DIR)/spares.rpt --csv $(SPARE_DIR)/spares.csv
 
-# Hand-written DEFs, one clean and each other with one planted fault
+# Hand-written DEFs, each clean or with one planted fault. A CASE.used file
+# beside a DEF lists the spares that its change has wired
 check-spares-selftest:
 	python3 scripts/spare_report.py --selftest tests/cases/spares --lef $(SPARE_LEFS)
 

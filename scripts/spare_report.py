@@ -69,12 +69,15 @@ FLOP_UNPLACED = "flop not placed"
 NO_FLOPS = "no flops to reach"
 NO_SPARE_FLOP = "no group with a spare flop"
 BEYOND_REACH = "flop beyond reach"
+USED_ON_TIE = "used spare input on a tie net"
+USED_OPEN = "used spare input unconnected"
+USED_UNKNOWN = "used spare not in the layout"
 
 MESSAGES = {MISSING_FILE, DEF_UNPARSED, LEF_UNPARSED, NO_MASTER, NO_SPARES, BAD_NAME, UNKNOWN_PIN,
             TIE_CELLS, TIE_DRIVER, INPUT_OFF_TIE, OUTPUT_ON_NET, FOREIGN_ON_TIE, OTHER_GROUP, NOT_FIXED,
-            FLOP_UNPLACED, NO_FLOPS, NO_SPARE_FLOP, BEYOND_REACH}
+            FLOP_UNPLACED, NO_FLOPS, NO_SPARE_FLOP, BEYOND_REACH, USED_ON_TIE, USED_OPEN, USED_UNKNOWN}
 CONNECTIVITY = {BAD_NAME, UNKNOWN_PIN, TIE_CELLS, TIE_DRIVER, INPUT_OFF_TIE, OUTPUT_ON_NET, FOREIGN_ON_TIE,
-                OTHER_GROUP, NOT_FIXED}
+                OTHER_GROUP, NOT_FIXED, USED_ON_TIE, USED_OPEN, USED_UNKNOWN}
 REACH = {FLOP_UNPLACED, NO_FLOPS, NO_SPARE_FLOP, BEYOND_REACH}
 
 
@@ -383,6 +386,7 @@ class Result:
         self.sections = []
         self.spare_rows = []
         self.reach_rows = []
+        self.unit_rows = []
         self.summary = None
         self.design = None
 
@@ -431,7 +435,40 @@ def read_settings(path):
     return float(values["spare_reach_control"][0]), float(values["spare_reach_other"][0])
 
 
-def inventory(design, masters, groups, result):
+def renamed_spares(path):
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError):
+        return []
+    return [(match.group(1), match.group(2))
+            for match in re.finditer(r"^(\S+)\s+renamed\s+(\S+)", text, re.M)]
+
+
+def read_used(path, group_of, result):
+    """Spares wired by a metal-only change: a name a line, then an optional description."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Unchecked(MISSING_FILE, f"{path} ({error.strerror})")
+    except UnicodeDecodeError:
+        raise Unchecked(MISSING_FILE, f"{path} (not a text file)")
+    used = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        role = words[1].strip() if len(words) > 1 else ""
+        # A spare that became a named register keeps its group under the new name
+        renamed = re.match(r"renamed\s+(\S+)", role)
+        name = renamed.group(1) if renamed else words[0]
+        if name in group_of:
+            used[name] = role
+        else:
+            result.fail(USED_UNKNOWN, f"{name} ({path}:{number})")
+    return used
+
+
+def inventory(design, masters, groups, used, result):
     dbu = design.dbu
     # Standard-cell area
     spare_names = {name for cells in groups.values() for name in cells}
@@ -450,11 +487,11 @@ def inventory(design, masters, groups, result):
     centres = {}
     group_lines = []
     spare_area = 0.0
-    flops = 0
+    flops = free = 0
     for group in sorted(groups):
         cells = [design.components[name] for name in groups[group]]
         boxes = []
-        group_flops = 0
+        group_flops = group_free = 0
         for cell in cells:
             master = masters[cell.master]
             by_master[cell.master][0] += 1
@@ -462,16 +499,18 @@ def inventory(design, masters, groups, result):
             spare_area += master.area
             if is_flop(cell.master):
                 group_flops += 1
+                group_free += cell.name not in (used or {})
             if cell.x is not None:
                 boxes.append(box(cell, master, dbu))
             result.spare_rows.append([group, cell.name, cell.master,
                                       "" if cell.x is None else f"{cell.x / dbu:.3f}",
                                       "" if cell.y is None else f"{cell.y / dbu:.3f}"])
         flops += group_flops
+        free += group_free
         if boxes:
             x0, y0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
             x1, y1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
-            centres[group] = ((x0 + x1) / 2, (y0 + y1) / 2, group_flops)
+            centres[group] = ((x0 + x1) / 2, (y0 + y1) / 2, group_flops, group_free)
             group_lines.append(f"{group:12s} {len(cells):6d} {group_flops:6d} {(x0 + x1) / 2:9.3f} "
                                f"{(y0 + y1) / 2:9.3f} {x1 - x0:8.3f} {y1 - y0:8.3f}")
         else:
@@ -489,7 +528,7 @@ def inventory(design, masters, groups, result):
     logic_share = 100.0 * spare_area / logic_cells if logic_cells else float("nan")
     all_share = 100.0 * spare_area / all_cells if all_cells else float("nan")
     lines += ["",
-              f"The {count} spare cells in {len(groups)} groups take {spare_area:.3f} um2 and hold {flops} free flops.",
+              f"The {count} spare cells in {len(groups)} groups take {spare_area:.3f} um2 and hold {free} free flops.",
               "Their share of the standard-cell area is given in the table below.",
               "",
               f"{'standard cells':44s} {'area um2':>12s} {'spares %':>9s}",
@@ -497,12 +536,68 @@ def inventory(design, masters, groups, result):
               f"{'all, taps, fill and spares included':44s} {all_cells:12.3f} {all_share:9.2f}"]
     result.sections.append(lines)
     result.summary = (f"spares: {count} cells in {len(groups)} groups, {spare_area:.3f} um2 "
-                      f"({logic_share:.2f}% of standard-cell area), {flops} free flops")
+                      f"({logic_share:.2f}% of standard-cell area), {free} free flops")
+    if used is not None:
+        result.summary += f", {len(used)} cells used ({flops - free} flop{'' if flops - free == 1 else 's'})"
     return centres
 
 
-def connectivity(design, masters, groups, result):
+def usage(design, groups, used, used_path, result):
+    by_master = defaultdict(lambda: [0, 0])
+    by_group = {}
+    for group in sorted(groups):
+        cells_used = flops_used = flops_free = 0
+        for name in groups[group]:
+            master = design.components[name].master
+            is_used = name in used
+            by_master[master][0 if is_used else 1] += 1
+            cells_used += is_used
+            if is_flop(master):
+                flops_used += is_used
+                flops_free += not is_used
+        by_group[group] = (cells_used, flops_used, flops_free)
+    flops_used = sum(row[1] for row in by_group.values())
+    flops_free = sum(row[2] for row in by_group.values())
+
+    # By type
+    lines = ["1.1  Spares used", "", f"The spares that a metal-only change has wired are read from {used_path}."]
+    lines += textwrap.wrap(f"The change uses {len(used)} spare cells, among them {flops_used} "
+                           f"flop{'' if flops_used == 1 else 's'}, and leaves {flops_free} spare flops free. "
+                           f"The spares are counted by type below.", 100)
+    lines += ["", f"{'master':28s} {'used':>6s} {'free':>6s}"]
+    for name in sorted(by_master):
+        lines.append(f"{name:28s} {by_master[name][0]:6d} {by_master[name][1]:6d}")
+
+    # By group
+    lenders = [group for group in sorted(by_group) if by_group[group][0]]
+    others = [group for group in sorted(by_group) if not by_group[group][0]]
+    lines += ["", "The groups that lend cells to the change are listed below.", "",
+              f"{'group':12s} {'cells used':>10s} {'flops used':>10s} {'flops free':>10s}"]
+    for group in lenders:
+        cells_used, group_used, group_free = by_group[group]
+        lines.append(f"{group:12s} {cells_used:10d} {group_used:10d} {group_free:10d}")
+    if others:
+        lines += ["", f"The other {len(others)} groups lend no cell and hold "
+                      f"{sum(by_group[group][2] for group in others)} free flops."]
+
+    # By unit
+    lines.append("")
+    if not result.unit_rows:
+        lines.append("No distances by unit were measured, as the reach section shows.")
+        return lines
+    lines += textwrap.wrap("Each unit of the reach table is listed below with the groups that hold a free flop "
+                           "within its reach, the free flops in them, and its largest distance to a group with a "
+                           "spare flop before the change and to a group with a free flop after it.", 100)
+    lines += ["", f"{'unit':18s} {'class':8s} {'flops':>6s} {'groups':>7s} {'free':>6s} {'before um':>10s} "
+                  f"{'after um':>9s} {'reach um':>9s}"]
+    for label, kind, count, near, free, before, after, limit in result.unit_rows:
+        lines.append(f"{label:18s} {kind:8s} {count:6d} {near:7d} {free:6d} {before:10.3f} {after:9.3f} {limit:9.1f}")
+    return lines
+
+
+def connectivity(design, masters, groups, used, result):
     components = design.components
+    taken = used or {}
     group_of = {name: group for group, cells in groups.items() for name in cells}
 
     # Nets of the spares' pins
@@ -535,6 +630,7 @@ def connectivity(design, masters, groups, result):
 
     # Pins of the spares
     inputs = outputs = outputs_on_nets = 0
+    used_inputs = 0
     for group in sorted(groups):
         own = {f"{group}_lo", f"{group}_hi"}
         for name in sorted(groups[group]):
@@ -544,6 +640,25 @@ def connectivity(design, masters, groups, result):
                 raise Unchecked(LEF_UNPARSED, f"{master.name} has a pin without DIRECTION")
             if component.status != "FIXED":
                 result.fail(NOT_FIXED, f"{name} is {component.status or 'without a status'}")
+
+            if name in taken:
+                for pin in master.signal_pins("INPUT"):
+                    used_inputs += 1
+                    net = net_of.get((name, pin))
+                    if net is None:
+                        result.fail(USED_OPEN, f"{name}/{pin}")
+                    elif TIE_NET.match(net):
+                        result.fail(USED_ON_TIE, f"{name}/{pin} on {net}")
+                # A used tie cell may still drive its own tie net, but no other used output may reach one
+                for pin in master.signal_pins("OUTPUT") + master.signal_pins("INOUT"):
+                    net = net_of.get((name, pin))
+                    if net is None or not TIE_NET.match(net):
+                        continue
+                    if not ((name in tie_low[group] and net == f"{group}_lo") or
+                            (name in tie_high[group] and net == f"{group}_hi")):
+                        result.fail(OUTPUT_ON_NET, f"{name}/{pin} on {net}")
+                continue
+
             for pin in master.signal_pins("INPUT"):
                 inputs += 1
                 net = net_of.get((name, pin))
@@ -564,7 +679,9 @@ def connectivity(design, masters, groups, result):
     # Tie nets
     loads = foreign = 0
     for group in sorted(groups):
-        if f"{group}_lo" not in net_pins:
+        tied = [name for name in groups[group]
+                if name not in taken and masters[components[name].master].signal_pins("INPUT")]
+        if tied and f"{group}_lo" not in net_pins:
             result.fail(TIE_DRIVER, f"{group}_lo does not exist")
     for net in sorted(net_pins):
         group = "spare_g" + TIE_NET.match(net).group(1)
@@ -586,6 +703,8 @@ def connectivity(design, masters, groups, result):
             if direction in ("OUTPUT", "INOUT"):
                 driven = driven or owner in ties
                 continue
+            if owner in taken:
+                continue
             loads += 1
             if group_of[owner] != group:
                 result.fail(OTHER_GROUP, f"{owner}/{pin} on {net}")
@@ -606,9 +725,21 @@ def connectivity(design, masters, groups, result):
              f"{'tie net loads in their own group':52s} {loads:8d} {problems.count(OTHER_GROUP):7d}",
              f"{'tie net pins of the spares alone':52s} {tie_pins:8d} {problems.count(FOREIGN_ON_TIE):7d}",
              ""]
+    if used is not None:
+        named = len(taken) + problems.count(USED_UNKNOWN)
+        off_tie = problems.count(USED_ON_TIE) + problems.count(USED_OPEN)
+        lines[2:4] = textwrap.wrap("Every spare must be FIXED. A free spare must have every input on its own "
+                                   "group's tie net and no other output on any net than a tie cell's on its own tie "
+                                   "net. A spare used by the change must have every input on a net of the design "
+                                   "that is no tie net, and its outputs may drive nets. The checks and their counts "
+                                   "are as follows.", 100)
+        lines[-1:-1] = [f"{'used spares in the layout':52s} {named:8d} {problems.count(USED_UNKNOWN):7d}",
+                        f"{'used spare input pins on design nets':52s} {used_inputs:8d} {off_tie:7d}"]
+    free = "free " if used is not None else ""
     if problems.count(OUTPUT_ON_NET) == 0 and foreign == 0:
-        verdict = (f"No spare drives a used net. Of the {outputs} spare output pins, {outputs_on_nets} are on nets, "
-                   f"each a tie cell's on its own tie net, and the {len(net_pins)} tie nets carry no pin of another cell.")
+        verdict = (f"No {free}spare drives a used net. Of the {outputs} {free}spare output pins, {outputs_on_nets} are "
+                   f"on nets, each a tie cell's on its own tie net, and the {len(net_pins)} tie nets carry no pin of "
+                   f"another cell.")
     else:
         verdict = (f"Spares touch used nets. {problems.count(OUTPUT_ON_NET)} spare output pins are on other nets "
                    f"than their own tie net, and the tie nets carry {foreign} pins of other cells or ports.")
@@ -617,20 +748,22 @@ def connectivity(design, masters, groups, result):
     result.sections.append(lines)
 
 
-def reach(design, centres, reach_control, reach_other, result):
+def reach(design, centres, reach_control, reach_other, used, result):
     dbu = design.dbu
     limits = {"control": reach_control, "other": reach_other}
-    holders = [(group, x, y) for group, (x, y, flops) in sorted(centres.items()) if flops]
+    holders = [(group, x, y) for group, (x, y, flops, free) in sorted(centres.items()) if free]
+    base_holders = [(group, x, y) for group, (x, y, flops, free) in sorted(centres.items()) if flops]
     flops = [component for component in design.components.values()
              if is_flop(component.master) and not SPARE_NAME.match(component.name)]
     lines = ["3  Reach", "",
              "Every flop (SDFH* and DFF* masters, lockup latches excluded) must lie within the Manhattan reach",
              f"of its class from the centre of a group that holds a spare flop: {reach_control:g} um for control",
-             f"flops, {reach_other:g} um for the others. {len(holders)} groups hold spare flops.", ""]
+             f"flops, {reach_other:g} um for the others. {len(base_holders)} groups hold spare flops as placed"
+             + (f", {len(holders)} of them a free one." if used is not None else "."), ""]
 
     if not flops:
         result.fail(NO_FLOPS, f"no flop in {design.path}")
-    if not holders:
+    if not base_holders:
         result.fail(NO_SPARE_FLOP, "no group holds a spare flop")
     placed = []
     for flop in flops:
@@ -638,21 +771,35 @@ def reach(design, centres, reach_control, reach_other, result):
             result.fail(FLOP_UNPLACED, f"{flop.name} is {flop.status or 'without a status'}")
         else:
             placed.append(flop)
-    if not flops or not holders:
+    if not flops or not base_holders:
         lines += failure_lines(result, REACH)
         result.sections.append(lines)
         return
 
-    # Nearest group with a spare flop
+    # Nearest group with a free spare flop
     rows = defaultdict(list)
+    base_rows = defaultdict(list)
+    in_reach = defaultdict(set)
     beyond = []
+    # After a metal-only change the reach is judged on the groups as they
+    # were placed, and the distance to a flop still free is a figure for
+    # the next change
+    after_rows = defaultdict(list)
+    after_beyond = 0
     for flop in placed:
         label, kind = reach_class(flop.name)
         x, y = flop.x / dbu, flop.y / dbu
-        distance, group = min((abs(x - cx) + abs(y - cy), group) for group, cx, cy in holders)
+        distances = [(abs(x - cx) + abs(y - cy), group) for group, cx, cy in holders] or [(float("inf"), None)]
+        judged = distances if used is None else [(abs(x - cx) + abs(y - cy), group) for group, cx, cy in base_holders]
+        distance, group = min(judged)
         rows[(label, kind)].append(distance)
         if distance > limits[kind] + 1e-9:
             beyond.append((distance - limits[kind], flop.name, label, kind, x, y, distance, group))
+        if used is not None:
+            after = min(distances)[0]
+            after_rows[(label, kind)].append(after)
+            after_beyond += after > limits[kind] + 1e-9
+            in_reach[(label, kind)].update(near for span, near in distances if span <= limits[kind] + 1e-9)
 
     # Figures by unit
     order = {unit: index for index, unit in enumerate(UNITS)}
@@ -665,6 +812,11 @@ def reach(design, centres, reach_control, reach_other, result):
         lines.append(f"{label:18s} {kind:8s} {len(distances):6d} {worst:8.3f} {p95:8.3f} {limits[kind]:9.1f} {count:7d}")
         result.reach_rows.append([label, kind, len(distances), f"{worst:.3f}", f"{p95:.3f}",
                                   f"{limits[kind]:g}", count])
+        if used is not None:
+            near = in_reach[(label, kind)]
+            result.unit_rows.append([label, kind, len(distances), len(near),
+                                     sum(centres[group][3] for group in near),
+                                     worst, max(after_rows[(label, kind)]), limits[kind]])
 
     if beyond:
         beyond.sort(reverse=True)
@@ -672,6 +824,10 @@ def reach(design, centres, reach_control, reach_other, result):
             result.fail(BEYOND_REACH, f"{name} ({kind}) at ({x:.3f}, {y:.3f}) is {distance:.3f} um from {group}, "
                                       f"reach {limits[kind]:g} um")
         lines += ["", f"{len(beyond)} flops lie beyond reach, the farthest first:"]
+    if used is not None:
+        lines += ["", f"After the change {after_beyond} flops lie beyond reach of a group with a free spare flop "
+                      "(section 1.1)."]
+        result.after_beyond = after_beyond
     lines += failure_lines(result, REACH)
     result.sections.append(lines)
 
@@ -688,7 +844,7 @@ def failure_lines(result, messages, shown=10):
     return lines
 
 
-def check(def_path, lef_paths, reach_control=12.0, reach_other=20.0):
+def check(def_path, lef_paths, reach_control=12.0, reach_other=20.0, used_path=None):
     result = Result()
     try:
         masters = read_lefs(lef_paths)
@@ -699,7 +855,7 @@ def check(def_path, lef_paths, reach_control=12.0, reach_other=20.0):
         if missing:
             raise Unchecked(NO_MASTER, f"{len(missing)} masters, first {', '.join(missing[:5])}")
 
-        # Groups by name
+        # Groups by name, and spares renamed by a change by the used list
         groups = defaultdict(list)
         for name in design.components:
             match = SPARE_NAME.match(name)
@@ -707,12 +863,24 @@ def check(def_path, lef_paths, reach_control=12.0, reach_other=20.0):
                 groups[f"spare_g{match.group(1)}"].append(name)
             elif name.startswith("spare_"):
                 result.fail(BAD_NAME, name)
+        if used_path is not None:
+            for spare, current in renamed_spares(used_path):
+                match = SPARE_NAME.match(spare)
+                if match and current in design.components and spare not in design.components:
+                    groups[f"spare_g{match.group(1)}"].append(current)
         if not groups:
             raise Unchecked(NO_SPARES, f"no component named spare_gNN_* in {def_path}")
 
-        centres = inventory(design, masters, groups, result)
-        connectivity(design, masters, groups, result)
-        reach(design, centres, reach_control, reach_other, result)
+        used = None
+        if used_path is not None:
+            group_of = {name: group for group, cells in groups.items() for name in cells}
+            used = read_used(used_path, group_of, result)
+
+        centres = inventory(design, masters, groups, used, result)
+        connectivity(design, masters, groups, used, result)
+        reach(design, centres, reach_control, reach_other, used, result)
+        if used is not None:
+            result.sections.insert(1, usage(design, groups, used, used_path, result))
     except Unchecked as problem:
         result.fail(problem.message, problem.detail)
         result.sections.append(["Not checked", "", f"FAIL  {problem.message}: {problem.detail}"])
@@ -727,6 +895,8 @@ def check(def_path, lef_paths, reach_control=12.0, reach_other=20.0):
         count = sum(message == BEYOND_REACH for message, _ in result.failures)
         distance = [f"{count} flop{'s' if count > 1 else ''} beyond reach"] + [message for message in distance if message != BEYOND_REACH]
     result.summary += "; reach " + (f"FAILED ({', '.join(distance)})" if distance else "met")
+    if getattr(result, "after_beyond", None) is not None:
+        result.summary += f"; {result.after_beyond} flops beyond reach of a free spare flop after the change"
     return result
 
 
@@ -786,13 +956,17 @@ def selftest(folder, lefs):
     # Cases
     passed = failed = 0
     listed = {name for name, _ in cases}
-    for stray in sorted(path.name for path in folder.glob("*.def") if path.name not in listed):
+    companions = {Path(name).with_suffix(".used").name for name in listed}
+    strays = [path.name for path in folder.glob("*.def") if path.name not in listed]
+    strays += [path.name for path in folder.glob("*.used") if path.name not in companions]
+    for stray in sorted(strays):
         failed += 1
         print(f"FAIL  {stray}: not in the manifest")
 
     with tempfile.TemporaryDirectory(prefix="spare_report.") as scratch:
         for name, expected in cases:
-            result = check(folder / name, lefs)
+            used = (folder / name).with_suffix(".used")
+            result = check(folder / name, lefs, used_path=used if used.exists() else None)
             write_report(result, Path(scratch) / "case.rpt", folder / name)
             write_csv(result, Path(scratch) / "case.csv", folder / name)
             found = sorted(result.messages())
@@ -829,6 +1003,7 @@ def main():
     parser.add_argument("--report", help="text report to write")
     parser.add_argument("--csv", help="CSV of the spares and the reach figures")
     parser.add_argument("--settings", help="layout settings whose spare_* values replace the reach options")
+    parser.add_argument("--used", metavar="FILE", help="spares wired by a metal-only change, one name a line")
     parser.add_argument("--selftest", metavar="FOLDER", help="run the stored cases of the folder's manifest")
     args = parser.parse_args()
 
@@ -839,7 +1014,7 @@ def main():
 
     if args.settings:
         args.reach_control, args.reach_other = read_settings(args.settings)
-    result = check(args.def_file, args.lef, args.reach_control, args.reach_other)
+    result = check(args.def_file, args.lef, args.reach_control, args.reach_other, args.used)
     if args.report:
         write_report(result, args.report, args.def_file)
     if args.csv:

@@ -10,9 +10,22 @@ design  = "design.json"
 # ----------------------------------------------------------------------
 
 [files]
-synth = "build/synth/cse_top.v"
+synth = "build/eco/synth/cse_top.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------
+
+# The base is the routed layout of release 1.2, which the flow rebuilds
+# from the base RTL before the change is wired on it from spare cells
+[frozen]
+start  = "build/flow/13_final.def"
+keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+except = ["spare_g*_ff*", "u_energy.clipped*", "u_map*.added*", "u_map*.saturated_pair*", "u_regs.*_clipped*"]
+reason = "spare flops taken as new registers carry the RTL names and join the clock tree as sinks; the supply layers stay"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -156,7 +169,7 @@ says    = "XCHECK FAIL rtl:"
 # Scan shift
 [[fault]]
 name    = "scan_broken_link"
-build   = "python3 tests/faults/scan_broken_link.py build/flow/final.v build/flow/scan_chains.rpt build/flow/final.v"
+build   = "python3 tests/faults/scan_broken_link.py build/flow/final.v build/flow/final.scan_chains.rpt build/flow/final.v"
 command = "make check-scan"
 says    = "SCAN FAIL 1 of 16 chains"
 needs   = ["build/flow/final.v"]

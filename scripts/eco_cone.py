@@ -1,0 +1,643 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# eco_cone.py    Logic of a netlist change against the base netlist
+# ----------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import json
+import random
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from liberty_models import read_cells  # noqa: E402
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+# Inputs held in functional mode
+HELD = {"scan_en": 0, "scan_mode": 0}
+
+
+# ----------------------------------------------------------------------
+# Netlist reading
+# ----------------------------------------------------------------------
+
+COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+RANGE = re.compile(r"\[(\d+):(\d+)\]")
+
+
+def bit_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text.replace(" ", "")
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+        text = COMMENT.sub("", Path(path).read_text())
+        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            words = statement.split(None, 2)
+            if not words:
+                continue
+            if words[0] in ("input", "output", "wire", "inout"):
+                self.declare(words[0], statement.strip()[len(words[0]):].strip())
+                continue
+            if len(words) < 3:
+                raise ValueError(f"{path}: cannot read statement '{statement.strip()[:80]}'")
+            cell, rest = words[0], statement.strip()[len(words[0]):].strip()
+            if rest.startswith("\\"):
+                name, rest = rest.split(None, 1)
+                name = name[1:]
+            else:
+                name, rest = rest.split("(", 1)
+                name, rest = name.strip(), "(" + rest
+            pins = {}
+            for match in CONNECTION.finditer(rest):
+                pin, value = match.group(1), match.group(2).strip()
+                if value.startswith("{"):
+                    bits = [bit_name(b) for b in value.strip("{} ").split(",")]
+                    for index, bit in enumerate(bits):
+                        if bit:
+                            pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                elif value:
+                    pins[pin] = bit_name(value)
+            self.instances[name] = (cell, pins)
+
+    def declare(self, kind, text):
+        bits = RANGE.match(text)
+        names = [n.strip() for n in RANGE.sub("", text).split(",") if n.strip()]
+        names = [n[1:] if n.startswith("\\") else n for n in names]
+        expanded = []
+        for name in names:
+            if bits:
+                high, low = int(bits.group(1)), int(bits.group(2))
+                step = -1 if high >= low else 1
+                expanded += [f"{name}[{i}]" for i in range(high, low + step, step)]
+            else:
+                expanded.append(name)
+        if kind == "input":
+            self.inputs += expanded
+        elif kind == "output":
+            self.outputs += expanded
+
+
+# ----------------------------------------------------------------------
+# Cell functions
+# ----------------------------------------------------------------------
+
+def python_expression(function):
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"(\w|\))\s+(?=[\w~(])", r"\1 & ", text)
+    return text
+
+
+class Library:
+    def __init__(self, paths):
+        self.cells = {}
+        for path in paths:
+            self.cells.update(read_cells(path))
+        self.functions = {}
+
+    def kind(self, cell):
+        info = self.cells.get(cell)
+        if info is None:
+            return "box"
+        if info["icg"] or any(s["kind"] == "latch" for s in info["storage"]):
+            return "source"
+        if info["storage"]:
+            return "flop"
+        return "logic"
+
+    def outputs(self, cell):
+        info = self.cells.get(cell)
+        if info is None:
+            return []
+        return [p for p, d in info["pins"].items() if d.get("direction") == "output"]
+
+    def inputs(self, cell):
+        info = self.cells.get(cell)
+        if info is None:
+            return []
+        return [p for p, d in info["pins"].items() if d.get("direction") == "input"]
+
+    def evaluator(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.functions:
+            function = self.cells[cell]["pins"][pin].get("function", "")
+            if not function:
+                raise ValueError(f"{cell}/{pin} has no function")
+            names = sorted(set(re.findall(r"[A-Za-z_]\w*", function)), key=len, reverse=True)
+            code = python_expression(function)
+            self.functions[key] = (names, compile(f"({code}) & MASK", f"{cell}/{pin}", "eval"))
+        return self.functions[key]
+
+
+# ----------------------------------------------------------------------
+# Random simulation
+# ----------------------------------------------------------------------
+
+def signatures(netlist, library, values_of, skip=lambda name: False):
+    """Value of every net under the random start values of values_of(kind, name)."""
+    driver = {}
+    values = {}
+    for name in netlist.inputs:
+        values[name] = values_of("port", name)
+    for name, (cell, pins) in netlist.instances.items():
+        if skip(name):
+            continue
+        kind = library.kind(cell)
+        for pin in library.outputs(cell) if kind != "box" else []:
+            if pin in pins:
+                driver[pins[pin]] = (name, cell, pin)
+        if kind == "box":
+            # Macros: every pin not known as an input is taken as an output
+            for pin, net in pins.items():
+                if not re.match(r"(clk|ce_in|we_in|addr_in|wd_in|w_mask_in)", pin):
+                    values.setdefault(net, values_of("box", f"{name}/{pin}"))
+        elif kind == "flop":
+            for pin in library.outputs(cell):
+                if pin in pins:
+                    state = values_of("register", name)
+                    values[pins[pin]] = (~state & MASK) if pin.startswith("QN") else state
+        elif kind == "source":
+            for pin in library.outputs(cell):
+                if pin in pins:
+                    values[pins[pin]] = values_of("source", f"{name}/{pin}")
+
+    def evaluate(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in driver:
+                values[current] = values_of("undriven", current)
+                stack.pop()
+                continue
+            name, cell, pin = driver[current]
+            pins = netlist.instances[name][1]
+            names, code = library.evaluator(cell, pin)
+            missing = [pins[n] for n in names if n in pins and pins[n] not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {n: values.get(pins.get(n), 0) for n in names}
+            scope["MASK"] = MASK
+            values[current] = eval(code, {}, scope)
+            stack.pop()
+        return values[net]
+
+    return values, driver, evaluate
+
+
+def random_values(seed):
+    cache = {}
+
+    def values_of(kind, name):
+        if kind == "port" and name in HELD:
+            return MASK if HELD[name] else 0
+        key = (kind, name)
+        if key not in cache:
+            cache[key] = random.Random(f"{seed}:{kind}:{name}").getrandbits(WIDTH)
+        return cache[key]
+
+    return values_of
+
+
+# ----------------------------------------------------------------------
+# Proof of a match
+# ----------------------------------------------------------------------
+
+TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[!*+^()']|\S)")
+
+
+def parse_function(text):
+    """Liberty function as a tree: ('var', pin), ('const', v), ('not', x), ('and'|'or'|'xor', x, y)."""
+    tokens = TOKEN.findall(text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def atom():
+        token = take()
+        if token == "(":
+            node = disjunction()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {text}")
+        elif token == "!":
+            node = ("not", atom())
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        else:
+            node = ("var", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = atom()
+        while peek() == "^":
+            take()
+            node = ("xor", node, atom())
+        return node
+
+    def conjunction():
+        node = exclusive()
+        while peek() is not None and peek() not in ("+", ")"):
+            if peek() == "*":
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def disjunction():
+        node = conjunction()
+        while peek() == "+":
+            take()
+            node = ("or", node, conjunction())
+        return node
+
+    tree = disjunction()
+    if peek() is not None:
+        raise ValueError(f"function {text} not read to its end")
+    return tree
+
+
+def verilog(node, pins, local):
+    kind = node[0]
+    if kind == "var":
+        return local(pins[node[1]])
+    if kind == "const":
+        return f"1'b{node[1]}"
+    if kind == "not":
+        return f"~{verilog(node[1], pins, local)}"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({verilog(node[1], pins, local)} {operator} {verilog(node[2], pins, local)})"
+
+
+class Miter:
+    """Two nets as one CNF, with their common sources as shared variables."""
+
+    def __init__(self, library):
+        self.library = library
+        self.clauses = []
+        self.count = 0
+        self.shared = {}
+        self.trees = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def source(self, key):
+        if key not in self.shared:
+            self.shared[key] = self.variable()
+        return self.shared[key]
+
+    def gate(self, kind, a, b=None):
+        y = self.variable()
+        if kind == "and":
+            self.clauses += [[-y, a], [-y, b], [y, -a, -b]]
+        elif kind == "or":
+            self.clauses += [[y, -a], [y, -b], [-y, a, b]]
+        else:
+            self.clauses += [[-y, a, b], [-y, -a, -b], [y, -a, b], [y, a, -b]]
+        return y
+
+    def tree(self, node, pins):
+        kind = node[0]
+        if kind == "var":
+            return pins[node[1]]
+        if kind == "const":
+            return self.constant(node[1])
+        if kind == "not":
+            return -self.tree(node[1], pins)
+        return self.gate(kind, self.tree(node[1], pins), self.tree(node[2], pins))
+
+    def constant(self, value):
+        if "one" not in self.shared:
+            self.shared["one"] = self.variable()
+            self.clauses.append([self.shared["one"]])
+        return self.shared["one"] if value else -self.shared["one"]
+
+    def net(self, netlist, driver, sources, net, side):
+        """Literal of a net, built back to registers, ports and macros."""
+        literals = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in literals:
+                stack.pop()
+                continue
+            if current in sources:
+                key = sources[current]
+                literal = self.source(key[:2])
+                literals[current] = -literal if key[2] else literal
+                stack.pop()
+                continue
+            if current not in driver:
+                literals[current] = self.source(("undriven", side, current))
+                stack.pop()
+                continue
+            name, cell, pin = driver[current]
+            pins = netlist.instances[name][1]
+            inputs = self.library.inputs(cell)
+            missing = [pins[p] for p in inputs if p in pins and pins[p] not in literals]
+            if missing:
+                stack.extend(missing)
+                continue
+            key = (cell, pin)
+            if key not in self.trees:
+                self.trees[key] = parse_function(self.library.cells[cell]["pins"][pin]["function"])
+            values = {p: literals[pins[p]] if p in pins else self.source(("open", side, name, p)) for p in inputs}
+            literals[current] = self.tree(self.trees[key], values)
+            stack.pop()
+        return literals[net]
+
+    def write(self, path, difference):
+        with open(path, "w") as handle:
+            handle.write(f"p cnf {self.count} {len(self.clauses) + 1}\n")
+            for clause in self.clauses + [[difference]]:
+                handle.write(" ".join(str(v) for v in clause) + " 0\n")
+
+
+def sources_of(netlist, library, skip=lambda name: False):
+    """Nets that start a cone: ports, registers (as their stored value), macro and clock gate outputs."""
+    sources = {}
+    driver = {}
+    for name in netlist.inputs:
+        sources[name] = ("port", name, False)
+    for name, (cell, pins) in netlist.instances.items():
+        if skip(name):
+            continue
+        kind = library.kind(cell)
+        if kind == "box":
+            for pin, net in pins.items():
+                if not re.match(r"(clk|ce_in|we_in|addr_in|wd_in|w_mask_in)", pin):
+                    sources[net] = ("box", f"{name}/{pin}", False)
+        elif kind == "flop":
+            for pin in library.outputs(cell):
+                if pin in pins:
+                    sources[pins[pin]] = ("register", name, pin.startswith("QN"))
+        elif kind == "source":
+            for pin in library.outputs(cell):
+                if pin in pins:
+                    sources[pins[pin]] = ("source", f"{name}/{pin}", False)
+        else:
+            for pin in library.outputs(cell):
+                if pin in pins:
+                    driver[pins[pin]] = (name, cell, pin)
+    for net in HELD:
+        if net in sources:
+            sources[net] = ("held", HELD[net], False)
+    return sources, driver
+
+
+class Prover:
+    def __init__(self, library, first, second, solver, folder, skip):
+        self.library = library
+        self.sides = []
+        for netlist, skipped in ((first, lambda name: False), (second, skip)):
+            sources, driver = sources_of(netlist, library, skipped)
+            self.sides.append((netlist, driver, sources))
+        self.solver = solver
+        self.folder = Path(folder)
+        self.folder.mkdir(parents=True, exist_ok=True)
+        self.calls = 0
+
+    def equal(self, first_net, second_net, inverted=False):
+        miter = Miter(self.library)
+        literals = []
+        for index, net in enumerate((first_net, second_net)):
+            netlist, driver, sources = self.sides[index]
+            literals.append(miter.net(netlist, driver, sources, net, index))
+        for key, variable in list(miter.shared.items()):
+            if key[0] == "held":
+                miter.clauses.append([variable] if key[1] else [-variable])
+        difference = miter.gate("xor", literals[0], -literals[1] if inverted else literals[1])
+        self.calls += 1
+        cnf = self.folder / "miter.cnf"
+        miter.write(cnf, difference)
+        run = subprocess.run([*shlex.split(self.solver), str(cnf), str(self.folder / "miter.proof")],
+                             stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        if run.returncode == 20:
+            return True
+        if run.returncode == 10:
+            return False
+        sys.exit(f"eco_cone: the solver gave no answer on {first_net} against {second_net} (exit {run.returncode})")
+
+
+# ----------------------------------------------------------------------
+# Cone of the change
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="netlist of the base layout")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--registers", nargs="*", default=[],
+                        help="registers whose next state the change may move, as patterns")
+    parser.add_argument("--solver", required=True, help="command that takes a CNF file and a proof file")
+    parser.add_argument("--work", required=True, help="folder for the solver's files")
+    parser.add_argument("--spare-prefix", default="spare_g")
+    parser.add_argument("--module", required=True, help="cone written as a Verilog module")
+    parser.add_argument("--json", required=True, help="roots and the base nets the cone starts from")
+    parser.add_argument("--seed", default="cse")
+    args = parser.parse_args()
+
+    library = Library(args.lib)
+    base = Netlist(args.base)
+    patched = Netlist(args.patched)
+    is_spare = lambda name: name.startswith(args.spare_prefix)
+    values_of = random_values(args.seed)
+    base_values, base_driver, base_eval = signatures(base, library, values_of, is_spare)
+    patched_values, patched_driver, patched_eval = signatures(patched, library, values_of)
+    prover = Prover(library, patched, base, args.solver, args.work, is_spare)
+
+    # Base nets that logic drives, by value
+    by_value = {}
+    for net in sorted(base_driver) + sorted(base.inputs):
+        by_value.setdefault(base_eval(net), []).append(net)
+
+    base_flops = {n: p for n, (c, p) in base.instances.items() if library.kind(c) == "flop" and not is_spare(n)}
+    patched_flops = {n: (c, p) for n, (c, p) in patched.instances.items() if library.kind(c) == "flop"}
+    missing = sorted(set(base_flops) - set(patched_flops))
+    if missing:
+        sys.exit(f"eco_cone: registers of the base missing from the patched netlist: {missing[:10]}")
+
+    # Roots: new registers, and named registers whose next state the solver finds moved
+    roots = []
+    new_registers = []
+    undeclared = []
+    proved_same = 0
+    for name, (cell, pins) in sorted(patched_flops.items()):
+        if name not in base_flops:
+            new_registers.append({"name": name, "cell": cell, "q": pins.get("QN") or pins.get("Q")})
+            roots.append({"kind": "new", "register": name, "net": pins["D"]})
+            continue
+        declared = any(fnmatch.fnmatchcase(name, pattern) for pattern in args.registers)
+        differs = patched_eval(pins["D"]) != base_eval(base_flops[name]["D"])
+        if differs and not declared:
+            undeclared.append(name)
+        elif declared and (differs or not prover.equal(pins["D"], base_flops[name]["D"])):
+            roots.append({"kind": "changed", "register": name, "net": pins["D"]})
+        elif declared:
+            proved_same += 1
+    if undeclared:
+        sys.exit(f"eco_cone: next state moved on registers the change does not name: {undeclared[:10]}")
+    for port in patched.outputs:
+        if not port.startswith("scan_out") and patched_eval(port) != base_eval(port):
+            sys.exit(f"eco_cone: output {port} changed, which this flow does not patch")
+
+    # Back from each root to nets of the base, each match proved by the solver
+    new_outputs = {r["q"]: r["name"] for r in new_registers}
+    inputs = {}
+    gates = {}
+    visited = set()
+    stack = [r["net"] for r in roots]
+    while stack:
+        net = stack.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        if net in new_outputs:
+            inputs[net] = {"kind": "register", "register": new_outputs[net]}
+            continue
+        value = patched_eval(net)
+        found = None
+        # Every proved twin of the first polarity that has one, so that the
+        # spare step can take the strongest driver
+        for inverted, candidates in ((False, by_value.get(value, [])), (True, by_value.get(~value & MASK, []))):
+            twins = [c for c in candidates[:6] if prover.equal(net, c, inverted)]
+            if twins:
+                found = {"kind": "base", "net": twins[0], "inverted": inverted, "twins": twins}
+                break
+        if found:
+            inputs[net] = found
+            continue
+        if net not in patched_driver:
+            sys.exit(f"eco_cone: net {net} has no driver and no proved match in the base")
+        name, cell, pin = patched_driver[net]
+        gates[name] = cell
+        pins = patched.instances[name][1]
+        stack += [pins[p] for p in library.inputs(cell) if p in pins]
+
+    # The complement of each base net where the base has one, so that a
+    # gate of the change may take either polarity from the spares at hand
+    for net, source in inputs.items():
+        if source["kind"] != "base":
+            continue
+        value = base_eval(source["net"])
+        flip = not source.get("inverted")
+        for candidate in by_value.get(~value & MASK, [])[:3]:
+            if candidate != source["net"] and prover.equal(net, candidate, flip):
+                source["complement"] = candidate
+                break
+
+    # Clock of each new register: the port, or base clock gates whose
+    # enable the solver proves equal to its gate's in the patched netlist
+    # and whose clock comes from the same gate or port above
+    def base_source(netlist, driver_of, net):
+        while net in driver_of and re.match(r"(BUF|INV|HB)", netlist.instances[driver_of[net]][0]):
+            net = netlist.instances[driver_of[net]][1].get("A")
+        return driver_of.get(net, net)
+
+    def gclk_drivers(netlist):
+        found = {}
+        for name, (cell, pins) in netlist.instances.items():
+            for pin in library.outputs(cell):
+                if pin in pins:
+                    found[pins[pin]] = name
+        return found
+
+    base_gclk = gclk_drivers(base)
+    patched_gclk = gclk_drivers(patched)
+    base_gates = [n for n, (c, p) in base.instances.items() if library.cells.get(c, {}).get("icg")]
+    for register in new_registers:
+        clock = patched.instances[register["name"]][1]["CLK"]
+        if clock in patched.inputs:
+            register["clock"] = {"port": clock}
+            continue
+        gate = patched_gclk.get(clock)
+        gate_pins = patched.instances[gate][1] if gate else {}
+        if not gate or "ENA" not in gate_pins:
+            sys.exit(f"eco_cone: clock of {register['name']} comes from neither a port nor a clock gate")
+        above = base_source(patched, patched_gclk, gate_pins["CLK"])
+        enable = patched_eval(gate_pins["ENA"])
+        matches = []
+        for name in base_gates:
+            pins = base.instances[name][1]
+            if base_source(base, base_gclk, pins.get("CLK")) != above or base_eval(pins["ENA"]) != enable:
+                continue
+            if prover.equal(gate_pins["ENA"], pins["ENA"]):
+                matches.append(name)
+        if not matches:
+            sys.exit(f"eco_cone: no clock gate of the base has the enable of {gate} for {register['name']}")
+        register["clock"] = {"gates": sorted(matches), "patched_gate": gate}
+
+    # The cone as a module: base nets and new registers come in, roots go out
+    port_of = {net: f"in_{index}" for index, net in enumerate(sorted(inputs))}
+    for index, root in enumerate(roots):
+        root["port"] = f"out_{index}"
+    header = [port_of[n] for n in sorted(inputs)] + [r["port"] for r in roots]
+    lines = [f"module eco_cone ({', '.join(header)});"]
+    lines += [f"  input {port_of[n]};" for n in sorted(inputs)]
+    lines += [f"  output {r['port']};" for r in roots]
+    inner = {}
+
+    def local(net):
+        if net not in inner:
+            inner[net] = f"n_{len(inner)}"
+        return inner[net]
+
+    body = []
+    for net in sorted(inputs):
+        invert = "~" if inputs[net].get("inverted") else ""
+        body.append(f"  assign {local(net)} = {invert}{port_of[net]};")
+    # As plain logic, so that synthesis maps it afresh onto the spare types
+    for name in sorted(gates):
+        cell, pins = patched.instances[name]
+        for pin in library.outputs(cell):
+            if pin in pins:
+                tree = parse_function(library.cells[cell]["pins"][pin]["function"])
+                body.append(f"  assign {local(pins[pin])} = {verilog(tree, pins, local)};")
+    body += [f"  assign {r['port']} = {local(r['net'])};" for r in roots]
+    lines += [f"  wire {w};" for w in sorted(inner.values(), key=lambda w: int(w[2:]))]
+    lines += body + ["endmodule"]
+    Path(args.module).write_text("\n".join(lines) + "\n")
+
+    record = {
+        "roots": roots,
+        "new_registers": new_registers,
+        "inputs": [{"port": port_of[n], **inputs[n]} for n in sorted(inputs)],
+        "gates": sorted(gates.values()),
+        "declared_unchanged": proved_same,
+        "solver_calls": prover.calls,
+    }
+    Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
+    print(f"eco cone: {len(roots)} roots ({len(new_registers)} new registers, "
+          f"{len(roots) - len(new_registers)} changed, {proved_same} named and proved unchanged), "
+          f"{len(gates)} gates of the patched netlist, {len(inputs)} base nets, {prover.calls} proofs")
+    for root in roots:
+        print(f"  {root['kind']:8s} {root['register']}")
+
+
+if __name__ == "__main__":
+    main()
