@@ -23,9 +23,9 @@ gds   = "build/flow/final.gds"
 [frozen]
 start  = "build/flow/13_final.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_g*_ff*", "u_energy.clipped*", "u_map*.added*", "u_map*.saturated_pair*", "u_regs.*_clipped*"]
-reason = "spare flops taken as new registers carry the RTL names and join the clock tree as sinks; the supply layers stay"
+reason = "spare flops taken as new registers carry the RTL names and join the clock tree as sinks; V7 and the supply layers stay"
 
 # ----------------------------------------------------------------------
 # Modes
