@@ -412,6 +412,48 @@ uses, cuts their inputs from the tie net and wires them into the logic. A
 flop that it uses takes its clock from the nearest leaf of its unit's
 tree, or from the group's clock gate with the gate's clock and enable
 wired, and joins a scan chain as the Design Specification describes.
+7.1 Clip status change
+----------------------
+
+Release 1.3 is the layout of release 1.2 with the clip status change wired
+in metal and vias alone (Design Specification, section 9.1). STATUS[5]
+``energy_clipped`` and STATUS[6] ``map_clipped`` are new, and ID reads
+0xC5E0_0108, with revision 1 in [11:8] (Interface Specification, section
+4). No port, pin, cell, placement, fill or tap moved, and V7, M8, V8 and M9
+are unchanged. The masks that changed are listed below with the shapes
+that the change removed and added on each, from ``make mask-diff`` on run
+r10.
+
+.. table:: Masks changed by the clip status change (run r10)
+
+   ======  =======  =====
+   Mask    Removed  Added
+   ======  =======  =====
+   M1      944      1,120
+   M2      1,416    1,699
+   M3      981      1,509
+   M4      408      929
+   M5      162      492
+   M6      80       233
+   M7      35       94
+   V1      944      1,120
+   V2      1,913    2,387
+   V3      653      1,246
+   V4      268      766
+   V5      101      295
+   V6      83       213
+   ======  =======  =====
+
+The spares that the change uses keep their places and masters. The 30
+flops among them carry the names of the RTL registers they implement
+(``u_map0.saturated_pair[0]$_DFFE_PP_``, for example), and the other
+spares used keep their spare names. ``build/flow/final.spares_used.txt``
+lists every spare used with its role, and the spare report gives the
+free spares left by type, group and unit. The 30 new flops are on the
+scan chains, which now hold 799 or 800 flops each. A top that reads
+release 1.3 takes its netlist, DEF, GDS and views as a whole, since the
+routing of the changed nets differs from release 1.2 on the masks above.
+
 
 8. Supply Current
 =================

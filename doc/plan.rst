@@ -613,6 +613,99 @@ spares in it, and the spare report (``make spare-report``) lists them by
 type and group, checks that no spare output reaches a used net, and gives
 each unit's largest distance to a group with a free flop.
 
+9.1 Clip status change
+----------------------
+
+Release 1.3 adds the clip flags of STATUS and the revision in ID
+(Interface Specification, section 4) to the layout of release 1.2 by
+changing metal and vias alone. The logic added is listed below.
+
+.. table:: Logic of the clip status change
+
+   ===================  =====  ===========================================================
+   Unit                 Flops  Function
+   ===================  =====  ===========================================================
+   Energy               1      ``clipped`` is set for one cycle when a valid energy
+                               exceeds 65,535 after the shift
+   Each map bank        9      ``saturated_pair`` holds the adders' carries of two fields
+                               each, loaded with the sums under their clock gate, and
+                               ``added`` marks the cycle after an add
+   Register file        2      ``energy_clipped`` and ``map_clipped``, cleared by an
+                               accepted SEARCH and the core reset
+   Packet decode        none   the CFG_DATA answer takes STATUS[6:5] and ID[11:8]
+   ===================  =====  ===========================================================
+
+A bank reports a clip while ``added`` and any pair flop are set, and the
+register file ORs the three banks' reports and the energy pulse into the
+flags. The carries leave the update loop through the pair flops because
+the loop is the block's tightest path. A single flop behind a 16-way OR
+of the carries kept 4.5 ps of setup slack at SS in the first trial of run
+r10, where this release aims at 100 ps. A pair flop hangs one gate on the
+carry. The order of a clip and SEARCH_DONE follows from the pipeline. The edge
+that registers a search's last sum also sets ``added`` and the bank's
+``final_write``, and the flag takes the clip at the next edge. The
+sequencer sees ``final_write`` at that same next edge and passes through
+SORT_WAIT and SORT, whose end raises ``search_pending``, before the
+report queue takes SEARCH_DONE and ``search_busy`` falls. That is at
+least four edges after the last sum, and three after the flag is set.
+An energy clip comes one edge earlier than the sum it feeds. A STATUS
+read is executed only after SEARCH_DONE has been sent, so it shows every
+clip. The testbench's last-pass case measured 111 clk_core cycles from
+the last saturating add to SEARCH_DONE at one lag, and its STATUS read,
+sent on the cycle SEARCH_DONE completes, shows the clip.
+
+The RTL in ``rtl/`` is the patched RTL. The base RTL of release 1.2 is
+kept as the difference between the two, ``eco/clip_status.patch``, which
+the build applies in reverse to a copy of ``rtl/`` (``build/base/rtl``).
+Synthesis of the layout reads that copy, so every layout stage up to the
+base layout (``13_final``) rebuilds release 1.2 exactly, and the patched
+RTL is synthesized apart for the change and for sign-off's equivalence
+checks. ``make eco-patch`` writes the difference anew from the commit of
+release 1.2, and the build stops when it no longer applies.
+
+The change is derived and wired in four steps.
+
+1. The patched netlist's logic for every new register, and for the
+   registers that the change names (the CFG_DATA answer register of
+   packet decode), is traced back from each register input. A net stops
+   the trace when a SAT solver proves it equal to a net of the base
+   layout, or its complement, with registers, ports and macro pins as the
+   common inputs. Candidates come from random simulation. A named
+   register whose next state the solver proves unchanged is left alone,
+   and a register whose next state moved without being named stops the
+   flow.
+2. The traced logic is synthesized again onto the spare cell types
+   (NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AO22, XOR2, INV and BUF).
+   AND2 and OR2 are left out, since a group holds one of each.
+3. New flops take the nearest free spare flops to the base nets in their
+   logic, nearest pairs first, and gates take free spares between their
+   fixed ends. A flop that loads with the sums hangs on a leaf of the
+   sums' clock gate, found in the base through the registers that share
+   its gated clock in the patched netlist. Other new flops take a leaf of
+   their unit's gate or of the ungated trunk. A leaf takes at most two
+   new flops where the unit has enough leaves. Each new flop joins a
+   chain so that the 16 chains end within one flop of each other, at the
+   nearest hop on a chain that may still grow. A hop that is not under
+   the new flop's own clock gate takes a spare HB4 on each side, because
+   the two trees share little of their paths.
+4. The layout stage (``14_metal_eco``) checks that each spare taken is
+   free, cuts its inputs from the tie net, clears its dont-touch, wires
+   the nets, cuts the chain hops and moves the changed answer registers'
+   inputs. The new flops take the RTL names, which no mask holds, so that
+   equivalence pairs them by name. Only the nets whose pins changed lose
+   their wires, and they are routed again on M2 to M7.
+
+Sign-off proves the change against the base layout with a ``[frozen]``
+section: ports, placement, base layers, clock tree, pins, pin order and
+outline are kept, and so are M8, V8 and M9. The new flops' clock pins are
+the only listed exception, as new sinks of the clock tree. ``equiv``
+compares the final netlist with the resynthesized patched RTL and ``rtl``
+with the patched RTL, and the timing checks cover both modes at every
+corner. The spare report reads the spares used from the layout stage and
+judges the reach on the groups as placed. Its distance from each unit to
+a group with a free flop after the change is the figure that a later
+change starts from.
+
 10. Sign-off Names
 ==================
 

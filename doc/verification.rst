@@ -554,24 +554,25 @@ four-state simulator named in ``tools/``. The twelve runs take
 well under the 40 s that the sign-off check allows, and the workload is by
 far the longest of them.
 
-With revision 1 of the block, nine runs fail in the four-state simulator,
-as listed below. Every run passes in Verilator.
+With the first RTL of revision 1, nine runs failed in the four-state
+simulator, as listed below, while every run passed in Verilator.
 
-.. table:: Runs that fail in the four-state simulator
+.. table:: Runs that failed in the four-state simulator on the first RTL of revision 1
 
    ===================================  ===================================================================
    Runs                                 Failure
    ===================================  ===================================================================
-   workload, accumulate, ties,          the port rule "pkt_out data unknown while valid" fails on the
+   workload, accumulate, ties,          the port rule "pkt_out data unknown while valid" failed on the
    first_frame, strobe, ambiguity,      CFG_DATA of a STATUS read during or after the first search that
    backpressure, core_reset,            adds into map words never written before, unless an add of that
-   clip_cases                           search saturates. STATUS[6] is then unknown, because the map bank
-                                        takes the carry of all 16 fields of a word, and a field without an
+   clip_cases                           search saturates. STATUS[6] was unknown, because the map bank
+                                        took the carry of all 16 fields of a word, and a field without an
                                         addend adds zero to a value that the SRAM model holds unknown
    ===================================  ===================================================================
 
-fab_reset, collisions and clip pass, because none of their STATUS reads
-follows such a search.
+The map bank now takes the carry of the adding field alone, and all
+twelve runs pass in the four-state simulator (seed 1, ``+period_ns=1.0``)
+and in Verilator.
 
 8. Limits of the Testbench
 ==========================
