@@ -639,9 +639,9 @@ A bank reports a clip while ``added`` and any pair flop are set, and the
 register file ORs the three banks' reports and the energy pulse into the
 flags. The carries leave the update loop through the pair flops because
 the loop is the block's tightest path. A single flop behind a 16-way OR
-of the carries kept 4.5 ps of setup slack at SS in the first trial of run
-r10, where this release aims at 100 ps. A pair flop hangs one gate on the
-carry. The order of a clip and SEARCH_DONE follows from the pipeline. The edge
+of the carries missed setup at SS by 94 ps in the first trial of run r10,
+where this release aims at 100 ps of slack. A pair flop hangs one gate on
+the carry of the field that adds. The order of a clip and SEARCH_DONE follows from the pipeline. The edge
 that registers a search's last sum also sets ``added`` and the bank's
 ``final_write``, and the flag takes the clip at the next edge. The
 sequencer sees ``final_write`` at that same next edge and passes through
@@ -677,17 +677,22 @@ The change is derived and wired in four steps.
 2. The traced logic is synthesized again onto the spare cell types
    (NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AO22, XOR2, INV and BUF).
    AND2 and OR2 are left out, since a group holds one of each.
-3. New flops take the nearest free spare flops to the base nets in their
-   logic, nearest pairs first, and gates take free spares between their
-   fixed ends. A flop that loads with the sums hangs on a leaf of the
-   sums' clock gate, found in the base through the registers that share
-   its gated clock in the patched netlist. Other new flops take a leaf of
-   their unit's gate or of the ungated trunk. A leaf takes at most two
-   new flops where the unit has enough leaves. Each new flop joins a
-   chain so that the 16 chains end within one flop of each other, at the
-   nearest hop on a chain that may still grow. A hop that is not under
-   the new flop's own clock gate takes a spare HB4 on each side, because
-   the two trees share little of their paths.
+3. Gates take free spares near the base nets they read, which weigh four
+   times the other ends, and each new flop takes a free spare flop next
+   to the gate that drives it. Of the base nets that carry a signal, the
+   one with the strongest driver is tapped, so that the base's own paths
+   feel little of the new load. Where no free OAI22 is near, its function
+   is built as an AO22 on the inputs' complements, with a spare inverter
+   for an input whose complement the base lacks, or else as two NOR2 and
+   an OR2 of one group. A flop behind a clock gate hangs on a leaf of a
+   base gate whose enable the solver proves equal to its own gate's in
+   the patched netlist, fed from the same unit gate. Other new flops take
+   a leaf of their unit's gate or of the ungated trunk. A leaf takes at
+   most two new flops where the unit has enough leaves. Each new flop
+   joins a chain so that the 16 chains end within one flop of each other,
+   at the nearest hop on a chain that may still grow. A hop that is not
+   under the new flop's own clock gate takes a spare HB4 on each side,
+   because the two trees share little of their paths.
 4. The layout stage (``14_metal_eco``) checks that each spare taken is
    free, cuts its inputs from the tie net, clears its dont-touch, wires
    the nets, cuts the chain hops and moves the changed answer registers'
@@ -697,7 +702,7 @@ The change is derived and wired in four steps.
 
 Sign-off proves the change against the base layout with a ``[frozen]``
 section: ports, placement, base layers, clock tree, pins, pin order and
-outline are kept, and so are M8, V8 and M9. The new flops' clock pins are
+outline are kept, and so are V7, M8, V8 and M9. The new flops' clock pins are
 the only listed exception, as new sinks of the clock tree. ``equiv``
 compares the final netlist with the resynthesized patched RTL and ``rtl``
 with the patched RTL, and the timing checks cover both modes at every

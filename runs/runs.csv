@@ -38,3 +38,9 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-21,r09p-repair-aim-90 (trial),global route (stopped),126.1 (GR),0.0,not timed,1,not run,not counted,not counted
 2026-12-21,r09-spares-and-channel,final and whole sign-off (PASS),116.3,0.0,11.8,0,0,8805.7,48756
 2026-12-21,release-1.2 (fresh clone of 0d6f256),make signoff from empty build (PASS; record judged),116.3,0.0,11.8,0,0,8805.7,48756
+2026-12-21,r10a-or16-per-bank (trial),metal-only change (flow timing),-94.2,-217.5,-3.0,0,not run,8805.7,48756
+2026-12-21,r10b-pairs-unqualified (trial),metal-only change (unknown STATUS[6] in the four-state bench),105.5,0.0,7.4,0,not run,8805.7,48756
+2026-12-21,r10c-pairs-qualified (trial),metal-only change (flow timing),-14.3,-14.3,9.4,0,not run,8805.7,48756
+2026-12-21,r10d-nor-or-form (trial),metal-only change (flow timing),78.1,0.0,9.4,0,not run,8805.7,48756
+2026-12-21,r10e-strongest-tap (trial),metal-only change (flow timing),82.7,0.0,9.4,0,not run,8805.7,48756
+2026-12-21,r10f-ao22-complements (trial),metal-only change (flow timing),95.7,0.0,9.4,0,not run,8805.7,48756
