@@ -12,6 +12,13 @@ proc layout_figures {stage} {
   report_sram_leads $stage $flow_dir/$stage.sram_clock.rpt 1
   require_hold $hold_floor
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/$stage.electrical.rpt
+
+  # A slew, load or fanout over its limit stops the flow here, ahead of
+  # sign-off's electrical check
+  set handle [open $flow_dir/$stage.electrical.rpt]
+  set violations [regexp -all {VIOLATED} [read $handle]]
+  close $handle
+  if {$violations} { error "$violations electrical limits violated, see $flow_dir/$stage.electrical.rpt" }
   report_checks -path_delay max -group_path_count 10 -sort_by_slack > $flow_dir/$stage.setup.rpt
   report_checks -path_delay min -group_path_count 10 -sort_by_slack > $flow_dir/$stage.hold.rpt
   report_clock_skew -setup > $flow_dir/$stage.skew.rpt

@@ -581,13 +581,21 @@ def main():
             sys.exit(f"eco_cone: clock of {register['name']} comes from neither a port nor a clock gate")
         above = base_source(patched, patched_gclk, gate_pins["CLK"])
         enable = patched_eval(gate_pins["ENA"])
-        matches = []
-        for name in base_gates:
-            pins = base.instances[name][1]
-            if base_source(base, base_gclk, pins.get("CLK")) != above or base_eval(pins["ENA"]) != enable:
-                continue
-            if prover.equal(gate_pins["ENA"], pins["ENA"]):
-                matches.append(name)
+        # A unit gate keeps its name; synthesized gates are renumbered, and
+        # an SRAM branch's gate copy never clocks a register
+        def proved_gates(names):
+            found = []
+            for name in names:
+                pins = base.instances[name][1]
+                if base_source(base, base_gclk, pins.get("CLK")) != above or base_eval(pins["ENA"]) != enable:
+                    continue
+                if prover.equal(gate_pins["ENA"], pins["ENA"]):
+                    found.append(name)
+            return found
+
+        matches = proved_gates([gate]) if gate in base.instances else []
+        if not matches:
+            matches = proved_gates([n for n in base_gates if not n.startswith("sram_clock")])
         if not matches:
             sys.exit(f"eco_cone: no clock gate of the base has the enable of {gate} for {register['name']}")
         register["clock"] = {"gates": sorted(matches), "patched_gate": gate}

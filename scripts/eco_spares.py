@@ -492,6 +492,7 @@ def main():
     # gate or only in the same domain costs more and takes a hold cell on
     # each side
     rules = ("under the same clock gate", "under the unit's clock gate", "in the same clock domain")
+    hop_reach = 60.0
     penalty = (0.0, 20.0, 60.0)
     hops = []
     for index, chain in enumerate(chains):
@@ -513,7 +514,9 @@ def main():
                 rule = 2
             else:
                 continue
-            cost = distance(places[first], where) + distance(places[second], where) + penalty[rule]
+            # A long scan wire costs more than its length
+            near, far = distance(places[first], where), distance(places[second], where)
+            cost = near + far + penalty[rule] + sum(max(0.0, d - 40.0) ** 2 / 20.0 for d in (near, far))
             ranked.setdefault(index, []).append((cost, first, second, rule))
         options[register] = {index: sorted(found)[:8] for index, found in ranked.items()}
 
@@ -560,27 +563,41 @@ def main():
         index, (cost, first, second, rule) = placed_on[register]
         hop_net = base.pin_net(second, "SI")
         q_net = f"eco_{short(register)}_qn"
+        si_net = hop_net
+
+        # A scan wire longer than the reach is driven by a spare buffer
+        # beside its source, since a flop or a hold cell cannot drive it
+        # within the slew limit
+        if distance(places[first], where) > hop_reach:
+            driver = take("BUFx4_ASAP7_75t_L", places[first], f"scan input wire of {register}")
+            chosen[f"{register} scan input wire"] = driver
+            new_nets.append(f"eco_{short(register)}_sin")
+            connections += [(driver, "A", si_net), (driver, "Y", f"eco_{short(register)}_sin")]
+            si_net = f"eco_{short(register)}_sin"
         if rule:
             hold = take("HB4xp67_ASAP7_75t_L", where, f"scan input of {register}")
             chosen[f"{register} scan input hold"] = hold
+            new_nets.append(f"eco_{short(register)}_si")
+            connections += [(hold, "A", si_net), (hold, "Y", f"eco_{short(register)}_si")]
             si_net = f"eco_{short(register)}_si"
-            new_nets.append(si_net)
-            connections += [(hold, "A", hop_net), (hold, "Y", si_net)]
-        else:
-            si_net = hop_net
         connections += [(spare, "CLK", leaf), (spare, "SE", se), (spare, "SI", si_net),
                          (spare, "D", net_of[resolve([p for p, r in roots.items()
                                                       if r.get("register") == register][0])]),
                          (spare, "QN", q_net)]
+        so_net = q_net
         if rule:
             hold = take("HB4xp67_ASAP7_75t_L", where, f"scan output of {register}")
             chosen[f"{register} scan output hold"] = hold
+            new_nets.append(f"eco_{short(register)}_so")
+            connections += [(hold, "A", so_net), (hold, "Y", f"eco_{short(register)}_so")]
             so_net = f"eco_{short(register)}_so"
-            new_nets.append(so_net)
-            connections += [(hold, "A", q_net), (hold, "Y", so_net)]
-            rewires.append((second, "SI", so_net))
-        else:
-            rewires.append((second, "SI", q_net))
+        if distance(places[second], where) > hop_reach:
+            driver = take("BUFx4_ASAP7_75t_L", where, f"scan output wire of {register}")
+            chosen[f"{register} scan output wire"] = driver
+            new_nets.append(f"eco_{short(register)}_sout")
+            connections += [(driver, "A", so_net), (driver, "Y", f"eco_{short(register)}_sout")]
+            so_net = f"eco_{short(register)}_sout"
+        rewires.append((second, "SI", so_net))
         report.append(f"register {register}: {spare} at ({where[0]:.2f}, {where[1]:.2f}), clock leaf {leaf} "
                       f"under {gate}, scan enable {se}, chain {index} between {first} and {second} ({rules[rule]})")
     lengths = [lengths[i] + taken[i] for i in range(len(chains))]
