@@ -225,9 +225,11 @@ after SEARCH_DONE can repeat the search with a larger SHIFT, since ties at
 65,535 are then ordered by lag and bin and not by energy.
 
 A clip shows in STATUS at most two clk_core cycles after the saturated
-energy or sum is registered. A STATUS read that is executed after
-SEARCH_DONE was sent shows every clip of that search, those of its last
-pass included.
+energy or sum is registered. A CFG_READ of STATUS whose header beat is
+accepted on pkt_in after the last beat of SEARCH_DONE has been
+transferred on pkt_out shows every clip of that search, those of its last
+pass included. A read accepted earlier shows the clips of the search so
+far.
 
 The revision in ``ID[11:8]`` is given below.
 

@@ -589,11 +589,12 @@ A change that uses spares follows these rules.
   that leaf, whose SE goes to scan_en and whose ENA takes the enable ORed
   with the unit's reset, as on the design's own gates. A register that
   clears at the start of a window clears only while its unit gate is on.
-- The flop joins the shortest chain whose hop nearest to it lies under
-  the same clock gate and is no lockup latch, by cutting the hop and
-  wiring SI and QN, and its SE goes to the nearest scan_en buffer. Three
-  flops of one change take three different chains, so the chains still
-  differ by at most one flop.
+- The flop joins a chain by cutting a hop between two flops, no lockup
+  latch, and wiring SI and QN, and its SE goes to the nearest scan_en
+  net. The chains must still differ by at most one flop, so the flops of
+  one change are spread over the chains that may still grow, nearest
+  hop first, preferring a hop under the flop's own clock gate (section
+  9.1 gives the costs, hold cells and buffers).
 - The cells and tie net used lose their dont-touch, and their inputs are
   cut from the tie net.
 - The change is proved on the final database: the patched netlist
@@ -649,8 +650,15 @@ SORT_WAIT and SORT, whose end raises ``search_pending``, before the
 report queue takes SEARCH_DONE and ``search_busy`` falls. That is at
 least four edges after the last sum, and three after the flag is set.
 An energy clip comes one edge earlier than the sum it feeds. A STATUS
-read is executed only after SEARCH_DONE has been sent, so it shows every
-clip. The testbench's last-pass case measured 111 clk_core cycles from
+read that arrives after SEARCH_DONE was sent is executed later still, so
+it shows every clip.
+
+The energy pulse, ``added`` and both flags are reset by the core reset,
+whose unit gates stay open while it is asserted. The pair flops have no
+reset, because a bank reports nothing while ``added`` is low. The unit
+gates close only after their pipelines are empty: the energy gate at the
+end of DRAIN, and a map bank's gate after the sort, so ``added`` and the
+energy pulse are low when their clocks stop. The testbench's last-pass case measured 111 clk_core cycles from
 the last saturating add to SEARCH_DONE at one lag, and its STATUS read,
 sent on the cycle SEARCH_DONE completes, shows the clip.
 
@@ -692,7 +700,10 @@ The change is derived and wired in four steps.
    joins a chain so that the 16 chains end within one flop of each other,
    at the nearest hop on a chain that may still grow. A hop that is not
    under the new flop's own clock gate takes a spare HB4 on each side,
-   because the two trees share little of their paths.
+   because the two trees share little of their paths. A scan wire longer
+   than 60 um is driven by a spare BUFx4 beside its source, to keep the
+   slew limit. The own scan check then shifts through every chain of the
+   changed netlist, and ``final.scan_chains.rpt`` gives the new lengths.
 4. The layout stage (``14_metal_eco``) checks that each spare taken is
    free, cuts its inputs from the tie net, clears its dont-touch, wires
    the nets, cuts the chain hops and moves the changed answer registers'
