@@ -28,6 +28,13 @@ worked a status bit in the map units, a reset value changed in the
 register file, a setup miss mended with a spare buffer, and the spares'
 effect on scan, power and placement through the plan with numbers.
 
+A fifth review read the clip status change of release 1.3 against the
+requirements, the changed Interface Specification and the change
+procedure of the Design Specification (section 9.1) alone, and worked a
+clip in the last pass, a core reset in mid-search, a SEARCH answered
+BUSY, the set path's timing, the new flops in shift mode and the spares
+left through them, with figures of the change's layout.
+
 Each finding below names its covering test or run. A finding whose cover
 has not yet run and passed is marked open. Run r06 is the routed layout of
 commit 3b40db0 with its whole sign-off run, whose bench, floorplan check
@@ -386,3 +393,126 @@ layout of release 1.2 with its whole sign-off run.
      - Section 9 was rewritten.
      - Section 9.
      - closed
+
+6. Fifth Review
+===============
+
+The fifth review read the clip status change of release 1.3 against the
+requirements, the Interface Specification (sections 3 and 4 above all) and
+the Design Specification (sections 7, 8, 9 and 9.1, as of commit
+3924f2f). The statuses of R1, R2, R5, R6 and R7 were set after the
+fixes of commits cafc2b9 and d6d4c13. Six cases were worked through them. Layout figures come from the
+reports of the change's layout stage (``14_metal_eco``), the patch report
+and the spare report. Paths that those reports do not show were timed
+again on the final database with the flow's libraries, constraints and
+extraction, in both modes at SS and FF. These queries give the stage's own
+worst slacks (setup 109.1 ps at SS, hold 9.4 ps at FF) only when the
+constraints are read with propagated clocks, which they set only behind
+the flow's clock-tree flag. The scan chains were traced through the final
+netlist from each ``scan_in`` bit. The change's sign-off run, equivalence,
+the scan shift simulation, masters and places against the base, antennas,
+IR drop and power were not checked, and the RTL and the testbench were not
+read.
+
+The final layout keeps SRAM leads of 43.0 to 51.2 ps at FF, within 0.3 ps
+of the table of run r09 in section 7. The findings are listed below.
+
+.. list-table:: Fifth review
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R1
+     - A saturating add in the last pass of the last half-frame is followed by a STATUS read that firmware sends as soon as SEARCH_DONE arrives. Section 9.1 sets the flag at the edge after the last sum and at least three edges before SEARCH_DONE is handed to the report queue, so the read shows the clip, as the Interface Specification, section 4, requires. The rule is not given in terms that can be seen at the ports, though. "Sent" can mean handed to the queue or transferred, the two-cycle figure counts from an internal register, and a read that returns ``search_busy`` low is not covered. Section 9.1 also says that a STATUS read is executed only after SEARCH_DONE, which is untrue for a read sent during the search.
+     - low
+     - Section 4 states the rule as seen at the ports. Every clip of a search shows in STATUS from the cycle in which ``search_busy`` falls, so a read that returns ``search_busy`` low after the search, or one sent after SEARCH_DONE has been received, shows all of them. It also says whether a read after WINDOW_DONE h shows the clips of half-frames 1 to h. Section 9.1 drops its sentence on when a read is executed. The Interface Specification, section 4, now states the order at the ports: a CFG_READ of STATUS accepted after the last beat of SEARCH_DONE has been transferred shows every clip, and one accepted earlier shows the clips so far. Section 9.1 dropped the sentence.
+     - Bench runs clip and clip_cases, whose reads are sent on the SEARCH_DONE handshake; run r10.
+     - closed
+   * - R2
+     - A core reset in mid-search clears both flags. The register file holds them on the ungated trunk, so the clear is always clocked, and the first STATUS read after the reset reads 0 with ID[11:8] at 1, which is right. In the netlist ``added`` and the energy unit's ``clipped`` take the core reset in their next state and the pair flops take none. The pair flops are reloaded on every add and count only while ``added`` is set. Section 9.1 states neither point. Nor does it say that ``added`` and ``clipped`` must fall before their unit gates close, because a report held by a stopped clock would set the flag again after the next accepted SEARCH. The map banks' gate enables read a sequencer tail count in the netlist, which suggests that they stay open long enough.
+     - low
+     - Section 9.1 lists which new flops clear on the core reset and why the pair flops need no reset, and states that each unit gate runs for at least one edge after its last add or energy. Section 9.1 now lists the flops that the core reset clears, why the pair flops need none, and when each unit gate closes.
+     - Section 9.1; bench run clip, whose core reset in mid-search reads STATUS 0 in the first cycle after the reset.
+     - closed
+   * - R3
+     - SEARCH_DONE waits behind back-pressure and a SEARCH is then executed. The Interface Specification, section 4, answers it BUSY and keeps both flags, as for any ERROR answer. STATUS already shows ``search_busy`` low and ``candidates_valid`` high at that time. Section 5.3 accepts a SEARCH when no search or check is running, the BUSY code names only a running search or check, and the table of section 8 has no row for this case. Section 4 also says "arrives", while a command that arrives during back-pressure may stall in the input FIFO and be executed after the report has left.
+     - medium
+     - Sections 5.3 and 5.4, the BUSY code and the table of section 8 give the rule once, at the time the command is executed, for a SEARCH_DONE or AMB_RESULT that has not been transferred in full. Section 4 notes that STATUS does not show this state, so firmware that polls STATUS must expect BUSY until it has received the report.
+     - Bench run backpressure with SEARCH and AMBIGUITY executed while SEARCH_DONE and AMB_RESULT wait, checking the BUSY answers and that ``energy_clipped`` and ``map_clipped`` keep their values.
+     - open
+   * - R4
+     - The set path from map bank 0 runs from the pair flops beside the bank (``u_map0.saturated_pair[2]`` at 50.4, 5.7 um) to ``u_regs.map_clipped`` at 170.4, 89.6 um through five x1 spare gates, with slews up to 136 ps at SS. On the final database it keeps 433.4 ps of setup at SS (664.0 ps from ``added``) and 61.5 ps of hold at FF from ``added`` (97.1 ps from the pair flops). The pair flops' own inputs keep at least 113.7 ps of setup at SS (``u_map2.saturated_pair[5]``) against the release's aim of 100 ps, and the energy path into ``energy_clipped`` keeps 17.8 ps of hold at FF. The stage's setup and hold reports list only the ten worst paths of each group, so none of these paths appears in them.
+     - low
+     - None needed for timing. The run record of the change gives these figures beside the worst slacks.
+     - Timing queries on the final database in both modes at SS and FF, and the timing checks of the change's sign-off run.
+     - closed
+   * - R5
+     - The scan hop of ``u_map0.saturated_pair[1]`` runs from ``u_sequencer.lag[3]`` at 159.9, 76.7 um to the HB4 of group 22 at 26.6, 12.4 um, on to the flop at 50.4, 5.9 um, to the HB4 of group 2 at 40.6, 30.2 um and back to ``u_sequencer.lag[2]``. At SS, in both modes, the slew reaches 372.9 ps at ``u_sequencer.lag[2]/SI``, 368.6 ps at ``spare_g02_hb4/Y`` and 321.4 ps at ``spare_g22_hb4/A``, against the library limit of 320 ps. The final stage wrote these three violations to its electrical report and passed. Neither section 9 nor section 9.1 counts slew, capacitance or fanout among the proofs of a change, while sign-off checks them.
+     - high
+     - The proof of a change and the layout stage include the electrical checks on every changed net, and the stage stops on a violation. The hop is moved to a chain near map bank 0 (R6), or the long wire is driven by a spare BUFx4. The layout stage now drives every scan wire longer than 60 um from a spare BUFx4 beside its source and stops on any electrical violation.
+     - Run r10: the final stage's electrical report is empty, and sign-off's electrical check passes.
+     - closed
+   * - R6
+     - Section 9 has a new flop join the shortest chain whose nearest hop lies under the same clock gate, and three flops of one change take three chains. Section 9.1, step 3, joins it at the nearest hop of any chain that may still grow, with no bound on distance, and adds an HB4 on each side of a hop under another gate. With 30 flops for 16 chains the balance decides. ``u_map0.saturated_pair[1]`` and ``[2]`` went to chain 9 among the sequencer's ``lag`` flops, 180 um away, and their hops run 427 and 374 um as Manhattan sums through their HB4 cells. Ten of the 30 new flops have hops over 100 um, most of it to HB4 cells of distant groups, and chains 14 and 15 each took three flops of the change.
+     - medium
+     - Both sections give one rule. A flop joins the nearest hop under its own gate on a chain that may grow, within its unit's reach, and a hop under another gate only where none is found. Hold cells come from groups between the hop's ends. Section 9 drops the three-chain rule in favour of the balance of section 9.1. Section 9 now defers to section 9.1: the chains stay within one flop, nearest hop first with a hop under the flop's own gate preferred, and a wire over 60 um takes a buffer. The hops stay long where the balance sends a flop far.
+     - Sections 9 and 9.1; run r10 patch report.
+     - closed
+   * - R7
+     - The change cuts 30 hops, which moves the bit position and the inversion of every later flop on those chains. Sections 9 and 9.1 prove the change by equivalence with the patched RTL, masters and places against the base, and timing, and none of these checks the chain order. The change's chain report copies the first and last flop of the stitch stage and changes only the counts. A trace of the final netlist finds 16 chains from ``scan_in`` to ``scan_out`` of 799 or 800 flops, holding each of the 12,787 scan flops once, all 30 new flops among them, and no free spare. Every new flop's SE is driven from ``scan_en``. That shows structure only, and no document hands the new order to test.
+     - medium
+     - Section 9.1 names the scan shift simulation through every chain of the final netlist, and the chain check on the final layout, as proofs of the change. The hand-off carries the new chain order. Section 9.1 now names the own scan check, which shifts through every chain of the changed netlist, and the chain report with the new lengths.
+     - Run r10: scan check PASS, 16 chains of 799 to 800 flops.
+     - closed
+   * - R8
+     - After the change the spare report gives these largest distances to a group with a free flop: map 1 control 21.8 um and map 2 control 22.2 um against a reach of 15 um, map 1 data 28.0 um and map 2 data 29.4 um against 25 um, and sort control 26.1 um against 15 um (12.3 um before). In all, 148 flops lie beyond reach of a free spare flop and groups 13 and 16 hold none, yet the report still ends with "reach met", because it judges the groups as placed. Section 9.1 calls the distance after the change the figure that a later change starts from, but it sets no limit and no action. A fix of this change in map bank 1 or 2 would take flops 22 to 29 um away, with wires like those of R5.
+     - medium
+     - Among flops of nearly equal distance, step 3 takes the one whose loss keeps every unit within its reach, and the spare report marks each unit beyond reach after the change as a miss. Section 9 states the reach that a second change may count on.
+     - The spare report's distances after the change, within reach for every unit.
+     - open
+   * - R9
+     - The rule of an HB4 on each side of every hop under another gate took 34 of the 53 HB4 cells for 17 hops and left 19. HB4 is a group's only hold cell for the timing fixes that section 9 expects. None of the 19 groups that keep one lies below y = 56 um, where the map banks and their pair flops sit. The hops that took them keep 22.6 to 137.2 ps of shift hold at FF, while the hops under one gate keep 16.4 ps and more without any, so the rule spends them without a measurement.
+     - medium
+     - A hop takes hold cells only where its shift hold at FF on the extraction misses the 10 ps to which the ECO stage repairs, one cell at a time, as hold is repaired elsewhere (Design Specification, section 7).
+     - The patch report with each hop's hold before and after its hold cells, and the spare report's count of free HB4 cells.
+     - open
+   * - R10
+     - The patch report puts ``u_map0.added`` under ``sram_clock_gate_1`` and ``u_gate_map0.u_icg``, and ``u_energy.clipped`` under ``u_gate_array.u_icg`` and ``u_gate_energy.u_icg``. A trace of their clock pins meets only their own unit gate and buffers on the way to ``clk_core``. The pair flops are said to be under 37 gates, though each hangs on one fine gate of ``write_data`` (``clockgate$_729`` for ``u_map0.saturated_pair[4]``). The hop of ``u_regs.energy_clipped`` is said to lie under the unit's clock gate, while the flop sits on the ungated trunk and its hop under the array's gate. The rule that a new flop never takes an SRAM branch cannot be checked from this report.
+     - low
+     - The patch report gives, for each new flop, the gates on its clock path from leaf to root and the gate of each hop, both taken from a trace.
+     - The patch report of the next run, compared with a clock trace.
+     - open
+   * - R11
+     - At R = 8 a pass adds into 8 of the 16 fields of a word, and the adders of the other fields also see the broadcast energy. A carry taken without the field's enable would set ``map_clipped`` with no saturated add.
+     - medium
+     - Section 9.1 now hangs the pair flop's gate on the carry of the field that adds. In the netlist the inputs of the pair flops traced (map bank 0, pairs 0 and 4) read their two fields' ``add_enable`` registers, and the gates of every bank's pair flops take their enable from that bank's ``add_valid``.
+     - Bench case with a field outside the pass's group near 65,535 and no saturating add, which must read ``map_clipped`` low.
+     - closed
+   * - R12
+     - The final stage reports 2,355 hold cells, 2 of them ahead of SRAM inputs (HB3 cells ``hold5291`` and ``hold5292`` on ``wd_in[247]`` and ``wd_in[252]`` of ``u_map2.u_sram.u_macro``). A change in metal alone cannot have added them, so they belong to the base layout. Section 7 gives run r08 with no hold cell ahead of any macro input and does not say whether release 1.2 kept that.
+     - low
+     - Section 7 gives the hold census of run r09 and says whether hold cells ahead of map 2's inputs are accepted.
+     - Hold census of the base and the final layout.
+     - open
+
+Two findings of the fourth review bear on this change. S4 stays open. The
+change puts its flags into STATUS, whose CFG_DATA answer carries them in
+value bits that are already registers (``answer_data[5]``, ``[6]`` and
+``[8]`` were rewired), so it needed no report field. The bound that
+section 9 states is untouched, no reserved report bit was kept as a flop,
+and a status bit in WINDOW_DONE or SEARCH_DONE still cannot be built from
+spares. Section 9 could direct such bits to STATUS. S5 is now answered in
+the documents but not closed. Sections 9 and 9.1 state the proof of a
+spare change, which is equivalence of the final netlist with the
+resynthesized patched RTL and of the RTL with the patched RTL, a
+``[frozen]`` section that keeps ports, placement, base layers, clock tree,
+pins, pin order, outline and V7 to M9, and timing in both modes at every
+corner. A change has been laid out by it. The review found the electrical checks
+and the scan chains left out of the proof (R5 and R7), both since added.
+The sign-off run of the change, with ``frozen`` judged, is given in the
+record of run r10.

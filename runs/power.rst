@@ -103,7 +103,7 @@ The r09 idle report (``idle.rpt``) gives::
 The clock tree takes 76% of the idle standard-cell power. The SRAM clocks
 do not toggle at idle, so the macros draw their leakage alone there.
 The r07 and r08 reports are in the record of release 1.1 (this file at
-tag release-1.1).
+commit 1a5752f).
 
 2. Changes to the Analysis
 ==========================

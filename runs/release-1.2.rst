@@ -113,8 +113,8 @@ The own checks of the release run gave the following.
   the router reports; detailed routing then ends with no violation. The
   global-route stage itself ends with none, which is the figure in the
   README. The same stage of run r08 was not read for this.
-- Release 1.1 stays buildable from its tag: a fresh clone of
-  ``release-1.1`` (commit 1a5752f) ran ``.ci/run`` with an empty HOME
+- Release 1.1 stays buildable from its commit: a fresh clone at commit
+  1a5752f ran ``.ci/run`` with an empty HOME
   after the release run and exited 0 in 562 s, having built synthesis and
   the layout through detailed placement, proved the placed netlist equal
   to the RTL and passed the early sign-off. Its routing, GDS and whole
