@@ -429,19 +429,19 @@ r10.
    ======  =======  =====
    Mask    Removed  Added
    ======  =======  =====
-   M1      944      1,120
-   M2      1,416    1,699
-   M3      981      1,509
-   M4      408      929
-   M5      162      492
-   M6      80       233
-   M7      35       94
-   V1      944      1,120
-   V2      1,913    2,387
-   V3      653      1,246
-   V4      268      766
-   V5      101      295
-   V6      83       213
+   M1      943      1,118
+   M2      1,403    1,669
+   M3      982      1,504
+   M4      410      961
+   M5      160      533
+   M6      77       249
+   M7      34       100
+   V1      943      1,118
+   V2      1,881    2,368
+   V3      655      1,241
+   V4      271      829
+   V5      99       316
+   V6      80       230
    ======  =======  =====
 
 The spares that the change uses keep their places and masters. The 30

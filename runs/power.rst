@@ -372,3 +372,31 @@ slew queries are not kept in the repository.
   measured but not traced further.
 - The rebuilt r08 was compared with its record by figures only. The
   build of release 1.1 no longer exists for a byte comparison.
+
+5. Run r10
+==========
+
+Run r10 is the layout of release 1.3, the base of run r09 with the clip
+status change wired from spare cells. The power reports of its final
+netlist, from the same workload, compare with those of r09 as follows,
+in mW at TT.
+
+.. table:: Standard-cell power, r09 against r10 (mW)
+
+   ==========================  ========  ========  ========  ========
+   Group                       r09 idle  r10 idle  r09 load  r10 load
+   ==========================  ========  ========  ========  ========
+   Clock tree                  1.7303    1.7344    6.0875    6.0982
+   Registers                   0.4366    0.4392    8.6337    8.6446
+   Combinational logic         0.1054    0.1054    6.1257    6.1298
+   Standard cells              2.2723    2.2790    20.8469   20.8726
+   ==========================  ========  ========  ========  ========
+
+The ratio is 10.92% (2.2790 over 20.8726 mW), against 10.90% in r09. At
+idle the clock tree draws 4.1 uW more, from the two flags, whose flops
+sit on the register file's ungated trunk. The map banks' and the energy
+unit's gates stay closed at idle, so their 28 new flops draw no clock
+power there. At full load the new flops and their gates add about
+11 uW of clock and register power. The spare cells that the change left unused (1,295, the 30
+renamed flops no longer among them) draw 1.7 uW of leakage, and those it
+used switch at full load.

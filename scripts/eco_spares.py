@@ -668,8 +668,11 @@ def main():
     lines.append("set eco_roles {")
     lines += [f"  {{{spare}}} {{{roles[spare]}}}" for spare in sorted(roles)]
     lines.append("}")
+    # Brackets in a name stay escaped, as the layout holds the base's own
+    # registers, or a reader takes them for a bus index
     lines.append("set eco_renames {")
-    lines += [f"  {{{chosen[r]}}} {{{r}}}" for r in sorted(registers)]
+    lines += [f"  {{{chosen[r]}}} {{{r.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}}}"
+              for r in sorted(registers)]
     lines.append("}")
     lines.append(f"set eco_chain_lengths {{{' '.join(str(x) for x in lengths)}}}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")

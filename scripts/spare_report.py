@@ -440,7 +440,7 @@ def renamed_spares(path):
         text = Path(path).read_text()
     except (OSError, UnicodeDecodeError):
         return []
-    return [(match.group(1), match.group(2))
+    return [(unescape(match.group(1)), unescape(match.group(2)))
             for match in re.finditer(r"^(\S+)\s+renamed\s+(\S+)", text, re.M)]
 
 
@@ -460,7 +460,7 @@ def read_used(path, group_of, result):
         role = words[1].strip() if len(words) > 1 else ""
         # A spare that became a named register keeps its group under the new name
         renamed = re.match(r"renamed\s+(\S+)", role)
-        name = renamed.group(1) if renamed else words[0]
+        name = unescape(renamed.group(1) if renamed else words[0])
         if name in group_of:
             used[name] = role
         else:
