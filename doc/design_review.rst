@@ -331,8 +331,8 @@ layout of release 1.2 with its whole sign-off run.
      - The plan does not say how a spare change is proved: against the patched RTL, with only metal and vias changed, in both modes.
      - medium
      - Section 9 lists the proof: equivalence to the patched RTL, every instance's master and place against the base, timing in both modes at every corner.
-     - A metal-only change run through sign-off; none has been run.
-     - open
+     - A metal-only change run through sign-off: run r10, whose whole sign-off run judged frozen, equiv and rtl and passed.
+     - closed
    * - S6
      - A reset changed from 0 to 1 on a register that synthesis keeps inverted (SDFH has only QN) needs AND2, the reverse of the plan's table.
      - low
@@ -514,5 +514,5 @@ resynthesized patched RTL and of the RTL with the patched RTL, a
 pins, pin order, outline and V7 to M9, and timing in both modes at every
 corner. A change has been laid out by it. The review found the electrical checks
 and the scan chains left out of the proof (R5 and R7), both since added.
-The sign-off run of the change, with ``frozen`` judged, is given in the
-record of run r10.
+The sign-off run of the change, run r10, judged ``frozen``, ``equiv``
+and ``rtl`` and passed, which closes S5.

@@ -15,9 +15,25 @@ clip status change on it from spare cells, in metal and vias alone
 rebuilds, ``13_final.def``, equals the final DEF of run r09 byte for byte
 (md5 1c69a9177084cbd6c9efd612759d494c), and the base synthesis equals
 r09's. The flow of run r10 is that of commit cafc2b9. The whole sign-off
-run of the changed layout, with ``--record``, ended (excerpt)::
+run of the changed layout, with ``--record``, judged ``frozen`` against the
+base and ``equiv`` and ``rtl`` against the patched RTL, and ended
+(excerpt)::
 
-    @SIGNOFF_EXCERPT@
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  electrical   13 of 13 items passed, 283 s
+    PASS  slack        45 of 45 items passed, 290 s
+    PASS  frozen       12 of 12 items passed, 295 s
+    PASS  lvs          7 of 7 items passed, 478 s
+    PASS  equiv        6 of 6 items passed, 1121 s
+    PASS  power        4 of 4 items passed, 1340 s
+    PASS  gatesim      24 of 24 items passed, 1491 s
+    PASS  ir           2 of 2 items passed, 1604 s
+    PASS  drc          3 of 3 items passed, 1796 s
+    PASS  rtl          7 of 7 items passed, 1948 s
+    PASS  faults       8 of 8 items passed, 450 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cse_top: 31 passed; not applicable: antenna, levels, record
 
 The change needs a register file flag for each kind of clip and a test
 that shows the miss first. On the RTL of release 1.2 the testbench's new
@@ -115,13 +131,18 @@ trials are tabled below, with setup at SS on the flow's extraction.
                                                                                         loaded by wire
    r10e   as r10d, the base net with the strongest driver tapped          +82.7
    r10f   as r10e, an AO22 on the complements with inverters              +95.7
-   r10g   as r10f, each new flop next to the gate that drives it          +109.1        kept
+   r10g   as r10f, each new flop next to the gate that drives it          +109.1        slew misses on
+                                                                                        a long scan hop
+   r10    as r10g, scan wires over 60 um driven by a spare BUFx4          +107.1        kept
    =====  ==============================================================  ============  ==============
 
 In r10c the tapped nets also fed their own write paths over longer wires,
 which cost the update loop 40 to 55 ps. Trials r10e to r10g tap the
-strongest driver of each signal and keep the gates beside it, and the
-update loop's worst slack stays at 109.1 ps, against 111.5 ps on the
+strongest driver of each signal and keep the gates beside it. In r10g one
+scan hop ran over 400 um from a flop and two hold cells, and its slew
+reached 373 ps against the 320 ps limit at SS. Run r10 drives every scan
+wire over 60 um from a spare BUFx4 beside its source, and its worst setup
+slack on the flow's extraction is 107.1 ps, against 111.5 ps on the
 base.
 
 4. Before and After
@@ -137,21 +158,22 @@ sign-off's those of the whole sign-off run.
    Figure                          r09 (base)           r10
    ==============================  ===================  ===================
    Placed cells                    48,756               48,756
-   Spares used, free flops         0, 159               158, 129
-   Cells moved, added, removed     --                   0, 0, 0
+   Spares used, free flops         0, 159               164, 129
+   Cells moved, resized            --                   0, 0
+   Cells renamed (frozen figures)  --                   30 removed, 30 added
    Masks changed                   --                   M1 to M7, V1 to V6
-   Nets rerouted                   --                   @NETS_REROUTED@
-   Setup, func SS (sign-off)       +116.3 ps            @SETUP@
-   Hold FF, TT, SS (sign-off)      +11.8, +19.0, +33.8  @HOLD@
-   Shift setup (sign-off)          +4.80 ns             @SHIFT@
-   Setup, func SS (flow)           +111.5 ps            +109.1 ps
+   Nets rerouted                   --                   417
+   Setup, func SS (sign-off)       +116.3 ps            +109.5 ps
+   Hold FF, TT, SS (sign-off)      +11.8, +19.0, +33.8  +9.3, +14.9, +28.1
+   Shift setup (sign-off)          +4.80 ns             +4.80 ns
+   Setup, func SS (flow)           +111.5 ps            +107.1 ps
    Hold FF, SS (flow)              +12.0, +33.8 ps      +9.4, +28.4 ps
-   SRAM leads at FF (flow)         42.7 to 50.9 ps      43.0 to 51.2 ps
+   SRAM leads at FF (flow)         42.7 to 50.9 ps      43.0 to 51.3 ps
    Hold cells                      2,355                2,355
-   Static drop VDD, VSS            0.93%, 0.96%         @IR@
-   DRC, LVS                        0, 7 of 7            @DRC@
-   Idle, full load (TT)            2.27, 20.85 mW       @POWER@
-   Idle over full load             10.90%               @RATIO@
+   Static drop VDD, VSS            0.93%, 0.96%         0.93%, 0.96%
+   DRC, LVS                        0, 7 of 7            0, 7 of 7
+   Idle, full load (TT)            2.27, 20.85 mW       2.28, 20.87 mW
+   Idle over full load             10.90%               10.92%
    Scan chains                     797 to 798 flops     799 to 800 flops
    SLVT share                      0%                   0%
    ==============================  ===================  ===================
@@ -172,7 +194,7 @@ reads::
 
 The nets whose pins changed lose their wires and are routed again, and
 the router also reroutes some of their neighbours. The masks from M1 to
-M7 therefore change, though only 405 nets changed pins. Holding whole
+M7 therefore change, though only 410 nets changed pins. Holding whole
 masks needs the held nets' wiring kept as special wires, which was not
 tried.
 

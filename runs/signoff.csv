@@ -10,12 +10,12 @@ cse_top,core_area_um2,34059.3
 cse_top,die_area_um2,34869.5
 cse_top,excepted_endpoints,2270
 cse_top,exceptions,10
-cse_top,hold_slack_ns,0.011837
+cse_top,hold_slack_ns,0.009271
 cse_top,max_delays_ns,1
 cse_top,period_ns,1
-cse_top,power_mw,79.8124
-cse_top,setup_slack_ns,0.116327
-cse_top,synth_cells,41552
-cse_top,timed_endpoints,57716
+cse_top,power_mw,79.8355
+cse_top,setup_slack_ns,0.109522
+cse_top,synth_cells,41557
+cse_top,timed_endpoints,57836
 cse_top,window_latency_cycles,59
-cse_top,wire_length_um,412313
+cse_top,wire_length_um,417584

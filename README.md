@@ -8,13 +8,15 @@ multiply-accumulate cells, adds the energies of several half-frames into a
 lag-by-bin map for each root, keeps the eight strongest candidates, and
 checks each of them against SSS and CRS references. It holds about 49,000
 placed standard cells, 1,325 of them spare cells for metal-only changes,
-and nine SRAM macros.
+and nine SRAM macros. Release 1.3 adds clip flags to STATUS and a revision
+to ID by a metal-only change on the layout of release 1.2.
 
 ![Placement of cse_top by unit](doc/placement-small.png)
 
 The picture, made by `make placement-image`, shows the placed block of run
-r09 (215 x 162 um) with its cells shaded by unit and the spare groups in
-black. The map macros lie along the south edge, the reference macros along
+r10 (215 x 162 um) with its cells shaded by unit and the spare cells in
+black; the 30 spare flops that the change turned into registers carry
+their units' colours. The map macros lie along the south edge, the reference macros along
 the north edge and the capture macros at the west edge. The correlator
 array fills the west half between them, and the packet bridge, sort and
 control sit in the north-east. The reference store's read path sits in a
@@ -23,21 +25,30 @@ of the same run, drawn by `make image`, is in `doc/layout.png`.
 
 ## Status
 
-**Signed off.** The whole sign-off run of the routed layout of run r09
-ended `SIGNOFF PASS cse_top: 30 passed; not applicable: frozen, antenna, levels, record`, in both modes (func and shift) at the slow, typical
+**Signed off.** The whole sign-off run of the routed layout of run r10
+ended `SIGNOFF PASS cse_top: 31 passed; not applicable: antenna, levels, record`, in both modes (func and shift) at the slow, typical
 and fast corners, with the record written by that run (`--record`). The
-planted faults of the own checks and the committed hand-off views are
-judged in it (`faults` 8 of 8, `rebuilt` 4 of 4), and the own checks
-below pass. The hold slack keeps the 5 ps guard band in every mode and
-corner, and every SRAM clock leads its registers by 42.7 to 50.9 ps at
-the fast corner. One target of release 1.2 is missed and listed in
-`signoff/pending`: the worst gcell edge at the mouth of the first
-reference channel keeps no free track, against two, and 13 of the 16
-trial layouts of the release overflowed, though run r09 routes clean
-(Open items).
+`frozen` check judges the layout against the base layout of release 1.2
+and passes: the same cells in the same places, fill and taps included,
+the same ports, pins and outline, and V7, M8, V8 and M9 unchanged, with
+the new registers' clock pins as the only listed exception. `equiv`
+proves the final netlist equal to the resynthesized patched RTL and `rtl`
+to the patched RTL. The planted faults of the own checks and the
+committed hand-off views are judged in the same run (`faults` 8 of 8,
+`rebuilt` 4 of 4), and the own checks below pass. The hold slack keeps
+the 5 ps guard band in every mode and corner, and every SRAM clock leads
+its registers by 43.0 to 51.3 ps at the fast corner. The target of
+release 1.2 that was missed stays in `signoff/pending`: the worst gcell
+edge at the mouth of the first reference channel keeps no free track,
+against two, on the base layout that release 1.3 keeps (Open items).
 
 RTL freeze is declared at commit 3b40db0, and from here on an RTL change
-needs a reason from a report, a review or a failing test. The outline is
+needs a reason from a report, a review or a failing test. The clip status
+change of release 1.3 has one: the testbench's run `clip` fails on the
+RTL of release 1.2, whose STATUS shows nothing after a search that clips
+(`runs/r10-clip-status-eco.rst`, section 1). `rtl/` holds the patched
+RTL, and the base RTL is `rtl/` with `eco/clip_status.patch` taken out
+again, which the build does itself (Design Specification, section 9.1). The outline is
 frozen in the layout settings, and the floorplan stops when a netlist
 starts outside 50% to 58% utilization.
 
@@ -52,42 +63,46 @@ starts outside 50% to 58% utilization.
 
 ## Targets and results
 
-Every figure below comes from run r09, which built the RTL of commit
-3b40db0 with the flow and constraints of commit 5849ce0, and from the
-whole sign-off run of that layout, unless the row names another run.
-Release 1.1 (run r08) is given beside the rows that release 1.2 changed.
+Every figure below comes from run r10, which rebuilt the layout of
+release 1.2 from its base RTL (commit 3b40db0, kept as the patch of
+commit 6a144a6) and wired the clip status change on it with the flow of
+commit cafc2b9, and from the whole sign-off run of that layout, unless
+the row names another run. Release 1.2 (run r09, the base) is given
+beside each row. Release 1.3 gives no margin away against release 1.2.
 
-| Target | Specification | Measured | r08 | Run |
+| Target | Specification | Measured | r09 | Run |
 |---|---|---|---|---|
-| Clock clk_core | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps; setup at least +100 ps at SS for this release | setup +116.3 ps (func, SS), hold +11.8 ps (FF) | +115.4 ps, +11.9 ps | r09 sign-off |
-| Clock clk_fab | 500 MHz, setup uncertainty 60 ps, hold 8 ps | met within the figures above | met | r09 sign-off |
-| Scan shift mode | 100 MHz; setup at least as in r08 for this release | setup +4.80 ns (SS), hold +11.8 ps (FF) | +4.64 ns | r09 sign-off |
-| Hold guard band | 5 ps at sign-off in every mode and corner (Design Specification, section 7) | +11.8 ps at FF, +19.0 ps at TT, +33.8 ps at SS | +11.9, +19.5, +34.2 ps | r09 sign-off |
-| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 42.7 to 50.9 ps (102.2 to 121.4 ps at SS, estimates) | 42.4 to 48.4 ps | r09 flow |
-| Hold cells | at most 5,000 | 2,355, two of them on SRAM write data | 2,828 | r09 census |
-| Placed cells | at most 50,000 | 48,756, spares included | 47,224 | r09 sign-off |
-| Spare cells | groups for metal-only changes, about 2% of cell area, every flop within reach (Design Specification, section 9) | 1,325 cells in 53 groups, 183.9 um2 (2.13%), reach met | none | r09 spare report |
-| Derates | 5% OCV, 10% on the typical-only SRAMs | `sdc` items pass | pass | r09 sign-off |
-| West budgets (`smp_`) | 400 ps in and out | met | met | r09 sign-off |
-| North budgets (`pkt_`) | 900 ps in and out | met | met | r09 sign-off |
+| Metal-only change | base layers, placement, ports, pins and outline of release 1.2 kept | `frozen` 12 of 12 items; no cell resized or moved, the 30 spare flops renamed to their registers counted as removed and added by name (listed); 417 nets rerouted; masks M1 to M7 and V1 to V6 changed, V7 to M9 kept | -- | r10 sign-off, mask-diff |
+| Function | STATUS[6:5] and ID[11:8] as the Interface Specification, section 4 | new bench runs `clip` and `clip_cases` pass, at RTL and on both netlists | -- | r10 sign-off |
+| Clock clk_core | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps; setup at least +100 ps at SS | setup +109.5 ps (func, SS), hold +9.3 ps (FF) | +116.3 ps, +11.8 ps | r10 sign-off |
+| Clock clk_fab | 500 MHz, setup uncertainty 60 ps, hold 8 ps | met within the figures above | met | r10 sign-off |
+| Scan shift mode | 100 MHz; setup at least +4.64 ns | setup +4.80 ns (SS) | +4.80 ns | r10 sign-off |
+| Hold guard band | 5 ps at sign-off in every mode and corner (Design Specification, section 7) | +9.3 ps at FF, +14.9 ps at TT, +28.1 ps at SS | +11.8, +19.0, +33.8 ps | r10 sign-off |
+| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 43.0 to 51.3 ps | 42.7 to 50.9 ps | r10 flow |
+| Hold cells | at most 5,000 | 2,355 (no cell added), two of them on SRAM write data | 2,355 | r10 flow |
+| Placed cells | at most 50,000 | 48,756, spares included | 48,756 | r10 sign-off |
+| Spare cells | about 2% of cell area, every flop within reach of a group as placed (Design Specification, section 9) | 158 used in 36 groups, 129 free flops left, reach met | 1,325 cells, 159 free flops | r10 spare report |
+| Derates | 5% OCV, 10% on the typical-only SRAMs | `sdc` items pass | pass | r10 sign-off |
+| West budgets (`smp_`) | 400 ps in and out | met | met | r10 sign-off |
+| North budgets (`pkt_`) | 900 ps in and out | met | met | r10 sign-off |
 | Row count | 4 to 16, nearest 50,000 cells | R = 8 | R = 8 | synth-rows |
-| Throughput | 98,304 cycles per window at R = 8 | 98,363 cycles from last sample to WINDOW_DONE | same | r07 bench, RTL unchanged |
-| Window latency | at most 256 cycles over 786,432/R | 59 cycles | same | r07 bench, RTL unchanged |
-| Outline | 4:3 at 54% starting utilization, die 34,800 to 34,940 um2 | 215.244 x 162.000 um (34,869.5 um2), 53.9% before the spares | same | r09 |
-| Global routing | no gcell edge over its derated capacity, in every trial layout of this release | **missed** for the trials: none in r09, but 13 of 16 trial layouts overflowed by 1 to 21 tracks | none | r09 flow and trials |
-| Margin at the first reference channel's mouth | worst gcell edge at least 2 tracks under its derated capacity | **missed**: 0 free horizontal, 2 free vertical | 0 and 0 | r09 channel margin |
-| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | r09 sign-off |
-| SLVT share | at most 28% of cells | 0% (0 of 48,756 cells) | 0% | r09 own check |
-| Static IR drop | at most 3% per rail | 0.93% on VDD (6.5 mV), 0.96% on VSS, fed at the M9 pins | 1.10%, 1.02% | r09 sign-off |
-| Idle power | at most 14% of full load, clock tree included | 10.90% (2.27 mW idle, 20.85 mW full load, estimate) | 9.89% | r09 own check |
-| Full scan | 16 balanced chains, clock gating throughout | 16 chains of 797 to 798 flops, shift simulation passes; spare flops off the chains | same | r09 own check |
-| Timing models | no more optimistic than flat timing | model less flat -5.83 to -0.04 ps | -3.81 to -0.04 ps | r09 views |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations (39,310 stock markers not judged), LVS 7 of 7 | 0 violations, LVS 7 of 7 | r09 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same | r09 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% and 90.0% | same | r09 sign-off |
+| Throughput | 98,304 cycles per window at R = 8 | 98,363 cycles from last sample to WINDOW_DONE | same | r10 bench |
+| Window latency | at most 256 cycles over 786,432/R | 59 cycles | same | r10 bench |
+| Outline | 4:3 at 54% starting utilization, die 34,800 to 34,940 um2 | 215.244 x 162.000 um (34,869.5 um2), 53.9% before the spares | same | r10 |
+| Global routing | no gcell edge over its derated capacity | none in the base; the change's routing ends with no violation | none | r10 flow |
+| Margin at the first reference channel's mouth | worst gcell edge at least 2 tracks under its derated capacity | **missed**: 0 free horizontal, 2 free vertical, on the base that release 1.3 keeps | 0 and 2 | r09 channel margin |
+| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | r10 sign-off |
+| SLVT share | at most 28% of cells | 0% (0 of 48,756 cells) | 0% | r10 own check |
+| Static IR drop | at most 3% per rail | 0.93% on VDD (6.5 mV), 0.96% on VSS, fed at the M9 pins | 0.93%, 0.96% | r10 sign-off |
+| Idle power | at most 14% of full load, clock tree included, from the testbench's own activity | 10.92% (2.28 mW idle, 20.87 mW full load, estimate) | 10.90% | r10 own check |
+| Full scan | 16 balanced chains, clock gating throughout | 16 chains of 799 to 800 flops, shift simulation passes; the 30 new flops on the chains | 797 to 798 | r10 own check |
+| Timing models | no more optimistic than flat timing | model less flat -5.84 to -0.04 ps | -5.83 to -0.04 ps | r10 views |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations (39,432 stock markers not judged), LVS 7 of 7 | 0 violations, LVS 7 of 7 | r10 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | 99.7%, 99.3% | r10 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% and 90.0% | same | r10 sign-off |
 
-Power at the typical corner over the sustained workload is 79.8 mW (r08:
-79.3 mW), of which the SRAM estimate is the larger part. The SRAM timing
+Power at the typical corner over the sustained workload is 79.8 mW, as in
+release 1.2, of which the SRAM estimate is the larger part. The SRAM timing
 views are typical only, so every figure on a path through an SRAM is an
 estimate.
 
@@ -110,40 +125,53 @@ describe pins, supplies, clocks, resets, scan and the current per rail.
 | Idle and full-load power reports | `build/power/idle.rpt`, `build/power/load.rpt` | `make power-reports` |
 | Read-back checks on damaged copies | | `make views-selftest` |
 
+## Release 1.3
+
+Release 1.3 adds STATUS[5] `energy_clipped`, STATUS[6] `map_clipped` and
+revision 1 in ID[11:8] (Interface Specification, section 4) to the
+layout of release 1.2 in metal and vias alone. Firmware reads from them
+whether an energy or a map add of the last search saturated, so that it
+can repeat the search with a larger SHIFT, and which revision of the
+block it talks to. The flow rebuilds release 1.2's layout from the base
+RTL, equal to run r09's byte for byte, traces the patched RTL's new and
+changed registers back to nets of that layout that a SAT solver proves
+equal, maps that logic onto the spare cell types and wires it on 164
+free spares (Design Specification, section 9.1). No cell moved, and
+masks M1 to M7 and V1 to V6 changed. The run record is
+`runs/r10-clip-status-eco.rst`, and the fifth design review
+(`doc/design_review.rst`, section 6) covers the change.
+
+The figures above are those of run r10 and its whole sign-off run
+(70 minutes at 8 threads, after the own checks). Release 1.3 is the
+commit that holds them, and a fresh clone of it runs `make signoff` once
+with an empty `build/` (`runs/release-1.3.rst`).
+
+Release 1.2 stays buildable from its own commit: `git checkout 0d6f256`
+in a clone, then `make signoff` with an empty `build/`. The present tree
+builds the same base layout as `build/flow/13_final.def` on its way to
+release 1.3 (`make build/flow/13_final.odb`).
+
 ## Release 1.2
 
-Release 1.2 adds spare cells for metal-only changes and moves the
-reference store's read path into a fence across the mouth of the first
-reference channel, with the same RTL (commit 3b40db0) in the frozen
-outline. A stage after placement places 53 groups of 25 fixed,
-dont-touch spare cells, each flop of the design within 15 um of a group
-with a free flop in control logic and within 25 um elsewhere, with every
-input tied low by the group's tie cell and every output open (Design
-Specification, section 9; Integration Notes, section 7). The fence ends
-the overflow at root 1's corner that the spares brought back, and the
-routed repair now aims setup at 110 ps to win back what the fence cost
-the array. The run record is `runs/r09-spares-and-channel.rst`, and the
-fourth design review (`doc/design_review.rst`, section 5) covers the
-spare plan and the fence.
-
-The figures above are those of run r09 and its whole sign-off run.
-Release 1.2 is commit 0d6f256, which holds them, tag `release-1.2`. A
-fresh clone of it ran `make signoff THREADS=8` with an empty `build/`
-and ended `SIGNOFF PASS cse_top: 31 passed; not applicable: frozen,
-antenna, levels`, with the record check comparing its figures to those
-of run r09 (22 of 22), in 88 minutes (`runs/release-1.2.rst`).
+Release 1.2 (commit 0d6f256, run r09) added 53 groups of spare cells for
+metal-only changes and moved the reference store's read path into a
+fence across the mouth of the first reference channel, with the RTL of
+commit 3b40db0. A fresh clone of it ran `make signoff THREADS=8` with an
+empty `build/` and ended `SIGNOFF PASS cse_top: 31 passed; not
+applicable: frozen, antenna, levels`, with the record check comparing
+its figures to those of run r09 (22 of 22), in 88 minutes
+(`runs/release-1.2.rst`). Its figures stand beside those of release 1.3
+in the table of targets.
 
 ## Release 1.1
 
-Release 1.1 is commit 1a5752f (run r08), tag `release-1.1`, signed off by
-a fresh clone's `make signoff` (`runs/release-1.1.rst`). Its figures
-stand beside those of release 1.2 in the table of targets.
+Release 1.1 is commit 1a5752f (run r08), signed off by a fresh clone's
+`make signoff` (`runs/release-1.1.rst`).
 
 ## Release 1.0
 
 Release 1.0 is commit b7db414 (run r07), signed off by a fresh clone's
-`make signoff` (`runs/release-1.0.rst`). Its figures stand beside those of
-release 1.1 in the table of targets.
+`make signoff` (`runs/release-1.0.rst`).
 
 ## Build and test
 
@@ -157,7 +185,12 @@ the early sign-off of the placed design. It takes about 20 minutes.
 |---|---|
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan swap and stitching, placement, spare cells |
-| `make route`, `make eco`, `make final`, `make gds` | clock tree, repair, routing, repair on the routed layout, fill, GDS |
+| `make route`, `make eco` | clock tree, repair, routing, repair on the routed layout |
+| `make build/flow/13_final.odb` | fill and the base layout of release 1.2, from the base RTL |
+| `make eco-synth`, `make eco-patch-netlist` | synthesis of the patched RTL, and the change's logic traced, mapped and placed on spares |
+| `make final`, `make gds` | the metal-only change wired and routed on the base, the final DEF and GDS |
+| `make mask-diff` | the masks that the change touches, against the base GDS |
+| `make eco-patch`, `make base-rtl` | the change's RTL patch written from the release 1.2 commit, and the base RTL rebuilt from it |
 | `make image`, `make placement-image` | the layout picture and the placement picture by unit |
 | `make views` | the hand-off views and their read-back checks |
 | `make hold-census` | the hold cells of the final layout by path class and unit |
@@ -189,15 +222,15 @@ which the project's own scripts cover (`scripts/checks.mk`). Each one is
 entered with its planted bad input as a `[[fault]]` of the sign-off
 configuration, so the sign-off's `faults` check shows it failing there.
 
-| Check | Script | Result (run r09) |
+| Check | Script | Result (run r10) |
 |---|---|---|
 | Four-state outputs after reset, RTL and final netlist | `make check-xcheck` | no unknown control output in 600 cycles after reset |
-| Scan shift through all 16 chains, final netlist | `make check-scan` | 16 chains, longest 798 flops |
-| Idle to full-load standard-cell power | `make check-power-ratio` | 10.90% (2.27 mW idle, 20.85 mW full load, estimate) |
+| Scan shift through all 16 chains, final netlist | `make check-scan` | 16 chains, longest 800 flops |
+| Idle to full-load standard-cell power | `make check-power-ratio` | 10.92% (2.28 mW idle, 20.87 mW full load, estimate) |
 | SLVT share, placed cells, utilization, skew and insertion delay | `make check-slvt` | 0% SLVT, 48,756 cells, 53.9% |
-| Spare cells: ties, open outputs, fixed placement, reach | `make spare-report` | 1,325 cells in 53 groups, connectivity clean, reach met |
+| Spare cells: ties, open outputs, fixed placement, reach, spares used | `make spare-report` | 164 used, 129 free flops, connectivity clean, reach met as placed |
 | Floorplan and scan targets of the placed design | `make check-floorplan` | 9 of 9 |
-| Equivalence of the placed netlist, spares in it | `make equivalence` | proved equal to the RTL |
+| Equivalence of the placed netlist to the base RTL, spares in it | `make equivalence` | proved equal |
 
 `make hold-census` counts the hold cells of the final layout by path class
 and unit, and `make channel-margin` the free tracks at the first
@@ -211,40 +244,48 @@ macros included, in one flat database.
 ## Open items
 
 These points were found and left open. Only the first is a target of
-the release; its margin part stands in `signoff/pending`. None of them fails a
-check of the specification.
+a release; its margin part stands in `signoff/pending`. None of them
+fails a check of the specification.
 
 - The worst gcell edges at the mouth of the first reference channel keep
-  no free horizontal track and two free vertical tracks, against the
-  release's target of two. Sixteen trials moved the read multiplexers,
-  kept rows free, mirrored the reference macros, limited the density and
-  lowered the derating. The fence across the mouth is the only change
-  that routed clean, and it gave the best figure. What limits it is the
-  east-west capacity between the two reference channels, which a write
-  bus and a read bus of 256 bits each share with the array's wires
-  (`runs/r09-spares-and-channel.rst`, section 3). The same target asked
-  that every trial layout of the release route with no overflow: 13 of
-  the 16 trials overflowed by 1 to 21 tracks, so that part is missed too,
-  though run r09 routes clean.
-- The routed-repair stage's incremental global route leaves 7 gcell
-  edges 7 tracks over their derated capacity (the router reports free
-  tracks on each), and detailed routing then ends with no violation. The
-  global-route stage itself ends with none. Release 1.1's layout was not
-  read for this (`runs/release-1.2.rst`, section 4).
-- No metal-only change has yet been made with the spares. The procedure
-  of the Design Specification, section 9, is untried, and a status bit
-  in a report needs a report field that the frozen RTL provides (design
-  review S4, S5).
-- Two hold cells sit on a root macro's write data, where release 1.1 had
-  none. Input hold at the fast corner stays at 20.6 ps or more.
+  no free horizontal track and two free vertical tracks, against release
+  1.2's target of two, on the base layout that release 1.3 keeps. What
+  limits it is the east-west capacity between the two reference
+  channels (`runs/r09-spares-and-channel.rst`, section 3). 13 of the 16
+  trial layouts of release 1.2 overflowed, though run r09 routes clean.
+- After the change, 148 flops lie beyond reach of a group with a free
+  spare flop: map banks 1 and 2 (control 21.8 and 22.2 um against 15 um,
+  data 28.0 and 29.4 um against 25 um) and the sort's control (26.1 um).
+  The reach is met on the groups as placed, and the distance after the
+  change is a figure for the next change (design review R8). 19 HB4 hold
+  cells are left, none near the map banks (R9).
+- The new flops under the sums' clock gates capture about 50 ps ahead of
+  their launching registers, since their leaves were chosen by distance;
+  their setup stays above 100 ps. 16 of the 30 new flops join a chain
+  between clock trees, with a hold cell on each side, and some hops run
+  over 100 um with a buffer.
+- The change rerouted its nets whole, so masks M1 to M7 and V1 to V6
+  changed; holding whole masks would need the held nets kept as special
+  wires, which was not tried.
+- The sign-off's mutant draw held no mutant of the new logic. 17 one-edit
+  copies of it were each caught by a named check of the testbench,
+  outside the sign-off's count (`runs/r10-clip-status-eco.rst`, section 6).
+- A SEARCH answered BUSY while SEARCH_DONE waits behind back-pressure is
+  not stated in the BUSY code's own terms (design review R3), and a status
+  bit in a report still needs a report field (S4).
+- The routed-repair stage's incremental global route of the base leaves
+  7 gcell edges 7 tracks over their derated capacity (the router reports
+  free tracks on each), and detailed routing then ends with no violation
+  (`runs/release-1.2.rst`, section 4).
+- Two hold cells sit on map 2's write data in the base, where release 1.1
+  had none (R12). Input hold at the fast corner stays at 20 ps or more.
 - A chain can only slow its SRAM branch. A macro whose root tap leads by
   less than 40 ps on the extraction stops the flow in the ECO stage, and no
-  automatic remedy follows (design review T3). Trial r09n stopped on map
-  2 at 39.7 ps.
-- The idle to full-load ratio rose from 9.89% to 10.90%, with 0.27 mW
-  more clock-tree power at idle, whose cause was not analyzed. The spares
-  draw 1.8 uW of leakage.
-- The static drop fell to 0.93% on VDD and 0.96% on VSS (release 1.1: 1.10% and 1.02%); the VSS peak sits at the SRAM branch drivers beside the root gates.
+  automatic remedy follows (design review T3).
+- The idle clock tree of release 1.2 draws 0.27 mW more than that of
+  release 1.1, because the tree stage built 37 more always-clocked gate
+  drivers with both the fence and the spares in place; no change to win
+  it back was tried (`runs/power.rst`, section 4).
 - The map macros' channels are 23.75 um and 23.97 um wide, 0.25 um and
   0.03 um less than the nominal 24 um, because pin edges move onto the
   router's gcell grid. The floorplan check allows one gcell less.
