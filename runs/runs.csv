@@ -45,3 +45,4 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-21,r10e-strongest-tap (trial),metal-only change (flow timing),82.7,0.0,9.4,0,not run,8805.7,48756
 2026-12-21,r10f-ao22-complements (trial),metal-only change (flow timing),95.7,0.0,9.4,0,not run,8805.7,48756
 2026-12-21,r10-clip-status-eco,metal-only change and whole sign-off (PASS; frozen judged),109.5,0.0,9.3,0,0,8805.7,48756
+2026-12-21,release-1.3 (fresh clone of ca09fbf),make signoff from empty build (PASS; frozen and record judged),109.5,0.0,9.3,0,0,8805.7,48756

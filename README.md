@@ -142,9 +142,13 @@ masks M1 to M7 and V1 to V6 changed. The run record is
 (`doc/design_review.rst`, section 6) covers the change.
 
 The figures above are those of run r10 and its whole sign-off run
-(70 minutes at 8 threads, after the own checks). Release 1.3 is the
-commit that holds them, and a fresh clone of it runs `make signoff` once
-with an empty `build/` (`runs/release-1.3.rst`).
+(70 minutes at 8 threads, after the own checks). Release 1.3 is commit
+ca09fbf, which holds them. A fresh clone of it ran `make signoff
+THREADS=8` with an empty `build/` in 102 minutes and ended `SIGNOFF PASS
+cse_top: 32 passed; not applicable: antenna, levels`, with `frozen`
+judged and the record check comparing its figures to those of run r10
+(22 of 22); its base and final DEFs equal those of run r10 byte for byte
+(`runs/release-1.3.rst`).
 
 Release 1.2 stays buildable from its own commit: `git checkout 0d6f256`
 in a clone, then `make signoff` with an empty `build/`. The present tree
