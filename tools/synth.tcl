@@ -19,10 +19,16 @@ file mkdir $out
 # Libraries
 # ----------------------------------------------------------------------
 
-# LVT only, so that SLVT stays with timing repair in the layout; the
-# first file sets picoseconds and femtofarads. Macros come last.
-foreach group {SIMPLE INVBUF AO OA} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+# The combinational cells in the Vt flavors that make passes (LVT for the
+# 1.0 GHz macro, so that SLVT stays with timing repair in the layout;
+# LVT and SLVT for a speed grade, where gatesyn takes SLVT where timing
+# asks for it), and the flops in LVT. The first file sets picoseconds and
+# femtofarads. Macros come last.
+set vt_flavors [expr {[info exists ::env(SYNTH_VT_FLAVORS)] ? $::env(SYNTH_VT_FLAVORS) : "LVT"}]
+foreach vt $vt_flavors {
+  foreach group {SIMPLE INVBUF AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x256} {
