@@ -442,9 +442,9 @@ of the table of run r09 in section 7. The findings are listed below.
    * - R3
      - SEARCH_DONE waits behind back-pressure and a SEARCH is then executed. The Interface Specification, section 4, answers it BUSY and keeps both flags, as for any ERROR answer. STATUS already shows ``search_busy`` low and ``candidates_valid`` high at that time. Section 5.3 accepts a SEARCH when no search or check is running, the BUSY code names only a running search or check, and the table of section 8 has no row for this case. Section 4 also says "arrives", while a command that arrives during back-pressure may stall in the input FIFO and be executed after the report has left.
      - medium
-     - Sections 5.3 and 5.4, the BUSY code and the table of section 8 give the rule once, at the time the command is executed, for a SEARCH_DONE or AMB_RESULT that has not been transferred in full. Section 4 notes that STATUS does not show this state, so firmware that polls STATUS must expect BUSY until it has received the report.
+     - Sections 5.3 and 5.4, the BUSY code and the table of section 8 give the rule once, at the time the command is executed, for a SEARCH_DONE or AMB_RESULT that has not been transferred in full. Section 4 notes that STATUS does not show this state, so firmware that polls STATUS must expect BUSY until it has received the report. The RTL answers BUSY only while ``search_busy`` or ``ambiguity_busy`` is high, which STATUS shows: until the report's header is handed to the report queue, not until it is transferred. The BUSY code of the Interface Specification, section 5, now states that case as the RTL has it, and section 4 says "executed" for "arrives".
      - Bench run backpressure with SEARCH and AMBIGUITY executed while SEARCH_DONE and AMB_RESULT wait, checking the BUSY answers and that ``energy_clipped`` and ``map_clipped`` keep their values.
-     - open
+     - open: the cover needs a new bench run, and the testbench is locked for the current job
    * - R4
      - The set path from map bank 0 runs from the pair flops beside the bank (``u_map0.saturated_pair[2]`` at 50.4, 5.7 um) to ``u_regs.map_clipped`` at 170.4, 89.6 um through five x1 spare gates, with slews up to 136 ps at SS. On the final database it keeps 433.4 ps of setup at SS (664.0 ps from ``added``) and 61.5 ps of hold at FF from ``added`` (97.1 ps from the pair flops). The pair flops' own inputs keep at least 113.7 ps of setup at SS (``u_map2.saturated_pair[5]``) against the release's aim of 100 ps, and the energy path into ``energy_clipped`` keeps 17.8 ps of hold at FF. The stage's setup and hold reports list only the ten worst paths of each group, so none of these paths appears in them.
      - low
@@ -496,9 +496,9 @@ of the table of run r09 in section 7. The findings are listed below.
    * - R12
      - The final stage reports 2,355 hold cells, 2 of them ahead of SRAM inputs (HB3 cells ``hold5291`` and ``hold5292`` on ``wd_in[247]`` and ``wd_in[252]`` of ``u_map2.u_sram.u_macro``). A change in metal alone cannot have added them, so they belong to the base layout. Section 7 gives run r08 with no hold cell ahead of any macro input and does not say whether release 1.2 kept that.
      - low
-     - Section 7 gives the hold census of run r09 and says whether hold cells ahead of map 2's inputs are accepted.
-     - Hold census of the base and the final layout.
-     - open
+     - Section 7 gives the hold census of run r09 and says whether hold cells ahead of map 2's inputs are accepted. The census of the base layout (``13_final`` of a rebuild, whose DEF equals run r09's byte for byte), by the class of the worst hold path through each cell, is: SRAM address, data and enables 2 (both on write data), SRAM read data 0, scan shift 1,326, ports 216, crossings timed in shift mode 154, other register paths 657, 2,355 in all, as in the record of run r09. The final layout of run r10 gives the same classes, with two scan-shift cells of ``u_array`` counted under ``u_map0`` and ``u_map2``. The two cells are HB3 cells that the ECO stage's hold repair on the extraction added (the detailed-route layout has neither), each between the inverter behind its write-data register (``u_map2.write_data[247]`` and ``[252]``) and the macro pin. The clock reaches these two registers 24 to 25 ps after the macro at FF, against the macro's lead of 42.7 ps, and the cells add 41.9 and 43.0 ps, so the two paths keep 52.4 and 54.0 ps of hold at FF on the base, and 10.5 and 11.0 ps with the cells' delays taken off, at the repair's aim of 10 ps. The macro's worst input hold, 20.6 ps at FF, lies on pins without a hold cell (the neighbouring bits 246, 248, 251 and 253 keep 20.9 to 22.7 ps), and its setup in at SS stays 596.5 ps. The two cells are accepted: they are the ECO stage's hold repair as section 7 describes it, one cell on each of two of the 256 write-data bits and no chain, with the lead inside 40 to 55 ps and no hold cell on any read data, and release 1.3 keeps the base's cells where they stand.
+     - Hold census of the base and the final layout. Both censuses were made, and the paths timed on the base database in both modes at SS and FF.
+     - open: the census and the verdict stand in this row, and section 7 does not give them yet
 
 Two findings of the fourth review bear on this change. S4 stays open. The
 change puts its flags into STATUS, whose CFG_DATA answer carries them in

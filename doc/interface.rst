@@ -207,7 +207,7 @@ The STATUS bits are given below.
 
 ``search_busy`` and ``ambiguity_busy`` fall, and ``candidates_valid`` and
 ``result_valid`` rise, when the header of SEARCH_DONE or AMB_RESULT is
-handed to the report queue. A SEARCH or AMBIGUITY that arrives while that
+handed to the report queue. A SEARCH or AMBIGUITY executed while that
 report still waits behind back-pressure is answered ``BUSY``. The sort of a
 new search waits until a CANDIDATES answer that is being sent is complete,
 and a new check waits likewise for the AMB_RESULT of the last one, so a
@@ -309,7 +309,16 @@ The error codes are given below.
    ======  =========  =====================================================================
    0x01    OPCODE     unknown opcode
    0x02    LENGTH     tlast not on the expected beat
-   0x03    BUSY       the command needs a unit or macro that a running search or check uses
+   0x03    BUSY       the command needs a unit or macro that a running search or check
+                      uses. A search or check runs, with ``search_busy`` or
+                      ``ambiguity_busy`` high, until the header of its SEARCH_DONE or
+                      AMB_RESULT is handed to the report queue. A SEARCH or AMBIGUITY, or a
+                      REF_LOAD of a macro that the operation reads, whose header beat is
+                      executed while that report still waits for the queue behind
+                      back-pressure is answered BUSY, and ``energy_clipped`` and
+                      ``map_clipped`` keep their values. Once the header is in the queue,
+                      BUSY no longer applies to them, though the report may not yet have
+                      been transferred on pkt_out.
    0x04    ARGUMENT   a field or the programmed configuration is out of range
    0x05    NOT_READY  the data that the command needs does not exist yet
    ======  =========  =====================================================================
