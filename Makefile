@@ -9,7 +9,32 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD        ?= build
+
+# The 1.0 GHz macro is built with GRADE empty; GRADE=1g2 builds the
+# 1.2 GHz speed grade from the same RTL, with the settings of
+# flow/grade_1g2.tcl over those of flow/settings.tcl, in a build folder
+# of its own. A setting is the value that follows its name in the last
+# of the two files that sets it.
+GRADE          ?=
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+setting = $(shell sed -n 's/^set $(1)  *//p' flow/settings.tcl $(GRADE_SETTINGS) | tail -n 1 | tr -d '{}"')
+
+ifneq ($(GRADE),)
+ifeq ($(wildcard $(GRADE_SETTINGS)),)
+$(error no settings $(GRADE_SETTINGS) for the grade $(GRADE))
+endif
+BUILD          := $(call setting,build_dir)
+CORE_PERIOD_PS := $(call setting,core_period_ps)
+SIGNOFF_CONFIG := $(call setting,signoff_config)
+export GRADE CORE_PERIOD_PS
+else
+BUILD          ?= build
+SIGNOFF_CONFIG := signoff/cse_top.toml
+unexport GRADE CORE_PERIOD_PS
+endif
+SYNTH_VT_FLAVORS := $(call setting,synth_vt_flavors)
+export SYNTH_VT_FLAVORS
+
 SYNTH_DIR    := $(BUILD)/synth
 FLOW_DIR     := $(BUILD)/flow
 STAMPS       := $(BUILD)/stamps
@@ -87,14 +112,22 @@ eco-patch:
 synth: $(SYNTH_DIR)/cse_top.v
 eco-synth: $(ECO_SYNTH)/cse_top.v
 
-$(SYNTH_DIR)/cse_top.v: $(STAMPS)/rtl-files.txt $(call stamp,$(BASE_RTL) tools/synth.tcl constraints/func.sdc)
+# The 1.0 GHz layout starts from the base RTL, a speed grade from rtl/
+LAYOUT_RTL := $(if $(GRADE),$(RTL_ORDERED),$(BASE_RTL))
+
+# The period and the Vt flavors of synthesis count as inputs too
+$(STAMPS)/synth-settings.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "period $(CORE_PERIOD_PS) vt $(SYNTH_VT_FLAVORS)" | cmp -s - $@ || echo "period $(CORE_PERIOD_PS) vt $(SYNTH_VT_FLAVORS)" > $@
+
+$(SYNTH_DIR)/cse_top.v: $(STAMPS)/rtl-files.txt $(STAMPS)/synth-settings.txt $(call stamp,$(LAYOUT_RTL) tools/synth.tcl constraints/func.sdc)
 	@mkdir -p $(SYNTH_DIR)
-	$(call run_synthesis,$(SYNTH_DIR),$(BASE_RTL),constraints/func.sdc,$(SYNTH_DIR)/synth.log)
+	$(call run_synthesis,$(SYNTH_DIR),$(LAYOUT_RTL),constraints/func.sdc,$(SYNTH_DIR)/synth.log)
 	$(call check_synthesis_log,$(SYNTH_DIR)/synth.log)
 	@$(call show_synthesis,$(SYNTH_DIR)/synth.log)
 
 # The patched RTL, for the change's logic and for sign-off's equivalence
-$(ECO_SYNTH)/cse_top.v: $(STAMPS)/rtl-files.txt $(call stamp,$(RTL_ORDERED) tools/synth.tcl constraints/func.sdc)
+$(ECO_SYNTH)/cse_top.v: $(STAMPS)/rtl-files.txt $(STAMPS)/synth-settings.txt $(call stamp,$(RTL_ORDERED) tools/synth.tcl constraints/func.sdc)
 	@mkdir -p $(ECO_SYNTH)
 	$(call run_synthesis,$(ECO_SYNTH),$(RTL_ORDERED),constraints/func.sdc,$(ECO_SYNTH)/synth.log)
 	$(call check_synthesis_log,$(ECO_SYNTH)/synth.log)
@@ -105,10 +138,19 @@ $(ECO_SYNTH)/cse_top.v: $(STAMPS)/rtl-files.txt $(call stamp,$(RTL_ORDERED) tool
 # ----------------------------------------------------------------------
 
 # Behind the tree both modes are timed
-SHARED := flow/settings.tcl flow/common.tcl constraints/func.sdc
+SHARED := flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl constraints/func.sdc
 TREE   := $(SHARED) constraints/shift.sdc
 
-$(FLOW_DIR)/1_floorplan.odb: $(call stamp,$(SYNTH_DIR)/cse_top.v flow/1_floorplan.tcl $(SHARED))
+# A speed grade's pins stand where the 1.0 GHz macro's final layout has
+# them, which a make of its own builds
+PIN_LAYOUT := $(call setting,pin_layout)
+
+ifneq ($(PIN_LAYOUT),)
+$(PIN_LAYOUT): FORCE
+	env -u GRADE -u CORE_PERIOD_PS $(MAKE) --no-print-directory GRADE= $(PIN_LAYOUT:.def=.odb)
+endif
+
+$(FLOW_DIR)/1_floorplan.odb: $(call stamp,$(SYNTH_DIR)/cse_top.v flow/1_floorplan.tcl $(SHARED) $(PIN_LAYOUT))
 $(FLOW_DIR)/2_power_grid.odb: $(call stamp,$(FLOW_DIR)/1_floorplan.odb flow/2_power_grid.tcl $(SHARED))
 $(FLOW_DIR)/3_scan_swap.odb: $(call stamp,$(FLOW_DIR)/2_power_grid.odb flow/3_scan_swap.tcl $(SHARED))
 $(FLOW_DIR)/4_first_place.odb: $(call stamp,$(FLOW_DIR)/3_scan_swap.odb flow/4_first_place.tcl $(SHARED))
@@ -146,11 +188,16 @@ LIB_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS     := fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
-# The base layout: fill, DEF and netlist of release 1.2's layout
-$(FLOW_DIR)/13_final.odb: $(call stamp,$(FLOW_DIR)/12_eco.odb flow/13_final.tcl flow/figures.tcl $(TREE))
+# Fill, DEF and netlist of the routed layout: for the 1.0 GHz macro the
+# base layout of release 1.2, for a speed grade the final one
+FINAL_STAGE := $(call setting,final_stage)
+
+$(FLOW_DIR)/$(FINAL_STAGE).odb: $(call stamp,$(FLOW_DIR)/12_eco.odb flow/13_final.tcl flow/figures.tcl $(TREE))
 	$(call run_layout,flow/13_final.tcl,$(FLOW_DIR)/13_final.log) || { tail -n 30 $(FLOW_DIR)/13_final.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/13_final.log) || { rm -f $@; exit 1; }
-	@grep -h "^13_final" $(FLOW_DIR)/13_final.log
+	@grep -h "^$(FINAL_STAGE)" $(FLOW_DIR)/13_final.log
+
+ifeq ($(GRADE),)
 
 # ----------------------------------------------------------------------
 # Metal-only change on the base layout
@@ -185,6 +232,7 @@ $(FLOW_DIR)/final.odb: $(call stamp,$(FLOW_DIR)/13_final.odb $(ECO_DIR)/patch.tc
 	$(call run_layout,flow/14_metal_eco.tcl,$(FLOW_DIR)/14_metal_eco.log) || { tail -n 30 $(FLOW_DIR)/14_metal_eco.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/14_metal_eco.log) || { rm -f $@; exit 1; }
 	@grep -h "^final\|^metal eco" $(FLOW_DIR)/14_metal_eco.log
+endif
 
 # Cells go in as instances of the kit's layouts; the SRAMs have none and
 # stay black boxes. $(1) stage
@@ -202,6 +250,7 @@ endef
 $(FLOW_DIR)/final.gds: $(call stamp,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def scripts/merge_gds.py)
 	@$(call merge_gds,final)
 
+ifeq ($(GRADE),)
 # The base layout's GDS, for the masks that the change touches
 $(FLOW_DIR)/13_final.gds: $(call stamp,$(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.def scripts/merge_gds.py)
 	@$(call merge_gds,13_final)
@@ -212,6 +261,7 @@ mask-diff: $(FLOW_DIR)/final.masks.rpt
 $(FLOW_DIR)/final.masks.rpt: $(FLOW_DIR)/13_final.gds $(FLOW_DIR)/final.gds scripts/mask_diff.py
 	$(PYTHON_EXE) scripts/mask_diff.py --base $(FLOW_DIR)/13_final.gds --final $(FLOW_DIR)/final.gds --top cse_top \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --report $@
+endif
 
 .PHONY: final gds image
 final: $(FLOW_DIR)/final.odb
@@ -265,23 +315,25 @@ $(FLOW_DIR)/10_global_route.margin.rpt: $(FLOW_DIR)/10_global_route.odb scripts/
 .PHONY: check-floorplan check-floorplan-selftest early
 check-floorplan: $(FLOW_DIR)/7_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_detail_place.def \
-	  --start-def $(FLOW_DIR)/3_scan_swap.def --settings flow/settings.tcl \
+	  --start-def $(FLOW_DIR)/3_scan_swap.def --settings $(strip flow/settings.tcl $(GRADE_SETTINGS)) \
 	  --report $(FLOW_DIR)/7_detail_place.floorplan.json
 
 check-floorplan-selftest:
 	python3 scripts/check_floorplan.py --selftest tests/cases/floorplan
 
 early: $(FLOW_DIR)/7_detail_place.odb
-	signoff run signoff/cse_top.toml --early $(FLOW_DIR)/7_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
 # Every stage from the RTL to the GDS, the hand-off views and the own
-# checks, then the whole sign-off run. Run one at a time; it takes about
-# an hour and a half. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv, which the record check reads.
+# checks, then the whole sign-off run. Run one at a time; the 1.0 GHz
+# macro takes about an hour and a half. With GRADE empty the 1.2 GHz
+# grade follows in a make of its own, after the 1.0 GHz run, because its
+# pins come from the 1.0 GHz final layout. SIGNOFF_FLAGS=--record writes
+# the figures to runs/signoff.csv, which the record check reads.
 SIGNOFF_FLAGS ?=
 
 # The own checks run first, since the sign-off's planted faults judge
@@ -292,11 +344,12 @@ own-checks: checks check-floorplan equivalence power-reports
 
 signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) views own-checks
-	signoff run signoff/cse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(if $(GRADE),,$(MAKE) GRADE=1g2 signoff)
 
 # Slack and electrical checks alone, between layouts
 signoff-timing: $(FLOW_DIR)/final.gds
-	signoff run signoff/cse_top.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/timing
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/timing
 
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -304,8 +357,9 @@ signoff-timing: $(FLOW_DIR)/final.gds
 
 EQUIV_DIR := $(BUILD)/equivalence
 
-# The placed and stitched netlist against the base RTL it was built from
-EQUIV_RTL := $(BASE_RTL)
+# The placed and stitched netlist against the RTL it was built from: the
+# base RTL for the 1.0 GHz macro, rtl/ for a speed grade
+EQUIV_RTL := $(LAYOUT_RTL)
 
 .PHONY: equivalence equivalence-selftest
 equivalence: $(FLOW_DIR)/7_detail_place.odb $(BASE_DIR)/rtl.done
@@ -330,14 +384,17 @@ clean-flow:
 # Test of every landing
 # ----------------------------------------------------------------------
 
-# The model's own tests, the bench with coverage and mutants, the flow
-# through placement with its floorplan, equivalence and early sign-off
-# checks. The sign-off subset writes to a folder of its own.
+# The model's own tests, the bench with coverage and mutants, the bench
+# at the 1.2 GHz grade's period, the flow through placement with its
+# floorplan, equivalence and early sign-off checks. Each sign-off subset
+# writes to a folder of its own.
 .PHONY: test
 test:
 	python3 -m pytest -q tests/test_model.py
 	signoff validate signoff/cse_top.toml
 	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/landing
+	signoff validate signoff/cse_top_1g2.toml
+	signoff run signoff/cse_top_1g2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/landing-1g2
 	$(MAKE) place
 	$(MAKE) check-floorplan-selftest check-floorplan
 	$(MAKE) equivalence

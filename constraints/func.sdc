@@ -8,7 +8,11 @@
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The core clock's period is 1000 ps, or the speed grade's, which its
+# settings hand over as CORE_PERIOD_PS (Design Specification, section 11)
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fab  -period 2000 [get_ports clk_fab]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
@@ -80,11 +84,12 @@ set_output_delay {*}$fab_outside -min 0   $north_outputs
 
 # The chains are idle here, but their ends stay timed so that every
 # output has a budget. Half a core cycle each way is ample.
+set scan_budget  [expr {$core_period / 2}]
 set scan_outside [at_mean_arrival clk_core]
-set_input_delay  {*}$scan_outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay  {*}$scan_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_outside -min 0   [get_ports {scan_out[*]}]
+set_input_delay  {*}$scan_outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_outside -min 0            [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0            [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------
 # Clock domain crossings
@@ -94,8 +99,8 @@ set_output_delay {*}$scan_outside -min 0   [get_ports {scan_out[*]}]
 # pointers and two-flop synchronizers, and their words are held until a
 # synchronized pointer releases them. Each crossing must arrive within
 # one core cycle, whatever the tree adds, and has no hold relation.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab]  -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab]  -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
@@ -105,5 +110,5 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
 # Both resets assert asynchronously into the synchronizers. Bound them
 # like a crossing, with no hold.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]

@@ -8,7 +8,6 @@ read_stage 9_post_cts $both_corners
 set ::clock_tree_built 1
 read_modes
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
 
 # M1 carries pins only, and M8 and M9 the supply
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
@@ -37,6 +36,8 @@ set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
+if {$electrical_repair_after_setup} { repair_design -case_ports }
+
 # As after the tree, hold repair sees the SRAM leads at their aim
 tune_sram_leads "global route"
 unset_dont_use $hold_delay_cells

@@ -8,7 +8,6 @@ read_stage 11_detail_route $both_corners
 set ::clock_tree_built 1
 read_modes
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
-set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
 
 # ----------------------------------------------------------------------
 # Routed figures

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# 13_final.tcl    Fill, base database, DEF, netlist and figures
+# 13_final.tcl    Fill, routed database, DEF, netlist and figures
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
@@ -25,19 +25,25 @@ require_supplies
 foreach net {VDD VSS} { check_power_grid -net $net }
 
 # ----------------------------------------------------------------------
-# Base files
+# Files
 # ----------------------------------------------------------------------
 
-# The base layout of the metal-only change. Written before extraction,
-# which drops the router's patches.
-write_db      $flow_dir/13_final.odb.tmp
-write_def     $flow_dir/13_final.def
-write_verilog $flow_dir/13_final.v
-file rename -force $flow_dir/13_final.odb.tmp $flow_dir/13_final.odb
+# The base layout of the metal-only change (13_final), or a speed
+# grade's final layout (final), as the settings name it. Written before
+# extraction, which drops the router's patches.
+write_db      $flow_dir/$final_stage.odb.tmp
+write_def     $flow_dir/$final_stage.def
+write_verilog $flow_dir/$final_stage.v
+file rename -force $flow_dir/$final_stage.odb.tmp $flow_dir/$final_stage.odb
+
+# A final layout's chain report is the stitch stage's
+if {$final_stage eq "final"} {
+  file copy -force $flow_dir/scan_chains.rpt $flow_dir/final.scan_chains.rpt
+}
 
 # ----------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------
 
 source flow/figures.tcl
-layout_figures 13_final
+layout_figures $final_stage

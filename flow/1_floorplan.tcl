@@ -232,6 +232,43 @@ set_io_pin_constraint -pin_names [port_names {scan_*}] \
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_corner_keepout \
   -exclude [format "top:%.3f-%.3f" [expr {[um [$amb_box xMin]] - $macro_halo}] [expr {[um [$amb_box xMax]] + $macro_halo}]]
 
+# A speed grade's signal pins take the shapes, layers and places that
+# the 1.0 GHz macro's final layout gives them, so that either macro drops
+# into the same place; the supply pins come with the grid. Every signal
+# port must be found there once, with one shape.
+proc copy_pins {def} {
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} { error "no PINS section in $def" }
+  set tech [ord::get_db_tech]
+  set copied {}
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
+    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]} { error "unread pin entry in $def: $entry" }
+    if {[regexp {\+ SPECIAL} $entry]} continue
+    set shapes [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+    if {[llength $shapes] != 6} { error "pin $name of $def has [expr {[llength $shapes] / 6}] shapes, one expected" }
+    if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} $entry -> status x y]} {
+      error "pin $name of $def is not placed facing north"
+    }
+    lassign $shapes -> layer x0 y0 x1 y1
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of $def is no port of the netlist" }
+    if {[dict exists $copied $name]} { error "pin $name stands twice in $def" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus $status
+    dict set copied $name 1
+  }
+  foreach bterm [$::block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![dict exists $copied [$bterm getName]]} { error "port [$bterm getName] has no pin in $def" }
+  }
+  puts "pins: [dict size $copied] signal pins copied from $def"
+}
+if {$pin_layout ne ""} { copy_pins $pin_layout }
+
 # ----------------------------------------------------------------------
 # Checks and hand-over
 # ----------------------------------------------------------------------

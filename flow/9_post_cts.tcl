@@ -12,9 +12,6 @@ read_modes
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 
-# SLVT is free for repair from here on, up to its cap
-set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
-
 # The SRAM clock branches are long single wires, which the placement
 # estimate prices at the signal layers' resistance. Repair therefore works
 # on global-route parasitics, or it pads hundreds of SRAM inputs for hold
@@ -43,6 +40,13 @@ report_slvt "electrical repair"
 repair_timing -setup -setup_margin $setup_margin
 report_corners "setup repair"
 report_slvt "setup repair"
+
+# Case analysis holds scan_en still in func mode, so the setup repair can
+# rebuffer its tree past the slew limit; a grade may repair it again
+if {$electrical_repair_after_setup} {
+  repair_design -case_ports
+  report_slvt "electrical repair after setup"
+}
 
 # ----------------------------------------------------------------------
 # Hold

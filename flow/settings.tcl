@@ -24,7 +24,8 @@ set cell_lefs    [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc
 set macro_names  {fakeram_256x64 fakeram7_64x256 fakeram7_256x256}
 set vt_flavors   {LVT SLVT}
 
-# DFFHQx4 has no scan twin, and SLVT waits for timing repair after the tree
+# DFFHQx4 has no scan twin. SLVT cells stay where synthesis put them,
+# because every layout stage bars new ones, repairs included.
 set dont_use     {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------
@@ -227,6 +228,7 @@ set fab_delay_limit    20
 
 set setup_margin       10
 set hold_margin        10
+set electrical_repair_after_setup 0
 
 # Hold repair takes the smallest buffer it may. With BUFx2 barred and the
 # kit's two longest delay cells freed (the platform bars them with every
@@ -269,3 +271,20 @@ set mouth_margin       2
 
 set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 set image_width        800
+
+# ----------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------
+
+# The layout above is the 1.0 GHz macro: its routed stage is the base of
+# the metal-only change, which writes the final files. A speed grade is
+# a layout of its own from the same RTL, whose settings stand in
+# flow/grade_NAME.tcl and override these (Design Specification,
+# section 11).
+set final_stage        13_final
+set pin_layout         ""
+set synth_vt_flavors   {LVT}
+
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/grade_$::env(GRADE).tcl
+}
