@@ -17,7 +17,7 @@ VIEW_CHECKS := lef $(foreach corner,$(VIEW_CORNERS),model_$(corner) $(foreach mo
 
 # The views read the final layout as it stands and never start a layout
 # stage. final.def is written with the final database and stands for it.
-VIEW_LAYOUT := $(call stamp,$(FLOW_DIR)/final.def flow/settings.tcl flow/common.tcl flow/views_common.tcl)
+VIEW_LAYOUT := $(call stamp,$(FLOW_DIR)/final.def flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl flow/views_common.tcl)
 
 # ----------------------------------------------------------------------
 # Views
@@ -65,14 +65,16 @@ $(VIEWS_DIR)/cse_top_%.sdc: $(VIEW_LAYOUT) $(call stamp,flow/views_sdc.tcl const
 	$(call check_layout_log,$(VIEWS_WORK)/sdc_$*.log)
 	@grep -h "^views" $(VIEWS_WORK)/sdc_$*.log
 
-# The abstract and the models are committed, and sign-off proves the
-# committed ones equal to those just built
+# The abstract and the models are committed, a speed grade's in a folder
+# of its own, and sign-off proves the committed ones equal to those just
+# built
 COMMITTED_VIEWS := cse_top.lef $(foreach corner,$(VIEW_CORNERS),cse_top_$(corner).lib)
+COMMITTED_DIR   := views$(if $(GRADE),/$(GRADE))
 
 .PHONY: views-copy
 views-copy: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(COMMITTED_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
 
 # ----------------------------------------------------------------------
 # Read-back checks

@@ -109,6 +109,10 @@ puts [format "views %s: longest early port-net delay %.2f ps at %s" $corner {*}$
 set bounds {}
 foreach line [split [read_text $model_sdc] "\n"] {
   if {[regexp {^\s*set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]\s*$} $line -> bound names]} {
+    # The bound may be a variable of the SDC (the core period), which
+    # read_sdc left in the global namespace
+    set bound [uplevel #0 [list subst $bound]]
+    if {![string is double -strict $bound]} { error "$model_sdc bounds $names by '$bound', not a number" }
     foreach name $names { dict set bounds $name $bound }
   }
 }

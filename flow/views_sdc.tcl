@@ -61,9 +61,31 @@ if {![regexp {^# -+\n# \S+\s+([^\n]+)\n# -+\n} [read_text $template] banner desc
 # which takes the place of the blank line after them
 set body {}
 set skip_blank 0
+set computed [dict create]
+set dropped 0
 foreach line [lrange $lines 3 end] {
   if {$skip_blank && [string trim $line] eq ""} { set skip_blank 0; continue }
   set skip_blank 0
+
+  # A value that the template computes, such as the core period from
+  # CORE_PERIOD_PS, goes in as the number this session read. Its line is
+  # dropped, and with it a comment that stands alone above it.
+  if {$dropped} {
+    set dropped 0
+    if {[string trim $line] eq ""} {
+      while {[llength $body] && [string match "#*" [lindex $body end]] && ![string match "# --*" [lindex $body end]]} {
+        set body [lrange $body 0 end-1]
+      }
+      continue
+    }
+  }
+  if {[regexp {^\s*set\s+(\w+)\s+\[expr\s} $line -> name]} {
+    dict set computed $name [set ::$name]
+    set dropped 1
+    continue
+  }
+  dict for {name value} $computed { regsub -all "\\\$$name\\M" $line $value line }
+
   if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} { set skip_blank 1; continue }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $line -> name]} {
     set reference [dict get $references $name]
@@ -89,7 +111,7 @@ set text [join $body "\n"]
 set count [regsub {if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\s*\n\s*(set_propagated_clock \[all_clocks\])\s*\n\}} \
   $text {\1} text]
 if {$count != 1} { error "$template: the propagated clocks were not found once" }
-foreach word {at_mean_arrival /signoff/ "{*}$" clock_tree_built reference_pin} {
+foreach word {at_mean_arrival /signoff/ "{*}$" clock_tree_built reference_pin ::env} {
   if {[string first $word $text] >= 0} { error "$template: '$word' is left in the stand-alone file" }
 }
 

@@ -431,12 +431,14 @@ class Checker:
         return self.results
 
 
-def read_settings(path):
+# A later file overrides an earlier one, as a speed grade's settings do
+def read_settings(paths):
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, (str, Path)) else paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -445,14 +447,14 @@ def platform_lefs():
     return [os.path.join(platform, lef) for lef in PLATFORM_LEFS]
 
 
-def check(placed, start, settings_path, targets_path=None):
+def check(placed, start, settings_paths, targets_path=None):
     targets = dict(TARGETS)
     if targets_path:
         targets.update(json.loads(Path(targets_path).read_text()))
     masters = read_lef(platform_lefs())
     design = read_def(placed)
     start_design = read_def(start) if start and start != placed else design
-    return Checker(design, start_design, masters, targets, read_settings(settings_path)).run()
+    return Checker(design, start_design, masters, targets, read_settings(settings_paths)).run()
 
 
 def print_results(results):
@@ -500,7 +502,8 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="placed", help="placed DEF")
     parser.add_argument("--start-def", help="DEF of the scan netlist before placement, for the utilization")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="layout settings, then a speed grade's that override them")
     parser.add_argument("--targets", help="JSON that replaces some targets")
     parser.add_argument("--report", help="JSON report to write")
     parser.add_argument("--selftest", metavar="FOLDER", help="run the stored good and bad cases")

@@ -249,6 +249,7 @@ def main():
     parser.add_argument("--analysis-only", action="store_true",
                         help="judge the activity files already in --out, with no simulation")
     parser.add_argument("--reports", help="folder of the interval reports; implies --analysis-only")
+    parser.add_argument("--period-ns", help="clk_core period of both bench runs; default the bench's 1.0 ns")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -263,16 +264,18 @@ def main():
             print(f"POWER-RATIO FAIL no {', '.join(missing)}")
             return 1
     else:
-        # Intervals from the RTL run, activity from the netlist run
+        # Intervals from the RTL run, activity from the netlist run, both
+        # at the same core period
         for path in saif.values():
             path.unlink(missing_ok=True)
-        status, text, _ = run_bench([args.rtl_simulation, "+test=workload"], out / "rtl.log")
+        bench_args = ["+test=workload"] + ([f"+period_ns={args.period_ns}"] if args.period_ns else [])
+        status, text, _ = run_bench([args.rtl_simulation] + bench_args, out / "rtl.log")
         window = figures(text)
         if status or not verdict(text).startswith("BENCH PASS") or any(
                 key not in window for pair in INTERVALS.values() for key in pair):
             print(f"POWER-RATIO FAIL the RTL workload gave no intervals ({verdict(text)}), see {out / 'rtl.log'}")
             return 1
-        command = [args.netlist_simulation, "+test=workload"]
+        command = [args.netlist_simulation] + bench_args
         for name, (start, end) in INTERVALS.items():
             command.append(f"+activity={saif[name]},{window[start]},{window[end]}")
         status, text, seconds = run_bench(command, out / "netlist.log")

@@ -121,11 +121,15 @@ POWER_HARNESS  := scripts/power_activity.cpp
 POWER_ARGS      = --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/func.sdc \
                   --analysis "$(LAYOUT_BATCH)"
 
+# Both bench runs take a speed grade's core period; with none the bench
+# keeps its own 1.0 ns
+BENCH_PERIOD_NS := $(if $(GRADE),$(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }'))
+
 .PHONY: check-power-ratio check-power-ratio-analysis check-power-ratio-selftest power-reports
 check-power-ratio: $(POWER_DIR)/rtl/Vcse_tb $(POWER_DIR)/netlist/Vcse_tb
 	python3 scripts/check_power_ratio.py --rtl-simulation $(POWER_DIR)/rtl/Vcse_tb \
 	  --netlist-simulation $(POWER_DIR)/netlist/Vcse_tb --def $(POWER_DIR)/netlist/layout.def $(POWER_ARGS) \
-	  --out $(POWER_DIR)
+	  --out $(POWER_DIR)$(if $(BENCH_PERIOD_NS), --period-ns $(BENCH_PERIOD_NS))
 
 # The RTL run gives the intervals before the netlist run opens its activity files
 $(POWER_DIR)/rtl/Vcse_tb: $(CELL_MODELS) $(RTL_ORDERED) $(SRAM_MODELS) $(BENCH_FILES)
