@@ -2,7 +2,7 @@
 # cse_top.toml    Sign-off configuration of the cse_top macro
 # ----------------------------------------------------------------------
 
-include = "signoff/cse_top.limits.toml"
+include = ["signoff/cse_top.limits.toml", "signoff/cse_top.common.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------
@@ -19,13 +19,21 @@ gds   = "build/flow/final.gds"
 # ----------------------------------------------------------------------
 
 # The base is the routed layout of release 1.2, which the flow rebuilds
-# from the base RTL before the change is wired on it from spare cells
+# from the base RTL before the change is wired on it from spare cells.
+# The spare flops that the change takes are those renamed in
+# build/flow/final.spares_used.txt
 [frozen]
 start  = "build/flow/13_final.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_g*_ff*", "u_energy.clipped*", "u_map*.added*", "u_map*.saturated_pair*", "u_regs.*_clipped*"]
-reason = "spare flops taken as new registers carry the RTL names and join the clock tree as sinks; V7 and the supply layers stay"
+except = ["spare_g00_ff0", "spare_g04_ff0", "spare_g04_ff2", "spare_g05_ff1", "spare_g05_ff2",
+          "spare_g10_ff0", "spare_g10_ff1", "spare_g11_ff0", "spare_g13_ff0", "spare_g13_ff1",
+          "spare_g13_ff2", "spare_g14_ff0", "spare_g16_ff0", "spare_g16_ff1", "spare_g16_ff2",
+          "spare_g17_ff0", "spare_g21_ff0", "spare_g29_ff0", "spare_g32_ff0", "spare_g32_ff1",
+          "spare_g34_ff0", "spare_g37_ff0", "spare_g38_ff0", "spare_g42_ff0", "spare_g42_ff1",
+          "spare_g46_ff0", "spare_g46_ff1", "spare_g51_ff0", "spare_g51_ff1", "spare_g52_ff0",
+          "u_energy.clipped*", "u_map*.added*", "u_map*.saturated_pair*", "u_regs.*_clipped*"]
+reason = "the 30 spare flops that the change takes, listed by name, are renamed to the new registers, which carry the RTL names and join the clock tree as sinks; the 129 free spare flops stay frozen as every other cell; V7 and the supply layers stay"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -40,114 +48,16 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------
-# Port budgets beyond the specification's
+# Port budgets
 # ----------------------------------------------------------------------
 
-# Scan ports on the core clock, idle in functional mode
+# Scan ports on the core clock, idle in functional mode, with half a core
+# cycle each way
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
-
-# The tester's budget in shift
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name      = "rst_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-
-# Functional ports keep their functional budgets in shift
-[[timing.port]]
-name      = "smp_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name      = "pkt_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.9]
-output_ns = [0.0, 0.9]
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sram/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["sram/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeram7_256x256"
-model = ["sram/fakeram7_256x256.sv"]
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and lockup latches are added in the layout; the RTL ties scan_out low"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to the other"
-
-# ----------------------------------------------------------------------
-# Clock domain crossings
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*u_cmd_stage.wr_gray", "*u_cmd_stage.rd_gray", "*u_report_fifo.wr_gray", "*u_report_fifo.rd_gray"]
-reason = "Gray pointers of the packet FIFOs, one bit changing per step, into two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["*u_cmd_stage.storage*", "*u_report_fifo.storage*"]
-reason = "FIFO words are read only after their write pointer has passed its synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*u_reset.core_rst_q", "*u_reset.fab_rst_q", "*u_reset.u_core_seq.u_sync.stage2", "*u_reset.u_fab_seq.u_sync.stage2"]
-reason = "each domain's resets are synchronized into the other domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_fab_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through the reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_fab_n"]
-modes  = ["shift"]
-reason = "under scan_mode the tester drives the resets straight from the pins, on the shift clocks"
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_mode"]
-reason = "test mode pin, held for the whole of a test"
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-[power]
-mode = "func"
 
 # ----------------------------------------------------------------------
 # Planted faults
@@ -223,6 +133,14 @@ name  = "lockup_behind_stage1"
 build = "python3 tests/faults/lockup_behind_stage1.py build/flow/final.def build/flow/final.def"
 fails = "crossings"
 needs = ["build/flow/final.def"]
+
+# A spare flop that the change left free, moved by one site, against the
+# frozen placement of the base
+[[fault]]
+name  = "spare_flop_moved"
+build = "python3 tests/faults/spare_flop_moved.py build/flow/final.def build/flow/final.def"
+fails = "frozen"
+needs = ["build/flow/final.def", "build/flow/13_final.def"]
 
 # ----------------------------------------------------------------------
 # Hand-off views
