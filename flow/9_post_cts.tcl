@@ -33,6 +33,35 @@ global_route -start_incremental
 repair_design -case_ports
 report_slvt "electrical repair"
 
+# The tree stage moves the unit gates beside the clk_core pin, away from
+# the scan_en branch that placement gave them, and case analysis holds
+# scan_en still in both modes, so repair sees no slew on those branches.
+# A grade sizes each x1 or x2 driver of a scan-enable net that spans more
+# than the reach set for it to x4.
+if {$scan_enable_reach > 0} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  foreach net [$block getNets] {
+    set driver ""
+    set enables 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[[$iterm getMTerm] getName] eq "SE"} { incr enables }
+    }
+    if {$driver eq "" || !$enables} continue
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set master [[$driver getMaster] getName]
+    if {$span <= $scan_enable_reach || ![regexp {^(INV|BUF)x[12]_(ASAP7_75t_L)$} $master -> kind library]} continue
+    $driver swapMaster [[ord::get_db] findMaster ${kind}x4_$library]
+    puts [format "scan enable: [$driver getName] %s to %sx4, %d loads over %.1f um" $master $kind [expr {[llength $xs] - 1}] $span]
+  }
+}
+
 # ----------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------

@@ -52,10 +52,13 @@ set synth_vt_flavors   {LVT SLVT}
 set setup_margin       20
 set routed_setup_margin 40
 
-# The grade's setup repair after the tree put an INVx1 on a branch of
-# scan_en with eleven loads, 486 ps of slew at SS against 320, so the
-# electrical repair runs again behind it
+# Sign-off read 486 ps of slew at SS, against 320, on an INVx1 branch of
+# scan_en whose eleven loads lie east while one, the ambiguity unit's
+# gate, went west with the tree (173 um, 29 fF of wire). Such drivers
+# are sized up after the tree, and the electrical repair runs again
+# behind each setup repair.
 set electrical_repair_after_setup 1
+set scan_enable_reach  40.0
 
 # ----------------------------------------------------------------------
 # Power grid

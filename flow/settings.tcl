@@ -229,6 +229,7 @@ set fab_delay_limit    20
 set setup_margin       10
 set hold_margin        10
 set electrical_repair_after_setup 0
+set scan_enable_reach  0
 
 # Hold repair takes the smallest buffer it may. With BUFx2 barred and the
 # kit's two longest delay cells freed (the platform bars them with every
