@@ -498,7 +498,7 @@ of the table of run r09 in section 7. The findings are listed below.
      - low
      - Section 7 gives the hold census of run r09 and says whether hold cells ahead of map 2's inputs are accepted. The census of the base layout (``13_final`` of a rebuild, whose DEF equals run r09's byte for byte), by the class of the worst hold path through each cell, is: SRAM address, data and enables 2 (both on write data), SRAM read data 0, scan shift 1,326, ports 216, crossings timed in shift mode 154, other register paths 657, 2,355 in all, as in the record of run r09. The final layout of run r10 gives the same classes, with two scan-shift cells of ``u_array`` counted under ``u_map0`` and ``u_map2``. The two cells are HB3 cells that the ECO stage's hold repair on the extraction added (the detailed-route layout has neither), each between the inverter behind its write-data register (``u_map2.write_data[247]`` and ``[252]``) and the macro pin. The clock reaches these two registers 24 to 25 ps after the macro at FF, against the macro's lead of 42.7 ps, and the cells add 41.9 and 43.0 ps, so the two paths keep 52.4 and 54.0 ps of hold at FF on the base, and 10.5 and 11.0 ps with the cells' delays taken off, at the repair's aim of 10 ps. The macro's worst input hold, 20.6 ps at FF, lies on pins without a hold cell (the neighbouring bits 246, 248, 251 and 253 keep 20.9 to 22.7 ps), and its setup in at SS stays 596.5 ps. The two cells are accepted: they are the ECO stage's hold repair as section 7 describes it, one cell on each of two of the 256 write-data bits and no chain, with the lead inside 40 to 55 ps and no hold cell on any read data, and release 1.3 keeps the base's cells where they stand.
      - Hold census of the base and the final layout. Both censuses were made, and the paths timed on the base database in both modes at SS and FF.
-     - open: the census and the verdict stand in this row, and section 7 does not give them yet
+     - closed: section 7 gives the census and the verdict
 
 Two findings of the fourth review bear on this change. S4 stays open. The
 change puts its flags into STATUS, whose CFG_DATA answer carries them in
@@ -516,3 +516,116 @@ corner. A change has been laid out by it. The review found the electrical checks
 and the scan chains left out of the proof (R5 and R7), both since added.
 The sign-off run of the change, run r10, judged ``frozen``, ``equiv``
 and ``rtl`` and passed, which closes S5.
+
+7. Sixth Review
+===============
+
+The sixth review read the requirements, the Design Specification with
+its speed grade section (section 11, the grade's timing plan, and
+sections 5 to 9 beneath it), the grade's limits, the timing of run r10
+at 832 ps and the kit's Liberty views, and nothing else. It worked nine
+cases through them with figures: the map update loop at SS with the
+chosen Vt mix, the SRAM paths with the 40 to 55 ps lead, hold at FF with
+SLVT cells, idle leakage against the 14% ratio, static IR drop with the
+SRAM powers scaled by 1.2, the west inputs with 400 ps of input delay,
+the released pins against the grade's new placement, the clock domain
+crossings at the new clock ratio, and scan shift. It found the cases
+below sound and the faults V1 to V5. The review of the grade's plan
+before any design work gave G1 to G5, which stand in the same table.
+
+.. table:: Cases found sound in the sixth review
+
+   ==================  ====================================================================================
+   Case                Figures
+   ==================  ====================================================================================
+   Map loop, SS        The worst end, -60.9 ps over 20 levels, needs 85.9 ps to +25 ps. SLVT cells are
+                       18% faster at SS, so an SLVT path of 19 logic levels gains about 133 ps.
+   SRAM paths          Setup into the macros keeps 245.9 ps at 832 ps and out of them 290.3 ps. The lead
+                       window of 15 ps at FF is at most 40.5 ps at SS. Input hold at FF and read hold at SS
+                       do not depend on the period.
+   Hold at FF, SLVT    An SLVT write-data register at map 2 would cut input hold from 20.6 to 14.9 ps at
+                       its lead, and to 11.9 ps at the 40 ps floor, which keeps the 5 ps guard band.
+   Idle leakage        0.089 mW times (1 + 9.13 x 0.28) is 0.318 mW at the cap, and the ratio 11.68%, or
+                       about 13.0% with a tree change as large as release 1.2's.
+   West inputs         An input keeps 377.9 ps for its pin wire, buffer and logic, and an output 402 ps.
+   Pins and placement  The port-register skew limit at ASAP7 is 30 ps, under 5% of 832 ps, so it is the
+                       same as at 1.0 GHz.
+   Crossings           A bound of 832 ps keeps the spread of a Gray pointer's bits under one source
+                       period, and the first synchronizer stage keeps 705 ps at SS to resolve.
+   Scan shift          Shift at 10 ns keeps 4,779.8 ps of setup at SS in run r10, and its hops run from QN
+                       to SI with no logic.
+   ==================  ====================================================================================
+
+The findings are listed below with their fixes and covers. A finding
+whose cover has not run and passed is marked open.
+
+.. list-table:: Sixth review and the review of the grade's plan
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - G1
+     - The released pins were placed beside their registers and the scan pins after the chain heads stitched by location. The grade's new placement moves those registers, so pins placed by the same queries would differ in place and order from release 1.3's, and a top built for one macro would not take the other.
+     - high
+     - The grade's floorplan stage copies every signal pin's layer, shape and place from release 1.3's final DEF and stops on a port that is missing there, doubled or of more than one shape. The scan chains are stitched to those pins (section 11.5).
+     - The grade's ``frozen`` check of ports, pins, pin order and outline against release 1.3's final layout, run r11.
+     - closed: run r11, frozen 7 of 7
+   * - G2
+     - The released constraints bound both FIFO directions and the reset inputs at 1000 ps. A Gray pointer launched on two core edges 832 ps apart, with bits arriving at 990 and 933 ps, can be sampled as a code that was never written.
+     - medium
+     - The func SDC derives the crossing and reset bounds from the core period (832 ps in the grade), and the grade's locked limits set the longest bound to 0.832 ns.
+     - The grade's ``sdc`` and ``constrained`` checks, run r11.
+     - closed: run r11, sdc 23 of 23 and constrained 19 of 19
+   * - G3
+     - A grade whose supply mesh moved would open or short a rail of a top built for the released macro, because the M9 straps are the abstract's supply pins. The die-area goal alone also accepts another aspect ratio.
+     - medium
+     - M8, V8 and M9 equal release 1.3's, and the outline is kept, both held by the grade's ``frozen`` check with no exception. The grade moves only its M5 pairs, below M8 (section 11.5).
+     - The grade's ``frozen`` check with layers M8, V8 and M9 and the outline, run r11.
+     - closed: run r11, frozen 7 of 7
+   * - G4
+     - At 0.833 ns the bench's half period rounds to a whole picosecond, so the clock runs at 834 ps while the bench divides by 0.833, and a trial read 98,484 cycles per window (latency 180) where the design takes about 98,364.
+     - low
+     - The grade's period is 0.832 ns, whose half period is exact.
+     - The grade's bench at 0.832 ns: 16 of 16 runs pass, window of 98,364 cycles (goal ``window_latency_cycles``), run r11.
+     - closed: run r11, latency 60 cycles
+   * - G5
+     - A grade closed at zero setup leaves no room for a change on spares, which cost release 1.3 6.8 ps of setup.
+     - low
+     - The grade's configuration holds setup at SS to at least +25 ps as a goal, and the routed repair aims at +40 ps. Section 11.6 says which path classes the spares can serve.
+     - The grade's ``goals`` check and sign-off slack, run r11.
+     - closed: run r11, setup +43.6 ps and hold +12.0 ps
+   * - V1
+     - Static IR drop has no margin figure. The macro powers rise from 44.0 to 52.8 mW and the standard cells from 20.9 to about 25.1 mW at full load, so every drop grows by about 1.2, and the grade meets 3% per rail only where release 1.3 stayed at 2.5% or less. The plan gives no drop figure for release 1.3.
+     - medium
+     - Release 1.3's drop is 0.93% on VDD and 0.96% on VSS (run r10), about 1.15% times 1.2, far under 3%, so no strap is added. The grade's own drop is given in its run record.
+     - The grade's ``ir`` check, run r11.
+     - closed: run r11, 1.12% on VDD and 1.02% on VSS
+   * - V2
+     - The Vt of flops, tree cells and hold cells was left open. At FF an SLVT SDFHx1 has a clock to QN 5 to 6 ps shorter, which would take an end at the FF hold WNS of 9.4 ps to about 2.5 ps, and SLVT hold cells leak ten times as much.
+     - medium
+     - Section 11.3 now states that flops, clock gates, the tree, the lead chains and every cell that the layout adds or resizes stay LVT, and SLVT comes from synthesis alone. Every layout stage bars SLVT, which the flow's stages had done all along, though a comment said otherwise.
+     - Run r11's cells by Vt and type (SLVT only on combinational cells), and the grade's hold check at FF.
+     - closed: run r11
+   * - V3
+     - The ``smp_*`` and ``pkt_*`` budgets count from the mean clock arrival at the port registers, which is each grade's own, so a top built for release 1.3 sees the difference in that arrival as a change of port timing.
+     - medium
+     - The Integration Notes, section 11, give both grades' mean arrivals at SS and FF and require that a top is timed with the chosen grade's timing models.
+     - Run r11's port-register report against run r10's, and the grade's port budget check.
+     - closed: run r11
+   * - V4
+     - Nothing checked the +25 ps setup floor: the grade's limits hold the IR drop, the window latency and the die area, and sign-off passes setup at 0 ps.
+     - medium
+     - The grade's configuration holds ``setup_slack_ns`` to at least 0.025 and ``hold_slack_ns`` to at least 0.005 as goals.
+     - The grade's ``goals`` check, run r11.
+     - closed: run r11, setup +43.6 ps and hold +12.0 ps
+   * - V5
+     - Section 11.3 called the LVT netlist's 50,011 placed cells over the ceiling, while the grade's limits set 100,000 cells (twice the estimate), so the reason given for the SLVT netlist did not hold.
+     - low
+     - Section 11.3 now names the 50,000 placed cells that the macro is planned for (section 2) as the figure that the LVT netlist would pass.
+     - Section 11.3; run r11's cell count.
+     - closed

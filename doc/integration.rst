@@ -544,3 +544,159 @@ hold the same extraction. The make targets are given below.
 The rebuilt check of sign-off compares the committed abstract and models
 in views/ with those just built in build/views/, so a layout change needs
 ``make views-copy`` before sign-off.
+
+``make views GRADE=1g2`` builds the views of the 1.2 GHz grade from its
+own final layout into build/1g2/views/, and ``make views-copy GRADE=1g2``
+copies its abstract and three models into views/1g2/, which is committed
+and which the grade's sign-off compares with those just built.
+
+
+11. Speed Grade 1.2 GHz
+=======================
+
+``cse_top_1g2`` is a speed grade of the macro with clk_core at 1.2 GHz
+(832 ps) in functional mode. It is a second layout of the RTL of release
+1.3, made in run r11, and is placed and wired as release 1.3 is, so a top
+built for either macro takes the other.
+
+11.1 Common properties
+----------------------
+
+The grade keeps the outline and orientations of section 2.1. Its signal
+pins take their layer, shape and position from the final DEF of release
+1.3, so the pin table and pin order of section 2.2 hold for both macros.
+The supply pins are the twenty M9 straps of section 3.1, and M8, V8 and
+M9 are those of release 1.3. Sign-off of the grade compares its final
+layout with that DEF for ports, pins, pin order, outline, M8, V8 and M9.
+
+The RTL is that of release 1.3. Function, ports, packets and registers
+are those of the Interface Specification, and ID reads 0xC5E0_0108 in
+both macros, with revision 1 in [11:8]. Software cannot tell the grades
+apart by reading ID. Sections 5 to 7 apply unchanged, but the chain
+order, lockup latches and free spares of the grade, which is placed anew,
+may differ from those of release 1.3. Test patterns are made per grade.
+
+11.2 Differences
+----------------
+
+Only the core period changes in the constraints, and the scan budget and
+the bounds follow from it. Minimum budgets, drivers, loads, uncertainties
+and derates are those of section 4.2, and shift mode is that of section
+6. The functional periods and bounds are compared below.
+
+.. table:: Periods, port budgets and bounds in functional mode (ns)
+
+   ================================  ========  =======  =====
+   Item                              Clock     1.0 GHz  Grade
+   ================================  ========  =======  =====
+   Period                            clk_core  1.000    0.832
+   Period                            clk_fab   2.000    2.000
+   smp_* in and out, max             clk_core  0.400    0.400
+   pkt_* in and out, max             clk_fab   0.900    0.900
+   scan_in, scan_out, max            clk_core  0.500    0.416
+   Crossings, max delay              both      1.000    0.832
+   rst_core_n, rst_fab_n, max delay  --        1.000    0.832
+   ================================  ========  =======  =====
+
+The insertion delays below come from the clock-tree-path arcs of the
+timing models at zero input slew, as in section 4.1.
+
+.. table:: Clock insertion delay, earliest to latest (ps)
+
+   ========  ======  ================  =========================
+   Clock     Corner  1.0 GHz, run r09  Grade, run r11
+   ========  ======  ================  =========================
+   clk_core  SS      142.8 to 279.8    142.7 to 285.6
+   clk_core  TT      111.4 to 211.0    114.7 to 214.5
+   clk_core  FF      93.6 to 172.1     96.4 to 174.9
+   clk_fab   SS      255.8 to 271.8    265.2 to 282.6
+   clk_fab   TT      189.6 to 201.1    197.4 to 209.5
+   clk_fab   FF      150.8 to 159.9    157.8 to 167.4
+   ========  ======  ================  =========================
+
+The port budgets count from the mean clock arrival at the port
+registers. The means of both grades on the flow's extraction of the final
+stage, and the spread of the grade's port registers about them, are
+given below. On the same extraction the grade's SRAM clock branches lead
+the registers by 45.2 to 50.6 ps at FF, against 43.0 to 51.3 ps in run
+r10.
+
+.. table:: Mean clock arrival at the port registers, runs r10 and r11
+
+   ========  =========  ============  ============  =============  =============  ======================================
+   Clock     Registers  SS, r10 (ps)  FF, r10 (ps)  SS, r11 (ps)   FF, r11 (ps)   Spread about the mean in r11 (ps)
+   ========  =========  ============  ============  =============  =============  ======================================
+   clk_core  83         296.7         149.7         302.7          152.8          -7.9 to +3.8 at SS, -5.4 to +3.5 at FF
+   clk_fab   414        287.5         147.1         299.8          154.1          -3.3 to +2.4 at SS, -1.4 to +1.6 at FF
+   ========  =========  ============  ============  =============  =============  ======================================
+
+The timing models and stand-alone constraints of the grade are written
+at 832 ps as in sections 4.3 and 4.4 and read back with the same limits.
+Their clock arcs, pin loads, port arcs and reference arrivals are those
+of the grade, and their reset arcs are taken against the 832 ps bound.
+Over the port checks of the three corners, model slack less flat slack
+lies within -5.60 to -0.03 ps, against -5.83 to -0.04 ps in run r09.
+
+The current of the grade is derived as in section 8. Its static drop
+takes the SRAM powers of the specification times 1.2 (9.6, 4.8 and
+2.4 mW for each macro of the three sizes). Run r10 gave the same block
+power and static drop as run r09 (Run r10: clip status as a metal-only
+change, section 4). The figures are compared below.
+
+.. table:: Power, current per rail and static drop, TT, sustained workload
+
+   ======================  ================  ======================
+   Figure                  1.0 GHz, run r09  Grade, run r11
+   ======================  ================  ======================
+   Block (mW)              79.8              94.8
+   Current per rail (mA)   114.0             135.5
+   Static drop on VDD      0.93%             1.12%
+   Static drop on VSS      0.96%             1.02%
+   ======================  ================  ======================
+
+Synthesis of the grade mapped the combinational logic to LVT and SLVT
+cells at 832 ps and took SLVT where timing asked for it. Flops, clock
+gates, the clock tree and the repair cells are LVT, and a gap between
+two SLVT cells takes an SLVT filler to keep the implant continuous. No
+hold cell sits ahead of an SRAM input. Cells and slack are given below.
+
+.. table:: Cells and slack, func mode
+
+   ==========================  ================  ==============
+   Figure                      1.0 GHz, run r10  Grade, run r11
+   ==========================  ================  ==============
+   Placed cells                48,756            48,669
+   SLVT share of cells         0%                2.97%
+   Hold cells                  2,355             2,516
+   Setup at SS, sign-off (ps)  +109.5            +43.6 ps
+   Hold, sign-off (ps)         +9.3              +12.0 ps
+   ==========================  ================  ==============
+
+Below M8 the grid keeps the widths and pitches of section 3.2, but the
+M5 straps start at an offset of 2.7 um instead of 0.3 um, 2.4 um further
+east, to free routing tracks at the east entrance of the read path's
+region. M6 and M7 keep their places. The abstract of either macro closes
+M1 to M8 over the whole die, as its read-back requires, so the shift
+leaves the obstructions unchanged.
+
+11.3 Choice of macro
+--------------------
+
+A chip takes one of the two macros, which both carry the cell name
+cse_top in every view. The chosen macro is placed where the other would
+be, in the same orientation, and wired to the same pins and M9 straps.
+The floorplan, routing and supply hook-up of the top need no change. The
+netlist, DEF, GDS and views of the chosen grade are taken as a whole.
+
+The top must be timed again with the timing models of the chosen grade.
+The port budgets of each grade count from the mean clock arrival at the
+port registers of that grade, and the means differ. The top clocks its
+registers on these ports at the pin arrival plus the mean of the chosen
+grade (section 4.2). With the 1.2 GHz grade the top must also close its
+paths with clk_core at 832 ps, while the port budgets keep their values
+in ns. The resets are then bounded to 832 ps with
+``set_max_delay -ignore_clock_latency``.
+
+The supply grid of the top is sized for the current per rail of the
+chosen grade (section 8 for release 1.3, section 11.2 for the grade),
+and every M9 strap is connected as section 3.1 requires.

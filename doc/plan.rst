@@ -19,10 +19,11 @@ checked against SSS and CRS references at the two timing and frequency
 pairs that the PSS ambiguity allows.
 
 The block is one flat hard macro, ``cse_top``, on ASAP7 at 1.0 GHz in the
-slow corner (SS, 0.63 V, 100 C). It holds about 50,000 placed standard
-cells and nine SRAM macros. Ports, registers and packets are specified in
-the Echizen-CSE Interface Specification, which also gives every outcome
-that verification checks.
+slow corner (SS, 0.63 V, 100 C). A 1.2 GHz speed grade, ``cse_top_1g2``,
+is laid out from the same RTL (section 11). It holds about 50,000 placed
+standard cells and nine SRAM macros. Ports, registers and packets are
+specified in the Echizen-CSE Interface Specification, which also gives
+every outcome that verification checks.
 
 2. Sizing
 =========
@@ -369,7 +370,14 @@ are typical only and their delays stay the same. Input hold therefore
 binds at the fast corner, and hold on the read data at the slow corner.
 The floor of 40 ps comes from the input hold of runs r06 and r07 and
 keeps at least 22 ps of input hold slack in run r08, with no hold cell
-ahead of any macro input. The ceiling protects the read data. On the
+ahead of any macro input. Run r09 has two, HB3 cells that the ECO stage's
+hold repair put on map 2's write data bits 247 and 252, whose registers
+are clocked 24 to 25 ps after the macro at the fast corner. They are
+accepted, because each is a single cell on one bit, the lead stays within
+the band and no read data carries a hold cell. The hold census of run
+r09 by path class is 1,326 scan shift, 657 other register paths, 216
+ports, 154 crossings timed in shift mode and those 2, 2,355 in all. The
+ceiling protects the read data. On the
 final extraction of run r08, the read data of every macro keeps its
 10 ps guard band at the slow corner up to a lead of 56 ps at the fast
 corner (map 2), and of 61 ps or more on the other macros, with the leads
@@ -748,3 +756,218 @@ The testbench's sustained workload prints the lines below.
 
 The goal ``window_latency_cycles`` is ``window_cycles - 786,432/R``, at most
 256.
+
+11. Speed Grade
+===============
+
+The speed grade ``cse_top_1g2`` is a layout of its own of release 1.3's
+RTL with clk_core at 832 ps (1.2 GHz) in func mode. It keeps release
+1.3's outline, ports, pins, pin order and M8, V8 and M9, so that a top
+built for either macro takes the other. clk_fab stays at 2.0 ns, shift
+at 10 ns and the port budgets in ns. The scan ports get 416 ps in func
+mode, the crossings and reset inputs 832 ps, and the IR analysis section
+4's SRAM powers times 1.2. The other targets are those of the 1.0 GHz
+macro, but setup at SS in func mode must keep +25 ps, room for a later
+change on spares, of which the clip status change took 6.8 ps.
+
+11.1 Settings and build
+-----------------------
+
+One flow builds both grades. The grade's settings in
+``flow/grade_1g2.tcl`` override those of ``flow/settings.tcl``, which
+reads them last when ``GRADE`` is set, and ``make GRADE=1g2`` with any
+target builds into ``build/1g2`` with the same stage scripts. The func
+SDC reads the period as ``CORE_PERIOD_PS`` (1,000 ps without it), and
+derives the scan budget and the crossings' bound from it. The grade
+synthesizes ``rtl/`` with LVT and SLVT combinational cells, aims the
+repairs at +20 ps and the routed repair at +40 ps, and takes its pins
+from release 1.3's final DEF, which make builds first. Its final layout
+is the routed stage with fill, with no metal-only change.
+
+11.2 Path classes at 832 ps
+---------------------------
+
+Release 1.3's final layout was timed at 832 ps by
+``scripts/timing_plan.tcl``, in func mode at SS on the layout tool's own
+extraction. Hold at FF keeps +9.4 ps, which the period does not change.
+Each class must gain the difference to +25 ps, and the routed repair
+aims at +40 ps. The ends under 25 ps and the gains are given below, and
+the last column counts the levels of the worst path that SLVT swaps
+alone would change to reach +40 ps.
+
+.. table:: Setup ends under 25 ps by path class, func mode at SS, run r10 timed at 832 ps
+
+   ======================  ====  ======  =====  =====  ======  ======  ======  ========
+   Path class              Ends  Worst   Data   Skew   Levels  To +25  To +40  Swaps
+                                 (ps)    (ps)   (ps)           (ps)    (ps)    alone
+   ======================  ====  ======  =====  =====  ======  ======  ======  ========
+   Map accumulation loop   758   -60.9   814.1  -2.5   20      85.9    100.9   14 of 20
+   Ambiguity check         80    -56.5   828.2  -2.5   22      81.5    96.5    15 of 22
+   Array MAC accumulation  580   -56.5   821.3  -5.5   22      81.5    96.5    15 of 22
+   Sort combining          282   -54.5   826.5  -1.3   20      79.5    94.5    13 of 20
+   Energy                  4     -48.7   816.7  +0.5   29      73.7    88.7    18 of 29
+   Packet                  4     -29.3   799.3  0.0    16      54.3    69.3    8 of 16
+   Scan ports              8     -22.9   290.4  --     4       none    none    --
+   SRAM read and write     none
+   ======================  ====  ======  =====  =====  ======  ======  ======  ========
+
+The worst map path is the 16-bit saturating add, a ripple chain of full
+adders, with the field select and merge, into a clip flop that release
+1.3 wired from spares and the grade synthesizes. In the same timing the
+sort class holds the enables of 40 fine clock gates fed from
+``u_sort.phase[0]`` (-47.6 to -7.6 ps), the ambiguity class the enable
+of map 1's SRAM gate copy (+9.1 ps), and the packet class three bits of
+packet decode's answer register (+8.4 to +18.9 ps). The scan ports,
+timed against 500 ps, keep +51.0 ps against the grade's 416 ps.
+
+The six logic classes are register-to-register paths of 16 to 29 levels
+with a skew of -5.5 to +0.5 ps. An SLVT cell is 18% faster than its LVT
+twin at SS (median of the kit's 200 combinational cells at 20 ps slew
+and each table's third load), about 7 ps on a level of 40 ps. Synthesis
+brings the gain: release 1.3 was synthesized at 1,000 ps, and the
+grade's synthesis times every class at 832 ps and maps the logic to LVT
+and SLVT. The layout adds no SLVT cell. Every stage bars SLVT for new
+and resized cells, so the repairs after the tree size and buffer in LVT,
+``phase[0]``'s drivers and the sequencer's path to the gate copy among
+them, and hold is repaired after them (section 7).
+
+Run r11 keeps +40.6 ps (array MAC) to +62.4 ps (map loop) in these
+classes on the flow's final extraction at 832 ps, and the map loop's
+worst path fell from 20 levels and 814.1 ps of data to 17 levels and
+697.1 ps. Its run record compares each class with the plan.
+
+11.3 Vt plan and leakage
+------------------------
+
+Synthesis of the grade at 832 ps gave 42,821 cells with LVT alone and
+41,750 with SLVT combinational cells, 2,961 of them SLVT (7.1%). Release
+1.3 placed 48,756 cells from 41,566, and the same 7,190 on top give
+50,011 placed cells for the LVT netlist, over the 50,000 placed cells
+that the macro is planned for (section 2), and 48,940 for the one that
+the grade takes. The grade therefore takes SLVT from synthesis. Flops,
+clock gates, the clock tree, the lead chains and every cell that the
+layout adds or resizes stay LVT, because SLVT flops and delay cells
+would take about 7 ps from the hold of every path they start or pad at
+FF, and SLVT hold cells would leak ten times as much. Placement sizes
+part of the synthesized SLVT cells back to LVT, so the share can only
+fall from synthesis to the final layout.
+
+The kit's TT Liberty gives no ``cell_leakage_power``. The mean of the
+``leakage_power`` values of INVx1, NAND2x1, AND2x2, AO22x1, FAx1 and
+BUFx4 is 10.0 to 10.2 times as large in SLVT as in LVT (INVx1 2,551.8
+against 251.5 pW), and 10.14 times over 202 cells. The estimate starts
+from release 1.3's standard cells at TT, 2.279 mW idle and 20.873 mW at
+full load. The power record (Run power: idle and full-load power,
+sections 1 and 5) gives the leakage of release 1.2 alone, 0.089 mW idle
+and 0.075 mW at full load, with totals within 0.03 mW of release 1.3's.
+The estimate multiplies that leakage by 1 + 9.13 s for an SLVT share s,
+each SLVT cell taken as an average cell, and the rest by 1.2 for the
+clock, which gives the figures below.
+
+.. table:: Standard-cell power at TT, release 1.3 and estimates for the grade (mW)
+
+   ===============================  =====  =============  =====  =========  ======
+   Layout                           SLVT   Idle leakage   Idle   Full load  Ratio
+   ===============================  =====  =============  =====  =========  ======
+   Release 1.3, 1.0 GHz (run r10)   0%     0.089          2.279  20.873     10.92%
+   Grade, estimate                  7%     0.146          2.774  25.080     11.06%
+   Grade, estimate                  28%    0.318          2.945  25.224     11.68%
+   ===============================  =====  =============  =====  =========  ======
+
+At the cap the ratio stays 2.3 points under 14%. A new clock tree may
+differ as release 1.2's did from release 1.1's, by 0.27 mW at idle
+(power record, section 4), 1.3 points at 1.2 GHz. Run r11's final layout
+holds 1,444 SLVT cells (2.97%), and its power check reads 9.21% (2.31 mW
+idle over 25.04 mW at full load, estimate), with 0.109 mW of leakage at
+idle.
+
+11.4 SRAM paths and clock leads at 832 ps
+-----------------------------------------
+
+Run r10's final extraction gives the SRAM figures below, estimates since
+the views are typical only. At 832 ps each setup slack loses 168 ps.
+
+.. table:: SRAM slack and clock leads, run r10 at 1.0 GHz and at 832 ps (ps, estimates)
+
+   ===========================  ==============  ==============
+   Figure                       1.0 GHz         832 ps
+   ===========================  ==============  ==============
+   Setup into the macros, SS    413.9 to 596.1  245.9 to 428.1
+   Setup out of the macros, SS  458.3 to 778.4  290.3 to 610.4
+   Lead, FF                     43.0 to 51.3    the same
+   Lead, SS                     102.6 to 121.4  the same
+   Input hold, FF               20.6 to 63.2    the same
+   Read hold, FF                107.1 to 158.3  the same
+   Read hold, SS                43.8 to 106.2   the same
+   ===========================  ==============  ==============
+
+The grade keeps the lead of 40 to 55 ps at FF and the chain sizing of
+section 7, because both bounds come from hold, which the period does not
+change: the floor keeps input hold at FF (20.6 ps at map 2's lead of
+43.0 ps), and the ceiling read hold at SS (43.8 ps at map 0). The period
+moves setup alone. The tightest setup, 245.9 ps into reference root 1,
+is ten times the floor of +25 ps, and the whole window, 33 to 41 ps at
+SS, moves it by a sixth at most, so a shorter lead buys nothing the
+grade needs. The enable of map 1's gate copy keeps +9.1 ps, but the copy
+takes its clock above the lead chains, so it is repaired as logic. Run r11's leads at FF on the flow's final extraction are 45.2 to 50.6
+ps, and no hold cell stands ahead of an SRAM input.
+
+11.5 Floorplan, pins and grid
+-----------------------------
+
+The macros, the read path's region and the spare keep-outs are those
+of section 6, from the same settings. No path class needs them moved:
+the failing classes are register-to-register logic, not SRAM or wire
+paths, the SRAM pins keep 245.9 ps or more, and no west or north port
+keeps under 25 ps. The grid below M8 differs in one setting. The
+grade's first global route overflowed by one track at the east entrance
+of the read-path fence (x 54.7 to 55.3 um, y 112.3 um), where release
+1.3's M5 pair at 55.38 um and its via stacks to the rails take nearly
+half of the horizontal tracks (a capacity of 15 to 18 against about
+27). A fence reaching 16 um below the macros' edge instead of 12 put a
+second edge over, at y 114.6 um. The grade's M5 pairs therefore start
+2.7 um from the core's edge instead of 0.3 um, which puts that pair at
+57.78 um in root 1's halo, which has no rails, and the next one at 52.38
+um inside the fence. The next global route had no edge over. M6 to M9
+keep their places, and with them V8.
+
+The floorplan stage gives every signal pin the layer, shape and place that release 1.3's final DEF holds for
+it, and stops when a port is missing there, stands twice or has more
+than one shape. The scan chains are stitched after the first placement
+(section 8) to the scan ports where they stand. Sign-off judges the
+final layout against release 1.3's final DEF for ports, pins, pin order,
+outline and equal M8, V8 and M9, and passed for run r11 with no
+exception. The grade's abstract equals release 1.3's.
+
+11.6 Spare cells at 832 ps
+--------------------------
+
+The grade holds the spare groups of section 9, with the same LVT cells,
+rules and reach, on its own placement. A change that adds one or two
+gate levels onto a path needs at least the added delay in slack: at SS a
+spare NAND2x1 costs 22.6 ps, AO22x1 39.1 ps and XOR2x2 45.0 ps at 20 ps
+slew and each table's third load, with its wire on top. What the spares
+can serve is listed below.
+
+.. table:: Spare changes by path class, slack of run r10 timed at 832 ps
+
+   ==========================================  ==============  ========================================
+   Path class                                  Slack (ps)      Change that the spares can serve
+   ==========================================  ==============  ========================================
+   Map loop, array MAC, sort, ambiguity check  -60.9 to -54.5  a tap, as the clip change's on the
+                                                               carries; no gate level
+   Energy, packet encoder                      -48.7, -29.3    the same
+   Packet decode's answer register, bits 0-2   +8.4 to +18.9   the same
+   Register file, packet bridge                +75.5, +94.5    one level
+   Sequencer, clip flags of STATUS             +245.7 or more  one or two levels
+   ==========================================  ==============  ========================================
+
+The repair lifts the classes near the period to +25 ps or more, where a
+tap fits and a level does not. The control and status registers keep
+75.5 ps to hundreds of ps, enough for a status bit or a small counter,
+but a change of what STATUS or ID reads also passes the answer register.
+In run r11 the classes near the period keep +40.6 ps (array MAC) to
++62.4 ps (map loop) on the flow's extraction, so a tap fits on every
+path and one gate level fits on the map loop and most others. The grade
+holds 1,325 spare cells in 53 groups (2.12% of cell area) with 159 free
+flops, and every unit is within reach.
