@@ -400,3 +400,33 @@ power there. At full load the new flops and their gates add about
 11 uW of clock and register power. The spare cells that the change left unused (1,295, the 30
 renamed flops no longer among them) draw 1.7 uW of leakage, and those it
 used switch at full load.
+
+6. Run r11, the 1.2 GHz Grade
+=============================
+
+Run r11 is the 1.2 GHz speed grade, a layout of its own of release 1.3's
+RTL. The testbench's sustained workload ran at 0.832 ns on its final
+netlist, so its intervals are shorter in ns than those of run r10
+(full load 2,077 to 166,299 ns, idle 176,886 to 196,987 ns). The power
+of each interval at TT compares with run r10 as follows.
+
+.. table:: Standard-cell power, r10 against r11 (mW)
+
+   ==========================  ========  ========  ========  ========
+   Group                       r10 idle  r11 idle  r10 load  r11 load
+   ==========================  ========  ========  ========  ========
+   Clock tree                  1.7344    1.6492    6.0982    6.8081
+   Registers                   0.4392    0.5075    8.6446    10.6868
+   Combinational logic         0.1054    0.1493    6.1298    7.5471
+   Standard cells              2.2790    2.3059    20.8726   25.0421
+   Leakage of all cells        not given 0.1090    not given 0.0849
+   ==========================  ========  ========  ========  ========
+
+The ratio is 9.21% (2.3059 over 25.0421 mW), against 10.92% in run r10.
+Full load rises by 20%, as the clock does, while the idle clock tree
+draws 0.085 mW less than run r10's, so the ratio falls. The idle
+leakage of the standard cells, 0.109 mW with 1,444 SLVT cells (2.97%),
+lies under the estimate of 0.146 mW at 7% SLVT in the Design
+Specification, section 11.3. The 2,516 hold cells draw 0.33 mW at full
+load. The block's total at full load is 49.0 mW with the SRAM
+estimate, whose leakage of 1.16 mW the SRAM views give at every clock.

@@ -46,3 +46,9 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-21,r10f-ao22-complements (trial),metal-only change (flow timing),95.7,0.0,9.4,0,not run,8805.7,48756
 2026-12-21,r10-clip-status-eco,metal-only change and whole sign-off (PASS; frozen judged),109.5,0.0,9.3,0,0,8805.7,48756
 2026-12-21,release-1.3 (fresh clone of ca09fbf),make signoff from empty build (PASS; frozen and record judged),109.5,0.0,9.3,0,0,8805.7,48756
+2026-12-21,r10 at 832 ps (timing plan),release 1.3's final layout timed at 832 ps (flow extraction),-60.9,-26441.8,9.4,0,not run,8805.7,48756
+2026-12-21,r11a-first-layout (trial),global route (overflow),44.1,0.0,8.8,1 edge 1 track,not run,8739.0,47434
+2026-12-21,r11b-taller-fence (trial),global route (overflow),not kept,not kept,not kept,2 edges 1 track,not run,not kept,not kept
+2026-12-21,r11c-m5-shift (trial),final; sign-off slack and electrical (electrical FAIL),39.4,0.0,12.0,0,not run,8831.7,48594
+2026-12-21,r11d-electrical-after-setup (trial),final; sign-off slack and electrical (electrical FAIL),40.8,0.0,12.0,0,not run,8841.1,48701
+2026-12-21,r11-speed-grade,final and whole sign-off of the 1.2 GHz grade (PASS; frozen judged against release 1.3),43.6,0.0,12.0,0,0,8838.9,48669

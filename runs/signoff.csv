@@ -19,3 +19,23 @@ cse_top,synth_cells,41557
 cse_top,timed_endpoints,57836
 cse_top,window_latency_cycles,59
 cse_top,wire_length_um,417584
+cse_top_1g2,bench_idle_end_ns,196987
+cse_top_1g2,bench_idle_start_ns,176886
+cse_top_1g2,bench_load_end_ns,166299
+cse_top_1g2,bench_load_start_ns,2077
+cse_top_1g2,bench_rows,8
+cse_top_1g2,bench_window_cycles,98364
+cse_top_1g2,cell_area_um2,8838.94
+cse_top_1g2,core_area_um2,34059.3
+cse_top_1g2,die_area_um2,34869.5
+cse_top_1g2,excepted_endpoints,2266
+cse_top_1g2,exceptions,10
+cse_top_1g2,hold_slack_ns,0.011958
+cse_top_1g2,max_delays_ns,0.832
+cse_top_1g2,period_ns,0.832
+cse_top_1g2,power_mw,94.8232
+cse_top_1g2,setup_slack_ns,0.043598
+cse_top_1g2,synth_cells,41741
+cse_top_1g2,timed_endpoints,57838
+cse_top_1g2,window_latency_cycles,60
+cse_top_1g2,wire_length_um,419942
