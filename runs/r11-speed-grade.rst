@@ -133,7 +133,29 @@ net that spans more than 40 um to x4 after the tree (20 drivers), and
 sign-off's timing and electrical checks then passed with setup +43.6 ps
 and hold +12.0 ps.
 
-5. Figures against Run r10
+5. Hold Cells
+=============
+
+The census of the grade's final layout (``make GRADE=1g2 hold-census``)
+gives each hold cell the class of the worst hold path through it. No
+cell stands on an SRAM path, where run r10 has two on map 2's write
+data. The grade has 161 cells more than run r10, most on scan hops and
+ports.
+
+.. table:: Hold cells by path class, run r10 against run r11
+
+   ==========================  ======  ======
+   Class                       r10     r11
+   ==========================  ======  ======
+   SRAM paths                  2       0
+   Scan shift                  1,326   1,422
+   Ports                       216     295
+   Crossings timed in shift    154     221
+   Other register paths        657     578
+   All                         2,355   2,516
+   ==========================  ======  ======
+
+6. Figures against Run r10
 ==========================
 
 The grade's figures are compared below with those of release 1.3. Run
@@ -159,7 +181,7 @@ r11's come from its whole sign-off run unless the row names the flow.
    Window, cycles and us                       98,363, 98.4 us      98,364, 81.8 us
    ==========================================  ===================  ===================
 
-6. Not Done
+7. Not Done
 ===========
 
 Release 1.4 is not made. No fresh clone has run ``make signoff`` for
