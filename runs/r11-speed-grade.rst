@@ -189,10 +189,11 @@ both products from an empty ``build/``, and the record check of the
 grade has not yet compared a rebuild with run r11's figures. The grade's
 own checks and views ran in this build ahead of the sign-off, not inside
 ``make signoff``. Release 1.3's configuration changed with this run (the
-shared file, the narrowed frozen exception and the tenth fault), and its
-changed items were judged on release 1.3's rebuilt layout (lock, design,
-sdc, constrained, exceptions, frozen, faults 9 of 9, rebuilt), each
-passing. The channel margin of release 1.2's mouth was not measured on
+shared file, the narrowed frozen exception and a ninth fault). A whole
+sign-off run of release 1.3's rebuilt layout with it, with
+``--record``, ended ``SIGNOFF PASS cse_top: 31 passed; not applicable:
+antenna, levels, record`` (``frozen`` 12 of 12, ``faults`` 9 of 9) and
+wrote figures equal to run r10's. The channel margin of release 1.2's mouth was not measured on
 the grade. The flow's own electrical report still does not see slews on
 the scan-enable tree, which sign-off found (section 4). Trials r11a to
 r11d are in ``runs/runs.csv``, and none of their databases is kept.
