@@ -26,7 +26,7 @@ set core_period_ps     832
 
 # The pins stand where the 1.0 GHz macro's final layout has them, read
 # from its DEF, and the scan chains are stitched to them. The outline
-# and the supply grid are those of the settings above.
+# and the supply straps from M6 up are those of the settings above.
 set pin_layout         build/flow/final.def
 
 # No metal-only change: the routed stage with fill is the final layout
@@ -66,10 +66,10 @@ set scan_enable_reach  40.0
 
 # The grade's first global routes overflowed by one and two tracks at the
 # east entrance of the read-path fence, x 54.7 to 55.3 um, where the M5
-# pair at 55.38 um and its via stacks to the rails take half of the
-# horizontal tracks. Moved 2.4 um east, the pair at 57.78 um
-# stands in root 1's halo, which has no rails, and the one at 52.38 um
-# inside the fence. M6 and above keep their places.
+# pair at 55.38 um and its via stacks to the rails take nearly half of
+# the horizontal tracks. Moved 2.4 um east, the pair at 57.78 um stands
+# in root 1's halo, which has no rails, and the one at 52.38 um inside
+# the fence. M6 and above keep their places.
 set m5_offset          2.7
 
 # ----------------------------------------------------------------------
