@@ -677,7 +677,9 @@ M5 straps start at an offset of 2.7 um instead of 0.3 um, 2.4 um further
 east, to free routing tracks at the east entrance of the read path's
 region. M6 and M7 keep their places. The abstract of either macro closes
 M1 to M8 over the whole die, as its read-back requires, so the shift
-leaves the obstructions unchanged.
+leaves the obstructions unchanged. The grade's committed abstract of run
+r11 equals release 1.3's line for line, pins, supply shapes and
+obstructions included, and the two abstracts differ in nothing.
 
 11.3 Choice of macro
 --------------------

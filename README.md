@@ -184,7 +184,7 @@ Notes, section 11, tell a chip how to pick one of the two macros.
 
 The grade's figures above are those of run r11, built by the flow of
 commit 6b0ab2c, and of its whole sign-off run (43 minutes at 8 threads,
-after the own checks and views). Release 1.4 is not made yet: it waits
+after the own checks and views), whose record commit 944f374 holds. Release 1.4 is not made yet: it waits
 for a fresh clone with an empty `build/` to run `make signoff THREADS=8`
 once, which signs off release 1.3 (its final DEF equal to run r10's) and
 then the grade, with the record check comparing each with runs r10 and
