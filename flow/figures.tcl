@@ -47,4 +47,14 @@ proc layout_figures {stage} {
     }
   }
   puts "$stage: $hold_cells hold cells, $sram_hold_cells of them ahead of SRAM inputs"
+
+  # Case analysis holds scan_en still in both modes, which hides the slew
+  # of its tree from the report above, while sign-off times that slew
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -violators > $flow_dir/$stage.scan_enable_slew.rpt
+  set handle [open $flow_dir/$stage.scan_enable_slew.rpt]
+  set violations [regexp -all {VIOLATED} [read $handle]]
+  close $handle
+  if {$violations} { error "$violations slew limits violated with scan_en switching, see $flow_dir/$stage.scan_enable_slew.rpt" }
+  puts "$stage: no slew over its limit with scan_en switching"
 }

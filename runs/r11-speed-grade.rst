@@ -131,7 +131,13 @@ repair again behind each setup repair (r11d) changed nothing, for the
 same reason. The grade now sizes each x1 or x2 driver of a scan-enable
 net that spans more than 40 um to x4 after the tree (20 drivers), and
 sign-off's timing and electrical checks then passed with setup +43.6 ps
-and hold +12.0 ps.
+and hold +12.0 ps. The final stage of both products now reports slew
+once more with the case analysis on scan_en removed, and stops on a
+miss. Run on the ECO database of r11c, it stopped with the same 12 pins
+(519 ps at u_gate_ambiguity.u_icg/SE on the flow's extraction, against
+501 ps in sign-off). Both products' layouts, rebuilt from an empty
+``build/`` with that check in the final stage (7.3 minutes), pass it,
+and their final DEFs still equal those of runs r10 and r11 byte for byte.
 
 5. Hold Cells
 =============
@@ -184,6 +190,12 @@ r11's come from its whole sign-off run unless the row names the flow.
 7. Not Done
 ===========
 
+A fresh clone of commit 1416710 with an empty ``build/`` ran ``make
+GRADE=1g2 build/1g2/flow/final.gds THREADS=8``, which built release
+1.3's layout first, in 9.4 minutes. Its final DEFs equal those of runs
+r10 (md5 0b92c8f32ae0a5c24d90438138bc55c4) and r11 (md5
+e49140c024485e05028784697bcaf0db) byte for byte.
+
 Release 1.4 is not made. No fresh clone has run ``make signoff`` for
 both products from an empty ``build/``, and the record check of the
 grade has not yet compared a rebuild with run r11's figures. The grade's
@@ -194,6 +206,7 @@ sign-off run of release 1.3's rebuilt layout with it, with
 ``--record``, ended ``SIGNOFF PASS cse_top: 31 passed; not applicable:
 antenna, levels, record`` (``frozen`` 12 of 12, ``faults`` 9 of 9) and
 wrote figures equal to run r10's. The channel margin of release 1.2's mouth was not measured on
-the grade. The flow's own electrical report still does not see slews on
-the scan-enable tree, which sign-off found (section 4). Trials r11a to
+the grade. The flow's repairs still do not see slews on the
+scan-enable tree, which only the final stage's report now catches
+(section 4). Trials r11a to
 r11d are in ``runs/runs.csv``, and none of their databases is kept.

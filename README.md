@@ -188,8 +188,11 @@ after the own checks and views), whose record commit 944f374 holds. Release 1.4 
 for a fresh clone with an empty `build/` to run `make signoff THREADS=8`
 once, which signs off release 1.3 (its final DEF equal to run r10's) and
 then the grade, with the record check comparing each with runs r10 and
-r11. That takes about four hours at 8 threads, two flows, two sets of
-own checks and two sign-off runs, and was not started.
+r11. That takes about three hours at 8 threads, two flows, two sets of
+views and own checks and two sign-off runs, and was not started. A fresh
+clone of commit 1416710 did rebuild both final layouts from an empty
+`build/` in 9.4 minutes, equal to those of runs r10 and r11 byte for
+byte (`runs/r11-speed-grade.rst`, section 7).
 
 ## Release 1.3
 
@@ -375,12 +378,14 @@ None of them fails a check of the specification.
 - The map macros' channels are 23.75 um and 23.97 um wide, 0.25 um and
   0.03 um less than the nominal 24 um, because pin edges move onto the
   router's gcell grid. The floorplan check allows one gcell less.
-- Case analysis holds scan_en in both modes, so the flow's repairs and
-  its electrical report see no slew on the scan-enable tree, while
-  sign-off does. The grade sizes each long x1 or x2 branch driver after
-  the tree (run r11, section 4); release 1.3's flow keeps its layout and
-  passes sign-off without it. A check of those slews inside the flow was
-  not written.
+- Case analysis holds scan_en in both modes, so the flow's repairs see
+  no slew on the scan-enable tree, while sign-off does. The grade sizes
+  each long x1 or x2 branch driver after the tree (run r11, section 4),
+  and release 1.3's layout passes sign-off without it. The final stage of
+  either product now also reports slew with scan_en switching and stops
+  on a miss; on the ECO database of trial r11c it found the 12 pins that
+  sign-off had found. Both final layouts pass it, their DEFs
+  unchanged. The repairs themselves still do not see that slew.
 - The grade's spares serve a change of one or two gate levels only on
   paths that keep that much slack. The map loop, array, sort and
   ambiguity classes keep about 40 to 60 ps at 832 ps, where a tap fits
