@@ -291,7 +291,9 @@ that each one runs. Everything that names them stays in `tools/`. OpenROAD
 draws the layout picture, OpenSTA reads back the views' models and
 constraints, KLayout's Python module merges the GDS and draws the
 placement picture, and the sign-off command builds the testbench in
-Verilator. `.ci/run` installs pytest.
+Verilator. `.ci/run` installs pytest and numpy, which the model's tests
+import, from the distribution's packages (`python3-pytest`,
+`python3-numpy`) where the system's Python lacks them.
 
 ## Own checks
 
