@@ -2,7 +2,9 @@
 # views.mk    Hand-off views of cse_top from the final layout
 # ----------------------------------------------------------------------
 
-VIEWS_DIR    ?= $(BUILD)/views
+# Set, never taken from the environment: the grade's make, started from
+# release 1.3's, would else inherit release 1.3's folder
+VIEWS_DIR    := $(BUILD)/views
 VIEWS_WORK   := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
