@@ -196,10 +196,11 @@ GRADE=1g2 build/1g2/flow/final.gds THREADS=8``, which built release
 r10 (md5 0b92c8f32ae0a5c24d90438138bc55c4) and r11 (md5
 e49140c024485e05028784697bcaf0db) byte for byte.
 
-Release 1.4 is not made. No fresh clone has run ``make signoff`` for
-both products from an empty ``build/``, and the record check of the
-grade has not yet compared a rebuild with run r11's figures. The grade's
-own checks and views ran in this build ahead of the sign-off, not inside
+Release 1.4 was made after this run, from commit 003f763: a fresh
+clone ran ``make signoff`` for both products from an empty ``build/``,
+rebuilt this run's final DEF, and its record check found the grade's
+figures equal to this run's (``runs/release-1.4.rst``). In this run the
+grade's own checks and views ran ahead of the sign-off, not inside
 ``make signoff``. Release 1.3's configuration changed with this run (the
 shared file, the narrowed frozen exception and a ninth fault). A whole
 sign-off run of release 1.3's rebuilt layout with it, with

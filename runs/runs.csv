@@ -53,3 +53,6 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-21,r11d-electrical-after-setup (trial),final; sign-off slack and electrical (electrical FAIL),40.8,0.0,12.0,0,not run,8841.1,48701
 2026-12-21,r11-speed-grade,final and whole sign-off of the 1.2 GHz grade (PASS; frozen judged against release 1.3),43.6,0.0,12.0,0,0,8838.9,48669
 2026-12-21,r10 re-signed (configuration of the two grades),whole sign-off of release 1.3's rebuilt layout (PASS; frozen and faults 9 of 9 judged),109.5,0.0,9.3,0,0,8805.7,48756
+2026-12-22,release-1.4 first clone (a5fc77a),make signoff from empty build (release 1.3 PASS; grade FAIL: rebuilt found no views of its own),43.6,0.0,12.0,0,0,8838.9,48669
+2026-12-22,release-1.4 (fresh clone of 003f763) release 1.3,make signoff from empty build (PASS; frozen and record judged),109.5,0.0,9.3,0,0,8805.7,48756
+2026-12-22,release-1.4 (fresh clone of 003f763) grade,make signoff from empty build (PASS; frozen against release 1.3 and record judged),43.6,0.0,12.0,0,0,8838.9,48669

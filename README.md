@@ -46,8 +46,9 @@ and passes: the same cells in the same places, fill and taps included,
 the same ports, pins and outline, and V7, M8, V8 and M9 unchanged, with
 the 30 spare flops that became registers and the new registers' clock
 pins as the only listed exceptions. `equiv`
-proves the final netlist equal to the resynthesized patched RTL and `rtl`
-to the patched RTL. The planted faults of the own checks and the
+proves the final netlist equal to the resynthesized patched RTL, and `rtl`
+compares it with the patched RTL (857 of its compare points on random
+cycles, Open items). The planted faults of the own checks and the
 committed hand-off views are judged in the same run (`faults` 8 of 8,
 `rebuilt` 4 of 4), and the own checks below pass. The hold slack keeps
 the 5 ps guard band in every mode and corner, and every SRAM clock leads
@@ -66,19 +67,21 @@ PASS cse_top: 31 passed; not applicable: antenna, levels, record`, with
 `frozen` 12 of 12 and `faults` 9 of 9, and wrote figures equal to run
 r10's, so `runs/signoff.csv` kept its release 1.3 rows.
 
-**The 1.2 GHz grade is signed off, not yet released.** The whole
+**The 1.2 GHz grade is signed off and released in release 1.4.** The whole
 sign-off run of the routed layout of run r11 ended `SIGNOFF PASS
 cse_top_1g2: 31 passed; not applicable: antenna, levels, record`, in both
 modes at the slow, typical and fast corners, with its record written by
 that run. `frozen` judges the grade against release 1.3's final layout,
 which the same checkout rebuilds, and finds ports, pins, pin order,
 outline, M8, V8 and M9 unchanged, with no exception. `equiv` and `rtl`
-prove its netlist against `rtl/`, the RTL of release 1.3. Setup keeps
+judge its netlist against `rtl/`, the RTL of release 1.3 (`rtl` with
+856 of its compare points on random cycles, Open items). Setup keeps
 +43.6 ps at SS against the grade's floor of +25 ps, and hold +12.0 ps
 at FF, both judged as goals of its configuration. Its planted faults and
 committed views are judged in the same run (`faults` 7 of 7, `rebuilt` 4
-of 4), and its own checks pass. No fresh clone has yet built and signed
-off both products (Release 1.4).
+of 4), and its own checks pass. A fresh clone of commit 003f763 built
+both products from an empty `build/` with `make signoff` and signed off
+each, with figures equal to runs r10 and r11 (Release 1.4).
 
 RTL freeze is declared at commit 3b40db0, and from here on an RTL change
 needs a reason from a report, a review or a failing test. The clip status
@@ -183,16 +186,22 @@ is the Design Specification, section 11, the run record is
 Notes, section 11, tell a chip how to pick one of the two macros.
 
 The grade's figures above are those of run r11, built by the flow of
-commit 6b0ab2c, and of its whole sign-off run (43 minutes at 8 threads,
-after the own checks and views), whose record commit 944f374 holds. Release 1.4 is not made yet: it waits
-for a fresh clone with an empty `build/` to run `make signoff THREADS=8`
-once, which signs off release 1.3 (its final DEF equal to run r10's) and
-then the grade, with the record check comparing each with runs r10 and
-r11. That takes about three hours at 8 threads, two flows, two sets of
-views and own checks and two sign-off runs, and was not started. A fresh
-clone of commit 1416710 did rebuild both final layouts from an empty
-`build/` in 9.4 minutes, equal to those of runs r10 and r11 byte for
-byte (`runs/r11-speed-grade.rst`, section 7).
+commit 6b0ab2c, and of its whole sign-off run, whose record commit
+944f374 holds.
+
+Release 1.4 is commit 003f763. A fresh clone of it with an empty
+`build/` ran `make signoff THREADS=8` once, in 73 minutes (about 10 GB
+of memory and 12 GB of `build/`). It rebuilt release 1.3's final DEF
+and the grade's equal to runs r10 and r11 byte for byte, and ended
+`SIGNOFF PASS cse_top: 32 passed; not applicable: antenna, levels` and
+`SIGNOFF PASS cse_top_1g2: 32 passed; not applicable: antenna, levels`,
+with the record check comparing each product's figures with its run
+(22 of 22 each), `rebuilt` 4 of 4 each, and `lock` 3 of 3 each. A first
+clone of commit a5fc77a failed the grade's `rebuilt` check, because the
+grade's make took release 1.3's views folder from the environment;
+commit 003f763 fixed that (`runs/release-1.4.rst`, section 1). The
+release run and its comparison with this README are in
+`runs/release-1.4.rst`.
 
 ## Release 1.3
 
@@ -253,7 +262,8 @@ runs the reference model's tests, the testbench with coverage and mutants
 through the sign-off command, the testbench at the 1.2 GHz grade's period,
 the flow through detailed placement, the floorplan and scan check, the
 equivalence check of the placed netlist, and the early sign-off of the
-placed design. It takes about 20 minutes.
+placed design. A fresh clone of the release commit ran it through
+`.ci/run` in 4 min 36 s at 8 threads (`runs/release-1.4.rst`, section 4).
 
 | Target | What it builds or checks |
 |---|---|
@@ -278,8 +288,9 @@ placed design. It takes about 20 minutes.
 | `make GRADE=1g2 signoff-timing` | the grade's slack and electrical checks alone, between layouts |
 
 With `GRADE=1g2`, make first builds release 1.3's final layout, whose
-pins the grade copies. `make signoff` needs about 25 GB and takes about
-an hour and a half on 8 threads for each product. The build folder is
+pins the grade copies. `make signoff` for both products took 73 minutes
+on 8 threads in the release run, with about 10 GB of memory and 12 GB
+of `build/` (`runs/release-1.4.rst`). The build folder is
 `build/`, which is never committed.
 
 ## Tools
@@ -331,9 +342,6 @@ macros included, in one flat database.
 These points were found and left open. Only the first two are targets of
 a release; the margin part of the first stands in `signoff/pending`.
 None of them fails a check of the specification.
-
-- Release 1.4 is not made: no fresh clone has yet run `make signoff` for
-  both products from an empty `build/` (Release 1.4).
 
 - The worst gcell edges at the mouth of the first reference channel keep
   no free horizontal track and two free vertical tracks, against release
@@ -397,6 +405,14 @@ None of them fails a check of the specification.
   flows' extractions, so a top that takes the grade is timed again
   with the grade's models (Integration Notes, section 11). The channel
   margin of release 1.2 was not measured on the grade.
+- Two sign-off checks judge a sample. The `rtl` check compares with
+  scan_en at 0, leaves the 16 scan outputs out, and rests 857 (release
+  1.3) and 856 (the grade) of its 40,672 compare points on 20,000 random
+  cycles rather than a proof; `equiv` passes 6 of 6 in each product. The
+  `drc` check runs its deck on 75 of the die's 374 windows. Two more draws
+  of each product after the release run passed as well, but which
+  windows the three draws share was not counted, and the deck has not
+  run on the whole die (`runs/release-1.4.rst`, sections 4 and 5).
 
 ## Documents
 
