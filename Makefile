@@ -7,6 +7,9 @@ SHELL        := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS      ?= 8
+# Python of the project's scripts and of the model's tests, which need
+# pytest and numpy (.ci/run names one that has them)
+PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -215,7 +218,7 @@ eco-patch-netlist: $(ECO_DIR)/patch.tcl
 
 $(ECO_DIR)/cone.v $(ECO_DIR)/cone.json &: $(call stamp,$(FLOW_DIR)/13_final.v $(ECO_SYNTH)/cse_top.v scripts/eco_cone.py)
 	@mkdir -p $(ECO_DIR)
-	python3 scripts/eco_cone.py --base $(FLOW_DIR)/13_final.v --patched $(ECO_SYNTH)/cse_top.v \
+	$(PYTHON) scripts/eco_cone.py --base $(FLOW_DIR)/13_final.v --patched $(ECO_SYNTH)/cse_top.v \
 	  --lib $(ECO_LIBS) --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --solver "$(ECO_SOLVER)" --work $(ECO_DIR)/proofs \
 	  --module $(ECO_DIR)/cone.v --json $(ECO_DIR)/cone.json | tee $(ECO_DIR)/cone.log
 
@@ -223,7 +226,7 @@ $(ECO_DIR)/mapped.v: $(call stamp,$(ECO_DIR)/cone.v tools/eco_map.tcl)
 	$(call run_eco_mapping,$(ECO_DIR)/cone.v,$@,$(addsuffix _ASAP7_75t_L,$(ECO_SPARE_TYPES)),$(ECO_DIR)/map.log)
 
 $(ECO_DIR)/patch.tcl: $(call stamp,$(ECO_DIR)/mapped.v $(ECO_DIR)/cone.json $(FLOW_DIR)/13_final.def scripts/eco_spares.py)
-	python3 scripts/eco_spares.py --cone $(ECO_DIR)/cone.json --mapped $(ECO_DIR)/mapped.v \
+	$(PYTHON) scripts/eco_spares.py --cone $(ECO_DIR)/cone.json --mapped $(ECO_DIR)/mapped.v \
 	  --base $(FLOW_DIR)/13_final.v --def $(FLOW_DIR)/13_final.def --patched $(ECO_SYNTH)/cse_top.v \
 	  --lib $(ECO_LIBS) --tcl $@.tmp --report $(ECO_DIR)/patch.rpt
 	mv $@.tmp $@
@@ -314,12 +317,12 @@ $(FLOW_DIR)/10_global_route.margin.rpt: $(FLOW_DIR)/10_global_route.odb scripts/
 
 .PHONY: check-floorplan check-floorplan-selftest early
 check-floorplan: $(FLOW_DIR)/7_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_detail_place.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/7_detail_place.def \
 	  --start-def $(FLOW_DIR)/3_scan_swap.def --settings $(strip flow/settings.tcl $(GRADE_SETTINGS)) \
 	  --report $(FLOW_DIR)/7_detail_place.floorplan.json
 
 check-floorplan-selftest:
-	python3 scripts/check_floorplan.py --selftest tests/cases/floorplan
+	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan
 
 early: $(FLOW_DIR)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def
@@ -390,7 +393,7 @@ clean-flow:
 # writes to a folder of its own.
 .PHONY: test
 test:
-	python3 -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py
 	signoff validate signoff/cse_top.toml
 	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/landing
 	signoff validate signoff/cse_top_1g2.toml

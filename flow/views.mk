@@ -56,7 +56,7 @@ $(VIEWS_DIR)/cse_top_%.lib $(VIEWS_DIR)/cse_top_%.spef: $(VIEW_LAYOUT) \
 	VIEWS_CORNER=$* $(call run_layout,flow/views_model.tcl,$(VIEWS_WORK)/model_$*.log) || { tail -n 30 $(VIEWS_WORK)/model_$*.log; exit 1; }
 	$(call check_layout_log,$(VIEWS_WORK)/model_$*.log)
 	@grep -h "^views" $(VIEWS_WORK)/model_$*.log
-	python3 scripts/adjust_model.py --lib $(VIEWS_WORK)/model_$*.raw.lib --figures $(VIEWS_WORK)/model_$*.figures \
+	$(PYTHON) scripts/adjust_model.py --lib $(VIEWS_WORK)/model_$*.raw.lib --figures $(VIEWS_WORK)/model_$*.figures \
 	  --out $(VIEWS_DIR)/cse_top_$*.lib --label "views $* model"
 
 # One session a mode and corner; the stem is MODE_CORNER

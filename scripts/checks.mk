@@ -38,7 +38,7 @@ SLVT_SPEF      ?= $(LATEST_SPEF)
 
 $(CELL_MODELS): scripts/liberty_models.py
 	@mkdir -p $(dir $@)
-	python3 scripts/liberty_models.py --out $@ \
+	$(PYTHON) scripts/liberty_models.py --out $@ \
 	  $(foreach vt,L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach vt,LVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
@@ -99,14 +99,14 @@ check-scan: $(CELL_MODELS) $(SCAN_NETLIST) $(SRAM_MODELS) $(SCAN_BENCH) $(SCAN_R
 	@mkdir -p $(SCAN_DIR)
 	@printf '%s\n' $(abspath $(SRAM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH)) \
 	  "-v $(abspath $(CELL_MODELS))" > $(SCAN_DIR)/scan.f
-	python3 scripts/check_scan.py --report $(SCAN_REPORT) --log $(SCAN_DIR)/scan.log \
+	$(PYTHON) scripts/check_scan.py --report $(SCAN_REPORT) --log $(SCAN_DIR)/scan.log \
 	  --simulation "$(call fourstate_sim,$(SCAN_DIR)/scan.f,cse_scan_tb)"
 
 # A copy of the netlist with one scan input cut from its chain must fail
 SCAN_FAULT     := $(CHECKS_DIR)/selftest/scan
 check-scan-selftest: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_FAULT)
-	python3 tests/faults/scan_broken_link.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_FAULT)/broken.v
+	$(PYTHON) tests/faults/scan_broken_link.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_FAULT)/broken.v
 	@if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FAULT)/broken.v SCAN_DIR=$(SCAN_FAULT); then \
 	  echo "SELFTEST FAIL check-scan passed on a broken chain"; exit 1; fi
 	@grep -q "^SCAN FAIL" $(SCAN_FAULT)/scan.log
@@ -127,7 +127,7 @@ BENCH_PERIOD_NS := $(if $(GRADE),$(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD
 
 .PHONY: check-power-ratio check-power-ratio-analysis check-power-ratio-selftest power-reports
 check-power-ratio: $(POWER_DIR)/rtl/Vcse_tb $(POWER_DIR)/netlist/Vcse_tb
-	python3 scripts/check_power_ratio.py --rtl-simulation $(POWER_DIR)/rtl/Vcse_tb \
+	$(PYTHON) scripts/check_power_ratio.py --rtl-simulation $(POWER_DIR)/rtl/Vcse_tb \
 	  --netlist-simulation $(POWER_DIR)/netlist/Vcse_tb --def $(POWER_DIR)/netlist/layout.def $(POWER_ARGS) \
 	  --out $(POWER_DIR)$(if $(BENCH_PERIOD_NS), --period-ns $(BENCH_PERIOD_NS))
 
@@ -142,14 +142,14 @@ $(POWER_DIR)/rtl/Vcse_tb: $(CELL_MODELS) $(RTL_ORDERED) $(SRAM_MODELS) $(BENCH_F
 $(POWER_DIR)/netlist/Vcse_tb: $(CELL_MODELS) $(call stamp,$(POWER_NETLIST) $(POWER_DEF)) $(SRAM_MODELS) $(BENCH_FILES) \
                               $(POWER_HARNESS) scripts/sim_netlist.py
 	@rm -rf $(dir $@) && mkdir -p $(dir $@)
-	python3 scripts/sim_netlist.py $(POWER_NETLIST) $(dir $@)netlist.v
+	$(PYTHON) scripts/sim_netlist.py $(POWER_NETLIST) $(dir $@)netlist.v
 	cp $(POWER_DEF) $(dir $@)layout.def
 	$(call build_power_netlist,$(dir $@),$(CELL_MODELS) $(dir $@)netlist.v $(SRAM_MODELS) $(BENCH_FILES) $(POWER_HARNESS)) \
 	  > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
 
 # The activity files of the last run judged again, with no simulation
 check-power-ratio-analysis:
-	python3 scripts/check_power_ratio.py --analysis-only --out $(POWER_DIR) \
+	$(PYTHON) scripts/check_power_ratio.py --analysis-only --out $(POWER_DIR) \
 	  --def $(CHECKS_DIR)/power/netlist/layout.def $(POWER_ARGS)
 
 # The idle interval judged with the load interval's activity must fail,
@@ -157,13 +157,13 @@ check-power-ratio-analysis:
 POWER_FAULT    := $(CHECKS_DIR)/selftest/power
 check-power-ratio-selftest: $(POWER_DIR)/load.saif
 	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)
-	python3 tests/faults/power_busy_idle.py $(POWER_DIR) $(POWER_FAULT)
+	$(PYTHON) tests/faults/power_busy_idle.py $(POWER_DIR) $(POWER_FAULT)
 	@if $(MAKE) --no-print-directory check-power-ratio-analysis POWER_DIR=$(POWER_FAULT) > $(POWER_FAULT)/check.log 2>&1; then \
 	  cat $(POWER_FAULT)/check.log; echo "SELFTEST FAIL check-power-ratio passed with a busy idle interval"; exit 1; fi
 	@grep -h "^POWER-RATIO" $(POWER_FAULT)/check.log
 	@grep -q "^POWER-RATIO FAIL idle" $(POWER_FAULT)/check.log
 	@echo "SELFTEST PASS check-power-ratio fails with the load interval's activity in the idle interval"
-	python3 tests/faults/power_no_parasitics.py $(POWER_DIR) $(POWER_FAULT)/wires
+	$(PYTHON) tests/faults/power_no_parasitics.py $(POWER_DIR) $(POWER_FAULT)/wires
 	@if $(MAKE) --no-print-directory check-power-ratio-analysis POWER_DIR=$(POWER_FAULT)/wires \
 	    POWER_SPEF=$(POWER_FAULT)/wires/parasitics.spef > $(POWER_FAULT)/wires/check.log 2>&1; then \
 	  cat $(POWER_FAULT)/wires/check.log; echo "SELFTEST FAIL check-power-ratio passed without wire parasitics"; exit 1; fi
@@ -188,7 +188,7 @@ POWER_REPORTS    := $(POWER_REPORT_DIR)/idle.rpt $(POWER_REPORT_DIR)/load.rpt
 power-reports: $(POWER_REPORTS)
 
 $(POWER_REPORTS) &: $(POWER_DIR)/load.saif $(POWER_DIR)/idle.saif scripts/check_power_ratio.py scripts/report_power.tcl
-	python3 scripts/check_power_ratio.py --reports $(POWER_REPORT_DIR) --out $(POWER_DIR) \
+	$(PYTHON) scripts/check_power_ratio.py --reports $(POWER_REPORT_DIR) --out $(POWER_DIR) \
 	  --def $(POWER_DIR)/netlist/layout.def $(POWER_ARGS)
 
 # ----------------------------------------------------------------------
@@ -211,7 +211,7 @@ check-slvt:
 SLVT_FAULT     := $(CHECKS_DIR)/selftest/slvt
 check-slvt-selftest:
 	@mkdir -p $(SLVT_FAULT)
-	python3 tests/faults/slvt_overuse.py $(SLVT_DEF) $(SLVT_FAULT)/slvt.def
+	$(PYTHON) tests/faults/slvt_overuse.py $(SLVT_DEF) $(SLVT_FAULT)/slvt.def
 	@if $(MAKE) --no-print-directory check-slvt SLVT_DEF=$(SLVT_FAULT)/slvt.def SLVT_DIR=$(SLVT_FAULT); then \
 	  echo "SELFTEST FAIL check-slvt passed with too many SLVT cells"; exit 1; fi
 	@grep -q "^SLVT share .*FAIL" $(SLVT_FAULT)/slvt.log
@@ -232,13 +232,13 @@ SPARE_USED     ?= $(if $(filter $(FLOW_DIR)/final.def,$(SPARE_DEF)),$(wildcard $
 .PHONY: spare-report check-spares-selftest
 spare-report:
 	@mkdir -p $(SPARE_DIR)
-	python3 scripts/spare_report.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --settings flow/settings.tcl \
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --settings flow/settings.tcl \
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(SPARE_DIR)/spares.rpt --csv $(SPARE_DIR)/spares.csv
 
 # Hand-written DEFs, each clean or with one planted fault. A CASE.used file
 # beside a DEF lists the spares that its change has wired
 check-spares-selftest:
-	python3 scripts/spare_report.py --selftest tests/cases/spares --lef $(SPARE_LEFS)
+	$(PYTHON) scripts/spare_report.py --selftest tests/cases/spares --lef $(SPARE_LEFS)
 
 # ----------------------------------------------------------------------
 # All own checks

@@ -302,9 +302,11 @@ that each one runs. Everything that names them stays in `tools/`. OpenROAD
 draws the layout picture, OpenSTA reads back the views' models and
 constraints, KLayout's Python module merges the GDS and draws the
 placement picture, and the sign-off command builds the testbench in
-Verilator. `.ci/run` installs pytest and numpy, which the model's tests
-import, from the distribution's packages (`python3-pytest`,
-`python3-numpy`) where the system's Python lacks them.
+Verilator. The project's scripts and tests run with `$(PYTHON)`
+(`python3` unless set). The model's tests import pytest and numpy:
+`.ci/run` picks the first of `python3` and `/usr/bin/python3` that has
+both, and where neither has, installs the distribution's packages
+(`python3-pytest`, `python3-numpy`) and uses `/usr/bin/python3`.
 
 ## Own checks
 
