@@ -86,7 +86,7 @@ define prepare_equivalence
 rm -rf $(1) && mkdir -p $(1)/in/lib
 $(SYNTH_TOOL) ref --top cse_top $(foreach lib,$(EQUIV_REF_LIBS),--lib $(lib)) --remove-port scan_out \
   --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(EQUIV_RTL) > $(1)/ref.log 2>&1
-python3 scripts/edit_netlist.py --in $(2) --out $(1)/in/net.v --remove-port scan_out $(3)
+$(PYTHON) scripts/edit_netlist.py --in $(2) --out $(1)/in/net.v --remove-port scan_out $(3)
 for lib in $(EQUIV_LIBS); do \
   case $$lib in *.gz) gunzip -c $$lib > $(1)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(1)/in/lib/ ;; esac; done
 cp -r $(SYNTH_DIR)/stages $(1)/in/stages
