@@ -151,6 +151,16 @@ otherwise (shift setup, IR, placed cells, markers).
   coverage and mutants of release 1.3, design and bench of the grade at
   0.832 ns, the floorplan check's self-test and its 9 items, the placed
   netlist's equivalence and the early sign-off passing.
+- CI on the landing of commit 762436e stopped after 3 s: on its path
+  the first ``python3`` is an interpreter without pytest, so the check
+  after the install failed (the runs above had a bare environment, whose
+  ``python3`` is the system's). Commit 6f9878a has ``.ci/run`` take the
+  first of ``python3`` and ``/usr/bin/python3`` that imports pytest and
+  numpy and pass it to make as ``PYTHON``. A clone of commit 9c34f2f ran
+  ``.ci/run`` with an empty HOME and this machine's full path and
+  exited 0 in 5 min 8 s. The change
+  touches no stage's inputs: ``make signoff`` runs with ``python3`` as
+  before where ``PYTHON`` is unset, and the release stays commit 003f763.
 - Release 1.3 alone was not released again; its commit ca09fbf is
   unchanged, and the release run rebuilt its final DEF equal to run
   r10's.

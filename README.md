@@ -264,6 +264,9 @@ the flow through detailed placement, the floorplan and scan check, the
 equivalence check of the placed netlist, and the early sign-off of the
 placed design. A fresh clone of the release commit ran it through
 `.ci/run` in 4 min 36 s at 8 threads (`runs/release-1.4.rst`, section 4).
+A clone of commit 9c34f2f, where `.ci/run` first picks a Python that has
+pytest and numpy, ran it with an empty HOME and the machine's full path
+in 5 min 8 s.
 
 | Target | What it builds or checks |
 |---|---|
