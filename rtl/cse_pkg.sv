@@ -4,8 +4,13 @@
 
 package cse_pkg;
 
-  // Array size
+  // Array size. A product passes its row count as CSE_ROWS (4, 8 or 16);
+  // without it the array has eight rows.
+`ifdef CSE_ROWS
+  localparam int ROWS       = `CSE_ROWS;
+`else
   localparam int ROWS       = 8;
+`endif
   localparam int COLS       = 4;
   localparam int BINS       = 32;
   localparam int GROUPS     = BINS / ROWS;
