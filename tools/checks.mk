@@ -18,10 +18,10 @@ endef
 # Simulator
 # ----------------------------------------------------------------------
 
-# $(1) file list, $(2) top; four states, no cell timing. Plusargs may
-# follow.
+# $(1) file list, $(2) top; four states, no cell timing, with the
+# product's RTL defines. Plusargs may follow.
 define fourstate_sim
-$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(CHECK_THREADS)
+$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(CHECK_THREADS) $(addprefix -D,$(RTL_DEFINES))
 endef
 
 # $(1) file list, $(2) top, $(3) log. A failed assertion or $error ends
@@ -40,7 +40,7 @@ POWER_SIM = $(SIM_TOOL) verilate --timing -j $(CHECK_THREADS) --build-jobs $(CHE
 
 # $(1) build folder, $(2) sources; the RTL bench alone
 define build_power_rtl
-$(POWER_SIM) --binary --top-module cse_tb -Mdir $(1) $(2)
+$(POWER_SIM) --binary --top-module cse_tb -Mdir $(1) $(addprefix -D,$(RTL_DEFINES)) $(2)
 endef
 
 # $(1) build folder, $(2) sources and harness. SAIF needs

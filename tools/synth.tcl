@@ -43,7 +43,12 @@ set_dont_use {DFFHQx4_* DFFLQ* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 # Design
 # ----------------------------------------------------------------------
 
-read_rtl -top $top {*}$rtl_files
+# Defines of the product's settings, such as its row count
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$rtl_files
 set_reset_inputs {rst_core_n rst_fab_n}
 
 set_design_rules -same_polarity

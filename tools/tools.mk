@@ -13,7 +13,7 @@ EQUIV_TOOL   := eqcheck
 
 # $(1) netlist folder, $(2) RTL files, $(3) SDC, $(4) log
 define run_synthesis
-SYNTH_TOP=cse_top SYNTH_OUT=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) THREADS=$(THREADS) \
+SYNTH_TOP=cse_top SYNTH_OUT=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_DEFINES="$(RTL_DEFINES)" THREADS=$(THREADS) \
   $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl > $(4) 2>&1
 endef
 
@@ -84,7 +84,7 @@ EQUIV_REF_LIBS = $(filter-out %_SLVT_SS_nldm_211120.lib.gz %_SLVT_SS_nldm_220122
 # $(1) work folder, $(2) netlist, $(3) further netlist edits
 define prepare_equivalence
 rm -rf $(1) && mkdir -p $(1)/in/lib
-$(SYNTH_TOOL) ref --top cse_top $(foreach lib,$(EQUIV_REF_LIBS),--lib $(lib)) --remove-port scan_out \
+$(SYNTH_TOOL) ref --top cse_top $(foreach lib,$(EQUIV_REF_LIBS),--lib $(lib)) --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
   --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(EQUIV_RTL) > $(1)/ref.log 2>&1
 $(PYTHON) scripts/edit_netlist.py --in $(2) --out $(1)/in/net.v --remove-port scan_out $(3)
 for lib in $(EQUIV_LIBS); do \
