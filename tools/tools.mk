@@ -50,9 +50,13 @@ define check_layout_log
 endef
 
 # Gcell edges over the derated capacity are only a note of the router
-# (GRT-9010), yet detailed routing must start with none
+# (GRT-9010), yet detailed routing must start with none. $(1) log, $(2)
+# edges that a product's settings accept after the repair's reroute, a
+# miss that its pending list names; the first route must have none.
 define check_global_route_log
-! grep -E "\[INFO GRT-9010\]" $(1)
+awk -v accepted=$(or $(2),0) '/^global route slow:/ { repaired = 1 } \
+  /\[INFO GRT-9010\]/ { print; if (repaired) late += $$3; else first += $$3 } \
+  END { if (first > 0 || late > accepted) exit 1 }' $(1)
 endef
 
 # ----------------------------------------------------------------------
