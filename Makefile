@@ -13,18 +13,18 @@ PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# The 1.0 GHz macro is built with GRADE empty; GRADE=1g2 builds the
-# 1.2 GHz speed grade from the same RTL, with the settings of
-# flow/grade_1g2.tcl over those of flow/settings.tcl, in a build folder
-# of its own. A setting is the value that follows its name in the last
-# of the two files that sets it.
+# The 1.0 GHz macro is built with GRADE empty. GRADE names another
+# product of the same RTL, built with the settings of flow/grade_NAME.tcl
+# over those of flow/settings.tcl in a build folder of its own: 1g2 the
+# 1.2 GHz speed grade, r16 the sixteen-row derivative. A setting is the
+# value that follows its name in the last of the two files that sets it.
 GRADE          ?=
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
 setting = $(shell sed -n 's/^set $(1)  *//p' flow/settings.tcl $(GRADE_SETTINGS) | tail -n 1 | tr -d '{}"')
 
 ifneq ($(GRADE),)
 ifeq ($(wildcard $(GRADE_SETTINGS)),)
-$(error no settings $(GRADE_SETTINGS) for the grade $(GRADE))
+$(error no settings $(GRADE_SETTINGS) for the product $(GRADE))
 endif
 BUILD          := $(call setting,build_dir)
 CORE_PERIOD_PS := $(call setting,core_period_ps)
@@ -37,6 +37,13 @@ unexport GRADE CORE_PERIOD_PS
 endif
 SYNTH_VT_FLAVORS := $(call setting,synth_vt_flavors)
 export SYNTH_VT_FLAVORS
+
+# The row count of the array is set in a product's settings and passed as
+# a define to synthesis, the equivalence reference and every simulator
+# build of the RTL. With none set the RTL builds eight rows.
+ROWS        := $(call setting,rows)
+RTL_DEFINES := $(if $(ROWS),CSE_ROWS=$(ROWS))
+export RTL_DEFINES
 
 SYNTH_DIR    := $(BUILD)/synth
 FLOW_DIR     := $(BUILD)/flow
@@ -118,10 +125,11 @@ eco-synth: $(ECO_SYNTH)/cse_top.v
 # The 1.0 GHz layout starts from the base RTL, a speed grade from rtl/
 LAYOUT_RTL := $(if $(GRADE),$(RTL_ORDERED),$(BASE_RTL))
 
-# The period and the Vt flavors of synthesis count as inputs too
+# The period, the Vt flavors and the row count count as inputs too
 $(STAMPS)/synth-settings.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo "period $(CORE_PERIOD_PS) vt $(SYNTH_VT_FLAVORS)" | cmp -s - $@ || echo "period $(CORE_PERIOD_PS) vt $(SYNTH_VT_FLAVORS)" > $@
+	@echo "period $(CORE_PERIOD_PS) vt $(SYNTH_VT_FLAVORS)$(if $(ROWS), rows $(ROWS))" | cmp -s - $@ \
+	  || echo "period $(CORE_PERIOD_PS) vt $(SYNTH_VT_FLAVORS)$(if $(ROWS), rows $(ROWS))" > $@
 
 $(SYNTH_DIR)/cse_top.v: $(STAMPS)/rtl-files.txt $(STAMPS)/synth-settings.txt $(call stamp,$(LAYOUT_RTL) tools/synth.tcl constraints/func.sdc)
 	@mkdir -p $(SYNTH_DIR)
@@ -140,6 +148,10 @@ $(ECO_SYNTH)/cse_top.v: $(STAMPS)/rtl-files.txt $(STAMPS)/synth-settings.txt $(c
 # Layout stages
 # ----------------------------------------------------------------------
 
+# Gcell edges one track over that a product accepts after the repair's
+# reroute, none where it sets nothing
+ROUTE_OVERFLOW := $(call setting,route_overflow_edges)
+
 # Behind the tree both modes are timed
 SHARED := flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl constraints/func.sdc
 TREE   := $(SHARED) constraints/shift.sdc
@@ -156,9 +168,9 @@ endif
 $(FLOW_DIR)/1_floorplan.odb: $(call stamp,$(SYNTH_DIR)/cse_top.v flow/1_floorplan.tcl $(SHARED) $(PIN_LAYOUT))
 $(FLOW_DIR)/2_power_grid.odb: $(call stamp,$(FLOW_DIR)/1_floorplan.odb flow/2_power_grid.tcl $(SHARED))
 $(FLOW_DIR)/3_scan_swap.odb: $(call stamp,$(FLOW_DIR)/2_power_grid.odb flow/3_scan_swap.tcl $(SHARED))
-$(FLOW_DIR)/4_first_place.odb: $(call stamp,$(FLOW_DIR)/3_scan_swap.odb flow/4_first_place.tcl $(SHARED))
+$(FLOW_DIR)/4_first_place.odb: $(call stamp,$(FLOW_DIR)/3_scan_swap.odb flow/4_first_place.tcl flow/array_fence.tcl $(SHARED))
 $(FLOW_DIR)/5_scan_stitch.odb: $(call stamp,$(FLOW_DIR)/4_first_place.odb flow/5_scan_stitch.tcl $(SHARED))
-$(FLOW_DIR)/6_place.odb: $(call stamp,$(FLOW_DIR)/5_scan_stitch.odb flow/6_place.tcl $(SHARED))
+$(FLOW_DIR)/6_place.odb: $(call stamp,$(FLOW_DIR)/5_scan_stitch.odb flow/6_place.tcl flow/array_fence.tcl $(SHARED))
 $(FLOW_DIR)/6_spare_cells.odb: $(call stamp,$(FLOW_DIR)/6_place.odb flow/6_spare_cells.tcl $(SHARED))
 $(FLOW_DIR)/7_detail_place.odb: $(call stamp,$(FLOW_DIR)/6_spare_cells.odb flow/7_detail_place.tcl $(SHARED))
 
@@ -172,7 +184,7 @@ $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)
 	$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log) || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; }
-	$(if $(filter 10_global_route,$*),$(call check_global_route_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; })
+	$(if $(filter 10_global_route,$*),$(call check_global_route_log,$(FLOW_DIR)/$*.log,$(ROUTE_OVERFLOW)) || { rm -f $@; exit 1; })
 	@tail -n 4 $(FLOW_DIR)/$*.log
 
 .PHONY: floorplan place cts route eco
@@ -319,6 +331,7 @@ $(FLOW_DIR)/10_global_route.margin.rpt: $(FLOW_DIR)/10_global_route.odb scripts/
 check-floorplan: $(FLOW_DIR)/7_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/7_detail_place.def \
 	  --start-def $(FLOW_DIR)/3_scan_swap.def --settings $(strip flow/settings.tcl $(GRADE_SETTINGS)) \
+	  --product $(basename $(notdir $(SIGNOFF_CONFIG))) \
 	  --report $(FLOW_DIR)/7_detail_place.floorplan.json
 
 check-floorplan-selftest:
@@ -334,8 +347,9 @@ early: $(FLOW_DIR)/7_detail_place.odb
 # Every stage from the RTL to the GDS, the hand-off views and the own
 # checks, then the whole sign-off run. Run one at a time; the 1.0 GHz
 # macro takes about an hour and a half. With GRADE empty the 1.2 GHz
-# grade follows in a make of its own, after the 1.0 GHz run, because its
-# pins come from the 1.0 GHz final layout. SIGNOFF_FLAGS=--record writes
+# grade and the sixteen-row derivative follow, each in a make of its
+# own, after the 1.0 GHz run, because the grade's pins come from the
+# 1.0 GHz final layout. SIGNOFF_FLAGS=--record writes
 # the figures to runs/signoff.csv, which the record check reads.
 SIGNOFF_FLAGS ?=
 
@@ -349,6 +363,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) views own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(if $(GRADE),,$(MAKE) GRADE=1g2 signoff)
+	$(if $(GRADE),,$(MAKE) GRADE=r16 signoff)
 
 # Slack and electrical checks alone, between layouts
 signoff-timing: $(FLOW_DIR)/final.gds
@@ -388,7 +403,7 @@ clean-flow:
 # ----------------------------------------------------------------------
 
 # The model's own tests, the bench with coverage and mutants, the bench
-# at the 1.2 GHz grade's period, the flow through placement with its
+# at the 1.2 GHz grade's period and at sixteen rows, the flow through placement with its
 # floorplan, equivalence and early sign-off checks. Each sign-off subset
 # writes to a folder of its own.
 .PHONY: test
@@ -398,6 +413,8 @@ test:
 	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/landing
 	signoff validate signoff/cse_top_1g2.toml
 	signoff run signoff/cse_top_1g2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/landing-1g2
+	signoff validate signoff/cse_top_r16.toml
+	signoff run signoff/cse_top_r16.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/landing-r16
 	$(MAKE) place
 	$(MAKE) check-floorplan-selftest check-floorplan
 	$(MAKE) equivalence

@@ -53,7 +53,10 @@ foreach inst [$block getInsts] {
 }
 puts "read path: $members cells in the fence"
 
+source flow/array_fence.tcl
+fence_array
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+release_array_fence 6_place
 
 # Every port that switches meets a buffer first
 buffer_ports -inputs -outputs

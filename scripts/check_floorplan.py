@@ -36,6 +36,14 @@ TARGETS = {
     "supply_top": "M9",
 }
 
+# Frozen outline of each product, and for the sixteen-row derivative the
+# map macros whose pin channels no array cell may enter
+PRODUCTS = {
+    "cse_top": {"die": [215.244, 162.0]},
+    "cse_top_1g2": {"die": [215.244, 162.0]},
+    "cse_top_r16": {"die": [230.742, 174.96], "array_clear_of": ["fakeram7_256x256"], "array_prefix": "u_array."},
+}
+
 PLATFORM_LEFS = [
     "lef/asap7_tech_1x_201209.lef",
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
@@ -290,6 +298,41 @@ class Checker:
                 problems.append(f"{name} is not flush with a core edge")
         self.record("channels", problems)
 
+    # Cells of the array, placed in a map macro's pin channel, would
+    # lengthen the map update loop
+    def array(self):
+        masters = self.targets.get("array_clear_of")
+        if not masters:
+            return
+        need = round((self.targets["pin_channel"] - self.targets["gcell"]) * self.units) - 1
+        lanes = {}
+        for name, component in self.macros.items():
+            if component["master"] not in masters:
+                continue
+            box = box_of(component, self.masters, self.units)
+            if component["orient"] == "N":
+                lanes[name] = (box[0] - need, box[1], box[0], box[3])
+            elif component["orient"] == "FN":
+                lanes[name] = (box[2], box[1], box[2] + need, box[3])
+        if not lanes:
+            self.record("array", [f"no macro of {', '.join(masters)} with a pin channel"])
+            return
+        prefix = self.targets["array_prefix"]
+        cells = 0
+        problems = []
+        for name, component in self.design["components"].items():
+            if not name.startswith(prefix) or component["x"] is None:
+                continue
+            cells += 1
+            for macro, (x0, y0, x1, y1) in lanes.items():
+                if x0 <= component["x"] < x1 and y0 <= component["y"] < y1:
+                    problems.append(f"{name} at ({self.um(component['x']):.2f}, {self.um(component['y']):.2f}) um "
+                                    f"stands in the pin channel of {macro}")
+                    break
+        if not cells:
+            problems.append(f"no cell named {prefix}*")
+        self.record("array", problems, f"{cells} cells, {len(problems)} in {len(lanes)} channels")
+
     def orientation(self):
         allowed = self.targets["macro_orients"]
         problems = [f"{name} is {ORIENT_NAMES.get(c['orient'], c['orient'])}"
@@ -425,8 +468,8 @@ class Checker:
         self.record("layers", problems)
 
     def run(self):
-        for check in (self.outline, self.utilization, self.keepouts, self.taps, self.channels, self.orientation,
-                      self.pin_sides, self.scan_chains, self.layers):
+        for check in (self.outline, self.utilization, self.keepouts, self.taps, self.channels, self.array,
+                      self.orientation, self.pin_sides, self.scan_chains, self.layers):
             check()
         return self.results
 
@@ -447,8 +490,9 @@ def platform_lefs():
     return [os.path.join(platform, lef) for lef in PLATFORM_LEFS]
 
 
-def check(placed, start, settings_paths, targets_path=None):
+def check(placed, start, settings_paths, targets_path=None, product="cse_top"):
     targets = dict(TARGETS)
+    targets.update(PRODUCTS[product])
     if targets_path:
         targets.update(json.loads(Path(targets_path).read_text()))
     masters = read_lef(platform_lefs())
@@ -479,8 +523,9 @@ def selftest(folder):
     for case in sorted(p for p in folder.iterdir() if p.is_dir()):
         expect = (case / "expect.txt").read_text().split()
         settings = case / "settings.tcl" if (case / "settings.tcl").exists() else folder / "settings.tcl"
+        targets = case / "targets.json" if (case / "targets.json").exists() else folder / "targets.json"
         results = check(case / "placed.def", case / "start.def" if (case / "start.def").exists() else None,
-                        settings, folder / "targets.json")
+                        settings, targets)
         failing = sorted(name for name, result in results.items() if not result["passed"])
         wanted = sorted(name for name in expect if name != "none")
         if failing == wanted:
@@ -505,6 +550,8 @@ def main():
     parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
                         help="layout settings, then a speed grade's that override them")
     parser.add_argument("--targets", help="JSON that replaces some targets")
+    parser.add_argument("--product", default="cse_top", choices=sorted(PRODUCTS),
+                        help="product whose frozen outline and array rule apply")
     parser.add_argument("--report", help="JSON report to write")
     parser.add_argument("--selftest", metavar="FOLDER", help="run the stored good and bad cases")
     args = parser.parse_args()
@@ -513,7 +560,7 @@ def main():
         return 0 if selftest(args.selftest) else 1
     if not args.placed:
         parser.error("--def is required")
-    results = check(args.placed, args.start_def, args.settings, args.targets)
+    results = check(args.placed, args.start_def, args.settings, args.targets, args.product)
     print_results(results)
     if args.report:
         Path(args.report).write_text(json.dumps(results, indent=2) + "\n")

@@ -241,16 +241,24 @@ def main():
     parser.add_argument("--rtl-simulation")
     parser.add_argument("--netlist-simulation")
     parser.add_argument("--netlist", default="")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file")
     parser.add_argument("--spef")
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--analysis", required=True, help="command line that runs a Tcl script in the layout tool")
+    parser.add_argument("--sdc")
+    parser.add_argument("--analysis", help="command line that runs a Tcl script in the layout tool")
     parser.add_argument("--out", required=True)
     parser.add_argument("--analysis-only", action="store_true",
                         help="judge the activity files already in --out, with no simulation")
     parser.add_argument("--reports", help="folder of the interval reports; implies --analysis-only")
     parser.add_argument("--period-ns", help="clk_core period of both bench runs; default the bench's 1.0 ns")
+    parser.add_argument("--rows", type=int, default=8, help="row count of the product, which the RTL run must show")
+    parser.add_argument("--rtl-only", action="store_true",
+                        help="stop after the RTL run and its row count, with no netlist run or analysis")
     args = parser.parse_args()
+    if args.rtl_only:
+        if not args.rtl_simulation or args.analysis_only or args.reports:
+            parser.error("--rtl-only needs --rtl-simulation and runs no analysis")
+    elif not (args.def_file and args.sdc and args.analysis):
+        parser.error("the analysis needs --def, --sdc and --analysis")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -266,15 +274,29 @@ def main():
     else:
         # Intervals from the RTL run, activity from the netlist run, both
         # at the same core period
-        for path in saif.values():
-            path.unlink(missing_ok=True)
+        if not args.rtl_only:
+            for path in saif.values():
+                path.unlink(missing_ok=True)
         bench_args = ["+test=workload"] + ([f"+period_ns={args.period_ns}"] if args.period_ns else [])
-        status, text, _ = run_bench([args.rtl_simulation] + bench_args, out / "rtl.log")
+        status, text, seconds = run_bench([args.rtl_simulation] + bench_args, out / "rtl.log")
         window = figures(text)
         if status or not verdict(text).startswith("BENCH PASS") or any(
                 key not in window for pair in INTERVALS.values() for key in pair):
             print(f"POWER-RATIO FAIL the RTL workload gave no intervals ({verdict(text)}), see {out / 'rtl.log'}")
             return 1
+
+        # A lost row define builds the RTL with the package's eight rows
+        rows = window.get("rows")
+        if rows != args.rows:
+            print(f"POWER-RATIO FAIL rows {rows if rows is not None else 'not reported'} in the RTL run "
+                  f"against {args.rows} for the product, see {out / 'rtl.log'}")
+            return 1
+        print(f"rtl run: {rows} rows, {seconds:.0f} s, {verdict(text)}")
+        if args.rtl_only:
+            for name, (start, end) in INTERVALS.items():
+                print(f"{name:<5} interval  {window[start]} to {window[end]} ns")
+            return 0
+
         command = [args.netlist_simulation] + bench_args
         for name, (start, end) in INTERVALS.items():
             command.append(f"+activity={saif[name]},{window[start]},{window[end]}")

@@ -11,6 +11,9 @@ CELL_MODELS    := $(CHECKS_DIR)/models/cells.v
 SRAM_MODELS    := $(sort $(wildcard sram/*.sv))
 BENCH_FILES    := tb/cse_tb_pkg.sv tb/cse_port_check.sv tb/cse_tb.sv
 
+# Row count that the RTL runs must show, eight where the product sets none
+PRODUCT_ROWS   := $(or $(ROWS),8)
+
 ifneq ($(filter-out 1 2 3 4,$(CHECK_THREADS)),)
 $(error CHECK_THREADS must be 1 to 4)
 endif
@@ -55,17 +58,18 @@ $(PLACED_NETLIST): $(FLOW_DIR)/$(PLACED_STAGE).def scripts/write_netlist.tcl
 XCHECK_ROOT    ?= .
 XCHECK_DIR     ?= $(CHECKS_DIR)/xcheck
 XCHECK_BENCH   := tests/xcheck/cse_xcheck_pins.sv tests/xcheck/cse_xcheck_tb.sv
+XCHECK_ROWS    := tests/xcheck/cse_xcheck_rows.sv
 
 .PHONY: check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-selftest
 check-xcheck: check-xcheck-rtl check-xcheck-netlist
 
 check-xcheck-rtl: $(CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(abspath $(addprefix $(XCHECK_ROOT)/,$(RTL_ORDERED) $(SRAM_MODELS) $(XCHECK_BENCH))) \
-	  "-v $(abspath $(CELL_MODELS))" > $(XCHECK_DIR)/rtl.f
+	@printf '%s\n' $(abspath $(addprefix $(XCHECK_ROOT)/,$(RTL_ORDERED) $(SRAM_MODELS) $(XCHECK_BENCH) $(XCHECK_ROWS))) \
+	  "-v $(abspath $(CELL_MODELS))" +rows=$(PRODUCT_ROWS) > $(XCHECK_DIR)/rtl.f
 	$(call run_fourstate_sim,$(XCHECK_DIR)/rtl.f,cse_xcheck_tb,$(XCHECK_DIR)/rtl.log)
 	@grep -h "^XCHECK" $(XCHECK_DIR)/rtl.log | sed 's/^XCHECK \([A-Z]*\)/XCHECK \1 rtl:/' || echo "XCHECK FAIL rtl: no verdict, see $(XCHECK_DIR)/rtl.log"
-	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/rtl.log
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/rtl.log && ! grep -q "^XCHECK FAIL" $(XCHECK_DIR)/rtl.log
 
 check-xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
@@ -125,16 +129,27 @@ POWER_ARGS      = --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_S
 # keeps its own 1.0 ns
 BENCH_PERIOD_NS := $(if $(GRADE),$(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }'))
 
-.PHONY: check-power-ratio check-power-ratio-analysis check-power-ratio-selftest power-reports
+.PHONY: check-power-ratio check-power-ratio-rtl check-power-ratio-analysis check-power-ratio-selftest power-reports
 check-power-ratio: $(POWER_DIR)/rtl/Vcse_tb $(POWER_DIR)/netlist/Vcse_tb
-	$(PYTHON) scripts/check_power_ratio.py --rtl-simulation $(POWER_DIR)/rtl/Vcse_tb \
+	$(PYTHON) scripts/check_power_ratio.py --rtl-simulation $(POWER_DIR)/rtl/Vcse_tb --rows $(PRODUCT_ROWS) \
 	  --netlist-simulation $(POWER_DIR)/netlist/Vcse_tb --def $(POWER_DIR)/netlist/layout.def $(POWER_ARGS) \
 	  --out $(POWER_DIR)$(if $(BENCH_PERIOD_NS), --period-ns $(BENCH_PERIOD_NS))
 
+# The RTL run and its row count alone, which needs no layout
+check-power-ratio-rtl: $(POWER_DIR)/rtl/Vcse_tb
+	$(PYTHON) scripts/check_power_ratio.py --rtl-only --rtl-simulation $< --rows $(PRODUCT_ROWS) \
+	  --out $(POWER_DIR)/rtl-only$(if $(BENCH_PERIOD_NS), --period-ns $(BENCH_PERIOD_NS))
+
+# The defines count as an input of the RTL bench
+$(STAMPS)/rtl-defines.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(RTL_DEFINES)" | cmp -s - $@ || echo "$(RTL_DEFINES)" > $@
+
 # The RTL run gives the intervals before the netlist run opens its activity files
-$(POWER_DIR)/rtl/Vcse_tb: $(CELL_MODELS) $(RTL_ORDERED) $(SRAM_MODELS) $(BENCH_FILES)
+$(POWER_DIR)/rtl/Vcse_tb: $(CELL_MODELS) $(RTL_ORDERED) $(SRAM_MODELS) $(BENCH_FILES) $(STAMPS)/rtl-defines.txt
 	@rm -rf $(dir $@) && mkdir -p $(dir $@)
-	$(call build_power_rtl,$(dir $@),$^) > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+	$(call build_power_rtl,$(dir $@),$(filter-out $(STAMPS)/%,$^)) > $(dir $@)build.log 2>&1 \
+	  || { tail -n 20 $(dir $@)build.log; exit 1; }
 
 # The DEF is copied with the netlist, so that a layout run in between cannot
 # give the activity to another layout's nets. Content stamps rebuild the

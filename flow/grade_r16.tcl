@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# grade_r16.tcl    Settings of the sixteen-row derivative of cse_top
+# ----------------------------------------------------------------------
+
+# Read by flow/settings.tcl after the 1.0 GHz settings, which it
+# overrides, and by make (build_dir, core_period_ps, signoff_config,
+# rows), which reads the value that follows each name. The derivative is
+# built from the same RTL with sixteen rows, in an outline and a build
+# folder of its own, with the same stage scripts (Design Specification,
+# section 12).
+
+set build_dir          build/r16
+set signoff_config     signoff/cse_top_r16.toml
+set core_period_ps     1000
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# Passed to synthesis, the equivalence reference and the simulator builds
+# of the RTL as CSE_ROWS
+set rows               16
+
+# No metal-only change: the routed stage with fill is the final layout
+set final_stage        final
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# A core of 4,233 sites by 640 rows, about 4:3 with the margins, gives
+# the synthesized netlist 54.0% starting utilization (Design
+# Specification, section 12)
+set die_width          230.742
+set die_height         174.960
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The array's region at global placement: its cells at this density, in
+# the capture strip and the middle band from this far east of the core's
+# west edge, which stays free for the capture logic and the root gates
+set array_density      0.62
+set array_west_margin  8.0
+
+# The first global route overflowed by one track on M2 along the middle
+# band's upper edge under roots 1 and 2, where the array's reference
+# delay lines crowded. The region leaves three row pairs free there.
+set array_top_gap      6.48
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The mouths of the two reference channels, whose macros stand 12.96 um
+# higher than in the 1.0 GHz outline
+set spare_keepouts     {{34 117 62 137} {127 117 157 137}}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set mouth_area         {34 113 66 140}
+
+# After the repair on global routes, its buffers left gcell edges one
+# track over on M2 and M4 at root 2's lower east corner and in the read
+# path's fence. Those horizontal layers are a fifth and a third used,
+# and two points less derating on them take most of them off.
+set route_adjustments  {M2 0.28 M3 0.20 M4 0.18 M5 0.10 M6 0.10 M7 0.10}
+
+# No layout of the derivative kept the reroute after that repair within
+# the derated capacity: the best leave two gcell edges a track over, each
+# with free tracks. The miss stands in signoff/pending, and detailed
+# routing starts with at most these. The first route must have none.
+set route_overflow_edges 2
