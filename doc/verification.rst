@@ -47,7 +47,8 @@ The sources and the monitor run on their own clocks, as listed below.
 
 The sample source follows the case files. Segment 1 is released by the
 ACK of the SEARCH and segment h by WINDOW_DONE h - 1, at the clk_fab edge
-where that report is transferred. Every beat of a segment is then
+where that report is transferred, or by time while those reports are held
+(section 3.4). Every beat of a segment is then
 recorded, and the segment ends at the last sample that its window needs.
 Filler beats carry random data and, where a run asks for it, strobes.
 Outside the workload and the reset runs the stream is idle between
@@ -104,6 +105,10 @@ A missing or short file fails the run. The testbench checks that the
 sample file holds every beat that config.hex counts, that the expected
 beats have their reserved bits at zero, and that clips.hex sets no bit
 outside [6:5].
+
+The model's candidates, results and clip bits do not depend on R, which
+it uses for the ID value alone, so the same case files serve every row
+count. The testbench takes R from ID.
 
 1.3 Verdict
 -----------
@@ -173,8 +178,9 @@ the case it uses, what it drives and what it checks.
    strobe        strobe        a strobe before max(0, P - F) recorded beats in segment 1    R4
    ambiguity     ambiguity     check with invalid sequences, requests during the check,     R2
                                a check that waits behind a held AMB_RESULT
-   backpressure  small         random tready and tvalid gaps, report queue filled, a        R3
-                               search that ends behind a held CANDIDATES
+   backpressure  small, clip   random tready and tvalid gaps, report queue filled, a        R3
+                               search that ends behind a held CANDIDATES, SEARCH and
+                               AMBIGUITY behind held SEARCH_DONE and AMB_RESULT
    core_reset    ambiguity     rst_core_n alone in mid-check, in mid-search, in mid-packet  R5, R6, R7
                                and with report beats held
    fab_reset     small         rst_fab_n alone in mid-packet, in mid-search and with a      R5, R6, R7
@@ -244,7 +250,7 @@ pkt_out_tready low and queues 256 CFG_READ commands. pkt_in_tready must
 fall within 6 us, and once pkt_out_tready is released all 256 answers must
 arrive in order with the right values.
 
-The run ends with a search that completes while a CANDIDATES answer is
+The run then makes a search that completes while a CANDIDATES answer is
 held on pkt_out. With pkt_out_tready low, 12 CFG_READ commands, a CAND_READ
 and a SEARCH are sent, so the CANDIDATES header is queued and its body
 stalls. Segment 1 is released 100 clk_fab cycles after the SEARCH has
@@ -253,6 +259,61 @@ is released one window length plus 2000 cycles after the segment. The
 CANDIDATES packet must then carry the list of the previous search, and
 WINDOW_DONE 1 must leave ahead of the ACK that was ready with it. The
 candidates read after SEARCH_DONE must equal the model's.
+
+The run ends with SEARCH and AMBIGUITY commands that meet a SEARCH_DONE
+or AMB_RESULT held on pkt_out, on the case clip, whose searches set both
+clip flags. The Interface Specification, sections 4 and 5, answers such
+a command with BUSY while ``search_busy`` or ``ambiguity_busy`` is high,
+that is until the header of the report is handed to the report queue, and
+both flags keep their values. Once the header is in the queue, the
+command is accepted although the report has not been transferred.
+
+The depth of the report queue is not specified, so the run measures it.
+With pkt_out_tready low, a SEARCH is followed by 40 CFG_READ commands of
+STATUS, and pkt_out_tready is released after the sort. WINDOW_DONE 1 takes
+the first place that a transfer frees, so the beats ahead of it are those
+that the queue held. Every STATUS among them must show the search running
+with no half-frame done, which shows that it was executed before the
+window ended. The queue of the RTL holds 18 beats (Q below).
+
+While pkt_out is held, the segments are released by time. Segment 1 leaves
+100 clk_fab cycles after the SEARCH has been accepted at pkt_in, segment
+h + 1 once the window bound of section 2 plus 500 cycles has passed after
+the last beat of segment h, and the sort is given 384 x L + 5000 cycles
+after the last window.
+
+Each sequence below starts from an empty queue with pkt_out_tready low.
+CFG_READ commands of NUM_LAGS ahead of the operation fill the queue, so
+that the ACK or the last WINDOW_DONE of the operation takes its last
+place. The command under test follows once the check time-out of section
+3.3 or the sort has passed, with a CFG_READ of STATUS behind it, and
+pkt_out_tready is released 200 cycles later.
+
+.. table:: Commands behind held reports
+
+   ===========  =================================  ==========  ===========================================
+   Report       Held in the queue before it        Command     Expected
+   ===========  =================================  ==========  ===========================================
+   AMB_RESULT   Q - 1 reads, ACK                   SEARCH      BUSY
+   AMB_RESULT   Q - 1 reads, ACK                   AMBIGUITY   BUSY
+   SEARCH_DONE  Q - 3 reads, ACK, WINDOW_DONE 1    SEARCH      BUSY
+                and 2
+   SEARCH_DONE  Q - 3 reads, ACK, WINDOW_DONE 1    AMBIGUITY   BUSY
+                and 2
+   SEARCH_DONE  ACK, WINDOW_DONE 1 and 2           AMBIGUITY   ACK, and a STATUS read sent ahead of it
+                                                               shows ``search_busy`` low
+   AMB_RESULT   nothing, the six reports ahead     SEARCH      ACK, and a STATUS read sent ahead of it
+                left while the check ran                       shows ``ambiguity_busy`` low
+   ===========  =================================  ==========  ===========================================
+
+After a BUSY answer, the STATUS read behind it must hold clip flags 0x60
+and two half-frames done. The report may have entered the queue before
+that read was executed, so ``search_busy`` and ``candidates_valid`` (or
+``ambiguity_busy`` and ``result_valid``) are only checked to differ. Once
+the reports have left, STATUS must read 0x0264, or 0x026C after a check,
+and the candidates and AMB_RESULT must equal the model's. The SEARCH
+accepted last is read at once to show both clip flags clear, and then
+runs to the model's candidates.
 
 3.5 core_reset
 --------------
@@ -540,6 +601,11 @@ The review findings that bear on function are covered as listed below.
             while a load streams back to back
    =======  ===================================================================================
 
+The findings above are those of the first review (Design Review Record,
+section 2). Finding R3 of the fifth review (Design Review Record, section
+6), on a SEARCH or AMBIGUITY that meets a held SEARCH_DONE or AMB_RESULT,
+is covered by the end of backpressure (section 3.4).
+
 The candidates give the eight strongest entries only, so R1 and R2 are
 covered as far as the model's cases make a wrong map entry reach the top
 eight. The testbench does not read the energy map.
@@ -548,11 +614,26 @@ eight. The testbench does not read the energy map.
 ==========
 
 The sign-off bench check builds the testbench with Verilator and runs it
-once for each entry of the bench's plusargs in ``design.json``, with
-``+period_ns=1.0`` added last. The same files and plusargs also run in the
-four-state simulator named in ``tools/``. The twelve runs take
-well under the 40 s that the sign-off check allows, and the workload is by
-far the longest of them.
+once for each entry of the bench's plusargs, with the period of clk_core
+added last as ``+period_ns``. The bench runs on each of the three design
+files below, which build the same RTL and the same testbench.
+
+.. table:: Design files that run the bench
+
+   ========================  ==  ========  ===========  ===================
+   Design file               R   clk_core  Define       window_cycles
+   ========================  ==  ========  ===========  ===================
+   design.json               8   1.0 ns    --           98,363
+   designs/cse_top_r16.json  16  1.0 ns    CSE_ROWS=16  49,244
+   designs/cse_top_1g2.json  8   0.832 ns  --           98,364
+   ========================  ==  ========  ===========  ===================
+
+The last column is the workload's figure of section 5, in clk_core cycles.
+
+The same files and plusargs also run in the four-state simulator named in
+``tools/``, with the define and period of each design file. The twelve
+runs take 2 to 3 s of the 40 s that the sign-off check allows, and
+workload and backpressure are the longest of them, under 1 s each.
 
 With the first RTL of revision 1, nine runs failed in the four-state
 simulator, as listed below, while every run passed in Verilator.
@@ -571,14 +652,16 @@ simulator, as listed below, while every run passed in Verilator.
    ===================================  ===================================================================
 
 The map bank now takes the carry of the adding field alone, and all
-twelve runs pass in the four-state simulator (seed 1, ``+period_ns=1.0``)
-and in Verilator.
+twelve runs pass in the four-state simulator (seed 1) and in Verilator,
+for each of the three design files.
 
 8. Limits of the Testbench
 ==========================
 
 Some code cannot be reached, or changed, from the ports in functional
-mode. The coverage branches that no stimulus takes are listed below.
+mode. The sign-off coverage check counts 1,022 of 1,025 lines at both row
+counts, and 460 of 463 branches at R = 8 (459 of 462 at R = 16). The
+branches that no stimulus takes are listed below.
 
 .. table:: Branches that no stimulus takes
 
@@ -589,39 +672,55 @@ mode. The coverage branches that no stimulus takes are listed below.
    cse_regs, write default         a write is issued only for the four writable addresses. Every other
                                    address is answered with ARGUMENT and writes nothing
    cse_sort, phase wrap in FLUSH   FLUSH starts at phase 0 and ends at phase 1, so phase 2 is never reached
-   cse_reset_sync, scan_mode arm   scan_mode is held low in functional mode
    ==============================  =========================================================================
 
-The mutants below change no port in functional mode, within the reset
-lengths of section 3 of the Interface Specification. Each reason holds
-for R = 8.
+The sign-off mutants check draws the same 30 mutants over all modules
+and 20 in control logic at both row counts. The testbench catches 28 of
+the 30 and 18 of the 20 at R = 8, and 29 and 18 at R = 16. The four
+mutants that are not caught in both are listed below with their outcome.
+The three survivors at R = 16 change no port in functional mode within the
+reset lengths of section 3 of the Interface Specification, at either
+clk_core period.
 
-.. table:: Mutants with no effect at the ports
+.. table:: Mutants not caught at both row counts
 
-   ====================================  ==============================================================
-   Change                                Reason
-   ====================================  ==============================================================
-   decoder's search_accept not reset     it can differ only when a SEARCH header is taken at the first
-                                         edge of the decoder's reset. In a core reset the sequencer
-                                         enters reset at that edge and ignores it, and the register
-                                         copies that it takes are replaced by the next accepted search
-                                         before a check can read them. In a fabric reset the command
-                                         landing and the report queue close about 32 clk_core cycles
-                                         before the decoder's reset, so the decoder has stalled by then
-   check's lead_first not reset          running is cleared at the first edge of the logic reset, and
-                                         zeros fill the four flags within four more edges. The check's
-                                         clock runs through the reset, which lasts about 18 clk_core
-                                         cycles after the shortest legal pin pulse
-   amb_pending set by done in any state  done is a one-cycle pulse raised only in the AMB state. The
-                                         check's clock gate stays open for the next edge, which clears
-                                         done while the sequencer leaves AMB
-   map bank 2 request_valid stuck at 1   the extra reads return the word of the running pass with the
-                                         normal latency, and a write in the same cycle takes the macro
-                                         first. In the sort the side fields hold the last pass of the
-                                         window, group 3 with the forward flag set, so bank 2 issues no
-                                         read. At R = 16 the last pass has the flag clear and the sort
-                                         would read wrong words
-   scan_mode path of the reset           only scan_mode or scan_en high show them, and both are held
-   synchronizer, scan_en at a clock      low in functional mode
-   gate's test pin
-   ====================================  ==============================================================
+   ===========================  =========  ================  ===================================================
+   Change                       R = 8      R = 16            Reason
+   ===========================  =========  ================  ===================================================
+   map bank 2's request_valid   survives   caught by         the extra reads return the word of the running
+   stuck at 1                              accumulate,       pass with the normal latency, and a write in the
+                                           ties,             same cycle takes the macro first. In the sort the
+                                           first_frame,      side fields hold the last pass of the window. At
+                                           ambiguity,        R = 8 that is group 3, whose forward flag is set,
+                                           core_reset,       so bank 2 issues no read. At R = 16 it is group 1,
+                                           collisions and    whose flag is clear, so bank 2 reads that pass's
+                                           clip_cases        word in place of the sort's words and the energies
+                                                             of root 2 enter the sort wrong
+   decoder's search_accept not  survives   survives          the pulse differs only in the cycle after the
+   reset                                                     decoder's first reset edge, and only when a SEARCH
+                                                             header is taken at that edge. In a core reset the
+                                                             sequencer enters reset at the same edge and ignores
+                                                             it, and the copies that the register file takes are
+                                                             replaced by the next accepted search, which a check
+                                                             needs first. In a fabric reset the report queue
+                                                             stops taking answers two or three clk_core cycles
+                                                             after the pin falls, and the landing of command
+                                                             beats a cycle later. The decoder, whose queue holds
+                                                             at most 17 beats, then stops at its next answer,
+                                                             long before it enters reset about 17 clk_fab cycles
+                                                             after the pin
+   check's lead_first not       survives   survives          running is cleared at the first edge of the logic
+   reset                                                     reset, and zeros fill the four flags within four
+                                                             more edges. The check's clock runs through the
+                                                             reset, which lasts at least 18 clk_core cycles
+                                                             after the shortest legal pin pulse
+   amb_pending set by done in   survives   survives          done is a one-cycle pulse raised only in the AMB
+   any state                                                 state. The check's clock gate stays open for the
+                                                             next edge, which clears done while the sequencer
+                                                             leaves AMB
+   ===========================  =========  ================  ===================================================
+
+The check also sets aside, and draws again, two mutants that show only on
+a RAM's idle pins or with scan_en high: the enable of PSS macro 1 in the
+reference store stuck at 1 and scan_en stuck at 0 at a clock gate's test
+pin. Functional mode holds scan_en and scan_mode low.
