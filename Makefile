@@ -148,8 +148,8 @@ $(ECO_SYNTH)/cse_top.v: $(STAMPS)/rtl-files.txt $(STAMPS)/synth-settings.txt $(c
 # Layout stages
 # ----------------------------------------------------------------------
 
-# Gcell edges one track over that a product accepts after the repair's
-# reroute, none where it sets nothing
+# Gcell edges one track over that a product accepts in each global
+# route, none where it sets nothing
 ROUTE_OVERFLOW := $(call setting,route_overflow_edges)
 
 # Behind the tree both modes are timed

@@ -221,7 +221,16 @@ proc port_names {patterns} {
 set north_x [expr {[um [[$root2 getBBox] xMax]] + $macro_halo}]
 set amb_box [$ambig getBBox]
 
-set_io_pin_constraint -pin_names [port_names {smp_* clk_core rst_core_n}] \
+# A product may hold clk_core at a height within the middle band, where
+# the root gates and the SRAM branches that start beside it then run
+if {[info exists clock_pin_height]} {
+  set clock_y [expr {$core_margin + $middle_low + $clock_pin_height}]
+  set_io_pin_constraint -pin_names clk_core -region [format "left:%.3f-%.3f" [expr {$clock_y - 0.5}] [expr {$clock_y + 0.5}]]
+  set west_ports {smp_* rst_core_n}
+} else {
+  set west_ports {smp_* clk_core rst_core_n}
+}
+set_io_pin_constraint -pin_names [port_names $west_ports] \
   -region [format "left:%.3f-%.3f" [expr {$core_margin + $middle_low}] [expr {$core_margin + $middle_high}]]
 set_io_pin_constraint -pin_names [port_names {pkt_* clk_fab rst_fab_n}] \
   -region [format "top:%.3f-%.3f" $north_x [expr {$die_w - $pin_corner_keepout}]]

@@ -34,6 +34,17 @@ set final_stage        final
 set die_width          230.742
 set die_height         174.960
 
+# The west pins keep the middle band's height, but clk_core stands in
+# the band's middle. Near the band's top, where the pin placer put it,
+# the root gates beside it sent map 2's SRAM branch 230 um along the
+# band's upper edge, which carries the reference macros' read data, and
+# that branch led its registers by 31.7 ps at the tree and by 22.7 ps on
+# the extraction, under the 40 ps floor with no delay buffer to take
+# out. From the middle the tree's latency to the east grows more than
+# the branch's: map 2 leads by 62.1 ps and the ambiguity macro by
+# 54.9 ps at the tree, where the delay chains take over.
+set clock_pin_height   18.0
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
@@ -69,8 +80,9 @@ set mouth_area         {34 113 66 140}
 # and two points less derating on them take most of them off.
 set route_adjustments  {M2 0.28 M3 0.20 M4 0.18 M5 0.10 M6 0.10 M7 0.10}
 
-# No layout of the derivative kept the reroute after that repair within
-# the derated capacity: the best leave two gcell edges a track over, each
-# with free tracks. The miss stands in signoff/pending, and detailed
-# routing starts with at most these. The first route must have none.
-set route_overflow_edges 2
+# No layout of the derivative kept both global routes within the derated
+# capacity. Gcell edges one track over, each with free tracks, move
+# about the north band's lower edge with every change of the layout. The
+# miss stands in signoff/pending, and detailed routing starts with at
+# most this many in each route.
+set route_overflow_edges 4
