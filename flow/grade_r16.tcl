@@ -61,6 +61,19 @@ set array_west_margin  8.0
 set array_top_gap      6.48
 
 # ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# The final stage read 347 ps of slew at SS, against 320, on array flops
+# behind an INVx1 that the setup repair had put into the scan_en tree,
+# which case analysis holds still. As in the speed grade, the electrical
+# repair runs again behind each setup repair, and the x1 and x2 drivers
+# of scan-enable nets that span more than 40 um are sized up after the
+# tree.
+set electrical_repair_after_setup 1
+set scan_enable_reach  40.0
+
+# ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------
 
