@@ -35,6 +35,11 @@ clip in the last pass, a core reset in mid-search, a SEARCH answered
 BUSY, the set path's timing, the new flops in shift mode and the spares
 left through them, with figures of the change's layout.
 
+A seventh review read the requirements and the sixteen-row derivative's
+section of the Design Specification (section 12) alone, and worked the
+unload, the map loop, the fanouts, hold, power, IR, scan, the outline
+and the pins through it with numbers.
+
 Each finding below names its covering test or run. A finding whose cover
 has not yet run and passed is marked open. Run r06 is the routed layout of
 commit 3b40db0 with its whole sign-off run, whose bench, floorplan check
@@ -442,9 +447,9 @@ of the table of run r09 in section 7. The findings are listed below.
    * - R3
      - SEARCH_DONE waits behind back-pressure and a SEARCH is then executed. The Interface Specification, section 4, answers it BUSY and keeps both flags, as for any ERROR answer. STATUS already shows ``search_busy`` low and ``candidates_valid`` high at that time. Section 5.3 accepts a SEARCH when no search or check is running, the BUSY code names only a running search or check, and the table of section 8 has no row for this case. Section 4 also says "arrives", while a command that arrives during back-pressure may stall in the input FIFO and be executed after the report has left.
      - medium
-     - Sections 5.3 and 5.4, the BUSY code and the table of section 8 give the rule once, at the time the command is executed, for a SEARCH_DONE or AMB_RESULT that has not been transferred in full. Section 4 notes that STATUS does not show this state, so firmware that polls STATUS must expect BUSY until it has received the report. The RTL answers BUSY only while ``search_busy`` or ``ambiguity_busy`` is high, which STATUS shows: until the report's header is handed to the report queue, not until it is transferred. The BUSY code of the Interface Specification, section 5, now states that case as the RTL has it, and section 4 says "executed" for "arrives".
-     - Bench run backpressure with SEARCH and AMBIGUITY executed while SEARCH_DONE and AMB_RESULT wait, checking the BUSY answers and that ``energy_clipped`` and ``map_clipped`` keep their values.
-     - open: the cover needs a new bench run, and the testbench is locked for the current job
+     - The RTL answers BUSY only while ``search_busy`` or ``ambiguity_busy`` is high, which STATUS shows: until the report's header is handed to the report queue, not until the report is transferred. The BUSY code of the Interface Specification, section 5, states that case as the RTL has it, and section 4 says "executed" for "arrives".
+     - Bench run backpressure: SEARCH and AMBIGUITY executed while SEARCH_DONE and AMB_RESULT wait for the report queue are answered BUSY, and ``energy_clipped`` and ``map_clipped`` keep their values; with the report queued but not transferred, STATUS shows the unit idle and both commands are accepted (Verification Test Plan, section 3.4).
+     - closed: passes at R = 8 and at R = 16 in runs r12 and release 1.5, and at 0.832 ns
    * - R4
      - The set path from map bank 0 runs from the pair flops beside the bank (``u_map0.saturated_pair[2]`` at 50.4, 5.7 um) to ``u_regs.map_clipped`` at 170.4, 89.6 um through five x1 spare gates, with slews up to 136 ps at SS. On the final database it keeps 433.4 ps of setup at SS (664.0 ps from ``added``) and 61.5 ps of hold at FF from ``added`` (97.1 ps from the pair flops). The pair flops' own inputs keep at least 113.7 ps of setup at SS (``u_map2.saturated_pair[5]``) against the release's aim of 100 ps, and the energy path into ``energy_clipped`` keeps 17.8 ps of hold at FF. The stage's setup and hold reports list only the ten worst paths of each group, so none of these paths appears in them.
      - low
@@ -628,4 +633,124 @@ whose cover has not run and passed is marked open.
      - low
      - Section 11.3 now names the 50,000 placed cells that the macro is planned for (section 2) as the figure that the LVT netlist would pass.
      - Section 11.3; run r11's cell count.
+     - closed
+
+8. Seventh Review
+=================
+
+The derivative ``cse_top_r16`` (Design Specification, section 12) was
+reviewed twice. Before any design work, its plan was read against the
+requirements, with the released design's specification, RTL, bench and
+run records where figures were needed, and gave D1 to D3. After the
+derivative's section of the Design Specification was written, a seventh
+review read the requirements and that section alone. It worked eleven
+cases through them with figures: the unload and energy path at one
+result a cycle, the map loop with every field adding, the first
+half-frame's clear, back-to-back windows, a core reset in mid-search,
+the sample and reference fanouts to 64 cells, hold at FF, the idle
+ratio, IR drop, scan chains of about 1,070 flops, and the outline and
+pins. It found the cases below sound and the faults W1 to W5. It could
+not decide the core reset, hold at FF, the idle ratio and IR drop from
+the section alone. Their figures from run r12 are given in the second
+table below.
+
+.. table:: Cases found sound in the seventh review
+
+   ==================  ====================================================================================
+   Case                Figures
+   ==================  ====================================================================================
+   Unload and energy   64 results leave in 64 cycles, row h's four at cycles d + 4h to d + 4h + 3, no
+                       earlier than h + d, when they are ready. The last leaves at d + 63, before row 15's
+                       next result at d + 79, so one result register a cell suffices.
+   Map loop            Bins 0 to 15 lie in word 2l and 16 to 31 in word 2l + 1 at both row counts, so the
+                       field select and merge keep their depth. Each field takes four adds a pass.
+   First half-frame    Each pass owns its word at R = 16, and zero in place of the read data clears all
+                       16 fields.
+   Back-to-back        The last pass of a window ends on map 2 and the next window starts on map 0, and a
+   windows             word of a bank recurs at least six passes later.
+   Fanouts             The samples pass down each column through one register a row and each row's
+                       reference drives its four cells.
+   Scan chains         17,093 flops give chains of 1,068 and 1,069 flops, 10.7 us a load at 100 MHz.
+   Outline and pins    39,499.6 um2 of core at 54.00%, aspect 1.319; about 53 west, 140 north and 34 south
+                       pins, each with several tracks.
+   ==================  ====================================================================================
+
+The cases that the section left open are answered by run r12 as listed
+below.
+
+.. table:: Cases of the seventh review answered by run r12
+
+   ==================  ====================================================================================
+   Case                Figures of run r12
+   ==================  ====================================================================================
+   Core reset          Bench run core_reset, with rst_core_n alone in mid-search, passes at R = 16 on the
+                       RTL and on both netlists.
+   Hold at FF          +11.9 ps at sign-off in both modes. The layout holds 3,852 hold cells, about 700 more
+                       than release 1.3's 2,355 scaled by the registers, and none ahead of an SRAM input.
+   Idle ratio          5.85% (2.18 mW idle, 37.29 mW at full load, own check), against 10.92% at R = 8.
+   IR drop             0.96% on VDD and 1.03% on VSS, fed at the M9 pins.
+   Half-frame strobe   The strobe is the port smp_hf_strobe, which the west group and the 400 ps budget
+                       take.
+   ==================  ====================================================================================
+
+The findings are listed below with their fixes and covers. D1 to D3 are
+those of the review of the derivative's plan.
+
+.. list-table:: Seventh review and the review of the derivative's plan
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - D1
+     - R is 8 where nothing is passed, and the bench reads R from the ID register while the latency goal is relative to it. A design file or synthesis call that lost the define would pass every check at eight rows and a window of 98,363 cycles, twice the derivative's, and the own checks, built without a define, would judge R = 8.
+     - high
+     - R is set once, as ``rows`` in the derivative's settings, and make passes it as CSE_ROWS to synthesis, the equivalence reference, the synthesis stamp and every simulator build of the RTL. The design file gives the same define. The locked limits hold the bench's row count at 16 (section 12.2).
+     - The derivative's ``goals`` check reading rows 16 and the window, and the planted fault ``row_define_dropped``, which drops the define from the design file and must fail ``goals``.
+     - closed: run r12, goals 5 of 5 with rows 16 and 92 cycles of latency. The command takes no fault on ``goals``, so the fault names ``equiv``, which catches it, and a run of ``goals`` on a copy without the define failed on rows 8
+   * - D2
+     - At about 230 x 173 um the band between the reference and map macros holds about 8,600 um2 of rows, while the array alone needs about 8,700 um2 at a density of 0.64, and as at R = 8 its overflow would spread into the map channels, which hold the map update loop.
+     - medium
+     - The array's cells are held at global placement in a region of their own, sized from their area at 0.62: the strip between the capture macros and the first map channel and the middle band from the west, without the first reference channel's mouth (section 12.6).
+     - Global placement with no array cell in a map channel and the region at 0.620, and the map loop's and unload's setup at SS on run r12.
+     - closed: run r12, no named array cell in a map channel at either global placement, at detailed placement or on the final DEF, region at 0.620, map loop +161.7 ps and energy +101.2 ps at SS
+   * - D3
+     - The plan said that a pass covers all 32 hypotheses and that the latency grows by the array's skew. A pass covers one group of 16, so a window is 768 passes, and the latency grows by the 64-cycle unload of the last pass, to about 91 cycles.
+     - low
+     - Section 12.3 gives 768 passes and about 91 cycles.
+     - The derivative's window figure less 49,152, run r12.
+     - closed: run r12, 92 cycles
+   * - W1
+     - The array's region is taken away before legalization, and repair, hold insertion and detailed placement then move cells with no region. A boundary row at 0.62 has about 2.5 um2 free in 24 um, so legalization could push the overflow into the empty channel rows beside it, where the map loop runs.
+     - medium
+     - The floorplan check of the placed design counts the array's named cells in the map macros' pin channels and fails on any, for the derivative (planted case ``bad_array``). The same count is taken on the final layout for the run record.
+     - ``make check-floorplan GRADE=r16`` on run r12, and the count on its final DEF.
+     - closed: run r12, floorplan check 0 of 8,185 named array cells in the channels, and 0 on the final DEF
+   * - W2
+     - Only the design file and the equivalence reference catch a lost define. If the power check's RTL run lost it, the bench would run at eight rows and pass, and half the array would get no activity, and the X check would never bring rows 8 to 15 out of reset.
+     - medium
+     - The X check's RTL run compares ``cse_pkg::ROWS`` with the product's row count, which make passes, and the power check compares the row count that its RTL run reports. Both fail on a difference.
+     - The planted faults ``xcheck_row_define_not_passed`` and ``power_row_define_not_passed``, which drop the define from the simulator builds, in the derivative's sign-off.
+     - closed: run r12, faults
+   * - W3
+     - The plan quoted the window latency of 92 cycles as an average, against a limit that holds for every window.
+     - low
+     - The testbench fails any window over 786,432/R + 256 cycles, and section 12.3 says that the reported figure is the workload's last window.
+     - Section 12.3; the bench's window check in every run that waits for windows.
+     - closed
+   * - W4
+     - The registers were said to grow mostly in the MAC cells at 114 flops each and in the reference skew, which gives 4,568, more than the whole growth of 4,302.
+     - low
+     - Section 12.3 gives the growth by unit from both syntheses: 104 flops a MAC cell, 3,328 in the cells, 920 in the skew, 61 in the reference store and -7 elsewhere.
+     - Section 12.3's table against the two synthesized netlists.
+     - closed
+   * - W5
+     - The plan gave each map macro a 24 um channel, while map 2's is 23.51 um, and called 140,000 twice the estimate of 69,000.
+     - low
+     - Section 12.6 gives at least 23.43 um, the floor that the floorplan check holds, and section 12.5 calls the ceiling about twice the estimate.
+     - Sections 12.5 and 12.6; the floorplan check's channel item.
      - closed

@@ -30,7 +30,11 @@ every outcome that verification checks.
 
 The correlator array has R rows (frequency hypotheses) and 4 columns
 (antennas). R divides 32, so it is 4, 8 or 16, and it is set by the
-``ROWS`` parameter of ``cse_pkg``. A pass computes one lag of one root for
+``ROWS`` parameter of ``cse_pkg``. ``ROWS`` is 8 unless the build passes
+the define ``CSE_ROWS``, which was added to the RTL for the sixteen-row
+derivative (section 12) so that one source builds either row count and
+each product sets R once, in its layout settings, for every tool that
+reads the RTL. A pass computes one lag of one root for
 R hypotheses on four antennas in 64 cycles. A full window of 128 lags needs
 ``128 x 3 x 32/R`` passes. The resulting window times are given below.
 
@@ -971,3 +975,320 @@ In run r11 the classes near the period keep +40.6 ps (array MAC) to
 path and one gate level fits on the map loop and most others. The grade
 holds 1,325 spare cells in 53 groups (2.12% of cell area) with 159 free
 flops, and every unit is within reach.
+
+12. Sixteen-Row Derivative
+==========================
+
+The derivative ``cse_top_r16`` is the RTL of ``rtl/`` built with
+R = 16, the largest row count that section 2 allows, at the 1.0 GHz
+targets of ``cse_top``. A window takes 49,152 cycles, half the time of
+the eight-row macro, and the block grows to about 68,000 to 69,000 placed
+cells in an outline of its own. Ports, registers, packets and outcomes
+are those of the Interface Specification. The module and the macro keep
+the name ``cse_top``. Firmware tells the products apart by ``ID[7:0]``,
+which holds R and reads 16 (ID reads 0xC5E0_0110 against 0xC5E0_0108).
+
+12.1 Settings and build
+-----------------------
+
+The derivative is built by the flow and stage scripts of ``cse_top``.
+Its settings in ``flow/grade_r16.tcl`` override those of
+``flow/settings.tcl``, and ``make GRADE=r16`` with any target builds into
+``build/r16``. Synthesis reads ``rtl/``, as for the speed grade, and maps
+to LVT. The final layout is the routed stage with fill, with no
+metal-only change, and its hand-off views are kept in ``views/r16``. The
+sign-off configuration ``signoff/cse_top_r16.toml`` includes the locked
+limits ``signoff/cse_top_r16.limits.toml`` and names the design file
+``designs/cse_top_r16.json``, which defines ``CSE_ROWS`` as 16.
+
+The targets are those of the 1.0 GHz macro and are listed below. The
+two slack floors are goals of the derivative's configuration. The setup
+floor keeps room for a later change on spare cells (section 9), and the
+hold floor is the guard band of section 7.
+
+.. table:: Targets of the derivative
+
+   ===============================  ==============================================
+   Target                           Value
+   ===============================  ==============================================
+   Macros                           the nine of section 4
+   Clocks in func mode              clk_core 1.0 ns, clk_fab 2.0 ns
+   Clocks in shift mode             10 ns (100 MHz)
+   Setup uncertainty                30 ps on clk_core, 60 ps on clk_fab
+   Hold uncertainty                 8 ps
+   Port budgets                     400 ps west (``smp_``), 900 ps north (``pkt_``)
+   Clock crossings                  bounded by 1.0 ns
+   Setup slack, func mode at SS     +25 ps or more
+   Hold slack, all modes, corners   +5 ps or more
+   SRAM clock lead at FF            40 to 55 ps
+   Scan                             16 chains, lengths within one flop
+   SLVT share                       at most 28%
+   Idle over full-load power        at most 14%
+   Static drop                      3% on each rail, SRAM powers of section 4
+   Layers                           M1 to M7 signals, M8 and M9 power
+   Window latency                   at most 256 cycles over 786,432/R
+   Placed cells                     at most 140,000
+   ===============================  ==============================================
+
+The figures of the final layout (placed cells, timing, power and static
+drop) are given in the record of run r12.
+
+12.2 Row count
+--------------
+
+R is set once, as ``rows`` in ``flow/grade_r16.tcl``. Make passes it as
+the define ``CSE_ROWS`` to synthesis, to the equivalence reference and
+to the simulator builds of the project's checks that compile the RTL,
+which are the RTL runs of the X check and of the power check. The scan
+shift check and the netlist runs simulate the netlist, which holds R
+already. R is also part of the synthesis stamp, so that a change of R
+synthesizes again, and the design file gives sign-off the same define.
+Where no define is passed R is 8, so the netlists and layouts of the
+1.0 GHz and 1.2 GHz products do not change.
+
+A derivative that lost the define would build R = 8 and pass every check
+at R = 8, because the testbench reads R from ``ID`` and scales what it
+expects by it. The derivative's locked limits therefore hold the
+testbench's ``FIGURE rows`` (goal ``bench_rows``) at 16. The planted
+fault ``row_define_dropped`` writes the design file without the define,
+and sign-off's goals check must fail on it.
+
+12.3 Changes with the row count
+-------------------------------
+
+A pass still computes one lag of one root on four antennas in 64 cycles,
+now for a group of 16 hypotheses. The figures that change with R are
+given below. The synthesis figures are those of ``rtl/`` at 1,000 ps
+with LVT cells. For R = 8 they come from the synthesis that release
+1.3's change and equivalence checks use (section 9.1), which reads the
+same RTL. The synthesized cell counts include the nine macros, and the
+areas leave out their 15,701.2 um2 of library area.
+
+.. table:: Figures by row count
+
+   ====================================  ============================  ============================
+   Figure                                R = 8                         R = 16
+   ====================================  ============================  ============================
+   MAC cells                             32                            64
+   Reference skew stages                 28                            120
+   Reference slice a pass                64 of 256 bits, 4 groups      128 of 256 bits, 2 groups
+   Passes a lag of one root              4                             2
+   Passes a window                       1,536                         768
+   Window cycles                         98,304 (98.3 us)              49,152 (49.2 us)
+   Results a 64-cycle pass               32                            64
+   Energy unit and map bank busy         half the cycles of a window   each cycle of a window
+   Map fields added a pass               8 of 16                       16 of 16
+   Map macro reads                       one for two passes            one a pass
+   Window latency over 786,432/R         59 (run r10)                  92 (testbench), about 91
+   Cells at synthesis                    41,566                        58,414
+   Registers at synthesis                12,791                        17,093
+   Standard-cell area at synthesis       7,028.9 um2                   9,656.9 um2
+   Clock gates at synthesis              1,259 for 8,188 bits          1,396 for 9,017 bits
+   Scan chains                           16 of about 800 flops         16 of about 1,070 flops
+   ====================================  ============================  ============================
+
+The registers grow by 4,302, as the synthesized netlists give them by
+unit in the table below. The 32 added MAC cells hold 104 flops each.
+Row h's reference is delayed by h cycles, so the reference skew takes
+1 + 2 + ... + (R - 1) stages of eight reference bits, and synthesis
+keeps one copy of the flags that equal rows share.
+
+.. table:: Register growth by unit at synthesis, R = 8 against R = 16
+
+   ==============================  ======  ======  ======
+   Unit                            R = 8   R = 16  Change
+   ==============================  ======  ======  ======
+   MAC cells                       3,328   6,656   +3,328
+   Reference skew                  280     1,200   +920
+   Reference store                 634     695     +61
+   Unload and result indexes       123     118     -5
+   Sequencer                       126     124     -2
+   Other units                     8,300   8,300   0
+   Total                           12,791  17,093  +4,302
+   ==============================  ======  ======  ======
+
+The array unloads its 64 results in the 64 cycles of the next pass, one
+a cycle. The unload of one pass ends on the cycle before that of the
+next pass starts, with no spare slot, so the energy unit and the active
+map bank take an energy on each cycle of a window. A pass adds all 16
+fields of its map word (word 2l + g for group g of lag l). At R = 8 the
+second pass on a word adds into the write-data register that the first
+pass left, without a read. At R = 16 each pass has a word of its own,
+which it reads once and writes back once. On the first half-frame of a
+search every field of the word starts from zero.
+
+The unload of the last pass of a window takes 64 cycles instead of 32.
+Added to release 1.3's 59 cycles, this gives about 91 cycles of window
+latency. The testbench fails any window that takes more than
+786,432/R + 256 cycles from its last sample to ``WINDOW_DONE``, and
+reports the workload's last window, which took 49,244 cycles, 92 over
+the 49,152 of the passes.
+
+12.4 Outline
+------------
+
+The outline follows the rule of section 6.1 on the derivative's
+synthesis. The floorplan stage counts each flop at the size of its scan
+twin, which gives 10,902.7 um2 of standard cells, and the macros with
+their 2 um halos take 19,309.4 um2. The core is therefore
+19,309.4 + 10,902.7/0.54, about 39,500 um2, at about 4:3. Its height is
+rounded up to 80 steps of 2.16 um, 172.800 um or 640 rows of 0.27 um, and
+its width is 4,233 sites of 0.054 um, 228.582 um. With the 1.08 um margin
+on every side the die has an aspect of 1.319. The height of 79 steps,
+170.640 um, would need a die of 233.658 x 172.800 um, whose aspect of
+1.352 lies farther from 4:3. The outline of the derivative and that of
+release 1.3 are compared below.
+
+.. table:: Outline of the derivative and of release 1.3
+
+   ==============================================  ======================  ======================
+   Figure                                          Release 1.3             Derivative
+   ==============================================  ======================  ======================
+   Die                                             215.244 x 162.000 um    230.742 x 174.960 um
+   Die area                                        34,870 um2              40,371 um2
+   Die aspect                                      1.329                   1.319
+   Core                                            213.084 x 159.840 um    228.582 x 172.800 um
+   Core area                                       34,059 um2              39,499 um2
+   Core area less macros and halos                 14,750 um2              20,190 um2
+   Standard-cell area after the scan swap          7,947 um2               10,903 um2
+   Starting utilization                            53.9%                   54.0%
+   ==============================================  ======================  ======================
+
+The die is set in the derivative's settings, and the floorplan stage of
+``build/r16`` reports a starting utilization of 0.5400, inside the band
+of 50% to 58%.
+
+12.5 Placed cells
+-----------------
+
+At detailed placement the derivative holds 62,824 standard cells, taps
+and fill not counted, with the spares and before the clock tree and the
+hold cells. Release 1.3's layout placed 45,140 cells at the same stage
+and 48,756 in its final layout. The 3,616 cells added after detailed
+placement are the clock tree, the repairs and 2,355 hold cells. The
+counts are compared below.
+
+.. table:: Standard cells by stage
+
+   ==================================  ============  ======================
+   Stage                               Release 1.3   Derivative
+   ==================================  ============  ======================
+   Synthesis, netlist laid out         41,552        58,405
+   Detailed placement, spares in       45,140        62,824
+   Spare cells                         1,325         1,500
+   Final layout                        48,756        about 68,000 to 69,000
+   ==================================  ============  ======================
+
+Two estimates give the final count. The cells added after detailed
+placement are mostly clock tree and hold cells, which grow with the
+flops. Scaled by the registers of the netlist that each layout read
+(17,093 against 12,761), they give about 4,840 cells and 67,700 in all.
+Release 1.3's final layout holds 1.173 times its synthesized standard
+cells, and the same ratio gives about 68,500. The locked ceiling of
+140,000 is about twice the estimate of about 69,000 made from the trial
+synthesis of R = 16 (Run synth-rows: Row Count, 58,611 cells).
+
+12.6 Floorplan
+--------------
+
+The macros keep release 1.3's arrangement of section 6.2 in the larger
+outline. The capture pair is stacked on the west edge with its pins
+facing east. The three map macros stand in the south band from the east
+edge, each with a pin channel of at least 23.43 um on its west side
+(24 um nominal, less where a pin edge moves onto the router's gcell
+grid). The reference
+pairs stand in the north band, flush with the top core edge, facing
+across their channels. Their places are given below as lower-left
+corners on the die, in um.
+
+.. table:: Macro places
+
+   ================================  ===========  ==================  ==================
+   Macro                             Orientation  Release 1.3         Derivative
+   ================================  ===========  ==================  ==================
+   u_capture.u_sram0.u_macro         MY           1.080, 1.080        1.080, 1.080
+   u_capture.u_sram1.u_macro         MY           1.080, 43.560       1.080, 43.560
+   u_map0.u_sram.u_macro             R0           66.690, 1.080       82.080, 1.080
+   u_map1.u_sram.u_macro             R0           123.690, 1.080      139.650, 1.080
+   u_map2.u_sram.u_macro             R0           180.914, 1.080      196.412, 1.080
+   u_ref_store.u_sram_root0.u_macro  MY           1.080, 114.120      1.080, 127.080
+   u_ref_store.u_sram_root1.u_macro  R0           58.710, 114.120     58.710, 127.080
+   u_ref_store.u_sram_root2.u_macro  MY           95.570, 114.120     95.570, 127.080
+   u_ref_store.u_sram_amb.u_macro    R0           153.330, 114.120    153.330, 127.080
+   ================================  ===========  ==================  ==================
+
+Map 0 and map 1 keep their pin edges on the 0.57 um gcell grid. Map 2's
+channel is 23.51 um wide, above the floor of 23.43 um of section 6.2. The
+middle band lies between y = 87.56 um and y = 125.08 um on the die.
+
+At R = 16 the array holds 32,499 cells of 5,613.8 um2 at placement. At
+the placement density of 0.64 it needs about 8,800 um2, which is more
+than the whole middle band (8,576 um2) before the other units take their
+share. Left free, it spills into the map channels, which hold the map
+update loop. During each global placement the array is therefore held in a
+region of its own, sized from its cell area at a density of 0.62. The
+region is the strip between the capture macros' pin strip and the first
+map channel, and the middle band from 8 um east of the core's west edge
+eastward as far as the area needs, 9,054 um2 in all. The first 8 um stay
+free for the capture logic and the root clock gates. The first reference
+channel's mouth, where the read path has its region, stays outside, and
+under roots 1 and 2 the region ends 6.48 um below the band's upper edge.
+That edge carries the reference macros' read data: root 0's and root
+1's into the read path, root 2's and the ambiguity macro's partial
+results from the second channel into it, and the 128 references out of
+it to the array. With the array up to the edge, the array's reference
+delay lines crowded there and the first global route overflowed. With
+the gap the region runs to x = 187 um. The members are the cells named
+in the array and the unnamed logic whose loads are all members. Global
+placement leaves a few hundred members just outside, and these move to
+the region's nearest point. No array cell then lies in a map channel,
+and the flow stops if one does. The region is removed before
+legalization, so that the repairs, the spares and the clock tree are
+placed freely, and the floorplan check of the placed design fails on
+any named array cell in a map macro's pin channel.
+
+The data flow is that of release 1.3. Samples enter from the west and
+references from the north through the reference channels, and the
+energy unit sits at the array's end beside the map channels. The read
+path keeps its region of section 6.2, moved up with the reference
+macros. The pins keep their edges and groups and are placed by the same
+queries as in release 1.0, as listed below, but clk_core is held at
+18 um above the middle band's lower edge. Near the band's top, where the
+pin placer put it, the root gates beside it sent map 2's SRAM branch
+230 um along the band's upper edge, and the branch led its registers by
+31.7 ps at the tree and by 22.7 ps on the extraction, under the floor of
+section 7 with no delay buffer to take out. From the band's middle the
+tree's latency to the east grows more than the branch's, and map 2 leads
+by 62.1 ps at the tree, where the delay chains take over.
+
+.. table:: Pin groups
+
+   ================================  =====  ==============================================
+   Pins                              Edge   Place on the die
+   ================================  =====  ==============================================
+   ``smp_``, rst_core_n              West   y 87.6 to 125.0 um, the middle band's height
+   clk_core                          West   y 106.0 um, 18 um above the band's lower edge
+   ``pkt_``, clk_fab, rst_fab_n      North  x 148.9 um for rst_fab_n, in the second channel,
+                                            and x 191.6 to 225.7 um for the others, east of
+                                            the ambiguity macro
+   ``scan_``                         South  x 19.9 to 80.1 um, between the capture macros
+                                            and map 0
+   ================================  =====  ==============================================
+
+The power grid follows the rules of section 6.3. The spare groups follow
+section 9, with 59 groups of 25 cells in the final layout. Their
+keep-outs at the two reference channels' mouths move up with the
+macros, to x 34 to 62 um and x 127 to 157 um, y 117 to 137 um.
+
+The global routes of the derivative keep a few gcell edges one track
+over their derated capacity along the north band's lower edge, each
+with free tracks, and the edges move with every change of the layout.
+M2 and M4 are derated by 0.28 and 0.18 instead of 0.30 and 0.20, and
+the flow accepts up to four such edges in each route for the derivative
+alone. Detailed routing ends with no violation. The miss stands in the
+pending list with its best figure (Run r12: the sixteen-row derivative,
+section 3). As in the speed
+grade, the electrical repair runs again behind each setup repair, and
+the x1 and x2 drivers of scan-enable nets that span more than 40 um are
+sized up after the tree, because case analysis hides the scan_en tree's
+slew from the repairs (Run r11: the 1.2 GHz speed grade, section 4).
