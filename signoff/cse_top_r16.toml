@@ -65,12 +65,14 @@ output_ns = [0.0, 0.5]
 # build/r16. The checks of the placed design name its database as old
 # (-o), so that make never starts a layout stage in the copy.
 
-# The design file without its row define builds eight rows, which the
-# goals on the bench's row count must catch
+# The design file without its row define builds eight rows. The goals on
+# the bench's row count catch it, but a fault cannot name goals, so it
+# names the match of the sixteen-row final netlist to that RTL.
 [[fault]]
 name  = "row_define_dropped"
 build = "python3 tests/faults/row_define_dropped.py designs/cse_top_r16.json designs/cse_top_r16.json"
-fails = "goals"
+fails = "rtl"
+needs = ["build/r16/flow/final.def", "build/r16/synth/cse_top.v"]
 
 # Reset X check of the RTL built with sixteen rows
 [[fault]]
