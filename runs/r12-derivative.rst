@@ -251,7 +251,32 @@ notice it (seventh review, W2)::
     XCHECK FAIL rtl: rows 8 in the RTL against 16 for the product, so CSE_ROWS did not reach the simulator
     POWER-RATIO FAIL rows 8 in the RTL run against 16 for the product, see build/r16/checks/power/rtl-only/rtl.log
 
-7. Figures against Run r10
+7. Idle and Full-Load Power
+===========================
+
+The power check ran the sustained workload on the final netlist at
+R = 16 and analyzed both intervals at TT on the routed layout's
+extraction (``make GRADE=r16 power-reports``). Standard-cell power at
+idle, clock tree included, is 5.85% of full load, against 14%. The SRAM
+figures are estimates. The reports give (excerpt, mW)::
+
+    full load, 2094 to 101235 ns     Internal  Switching    Leakage      Total
+    Clock tree                         3.6835     4.8650     0.0082     8.5567
+    Registers                         13.7786     2.5859     0.0487    16.4132
+    Combinational logic                4.7114     7.5712     0.0402    12.3228
+    Standard cells                    22.1735    15.0221     0.0971    37.2927
+
+    idle, 113953 to 134055 ns
+    Clock tree                         0.7977     0.7883     0.0100     1.5959
+    Registers                          0.4002     0.0005     0.0503     0.4510
+    Combinational logic                0.0459     0.0260     0.0618     0.1337
+    Standard cells                     1.2438     0.8147     0.1222     2.1807
+
+The SLVT share is 0%, so leakage, which SLVT would raise about tenfold
+per cell, is 0.12 mW of the 2.18 mW at idle and leaves the ratio far
+under its limit.
+
+8. Figures against Run r10
 ==========================
 
 The derivative's figures are compared with release 1.3's below. Power
@@ -285,7 +310,7 @@ The idle ratio falls as the full load grows: the array, the energy unit
 and the active map bank work on every cycle of a window at R = 16, while
 the idle power, clock tree included, grows only with the cells.
 
-8. Not Done
+9. Not Done
 ===========
 
 The global route target of no gcell edge over its derated capacity is
