@@ -165,7 +165,10 @@ by one to five.
 The final layout is try m with the scan-enable settings of section 5:
 1 edge over in the first route and 2 after the repair. The flow's check accepts up to four in each route for
 the derivative alone, and the miss stands in ``signoff/pending`` with its
-best figure. Detailed routing ends with no violation, and sign-off's
+best figure. Closing it would need more room under roots 1 and 2: a
+taller middle band, which the outline of 54% at about 4:3 does not
+leave, or a read path that selects the pass's 128-bit slice before the
+second channel's data cross to the first, which would change the RTL. Detailed routing ends with no violation, and sign-off's
 ``routing`` and ``drc`` checks pass.
 
 4. SRAM Clock Leads and the clk_core Pin

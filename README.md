@@ -89,7 +89,7 @@ Release History, section 9, or in the document named.
 - 148 flops lie beyond reach of a free spare flop after the clip status change (section 9.1).
 - The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 9.2 and 9.3).
 - The `rtl` and `drc` checks of sign-off judge a sample (section 9.4).
-- The derivative's global routes keep 1 and 2 gcell edges one track over their derated capacity, each with free tracks, after thirteen layouts; detailed routing is clean, and the miss stands in `signoff/pending` (`runs/r12-derivative.rst`, section 3).
+- The derivative's global routes keep 1 and 2 gcell edges one track over their derated capacity, each with free tracks, after thirteen layouts; detailed routing is clean. The 256 partial results and 128 references that cross under roots 1 and 2 limit it, and it would need a taller middle band or a read path that selects the 128-bit slice earlier (an RTL change). The miss stands in `signoff/pending` (`runs/r12-derivative.rst`, section 3).
 - Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5).
 - A top that takes the grade is timed again with the grade's models (Integration Notes, section 11); the derivative has an outline and pins of its own (Integration Notes, section 12).
 
