@@ -323,3 +323,52 @@ avoids it with its clk_core pin. ``rtl`` and ``drc`` judge samples, as
 for the other products. The derivative's own sign-off in the working
 build recorded its figures, and its full pass is that of the release
 run of release 1.5.
+
+
+10. Testbench against Release 1.4
+=================================
+
+The testbench runs at R = 16 from the same source as at R = 8: it reads
+the row count from ID[7:0] after reset, as it did in release 1.4, and
+bounds the window by 786,432 over that count plus 256 cycles. The
+expected candidates and energies of the reference model do not depend on
+the row count, so no expected data changed. ``git diff 003f763 -- tb/``
+shows one file, ``tb/cse_tb.sv``, with 279 lines added and 1 removed, in
+the changes below. No run was removed and no check was loosened; the
+sign-off's twelve runs are those of release 1.4.
+
+.. table:: Changes of the testbench since release 1.4
+
+   ==========================================  =================================================================
+   Change                                      Reason
+   ==========================================  =================================================================
+   function ``search_done_cycles``             the time-out for SEARCH_DONE, 3 x lags x 32 x 4 + 5,000 cycles,
+                                               moved out of ``wait_search_done`` so that the new sequence waits
+                                               out a held search with the same bound
+   ``wait_search_done`` calls it               the same bound as before, written once
+   ``run_backpressure`` ends with              fifth review R3: the backpressure run now executes SEARCH and
+   ``busy_behind_held_reports``                AMBIGUITY while SEARCH_DONE and AMB_RESULT wait behind a held
+                                               pkt_out
+   ``hold_reports``, ``release_reports``,      hold pkt_out from a given beat and release it; wait for a
+   ``wait_core``, ``feed_held_search``         time in clk_core cycles; feed a search's segments, each once the
+                                               window before it has surely ended, since the reports that would
+                                               pace them are held
+   ``expect_event``, ``expect_windows``,       compare each report of the sequence with the one expected, by
+   ``expect_fillers``, ``send_fillers``        opcode, tag and argument
+   ``check_status_fields``,                    compare STATUS under a mask: the halves, both clip flags and the
+   ``check_status_behind_busy``                busy and valid bits. Behind a BUSY answer only the pair of bits
+                                               that the held report flips is left free, and the two bits of
+                                               the pair must differ
+   ``measure_report_room``                     measure the report queue's depth from the ports (the beats that
+                                               leave ahead of WINDOW_DONE 1 with pkt_out held), so that the
+                                               fills below take it from the design and fail if it does not fit
+                                               the sequence
+   ``busy_behind_search_done``                 fill the queue so that SEARCH_DONE finds it full, then send
+                                               SEARCH or AMBIGUITY and read STATUS: each is answered BUSY, and
+                                               STATUS keeps the clip flags
+   ``busy_behind_amb_result``                  the same behind a held AMB_RESULT
+   ``accepted_behind_queued_reports``          once a report's header is in the queue its operation has ended:
+                                               AMBIGUITY behind a queued SEARCH_DONE and SEARCH behind a queued
+                                               AMB_RESULT are both accepted. STATUS keeps the clip flags
+                                               through the check, and the new search clears them
+   ==========================================  =================================================================
