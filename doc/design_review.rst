@@ -685,7 +685,7 @@ below.
    ==================  ====================================================================================
    Core reset          Bench run core_reset, with rst_core_n alone in mid-search, passes at R = 16 on the
                        RTL and on both netlists.
-   Hold at FF          +11.9 ps at sign-off in both modes. The layout holds 3,852 hold cells, about 700 more
+   Hold at FF          +11.9 ps at sign-off in both modes. The layout holds 3,882 hold cells, about 740 more
                        than release 1.3's 2,355 scaled by the registers, and none ahead of an SRAM input.
    Idle ratio          5.85% (2.18 mW idle, 37.29 mW at full load, own check), against 10.92% at R = 8.
    IR drop             0.96% on VDD and 1.03% on VSS, fed at the M9 pins.

@@ -14,7 +14,8 @@ corner (SS, 0.63 V, 100 C). Every release is a commit of this
 repository, and each one was signed off by a fresh clone that ran
 ``make signoff`` with an empty ``build/``. Releases 1.0 to 1.3 are the
 1.0 GHz macro. Release 1.4 adds the 1.2 GHz speed grade ``cse_top_1g2``
-beside release 1.3, which it leaves as it is.
+beside release 1.3, which it leaves as it is, and release 1.5 adds the
+sixteen-row derivative ``cse_top_r16`` beside both.
 
 The releases and the runs that made their layouts are listed below.
 
@@ -23,14 +24,16 @@ The releases and the runs that made their layouts are listed below.
    =======  =======  ========  ===================================================  =======
    Release  Commit   Run       Content                                              Section
    =======  =======  ========  ===================================================  =======
-   1.4      003f763  r10, r11  release 1.3 and the 1.2 GHz grade ``cse_top_1g2``    2
-   1.3      ca09fbf  r10       release 1.2's layout with the clip status change,    3
+   1.5      26495af  r10, r11  release 1.3, the grade and the sixteen-row           2
+                     r12       derivative ``cse_top_r16``
+   1.4      003f763  r10, r11  release 1.3 and the 1.2 GHz grade ``cse_top_1g2``    3
+   1.3      ca09fbf  r10       release 1.2's layout with the clip status change,    4
                                wired from spare cells in metal alone
-   1.2      0d6f256  r09       53 groups of spare cells, the reference store's      4
+   1.2      0d6f256  r09       53 groups of spare cells, the reference store's      5
                                read path in a fence at the first reference
                                channel's mouth
-   1.1      1a5752f  r08       layout of run r08                                    5
-   1.0      b7db414  r07       layout of run r07                                    5
+   1.1      1a5752f  r08       layout of run r08                                    6
+   1.0      b7db414  r07       layout of run r07                                    6
    =======  =======  ========  ===================================================  =======
 
 Each release run has a record of its own, as has each run that decided
@@ -40,10 +43,107 @@ figures that a sign-off run writes with ``--record`` are kept in
 its figures with them.
 
 
-2. Release 1.4
+2. Release 1.5
 ==============
 
 2.1 Products
+------------
+
+Release 1.5 adds the sixteen-row derivative ``cse_top_r16`` beside the
+two products of release 1.4, which stay as they are. All three are built
+from the same RTL by the same stage scripts. ``make`` builds release 1.3
+into ``build/``, ``make GRADE=1g2`` the grade into ``build/1g2/`` and
+``make GRADE=r16`` the derivative into ``build/r16/``, each grade with
+the settings of its own file (``flow/grade_1g2.tcl``,
+``flow/grade_r16.tcl``) over those of ``flow/settings.tcl``. The row
+count is set once, in the derivative's settings, and make passes it as
+the define CSE_ROWS to synthesis, the equivalence reference and every
+simulator build of the own checks. Where nothing is passed the RTL has
+eight rows, and the netlists of the two R = 8 products are unchanged
+(Design Specification, section 12).
+
+The three products are compared below.
+
+.. table:: Products of release 1.5
+
+   ===============  ============================  ================  ==========================================  ===
+   Product          Sign-off configuration        clk_core          Layout                                      Run
+   ===============  ============================  ================  ==========================================  ===
+   ``cse_top``      ``signoff/cse_top.toml``      1.0 GHz           release 1.3, R = 8                          r10
+   ``cse_top_1g2``  ``signoff/cse_top_1g2.toml``  1.2 GHz (832 ps)  the speed grade of release 1.3, R = 8,      r11
+                                                                    with release 1.3's outline and pins
+   ``cse_top_r16``  ``signoff/cse_top_r16.toml``  1.0 GHz           the derivative, R = 16, with an outline     r12
+                                                                    of its own (230.742 x 174.960 um) and the
+                                                                    same port names, pin edges and groups
+   ===============  ============================  ================  ==========================================  ===
+
+The derivative searches a window in 49,152 cycles, half the time of
+release 1.3, with 64 correlator cells in place of 32. Its module and
+macro name stays ``cse_top``, so a chip takes one product, and ID[7:0]
+reads 16 where the other two read 8 (Integration Notes, section 12).
+Its plan is given in the Design Specification, section 12, its run in
+the record of run r12, and its review in the Design Review Record,
+section 8.
+
+2.2 Sign-off of the derivative
+------------------------------
+
+The derivative's figures are those of run r12. Its whole sign-off run in
+the working build, with ``--record``, passed every check but
+``faults``, whose configuration had named ``goals`` for the build
+without its row define, a check that the command does not accept for a
+fault. With that fault moved to ``rtl``, where the netlist built without
+the define differs from the sixteen-row RTL, ``--only faults`` passed
+11 of 11 (record of run r12, section 6). The goals hold setup at +111.3
+ps at SS against the derivative's floor of +25 ps, hold at +11.9 ps at
+FF against 5 ps, the bench's row count at 16, and the window at 49,244
+cycles, 92 over 786,432/16, which is 49.2 us at 1.0 GHz.
+
+The target of no gcell edge over its derated capacity is missed: the
+first global route keeps 1 edge and the reroute after the repair 2
+edges one track over, each with free tracks, and detailed routing ends
+with no violation. The miss stands in ``signoff/pending`` with its best
+figure after fifteen layouts (record of run r12, section 3, and section
+10.1).
+
+2.3 Release run
+---------------
+
+Release 1.5 is commit 26495af. A fresh clone of it with an empty
+``build/`` ran ``make signoff THREADS=8`` once, in 1 h 54 min 37 s,
+with 17 GB of ``build/``. It rebuilt release 1.3's base and final DEFs,
+the grade's final DEF and the derivative's final DEF equal to those of
+runs r09, r10, r11 and r12 byte for byte. The three sign-off runs ran
+without ``--record``, so that the record check compared each product's
+figures with those of its run, and ended::
+
+    SIGNOFF PASS cse_top: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cse_top_1g2: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cse_top_r16: 31 passed; not applicable: frozen, antenna, levels
+
+``record`` passed 22 of 22 in each product, ``rebuilt`` 4 of 4 and
+``lock`` 2 of 2. An earlier clone of commit a507e7e was cut off when
+the machine was replaced, and its log was lost with it. Comparing the
+release run with the README found two of the derivative's figures
+misstated there (hold cells and SRAM leads), which were corrected after
+it. The release run, its comparison with the README and the DRC draws
+that followed it are given in the Release 1.5 record.
+
+2.4 Landing test
+----------------
+
+``.ci/run`` calls ``make test`` on every landing, which at release 1.5
+also validates the derivative's configuration and runs its ``lock``,
+``design`` and ``bench`` checks at R = 16. A fresh clone of the release
+commit ran it with an empty HOME and a bare environment in 6 min 9 s
+at 8 threads; its first lines installed python3-pytest from the
+distribution.
+
+
+3. Release 1.4
+==============
+
+3.1 Products
 ------------
 
 Release 1.4 is made of two products from one commit. Both are built from
@@ -80,7 +180,7 @@ record of run r11. The sixth design review covers the plan (Design
 Review Record, section 7), and the Integration Notes, section 11, tell
 a chip how to pick one of the two macros.
 
-2.2 Sign-off of the grade
+3.2 Sign-off of the grade
 -------------------------
 
 The grade's figures are those of run r11, built by the flow of commit
@@ -96,13 +196,13 @@ the same checkout rebuilds. It found the ports, pins, pin order,
 outline, M8, V8 and M9 unchanged, with no exception. ``equiv`` and
 ``rtl`` judge the grade's netlist against ``rtl/``, the RTL of release
 1.3, and ``rtl`` rests 856 of its compare points on random cycles
-(section 9.4). Setup keeps +43.6 ps at SS against the grade's floor of
+(section 10.4). Setup keeps +43.6 ps at SS against the grade's floor of
 +25 ps, and hold keeps +12.0 ps at FF. Both are judged as goals of the
 grade's configuration. The planted faults (``faults`` 7 of 7) and the
 committed views (``rebuilt`` 4 of 4) are judged in the same run, and the
-grade's own checks pass (section 7).
+grade's own checks pass (section 8).
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 Release 1.4 is commit 003f763. A fresh clone of it with an empty
@@ -132,7 +232,7 @@ the first clone's failure (Release 1.4 record, section 1). The release
 run and its comparison with the README are given in the Release 1.4
 record.
 
-2.4 Landing test
+3.4 Landing test
 ----------------
 
 ``.ci/run`` calls ``make test`` on every landing. A fresh clone of the
@@ -142,10 +242,10 @@ release commit ran it through ``.ci/run`` in 4 min 36 s at 8 threads
 an empty HOME and the machine's full path in 5 min 8 s.
 
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Clip status change
+4.1 Clip status change
 ----------------------
 
 Release 1.3 adds two status bits and a revision to the layout of
@@ -176,7 +276,7 @@ to M7 and V1 to V6 changed. The run is described in the record of run
 r10, and the fifth design review covers the change (Design Review
 Record, section 6).
 
-3.2 RTL and outline freeze
+4.2 RTL and outline freeze
 --------------------------
 
 RTL freeze is declared at commit 3b40db0. From then on an RTL change
@@ -192,7 +292,7 @@ as it stands.
 The outline is frozen in the layout settings, and the floorplan stops
 when a netlist starts outside 50% to 58% utilization.
 
-3.3 Sign-off of run r10
+4.3 Sign-off of run r10
 -----------------------
 
 The figures of release 1.3 come from run r10 and from the whole
@@ -212,19 +312,19 @@ and outline are the same, and V7, M8, V8 and M9 are unchanged. The only
 listed exceptions are the 30 spare flops that became registers and the
 clock pins of the new registers. ``equiv`` proves the final netlist
 equal to the resynthesized patched RTL, and ``rtl`` compares it with the
-patched RTL, 857 of its compare points on random cycles (section 9.4).
+patched RTL, 857 of its compare points on random cycles (section 10.4).
 The planted faults of the own checks (``faults`` 8 of 8) and the
 committed hand-off views (``rebuilt`` 4 of 4) are judged in the same
-run, and the own checks pass (section 7).
+run, and the own checks pass (section 8).
 
 The hold slack keeps the 5 ps guard band in every mode and corner, and
 every SRAM clock leads its registers by 43.0 to 51.3 ps at the fast
 corner. The target of release 1.2 that was missed stays in
 ``signoff/pending``. The worst gcell edge at the mouth of the first
 reference channel keeps no free track, against two, on the base layout
-that release 1.3 keeps (section 9.1).
+that release 1.3 keeps (section 10.1).
 
-3.4 Sign-off with the shared configuration
+4.4 Sign-off with the shared configuration
 ------------------------------------------
 
 The tree of release 1.4 rebuilds release 1.3's base and final DEFs equal
@@ -241,7 +341,7 @@ rebuilt layout with this configuration and ``--record`` passed
 The figures it wrote equal those of run r10, so ``runs/signoff.csv``
 kept its release 1.3 rows.
 
-3.5 Release run
+4.5 Release run
 ---------------
 
 Release 1.3 is commit ca09fbf, which holds the figures of run r10. A
@@ -255,7 +355,7 @@ those of run r10 (22 of 22). The clone's base and final DEFs equal those
 of run r10 byte for byte (Release 1.3 record).
 
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit 0d6f256 (run r09), with the RTL of commit 3b40db0.
@@ -276,7 +376,7 @@ rebuild it. The tree of release 1.4 builds the same base layout as
 build/flow/13_final.odb``).
 
 
-5. Releases 1.1 and 1.0
+6. Releases 1.1 and 1.0
 =======================
 
 Release 1.1 is commit 1a5752f (run r08), and release 1.0 is commit
@@ -284,25 +384,27 @@ b7db414 (run r07). Each was signed off by a fresh clone's ``make
 signoff`` (Release 1.1 record and Release 1.0 record).
 
 
-6. Outline and Utilization
+7. Outline and Utilization
 ==========================
 
-The grade keeps release 1.3's outline and macros. The areas and
-utilizations of the two layouts are compared below.
+The grade keeps release 1.3's outline and macros. The derivative has an
+outline of its own with the same nine macros (Design Specification,
+section 12.4). The areas and utilizations of the three layouts are
+compared below.
 
-.. table:: Outline and utilization of runs r10 and r11
+.. table:: Outline and utilization of runs r10, r11 and r12
 
-   ===========================================================================  ====================  ===========
-   Figure                                                                       Release 1.3 (r10)     Grade (r11)
-   ===========================================================================  ====================  ===========
-   Die                                                                          215.244 x 162.000 um  the same
-   Core                                                                         213.084 x 159.840 um  the same
-   Core area                                                                    34,059 um2            the same
-   Macros with 2 um halos                                                       19,309 um2            the same
-   Standard cells after the scan swap                                           7,947 um2             8,004 um2
-   Starting utilization, cells over the core less macros and halos              53.9%                 54.3%
-   Sign-off ``utilisation_pct``, cells, taps and macros over the core (routed)  73.2%                 73.3%
-   ===========================================================================  ====================  ===========
+   ===========================================================================  ====================  ===========  ====================
+   Figure                                                                       Release 1.3 (r10)     Grade (r11)  Derivative (r12)
+   ===========================================================================  ====================  ===========  ====================
+   Die                                                                          215.244 x 162.000 um  the same     230.742 x 174.960 um
+   Core                                                                         213.084 x 159.840 um  the same     228.582 x 172.800 um
+   Core area                                                                    34,059 um2            the same     39,499 um2
+   Macros with 2 um halos                                                       19,309 um2            the same     19,309 um2
+   Standard cells after the scan swap                                           7,947 um2             8,004 um2    10,903 um2
+   Starting utilization, cells over the core less macros and halos              53.9%                 54.3%        54.0%
+   Sign-off ``utilisation_pct``, cells, taps and macros over the core (routed)  73.2%                 73.3%        71.2%
+   ===========================================================================  ====================  ===========  ====================
 
 The placement picture of run r10 (``make placement-image``) shows the
 placed block, 215 x 162 um, with its cells shaded by unit and the spare
@@ -313,11 +415,14 @@ west edge. The correlator array fills the west half between them, and
 the packet bridge, sort and control sit in the north-east. The reference
 store's read path sits in a fence across the mouth of the first
 reference channel. The routed layout of the same run is drawn by ``make
-image``. The grade's pictures are made by the same targets with
-``GRADE=1g2`` (``make GRADE=1g2 placement-image``).
+image``. The grade's and the derivative's pictures are made by the same
+targets with ``GRADE=1g2`` and ``GRADE=r16`` (``make GRADE=r16
+placement-image``). The derivative's placement by unit shows the array
+in a region of its own in the middle band, clear of the map channels and
+of the first reference channel's mouth (record of run r12, section 1).
 
 
-7. Own Checks
+8. Own Checks
 =============
 
 The sign-off command makes every check of the specification but the
@@ -328,46 +433,61 @@ failing there. With ``GRADE=1g2`` every check reads the grade's build in
 ``build/1g2/``, and both bench runs of the power check take the grade's
 core period of 0.832 ns. The grade's configuration plants the same
 faults on that build, except the reset X fault. That fault is planted in
-the shared RTL and stays with the 1.0 GHz configuration.
+the shared RTL and stays with the 1.0 GHz configuration. With
+``GRADE=r16`` every check reads ``build/r16/``, and each simulator build
+takes the row count of 16. The derivative's configuration plants the
+grade's seven faults and the reset X fault on that build, and three
+more: the row define dropped from synthesis, and the row define not
+passed to the simulator builds of the X check and of the power check's
+RTL run (11 faults).
 
-The own checks and their results in runs r10 and r11 are listed below.
+The own checks and their results in runs r10, r11 and r12 are listed
+below.
 
 .. list-table:: Own checks
    :header-rows: 1
-   :widths: 30 18 26 26
+   :widths: 25 15 20 20 20
 
    * - Check
      - Make target
      - Release 1.3 (run r10)
      - Grade (run r11)
+     - Derivative (run r12)
    * - Four-state outputs after reset, RTL and final netlist
      - ``make check-xcheck``
      - no unknown control output in 600 cycles after reset
      - the same
+     - the same, at R = 16
    * - Scan shift through all 16 chains, final netlist
      - ``make check-scan``
      - 16 chains, longest 800 flops
      - 16 chains, longest 800 flops
+     - 16 chains, longest 1,069 flops
    * - Idle to full-load standard-cell power
      - ``make check-power-ratio``
      - 10.92% (2.28 mW idle, 20.87 mW full load, estimate)
      - 9.21% (2.31 mW idle, 25.04 mW full load at 0.832 ns, estimate)
+     - 5.85% (2.18 mW idle, 37.29 mW full load, estimate)
    * - SLVT share, placed cells, utilization, skew and insertion delay
      - ``make check-slvt``
      - 0% SLVT, 48,756 cells, 53.9%
      - 2.97% SLVT, 48,669 cells, 54.3%
+     - 0% SLVT, 68,164 cells, 54.0%
    * - Spare cells: ties, open outputs, fixed placement, reach, spares used
      - ``make spare-report``
      - 164 used, 129 free flops, connectivity clean, reach met as placed
      - 1,325 spares, 159 free flops, connectivity clean, reach met
+     - 1,475 spares, 177 free flops, connectivity clean, reach met
    * - Floorplan and scan targets of the placed design
      - ``make check-floorplan``
      - 9 of 9
      - 9 of 9
+     - 10 of 10, the array's region among them
    * - Equivalence of the placed netlist to the RTL it was built from
      - ``make equivalence``
      - proved equal to the base RTL
      - proved equal to ``rtl/``
+     - proved equal to ``rtl/`` at R = 16
 
 ``make hold-census`` counts the hold cells of the final layout by path
 class and unit, and ``make channel-margin`` counts the free tracks at
@@ -379,7 +499,7 @@ sign-off timing run already times every path, those through the SRAM
 macros included, in one flat database.
 
 
-8. Hand-off Views
+9. Hand-off Views
 =================
 
 ``make views`` builds every view from the final layout into
@@ -390,7 +510,9 @@ supplies, clocks, resets, scan and the current per rail are described
 in the Integration Notes. With ``GRADE=1g2`` the same targets build the
 grade's views into ``build/1g2/views/``, and ``make views-copy
 GRADE=1g2`` commits its abstract and models in ``views/1g2/`` under the
-same file names.
+same file names. ``make views GRADE=r16`` builds the derivative's views
+into ``build/r16/views/``, and ``make views-copy GRADE=r16`` commits its
+abstract and models in ``views/r16/``.
 
 The views and the targets that build them are listed below.
 
@@ -427,15 +549,16 @@ The views and the targets that build them are listed below.
      - ``make views-selftest``
 
 
-9. Open Items
-=============
+10. Open Items
+==============
 
-The points below were found and left open. Only the two of section 9.1
-are targets of a release, and the margin part of the first stands in
-``signoff/pending``. None of them fails a check of the specification.
+The points below were found and left open. Only the three of section
+10.1 are targets of a release. The margin part of the first and the
+third stand in ``signoff/pending``. None of them fails a check of the
+sign-off command.
 
-9.1 Targets of a release
-------------------------
+10.1 Targets of a release
+-------------------------
 
 - The worst gcell edges at the mouth of the first reference channel
   keep no free horizontal track and two free vertical tracks, against
@@ -450,9 +573,20 @@ are targets of a release, and the margin part of the first stands in
   placed, and the distance after the change is a figure for the next
   change (Design Review Record, section 6, R8). 19 HB4 hold cells are
   left, none near the map banks (R9 of the same section).
+- The derivative's first global route keeps 1 gcell edge and its
+  reroute after the repair 2 edges one track over the derated capacity,
+  on M2 and M4 at the north band's lower edge, each with free tracks,
+  against none. Detailed routing ends with no violation. Fifteen layouts
+  judged at global route moved the edges but left 0 to 5 in the first
+  route and 2 to 12 after the repair. The 256 partial results and 128
+  references that cross under roots 1 and 2 into the first channel's
+  mouth limit it. Closing it would need a taller middle band, which the
+  outline of 54% at about 4:3 does not leave, or a read path that selects
+  the pass's 128-bit slice before the second channel's data cross to the
+  first, an RTL change (record of run r12, section 3).
 
-9.2 Layout, timing and power
-----------------------------
+10.2 Layout, timing and power
+-----------------------------
 
 - The new flops under the sums' clock gates capture about 50 ps ahead
   of their launching registers, because their leaves were chosen by
@@ -490,8 +624,8 @@ are targets of a release, and the margin part of the first stands in
   with their DEFs unchanged. The repairs themselves still do not see
   that slew.
 
-9.3 The 1.2 GHz grade
----------------------
+10.3 The 1.2 GHz grade
+----------------------
 
 - The grade's spares serve a change of one or two gate levels only on
   paths that keep that much slack. The map loop, array, sort and
@@ -504,8 +638,8 @@ are targets of a release, and the margin part of the first stands in
   again with the grade's models (Integration Notes, section 11).
 - The channel margin of release 1.2 was not measured on the grade.
 
-9.4 Verification
-----------------
+10.4 Verification
+-----------------
 
 - The sign-off's mutant draw held no mutant of the new logic. 17
   one-edit copies of it were each caught by a named check of the
@@ -513,9 +647,18 @@ are targets of a release, and the margin part of the first stands in
   6).
 - The BUSY code of the Interface Specification now states when a SEARCH
   is answered BUSY as the RTL has it (Design Review Record, section 6,
-  R3). R3 stays open, because its cover is a new bench run and the
-  testbench is locked for this release. A status bit in a report still
-  needs a report field (Design Review Record, section 5, S4).
+  R3). Release 1.5 closes R3 with a sequence in the backpressure run,
+  where SEARCH and AMBIGUITY are executed while SEARCH_DONE and
+  AMB_RESULT wait behind a held pkt_out (Design Review Record, section
+  8). A status bit in a report still needs a report field (Design Review
+  Record, section 5, S4).
+- Three mutants of the sign-off's draw survive at both row counts: the
+  packet decoder's ``search_accept`` without reset, the check's
+  ``lead_first`` without reset and ``amb_pending`` set by ``done`` in any
+  state. Each changes no port in functional mode within the reset
+  lengths of the Interface Specification, and the reason of each is
+  given in the Verification Test Plan, section 8. Map bank 2's
+  ``request_valid`` stuck at 1 survives at R = 8 and is caught at R = 16.
 - Two sign-off checks judge a sample. The ``rtl`` check compares with
   scan_en at 0, leaves the 16 scan outputs out, and rests 857 (release
   1.3) and 856 (the grade) of its 40,672 compare points on 20,000 random
@@ -523,4 +666,22 @@ are targets of a release, and the margin part of the first stands in
   The ``drc`` check runs its deck on 75 of the die's 374 windows. Two
   more draws of each product after the release run passed as well, but
   which windows the three draws share was not counted, and the deck has
-  not run on the whole die (Release 1.4 record, sections 4 and 5).
+  not run on the whole die (Release 1.4 record, sections 4 and 5). In
+  the derivative, ``rtl`` rests 1,444 of its 53,593 compare points on
+  random runs, and ``drc`` runs its deck on 87 of the die's 432 windows
+  (record of run r12, section 1). Draws with seeds 2 and 3 after the
+  release run passed as well, with the same caveat (Release 1.5 record,
+  section 6).
+
+10.5 The sixteen-row derivative
+-------------------------------
+
+- Review T3 stays open in the derivative: a short SRAM root tap still
+  has no automatic remedy. The derivative avoids one with its clk_core
+  pin in the middle band's middle (record of run r12, section 4).
+- The flow's check of the global routes accepts up to four gcell edges
+  over in each route for the derivative alone, beside the miss of
+  section 10.1; the other two products accept none.
+- The idle ratio of 5.85% is an estimate, like the other products':
+  the SRAM views are typical only and the SRAM estimates are left out
+  of both powers that it compares.

@@ -94,13 +94,13 @@ run below.
                                                                     at detailed placement and on the
                                                                     final DEF (0 of 8,185 named cells)
    Placed cells                     about 69,000                    68,164
-   Hold cells                       at most 7,000                   3,852, none on SRAM inputs
+   Hold cells                       at most 7,000                   3,882, none on SRAM inputs
    Scan chains                      16 of about 1,070 flops         16 of 1,068 to 1,069 flops
    Window latency                   about 91 cycles                 92 cycles
    Setup at SS, func                at least +25 ps                 +111.3 ps
    Map loop at SS                   not below the floor             +161.7 ps (flow's extraction)
    Energy unit, unload included     not below the floor             +101.2 ps (flow's extraction)
-   SRAM leads at FF                 40 to 55 ps                     43.5 to 51.3 ps (flow's extraction)
+   SRAM leads at FF                 40 to 55 ps                     43.5 to 49.7 ps (flow's extraction)
    Global routes                    no edge over its capacity       missed: 1 and 2 edges (section 3)
    ===============================  ==============================  ====================================
 
@@ -205,7 +205,7 @@ global route of that layout overflowed by two. With clk_core held 18 um
 above the band's lower edge, the tree's latency to the east grows more
 than the branches' and the branches leave the congested edge, so the
 derivative keeps the 1.0 GHz branch settings. On the final extraction
-the leads lie within 43.5 to 51.3 ps at FF.
+the leads lie within 43.5 to 49.7 ps at FF.
 
 5. Slew on the Scan-Enable Tree
 ===============================
@@ -296,7 +296,7 @@ is at TT on the sustained workload, with the SRAM estimates.
    Setup at SS, func               +109.5 ps             +111.3 ps
    Hold at FF, TT, SS              +9.3, +14.9, +28.1    +11.9, +19.7, +34.6
    Shift setup at SS               +4.80 ns              +4.78 ns
-   Hold cells                      2,355                 3,852
+   Hold cells                      2,355                 3,882
    SLVT share                      0%                    0%
    Static IR drop, VDD and VSS     0.93%, 0.96%          0.96%, 1.03%
    Block power                     79.8 mW               88.3 mW
@@ -321,8 +321,10 @@ missed and stands in ``signoff/pending`` (section 3). Review T3 stays
 open: a short root tap still has no automatic remedy, and the derivative
 avoids it with its clk_core pin. ``rtl`` and ``drc`` judge samples, as
 for the other products. The derivative's own sign-off in the working
-build recorded its figures, and its full pass is that of the release
-run of release 1.5.
+build recorded its figures. Its full pass is that of the release run of
+release 1.5, which rebuilt the final DEF byte for byte and ended
+``SIGNOFF PASS cse_top_r16: 31 passed`` with its figures equal to these
+(Release 1.5 record, sections 2 and 3).
 
 
 10. Testbench against Release 1.4

@@ -62,3 +62,6 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-22,r12d (r12c with M2 and M4 derated 0.28 and 0.18),ECO stage (stopped: map 2's SRAM lead 30.4 ps at FF),78.6,0.0,25.9,0,0,11715.8,65323
 2026-12-22,r12m (r12d with clk_core in the middle band's middle),global route (2 edges over; 4 after the repair),84.8,0.0,28.5,2,not run,11762.5,65695
 2026-12-22,r12 (r12m with the scan-enable settings),final and whole sign-off in the working build (faults configuration error; faults alone 11 of 11 after its change),111.3,0.0,11.9,1,0,12002.2,68164
+2026-12-22,release-1.5 (fresh clone of 26495af) release 1.3,make signoff from empty build (PASS; frozen and record judged),109.5,0.0,9.3,0,0,8805.7,48756
+2026-12-22,release-1.5 (fresh clone of 26495af) grade,make signoff from empty build (PASS; frozen against release 1.3 and record judged),43.6,0.0,12.0,0,0,8838.9,48669
+2026-12-22,release-1.5 (fresh clone of 26495af) derivative,make signoff from empty build (PASS; record judged; global route 1 and 2 edges over as in r12),111.3,0.0,11.9,1,0,12002.2,68164

@@ -28,8 +28,8 @@ derivative's `doc/placement-r16.png` and `doc/layout-r16.png` (run r12,
 Each target is given below against the layout and whole sign-off run of
 each product. A row names another run where it has one. The SRAM timing
 views are typical only, so every figure on a path through an SRAM is an
-estimate. The figures of `cse_top_r16` are those of run r12
-(`runs/r12-derivative.rst`).
+estimate. The figures of `cse_top_r16` are those of run r12 (Run r12:
+the sixteen-row derivative, `runs/r12-derivative.rst`).
 
 | Target | Specification | `cse_top`, 1.0 GHz (run r10) | `cse_top_1g2`, 1.2 GHz (run r11) | `cse_top_r16`, 1.0 GHz (run r12) |
 |---|---|---|---|---|
@@ -40,8 +40,8 @@ estimate. The figures of `cse_top_r16` are those of run r12
 | Crossings and asynchronous inputs | bounded within one core cycle | 1,000 ps | 832 ps (`max_delay_ns` 0.832) | 1,000 ps |
 | Scan shift mode | 100 MHz | setup +4.80 ns (SS) | setup +4.78 ns (SS) | setup +4.78 ns (SS) |
 | Hold guard band | 5 ps at sign-off in every mode and corner (Design Specification, section 7) | +9.3 ps at FF, +14.9 ps at TT, +28.1 ps at SS | +12.0 ps at FF, +18.3 ps at TT, +33.1 ps at SS | +11.9 ps at FF, +19.7 ps at TT, +34.6 ps at SS |
-| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 43.0 to 51.3 ps | 45.2 to 50.6 ps (r11 flow) | 43.5 to 51.3 ps (r12 flow) |
-| Hold cells | at most 5,000 | 2,355, two of them on SRAM write data (r10 flow) | 2,516, none on SRAM inputs (r11 flow) | 3,852, none on SRAM inputs (r12 flow); at most 7,000 for the derivative |
+| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 43.0 to 51.3 ps | 45.2 to 50.6 ps (r11 flow) | 43.5 to 49.7 ps (r12 flow) |
+| Hold cells | at most 5,000 | 2,355, two of them on SRAM write data (r10 flow) | 2,516, none on SRAM inputs (r11 flow) | 3,882, none on SRAM inputs (r12 flow); at most 7,000 for the derivative |
 | Placed cells | at most 50,000, spares included | 48,756 | 48,669 | 68,164 against an estimate of about 69,000 (ceiling 140,000) |
 | Spare cells | about 2% of cell area, every flop within reach of a group as placed (Design Specification, section 9) | 164 used in 36 groups, 129 free flops left, reach met | 1,325 cells in 53 groups, 159 free flops, reach met (r11 spare report) | 1,475 cells in 59 groups (1.74% of cell area), 177 free flops, reach met (r12 spare report) |
 | Derates | 5% OCV, 10% on the typical-only SRAMs | `sdc` items pass | `sdc` items pass | `sdc` items pass |
@@ -70,27 +70,30 @@ estimate. The figures of `cse_top_r16` are those of run r12
 | 1.2 | 0d6f256 | `cse_top` with spare cells and the read path fenced at the first reference channel | r09 |
 | 1.3 | ca09fbf | `cse_top` with the clip status change in metal alone | r10 |
 | 1.4 | 003f763 | `cse_top` release 1.3 and `cse_top_1g2` | r10, r11 |
-| 1.5 | .. | `cse_top_r16` added (in progress) | r12 |
+| 1.5 | 26495af | `cse_top` release 1.3, `cse_top_1g2` and the derivative `cse_top_r16` | r10, r11, r12 |
 
 Each release was signed off by a fresh clone's `make signoff` with an
-empty `build/`. That of release 1.4 rebuilt both final DEFs equal to runs
-r10 and r11 byte for byte and passed 32 checks in each product
-(`runs/release-1.4.rst`). The missed margin target of release 1.2 at the
-first reference channel's mouth stays in `signoff/pending`. RTL freeze is
+empty `build/`. That of release 1.5 rebuilt the three final DEFs equal to
+runs r10, r11 and r12 byte for byte and passed 32, 32 and 31 checks, with
+the record check equal to each run's figures (Release 1.5 record,
+`runs/release-1.5.rst`). The missed margin target of release 1.2 at the
+first reference channel's mouth and the derivative's global route miss
+stay in `signoff/pending`. RTL freeze is
 declared at commit 3b40db0. Each release's sign-off is described in the
 Release History (`doc/history.rst`).
 
 ## Open items
 
-None of these fails a check of the specification. Each is described in the
-Release History, section 9, or in the document named.
+None of these fails a check of the sign-off command; the first and the
+derivative's global route miss a target of a release. Each is described
+in the Release History, section 10, or in the document named.
 
-- The worst gcell edge at the first reference channel's mouth keeps no free horizontal track, against release 1.2's target of two (section 9.1).
-- 148 flops lie beyond reach of a free spare flop after the clip status change (section 9.1).
-- The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 9.2 and 9.3).
-- The `rtl` and `drc` checks of sign-off judge a sample (section 9.4).
-- The derivative's global routes keep 1 and 2 gcell edges one track over their derated capacity, each with free tracks, after thirteen layouts; detailed routing is clean. The 256 partial results and 128 references that cross under roots 1 and 2 limit it, and it would need a taller middle band or a read path that selects the 128-bit slice earlier (an RTL change). The miss stands in `signoff/pending` (`runs/r12-derivative.rst`, section 3).
-- Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5).
+- The worst gcell edge at the first reference channel's mouth keeps no free horizontal track, against release 1.2's target of two (section 10.1).
+- 148 flops lie beyond reach of a free spare flop after the clip status change (section 10.1).
+- The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 10.2 and 10.3).
+- The `rtl` and `drc` checks of sign-off judge a sample (section 10.4).
+- The derivative's global routes keep 1 and 2 gcell edges one track over their derated capacity, each with free tracks, after fifteen layouts; detailed routing is clean. The 256 partial results and 128 references that cross under roots 1 and 2 limit it, and it would need a taller middle band or a read path that selects the 128-bit slice earlier (an RTL change). The miss stands in `signoff/pending` (section 10.1, and Run r12: the sixteen-row derivative, section 3).
+- Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5); three mutants survive with their reasons (Verification Test Plan, section 8).
 - A top that takes the grade is timed again with the grade's models (Integration Notes, section 11); the derivative has an outline and pins of its own (Integration Notes, section 12).
 
 ## Build and test
@@ -100,7 +103,7 @@ runs the reference model's tests, the testbench with coverage and mutants
 through the sign-off command, the testbench at the 1.2 GHz grade's period
 and at sixteen rows, the flow through detailed placement, the floorplan and scan check, the
 equivalence check of the placed netlist, and the early sign-off of the
-placed design. It takes about 5 minutes at 8 threads (Release History,
+placed design. It takes about 6 minutes at 8 threads (Release History,
 section 2.4).
 
 | Target | What it builds or checks |
