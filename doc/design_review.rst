@@ -711,7 +711,7 @@ those of the review of the derivative's plan.
      - high
      - R is set once, as ``rows`` in the derivative's settings, and make passes it as CSE_ROWS to synthesis, the equivalence reference, the synthesis stamp and every simulator build of the RTL. The design file gives the same define. The locked limits hold the bench's row count at 16 (section 12.2).
      - The derivative's ``goals`` check reading rows 16 and the window, and the planted fault ``row_define_dropped``, which drops the define from the design file and must fail ``goals``.
-     - closed: run r12, goals 5 of 5 with rows 16 and 92 cycles of latency. The command takes no fault on ``goals``, so the fault names ``rtl``, which catches it, and a run of ``goals`` on a copy without the define failed on rows 8
+     - closed: run r12, goals 5 of 5 with rows 16 and 92 cycles of latency. The command takes no fault on ``goals``, so the fault names ``rtl``, which catches it, and a run of ``goals`` on a copy without the define failed on rows 8; the command's limit stands in the pending list with a reason starting 'tool:'
    * - D2
      - At about 230 x 173 um the band between the reference and map macros holds about 8,600 um2 of rows, while the array alone needs about 8,700 um2 at a density of 0.64, and as at R = 8 its overflow would spread into the map channels, which hold the map update loop.
      - medium

@@ -679,6 +679,13 @@ sign-off command.
 - Review T3 stays open in the derivative: a short SRAM root tap still
   has no automatic remedy. The derivative avoids one with its clk_core
   pin in the middle band's middle (record of run r12, section 4).
+- The plan review D1 asks that the derivative built without its row
+  define fail ``goals``, but the sign-off command takes no fault on
+  ``goals``, as a second try after the release run showed again. The
+  fault stands on ``rtl``, which fails on it, a run of ``goals`` on a
+  copy without the define failed with the bench's row count at 8, and
+  the item stays in ``signoff/pending`` with a reason that starts with
+  'tool:' (record of run r12, section 6).
 - The flow's check of the global routes accepts up to four gcell edges
   over in each route for the derivative alone, beside the miss of
   section 10.1; the other two products accept none.

@@ -247,6 +247,14 @@ derivative's configuration with the define dropped ended::
             fail bench_rows/min: 8 (at least 16)
     figures: bench_rows=8 bench_window_cycles=98363 ... window_latency_cycles=59
 
+The item stays in ``signoff/pending`` with a reason that starts with
+'tool:'. After the release run of release 1.5 the configuration was
+tried once more with ``goals`` named for the fault, on a copy in the
+release clone, and ``--only faults`` answered as before::
+
+    ERROR faults       10 of 11 items passed, 206 s
+            error row_define_dropped: fails = 'goals' is not a check that can catch a fault; see 'signoff help checks'
+
 The other two drop the define from the simulator builds of the own
 checks, where the X check's RTL run and the power check's RTL run must
 notice it (seventh review, W2)::

@@ -93,6 +93,7 @@ in the Release History, section 10, or in the document named.
 - The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 10.2 and 10.3).
 - The `rtl` and `drc` checks of sign-off judge a sample (section 10.4).
 - The derivative's global routes keep 1 and 2 gcell edges one track over their derated capacity, each with free tracks, after fifteen layouts; detailed routing is clean. The 256 partial results and 128 references that cross under roots 1 and 2 limit it, and it would need a taller middle band or a read path that selects the 128-bit slice earlier (an RTL change). The miss stands in `signoff/pending` (section 10.1, and Run r12: the sixteen-row derivative, section 3).
+- The plan review D1 asks that the derivative built without its row define fail `goals`, but the sign-off command takes no fault on `goals`; the fault stands on `rtl`, and a run of `goals` without the define failed with `bench_rows` 8. The row stands in `signoff/pending` with a reason starting 'tool:' (Run r12: the sixteen-row derivative, section 6).
 - Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5); three mutants survive with their reasons (Verification Test Plan, section 8).
 - A top that takes the grade is timed again with the grade's models (Integration Notes, section 11); the derivative has an outline and pins of its own (Integration Notes, section 12).
 
