@@ -30,6 +30,12 @@ package cse_pkg;
   localparam int GROUP_BITS = (GROUPS == 8) ? 3 : (GROUPS == 4) ? 2 : 1;
   localparam int INDEX_BITS = ROW_BITS + 2;
 
+  // At sixteen rows a pass slice is half a reference word, and the
+  // reference store registers each channel's slice apart before the two
+  // are joined (Design Specification, section 13); four and eight rows
+  // keep the whole word
+  localparam bit REF_READ_SPLIT = (ROWS == 16);
+
   // Sample and reference fields
   localparam int SMP_BITS   = 6;
   localparam int REF_BITS   = 4;

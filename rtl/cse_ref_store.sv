@@ -147,20 +147,38 @@ module cse_ref_store
     end
   end
 
-  // Only the macro that was read drives the word, so the select is an AND-OR
+  // Only the macro that was read drives the word, so the select is an
+  // AND-OR. Split by channel, the low slice takes root 0's or root 1's
+  // group slice and the high slice root 2's, or the ambiguity byte on its
+  // low eight bits; the slice of the channel that was not read is zero.
+  // The selects are registers when the macro is read.
   always_ff @(posedge clk) begin
     if (|read_pending) begin
-      read_word <= ({256{read_pending[0]}} & sram_read_data[0])
-                 | ({256{read_pending[1]}} & sram_read_data[1])
-                 | ({256{read_pending[2]}} & sram_read_data[2])
-                 | ({256{read_pending[3]}} & sram_read_data[3]);
+      if (REF_READ_SPLIT) begin
+        read_word[8*ROWS-1:0]   <= ({8*ROWS{read_pending[0]}} & sram_read_data[0][group_pipe[2]*8*ROWS +: 8*ROWS])
+                                 | ({8*ROWS{read_pending[1]}} & sram_read_data[1][group_pipe[2]*8*ROWS +: 8*ROWS]);
+        read_word[255 -: 8*ROWS] <= ({8*ROWS{read_pending[2]}} & sram_read_data[2][group_pipe[2]*8*ROWS +: 8*ROWS])
+                                 | {{(8*ROWS-8){1'b0}}, {8{read_pending[3]}} & sram_read_data[3][sequence_pipe[2]*8 +: 8]};
+      end else begin
+        read_word <= ({256{read_pending[0]}} & sram_read_data[0])
+                   | ({256{read_pending[1]}} & sram_read_data[1])
+                   | ({256{read_pending[2]}} & sram_read_data[2])
+                   | ({256{read_pending[3]}} & sram_read_data[3]);
+      end
     end
   end
 
+  // Split by channel, the two slices are joined here; after a read of the
+  // other kind an output holds a value that no reader takes
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      pss_reference <= read_word[group_pipe[3]*8*ROWS +: 8*ROWS];
-      amb_reference <= read_word[sequence_pipe[3]*8 +: 8];
+      if (REF_READ_SPLIT) begin
+        pss_reference <= read_word[8*ROWS-1:0] | read_word[255 -: 8*ROWS];
+        amb_reference <= read_word[7:0] | read_word[256-8*ROWS +: 8];
+      end else begin
+        pss_reference <= read_word[group_pipe[3]*8*ROWS +: 8*ROWS];
+        amb_reference <= read_word[sequence_pipe[3]*8 +: 8];
+      end
     end
   end
 
