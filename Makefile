@@ -170,7 +170,7 @@ $(FLOW_DIR)/2_power_grid.odb: $(call stamp,$(FLOW_DIR)/1_floorplan.odb flow/2_po
 $(FLOW_DIR)/3_scan_swap.odb: $(call stamp,$(FLOW_DIR)/2_power_grid.odb flow/3_scan_swap.tcl $(SHARED))
 $(FLOW_DIR)/4_first_place.odb: $(call stamp,$(FLOW_DIR)/3_scan_swap.odb flow/4_first_place.tcl flow/array_fence.tcl $(SHARED))
 $(FLOW_DIR)/5_scan_stitch.odb: $(call stamp,$(FLOW_DIR)/4_first_place.odb flow/5_scan_stitch.tcl $(SHARED))
-$(FLOW_DIR)/6_place.odb: $(call stamp,$(FLOW_DIR)/5_scan_stitch.odb flow/6_place.tcl flow/array_fence.tcl $(SHARED))
+$(FLOW_DIR)/6_place.odb: $(call stamp,$(FLOW_DIR)/5_scan_stitch.odb flow/6_place.tcl flow/read_fence.tcl flow/array_fence.tcl $(SHARED))
 $(FLOW_DIR)/6_spare_cells.odb: $(call stamp,$(FLOW_DIR)/6_place.odb flow/6_spare_cells.tcl $(SHARED))
 $(FLOW_DIR)/7_detail_place.odb: $(call stamp,$(FLOW_DIR)/6_spare_cells.odb flow/7_detail_place.tcl $(SHARED))
 
@@ -186,6 +186,18 @@ $(FLOW_DIR)/%.odb:
 	$(call check_layout_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; }
 	$(if $(filter 10_global_route,$*),$(call check_global_route_log,$(FLOW_DIR)/$*.log,$(ROUTE_OVERFLOW)) || { rm -f $@; exit 1; })
 	@tail -n 4 $(FLOW_DIR)/$*.log
+
+# Nets across the corridor under roots 1 and 2 by class, from the global
+# route's guides, and the nets between the two reference channels in the
+# synthesized netlist
+.PHONY: route-census read-path-nets
+route-census: $(FLOW_DIR)/10_global_route.odb
+	$(call run_layout,flow/route_census.tcl,$(FLOW_DIR)/10_global_route.census.log) || { tail -n 20 $(FLOW_DIR)/10_global_route.census.log; exit 1; }
+	@grep -h "^census" $(FLOW_DIR)/10_global_route.census.log
+
+read-path-nets: $(FLOW_DIR)/1_floorplan.odb
+	$(call run_layout,flow/read_path_nets.tcl,$(FLOW_DIR)/1_floorplan.read_path.log) || { tail -n 20 $(FLOW_DIR)/1_floorplan.read_path.log; exit 1; }
+	@grep -h "^read path nets" $(FLOW_DIR)/1_floorplan.read_path.log
 
 .PHONY: floorplan place cts route eco
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -333,6 +345,15 @@ check-floorplan: $(FLOW_DIR)/7_detail_place.odb
 	  --start-def $(FLOW_DIR)/3_scan_swap.def --settings $(strip flow/settings.tcl $(GRADE_SETTINGS)) \
 	  --product $(basename $(notdir $(SIGNOFF_CONFIG))) \
 	  --report $(FLOW_DIR)/7_detail_place.floorplan.json
+
+# The read path's fences as the timing-driven placement stage builds
+# them, on the scan-stitched placement; a query that finds no register
+# fails, as it stops that stage
+.PHONY: check-read-fence
+check-read-fence: $(FLOW_DIR)/5_scan_stitch.odb
+	READ_FENCE_DEF=$(FLOW_DIR)/5_scan_stitch.def $(call run_layout,flow/read_fence_check.tcl,$(FLOW_DIR)/read_fence_check.log) \
+	  || { grep -h "^READ-FENCE" $(FLOW_DIR)/read_fence_check.log; exit 1; }
+	@grep -h "^read path\|^READ-FENCE" $(FLOW_DIR)/read_fence_check.log
 
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan

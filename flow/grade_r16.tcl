@@ -60,6 +60,15 @@ set array_west_margin  8.0
 # delay lines crowded. The region leaves three row pairs free there.
 set array_top_gap      6.48
 
+# The read register is split by channel (Design Specification, section
+# 13): its bits from read_split_bit up hold the second channel's slice
+# and, with the cells on root 2's and the ambiguity macro's read data,
+# sit in a fence of their own in the second channel's mouth, this far
+# below and above the macros' lower edge (um). Below, it abuts the
+# array's region, which ends the macro halo under the north band there.
+set read_split_bit     128
+set read_fence_second  {2.0 9.0}
+
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------

@@ -115,6 +115,15 @@ command = "make check-floorplan GRADE=r16 -o build/r16/flow/7_detail_place.odb"
 says    = "FAIL  orientation"
 needs   = ["build/r16/flow/7_detail_place.def", "build/r16/flow/3_scan_swap.def"]
 
+# The read path's fences, on read registers named under a generate
+# scope, which the fence's query no longer finds (plan review E1)
+[[fault]]
+name    = "read_fence_no_register"
+build   = "python3 tests/faults/read_word_renamed.py build/r16/flow/5_scan_stitch.def build/r16/flow/5_scan_stitch.def"
+command = "make check-read-fence GRADE=r16 -o build/r16/flow/5_scan_stitch.odb"
+says    = "READ-FENCE FAIL: read path: the query u_ref_store.read_word* finds no register"
+needs   = ["build/r16/flow/5_scan_stitch.def"]
+
 # Equivalence of the placed netlist to rtl/ at sixteen rows, with
 # smp_tready inverted
 [[fault]]
