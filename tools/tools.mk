@@ -50,13 +50,10 @@ define check_layout_log
 endef
 
 # Gcell edges over the derated capacity are only a note of the router
-# (GRT-9010), yet detailed routing must start with none. $(1) log, $(2)
-# edges that a product's settings accept in the first route and in the
-# reroute after the repair, a miss that the pending list names.
+# (GRT-9010), yet detailed routing must start with none, in the first
+# route and in the reroute after the repair. $(1) log
 define check_global_route_log
-awk -v accepted=$(or $(2),0) '/^global route slow:/ { repaired = 1 } \
-  /\[INFO GRT-9010\]/ { print; if (repaired) late += $$3; else first += $$3 } \
-  END { if (first > accepted || late > accepted) exit 1 }' $(1)
+! grep -E "\[INFO GRT-9010\]" $(1)
 endef
 
 # ----------------------------------------------------------------------
