@@ -148,10 +148,6 @@ $(ECO_SYNTH)/cse_top.v: $(STAMPS)/rtl-files.txt $(STAMPS)/synth-settings.txt $(c
 # Layout stages
 # ----------------------------------------------------------------------
 
-# Gcell edges one track over that a product accepts in each global
-# route, none where it sets nothing
-ROUTE_OVERFLOW := $(call setting,route_overflow_edges)
-
 # Behind the tree both modes are timed
 SHARED := flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl constraints/func.sdc
 TREE   := $(SHARED) constraints/shift.sdc
@@ -184,7 +180,7 @@ $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)
 	$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log) || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; }
-	$(if $(filter 10_global_route,$*),$(call check_global_route_log,$(FLOW_DIR)/$*.log,$(ROUTE_OVERFLOW)) || { rm -f $@; exit 1; })
+	$(if $(filter 10_global_route,$*),$(call check_global_route_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; })
 	@tail -n 4 $(FLOW_DIR)/$*.log
 
 # Nets across the corridor under roots 1 and 2 by class, from the global

@@ -95,16 +95,3 @@ set spare_keepouts     {{34 117 62 137} {127 117 157 137}}
 # ----------------------------------------------------------------------
 
 set mouth_area         {34 113 66 140}
-
-# After the repair on global routes, its buffers left gcell edges one
-# track over on M2 and M4 at root 2's lower east corner and in the read
-# path's fence. Those horizontal layers are a fifth and a third used,
-# and two points less derating on them take most of them off.
-set route_adjustments  {M2 0.28 M3 0.20 M4 0.18 M5 0.10 M6 0.10 M7 0.10}
-
-# No layout of the derivative kept both global routes within the derated
-# capacity. Gcell edges one track over, each with free tracks, move
-# about the north band's lower edge with every change of the layout. The
-# miss stands in signoff/pending, and detailed routing starts with at
-# most this many in each route.
-set route_overflow_edges 4
