@@ -308,4 +308,4 @@ close $stream
 if {!$edges} { error "census: the congestion report $report names no edge" }
 }
 close $out
-puts "census: $edges edges over in the congestion report"
+puts [expr {$report eq "" ? "census: no edge over, no congestion report" : "census: $edges edges over in the congestion report"}]
