@@ -184,12 +184,16 @@ $(FLOW_DIR)/%.odb:
 	@tail -n 4 $(FLOW_DIR)/$*.log
 
 # Nets across the corridor under roots 1 and 2 by class, from the global
-# route's guides, and the nets between the two reference channels in the
-# synthesized netlist
-.PHONY: route-census read-path-nets
+# route's guides, the nets between the two reference channels in the
+# synthesized netlist, and the read path's setup by stage at SS
+.PHONY: route-census read-path-nets read-path-timing
 route-census: $(FLOW_DIR)/10_global_route.odb
 	$(call run_layout,flow/route_census.tcl,$(FLOW_DIR)/10_global_route.census.log) || { tail -n 20 $(FLOW_DIR)/10_global_route.census.log; exit 1; }
 	@grep -h "^census" $(FLOW_DIR)/10_global_route.census.log
+
+read-path-timing: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	$(call run_layout,flow/read_path_timing.tcl,$(FLOW_DIR)/$(FINAL_STAGE).read_path.log) || { tail -n 20 $(FLOW_DIR)/$(FINAL_STAGE).read_path.log; exit 1; }
+	@grep -h "^read path" $(FLOW_DIR)/$(FINAL_STAGE).read_path.log
 
 read-path-nets: $(FLOW_DIR)/1_floorplan.odb
 	$(call run_layout,flow/read_path_nets.tcl,$(FLOW_DIR)/1_floorplan.read_path.log) || { tail -n 20 $(FLOW_DIR)/1_floorplan.read_path.log; exit 1; }
