@@ -45,17 +45,17 @@ cse_top_r16,bench_load_end_ns,101235
 cse_top_r16,bench_load_start_ns,2094
 cse_top_r16,bench_rows,16
 cse_top_r16,bench_window_cycles,49244
-cse_top_r16,cell_area_um2,12002.2
+cse_top_r16,cell_area_um2,11857.1
 cse_top_r16,core_area_um2,39499
 cse_top_r16,die_area_um2,40370.6
 cse_top_r16,excepted_endpoints,2270
 cse_top_r16,exceptions,10
-cse_top_r16,hold_slack_ns,0.011884
+cse_top_r16,hold_slack_ns,0.011244
 cse_top_r16,max_delays_ns,1
 cse_top_r16,period_ns,1
-cse_top_r16,power_mw,88.2605
-cse_top_r16,setup_slack_ns,0.111317
-cse_top_r16,synth_cells,58405
-cse_top_r16,timed_endpoints,75322
+cse_top_r16,power_mw,87.3955
+cse_top_r16,setup_slack_ns,0.117502
+cse_top_r16,synth_cells,58459
+cse_top_r16,timed_endpoints,75298
 cse_top_r16,window_latency_cycles,92
-cse_top_r16,wire_length_um,553467
+cse_top_r16,wire_length_um,520944
