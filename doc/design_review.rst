@@ -40,6 +40,12 @@ section of the Design Specification (section 12) alone, and worked the
 unload, the map loop, the fanouts, hold, power, IR, scan, the outline
 and the pins through it with numbers.
 
+An eighth review read the plan of the derivative's reference read path,
+now section 13 of the Design Specification, with the reference store's
+RTL, its readers, the read path's fence stage and the record of run
+r12. It worked the crossing, the register names at eight rows, the
+outputs between reads, the select's timing and the counts through it.
+
 Each finding below names its covering test or run. A finding whose cover
 has not yet run and passed is marked open. Run r06 is the routed layout of
 commit 3b40db0 with its whole sign-off run, whose bench, floorplan check
@@ -754,3 +760,74 @@ those of the review of the derivative's plan.
      - Section 12.6 gives at least 23.43 um, the floor that the floorplan check holds, and section 12.5 calls the ceiling about twice the estimate.
      - Sections 12.5 and 12.6; the floorplan check's channel item.
      - closed
+
+9. Eighth Review
+================
+
+The derivative's reference read path (Design Specification, section 13)
+was reviewed from its plan before the RTL changed. The review read the
+plan with the memories and the derivative's sections (sections 4 and
+12), the reference store's RTL and the way the sequencer and the
+ambiguity unit use it, the read path's fence stage and the record of run
+r12. It took the macro's read clock-to-output at SS as 218 ps, from the
+macro's timing view, which is typical only (section 4). It found the
+cases below sound and the faults E1 to E5.
+
+.. table:: Cases found sound in the eighth review
+
+   ==================  ====================================================================================
+   Case                Figures
+   ==================  ====================================================================================
+   Readers             A PSS read takes only roots 0 to 2 in the sequencer's WINDOW state, and an ambiguity
+                       read only the ambiguity macro in its own states. Nothing reads a word back, and
+                       neither reader needs more than its slice or byte.
+   Selects             The group and the sequence are registers when the macro is read.
+   Latency             The four cycles from request to output can be kept.
+   Hold at FF          A select after the macro adds delay to the read data, so hold only gains.
+   Four rows           R = 4 keeps the whole word.
+   Crossing            A cut of about 120 wires is likely to clear an overflow of one track.
+   ==================  ====================================================================================
+
+The findings are listed below with their fixes and covers. A finding
+whose cover has not run and passed is marked open.
+
+.. list-table:: Eighth review
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - E1
+     - Were the released statements put in a generate block on ROWS (``if (ROWS == 16) ... else begin : g_word``), synthesis would prefix the block's name to every register inside it, as in ``u_array.g_row[7].g_column[0].u_mac``, and the 256 read registers would become ``u_ref_store.g_word.read_word[*]``. The fence's query ``u_ref_store.read_word*`` would then miss them, and the fence would drop from 531 cells to about 275 with only a printed count. The placement would change, and the DEFs of runs r09, r10 and r11 would differ.
+     - high
+     - The structure is chosen by the package constant ``REF_READ_SPLIT``, derived from the row count, inside the released ``always_ff`` blocks. No generate scope is put around released statements, and the released register names stay. The placement stage stops when the fence's query finds no register (sections 13.2 and 13.3).
+     - The md5 of the synthesized R = 8 netlists against release 1.5's before any layout, release 1.3's base and final DEFs and the grade's final DEF byte-equal, and the planted fault ``read_fence_no_register``, which renames the read registers under a generate scope and must fail ``make check-read-fence``.
+     - closed: release 1.6 run, R = 8 netlists equal to release 1.5's (md5 2f323c0adf772af041d0214dc2db0f0c for the base, 0fcfa8da4070c16b48011038a277c77b for the 1.2 GHz grade), ``make check-read-fence`` fails on the planted fault, and the three released DEFs are byte-equal
+   * - E2
+     - A select written in the RTL is no physical boundary. At R = 16 the data input of ``read_word`` is one flat function of six data terms, which synthesis may map as AO222 over root 1's half and both halves of root 2. The fence pulls that driver into the first channel, so both halves of root 2 cross again. A byte select that ends at ``read_word`` likewise sends at least 16 wires.
+     - medium
+     - At R = 16 the read register is split by channel at t+3, 128 bits in each reference channel's mouth, and ``pss_reference`` and ``amb_reference`` take the OR of the halves at t+4 at the first channel's mouth. The latency stays four cycles (section 13.1).
+     - A count of the nets between the two channels in the synthesized netlist, at most about 128 west and the select wires east, and the first global route.
+     - closed: run r13, 128 nets west and 30 east from 8 registers, and no gcell edge over in the first global route or after its repair
+   * - E3
+     - The released store loads both outputs from ``read_word`` whatever macro was read, so after an ambiguity read ``pss_reference`` holds a slice of the ambiguity word. With the halves apart the outputs would hold zeros or old values in such cycles. No reader takes them then, but an equivalence of the released and the new RTL fails unless it is told so.
+     - medium
+     - The two kinds of read share the second channel's 128 bits, since they never coincide. Section 13.1 states that the outputs may differ from the released store's only in cycles that no reader takes. The locked testbench shows the function at the ports unchanged.
+     - The locked testbench at R = 16 with the window at 49,244 cycles, and the derivative's equivalence of the netlist to the RTL.
+     - closed: run r13, the locked testbench passes at R = 16 with a window of 49,244 cycles, and the derivative's equivalence passes
+   * - E4
+     - A 32-to-1 byte select takes three to five gate levels, and its five select bits and the group bit must reach the second channel and fan out to several hundred select inputs. The plan gave no figure for this path against the +25 ps floor.
+     - medium
+     - The select sits between the macro and its channel's register, with a one-hot decode of the sequence a cycle earlier where needed. The read path's setup at SS is recorded per stage (section 13.5).
+     - The read path's setup at SS per stage in the run record.
+     - closed: run r13, +566.4 ps from the macros through the byte select to the read registers and +637.6 ps from the read registers across to the output registers, at SS in the functional mode; synthesis built the decode itself, so no one-hot register was added
+   * - E5
+     - The plan counted 136 wires west and left out the select wires east and the 128 references out. With the split register the read path keeps about 392 flops, not 120 fewer.
+     - low
+     - Section 13.4 gives the nets west and east and the read path's registers from the synthesized netlist, and the scan and spare figures are taken from that netlist.
+     - The synthesized netlist's register count and the scan chain lengths.
+     - closed: run r13, 256 ``read_word``, 128 ``pss_reference`` and 8 ``amb_reference`` registers (392, as before), 6 pipeline registers fewer in all, and 16 scan chains of 1,067 to 1,068 flops

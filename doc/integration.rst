@@ -714,12 +714,18 @@ and every M9 strap is connected as section 3.1 requires.
 ``cse_top_r16`` is the RTL of ``cse_top`` built with 16 rows in the
 correlator array (define ``CSE_ROWS=16``), at the 1.0 GHz targets of
 sections 4 and 6. It correlates a window in half the cycles of
-``cse_top``. Its layout was made in run r12, in ``build/r16`` with the
+``cse_top``. Its layout was made in run r13, in ``build/r16`` with the
 settings of ``flow/grade_r16.tcl`` over those of ``flow/settings.tcl``, in
 an outline of its own. The derivative therefore does not drop into the
-place of release 1.3 or of the speed grade. Every figure in this section
-was read from the views and reports of run r12 unless the text or a
-table names another run.
+place of release 1.3 or of the speed grade.
+
+Run r13 replaced the layout of run r12 because the reference read path
+was split by channel (Design Specification, section 13). Its abstract
+differs from that of run r12 only in where 201 of the 225 pins lie along
+their edges, and the outline, layers and obstructions are equal. The
+pins are placed beside their registers. Every figure in this section was
+read from the views and reports of run r13 unless the text or a table
+names another run.
 
 12.1 Function and identification
 --------------------------------
@@ -728,7 +734,7 @@ Function, ports, packets and registers are those of the Interface
 Specification with R = 16. The module and the macro keep the name
 ``cse_top`` in every view. A chip and its firmware tell the three
 products apart by the figures below. The measured windows are those of
-the testbench's workload in runs r10, r11 and r12, from the last sample
+the testbench's workload in runs r10, r11 and r13, from the last sample
 that a window needs to its ``WINDOW_DONE``.
 
 .. table:: Products of the block
@@ -760,8 +766,8 @@ the last pass takes 64 cycles instead of 32. The Interface
 Specification, section 6.4, allows 256.
 
 Sections 5 and 9 apply unchanged. The derivative was placed anew and
-has had no metal-only change. Its 59 groups of 25 spare cells
-are all free, and their 177 flops are on no chain. The clip status
+has had no metal-only change. Its 55 groups of 25 spare cells are all
+free, and their 165 flops are on no chain. The clip status
 change of section 7 is part of its RTL.
 
 12.2 Outline and pins
@@ -778,30 +784,31 @@ The signal pins keep the edges, groups, layers and shapes of section
 are listed below by group, with the span of their centres, y on the west
 edge and x on the north and south edges, in um from the die origin.
 
-.. table:: Signal pins by group, release 1.3 against run r12
+.. table:: Signal pins by group, release 1.3 against run r13
 
    =====  ===================================  =====  =====  ===================  ===================
    Edge   Pins                                 Count  Layer  Release 1.3          Derivative
    =====  ===================================  =====  =====  ===================  ===================
-   West   ``smp_`` ports                       51     M4     87.588 to 95.172     87.588 to 104.964
+   West   ``smp_`` ports                       51     M4     87.588 to 95.172     87.588 to 105.540
    West   clk_core                             1      M4     111.972              106.020
-   West   rst_core_n                           1      M4     112.068              125.028
-   North  ``pkt_`` ports                       134    M5     133.932 to 209.580   191.628 to 225.708
-   North  clk_fab                              1      M5     188.652              200.364
-   North  rst_fab_n                            1      M5     189.612              148.908
+   West   rst_core_n                           1      M4     112.068              111.492
+   North  ``pkt_`` ports                       134    M5     133.932 to 209.580   193.356 to 223.308
+   North  clk_fab                              1      M5     188.652              200.460
+   North  rst_fab_n                            1      M5     189.612              188.652
    South  scan_in, scan_out, scan_mode,        34     M5     19.884 to 64.620     19.884 to 80.076
           scan_en
    =====  ===================================  =====  =====  ===================  ===================
 
 The west pins lie within the middle band, y = 87.56 to 125.08 um, and
 clk_core is held in its middle, so that the root clock gates and the
-SRAM clock branches start there. The north pins lie east of the macro
-of root 2 and clear of the ambiguity macro, with rst_fab_n to its west
-and the others to its east. The south pins lie between the capture
+SRAM clock branches start there. The north pins, rst_fab_n included,
+lie east of the ambiguity macro. The south pins lie between the capture
 macros and map 0. Within each group the pins were placed next to their
-registers. Only 15 of the 223 signal pins keep the place that they have
-in release 1.3. A top must take every position from the derivative's
-abstract and cannot reuse the pin plan of release 1.3.
+registers. Only 16 of the 223 signal pins keep the place that they have
+in release 1.3 (scan_in[0] to scan_in[5], scan_in[10] to scan_in[15],
+and smp_tdata[16], [17], [44] and [47]). A top must take every position
+from the derivative's abstract and cannot reuse the pin plan of release
+1.3.
 
 12.3 Supply and layers
 ----------------------
@@ -810,7 +817,7 @@ VDD and VSS are each eleven straps on M9, 1.6 um wide and running the
 full core height from y = 1.071 to 173.889 um. They repeat every 21.6 um
 as in section 3.1, and their left edges are given below.
 
-.. table:: Supply pins on M9, run r12
+.. table:: Supply pins on M9, run r13
 
    =====  =============================  ==========================
    Net    Left edge of strap k (um)      Straps
@@ -827,48 +834,50 @@ apart, with their lower edges at y = 3.28 + 21.6 k for VSS and
 6.88 + 21.6 k for VDD (k = 0 to 7). The layers below M8 keep the use,
 widths and pitches of section 3.2, with the M5 straps at release 1.3's
 offset. The abstract closes M1 to M8 over the whole die and leaves M9
-open between the pins.
+open between the pins. The supply straps of run r13 lie on every layer
+where those of run r12 lie.
 
 The current is derived as in section 8, from the power of the whole
 sign-off at the typical corner over the testbench's sustained workload
 (134.5 us, two windows back to back and then idle). The SRAM share again
-adds the SRAM powers of the specification (44.0 mW) to the 16.1 mW that
+adds the SRAM powers of the specification (44.0 mW) to the 16.0 mW that
 the SRAM views give. The figures and the static drop inside the block,
 with ideal supplies at the M9 pins, are compared below.
 
 .. table:: Power, current per rail and static drop, TT, sustained workload
 
    ======================  ================  ======================
-   Figure                  1.0 GHz, run r09  Derivative, run r12
+   Figure                  1.0 GHz, run r09  Derivative, run r13
    ======================  ================  ======================
-   Standard cells (mW)     18.0              28.2
-   SRAMs, estimate (mW)    61.8              60.1
-   Block (mW)              79.8              88.3
-   Current per rail (mA)   114.0             126.1
-   Static drop on VDD      6.5 mV, 0.93%     6.72 mV, 0.96%
-   Static drop on VSS      6.75 mV, 0.96%    7.18 mV, 1.03%
+   Standard cells (mW)     18.0              27.4
+   SRAMs, estimate (mW)    61.8              60.0
+   Block (mW)              79.8              87.4
+   Current per rail (mA)   114.0             124.9
+   Static drop on VDD      6.5 mV, 0.93%     6.65 mV, 0.95%
+   Static drop on VSS      6.75 mV, 0.96%    7.10 mV, 1.01%
    ======================  ================  ======================
 
 The worst drop on both rails lies at the macro of root 1 in the north
-band. The power of the standard cells in two parts of the same workload
+band, as in run r12. The
+power of the standard cells in two parts of the same workload
 is given below, from the power check of the final netlist with its
 extracted parasitics. Full load is the two windows back to back
 (99.1 us), and idle is the time after the candidate read with the packet
 port alive and no search pending (20.1 us).
 
-.. table:: Standard-cell power at full load and idle, TT, run r12
+.. table:: Standard-cell power at full load and idle, TT, run r13
 
    ====================  ===============  ==========
    Part                  Full load (mW)   Idle (mW)
    ====================  ===============  ==========
-   Clock tree            8.56             1.60
-   Registers             16.41            0.45
-   Combinational logic   12.32            0.13
-   Standard cells        37.29            2.18
+   Clock tree            8.55             1.41
+   Registers             16.28            0.45
+   Combinational logic   11.50            0.13
+   Standard cells        36.33            1.99
    ====================  ===============  ==========
 
-Idle draws 5.85% of the full-load standard-cell power, within the 14%
-of the Design Specification, section 7. The SRAM views add 20.1 mW at
+Idle draws 5.49% of the full-load standard-cell power, within the 14%
+of the Design Specification, section 7. The SRAM views add 20.0 mW at
 full load and 1.2 mW at idle, without the powers of the specification.
 
 12.4 Clocks and port timing
@@ -882,49 +891,49 @@ slew, as in section 4.1.
 .. table:: Clock pin load and insertion delay
 
    ========  ======  ===============  ===============  ===============  ===============
-   Clock     Corner  Load, r09 (fF)   Delay, r09 (ps)  Load, r12 (fF)   Delay, r12 (ps)
+   Clock     Corner  Load, r09 (fF)   Delay, r09 (ps)  Load, r13 (fF)   Delay, r13 (ps)
    ========  ======  ===============  ===============  ===============  ===============
-   clk_core  SS      3.53             142.8 to 279.8   5.15             172.7 to 331.1
-   clk_core  TT      3.71             111.4 to 211.0   5.33             140.3 to 247.7
-   clk_core  FF      3.99             93.6 to 172.1    5.61             121.6 to 201.3
-   clk_fab   SS      0.74             255.8 to 271.8   0.90             317.6 to 334.8
-   clk_fab   TT      0.77             189.6 to 201.1   0.93             235.4 to 246.8
-   clk_fab   FF      0.82             150.8 to 159.9   0.98             186.8 to 195.9
+   clk_core  SS      3.53             142.8 to 279.8   2.71             140.5 to 283.2
+   clk_core  TT      3.71             111.4 to 211.0   2.89             114.6 to 210.7
+   clk_core  FF      3.99             93.6 to 172.1    3.16             99.5 to 170.7
+   clk_fab   SS      0.74             255.8 to 271.8   0.95             266.4 to 282.2
+   clk_fab   TT      0.77             189.6 to 201.1   0.98             197.4 to 209.4
+   clk_fab   FF      0.82             150.8 to 159.9   1.03             157.1 to 166.9
    ========  ======  ===============  ===============  ===============  ===============
 
 The port budgets count from the mean clock arrival at the port
 registers. The means on the flow's extraction of the final stage, and
 the spread of the port registers about them, are given below against
 run r10. On the same extraction the SRAM clock branches lead the
-registers by 43.5 to 49.7 ps at FF, against 43.0 to 51.3 ps in run r10.
+registers by 44.0 to 49.0 ps at FF, against 43.0 to 51.3 ps in run r10.
 
-.. table:: Mean clock arrival at the port registers, runs r10 and r12
+.. table:: Mean clock arrival at the port registers, runs r10 and r13
 
    ========  =========  ============  ============  ============  ============  ===========================
-   Clock     Registers  SS, r10 (ps)  FF, r10 (ps)  SS, r12 (ps)  FF, r12 (ps)  Spread about the mean, r12
+   Clock     Registers  SS, r10 (ps)  FF, r10 (ps)  SS, r13 (ps)  FF, r13 (ps)  Spread about the mean, r13
    ========  =========  ============  ============  ============  ============  ===========================
-   clk_core  83         296.7         149.7         351.1         177.7         -13.7 to +14.4 ps at SS,
-                                                                                -3.5 to +7.2 ps at FF
-   clk_fab   414        287.5         147.1         355.0         181.3         -3.1 to +2.4 ps at SS,
-                                                                                -1.4 to +1.5 ps at FF
+   clk_core  83         296.7         149.7         300.0         152.4         -10.9 to +11.1 ps at SS,
+                                                                                -4.6 to +4.0 ps at FF
+   clk_fab   414        287.5         147.1         300.4         153.6         -4.3 to +2.0 ps at SS,
+                                                                                -1.8 to +2.8 ps at FF
    ========  =========  ============  ============  ============  ============  ===========================
 
-The means lie 54.4 ps (clk_core) and 67.5 ps (clk_fab) later at SS
-than in run r10. A top must therefore not reuse the arrivals of release
-1.3.
+The means lie 3.3 ps (clk_core) and 12.9 ps (clk_fab) later at SS than
+in run r10. A top must still take the arrivals from the derivative's
+models and not reuse those of release 1.3.
 
 The timing models and stand-alone constraints are written and read back
 as in sections 4.3 and 4.4, with the same limits. The range of model
 slack less flat slack over the port checks is given below.
 
-.. table:: Model slack less flat slack at the port checks, run r12
+.. table:: Model slack less flat slack at the port checks, run r13
 
    ======  ======  ==========  =============  ===============  ==============
    Corner  Checks  Least (ps)  Greatest (ps)  rst_core_n (ps)  rst_fab_n (ps)
    ======  ======  ==========  =============  ===============  ==============
-   SS      436     -3.84       -0.02          -0.10            -0.22
-   TT      436     -3.85       -0.03          -0.09            -0.20
-   FF      436     -4.14       -0.04          -0.08            -0.19
+   SS      436     -3.56       -0.03          -0.12            -0.10
+   TT      436     -3.97       -0.04          -0.10            -0.10
+   FF      436     -3.84       -0.05          -0.10            -0.09
    ======  ======  ==========  =============  ===============  ==============
 
 No model reads more slack than the block at a port check, and a top
@@ -937,17 +946,19 @@ sign-off.
 .. table:: Cells and slack, func mode
 
    ============================  ================  ===================
-   Figure                        1.0 GHz, run r10  Derivative, run r12
+   Figure                        1.0 GHz, run r10  Derivative, run r13
    ============================  ================  ===================
-   Placed cells                  48,756            68,164
-   Standard-cell area (um2)      8,805.7           12,002.2
+   Placed cells                  48,756            67,020
+   Standard-cell area (um2)      8,805.7           11,857.1
    SLVT share of cells           0%                0%
-   Hold cells                    2,355             3,882
-   Setup at SS, sign-off (ps)    +109.5            +111.3
-   Hold, sign-off (ps)           +9.3              +11.9
+   Hold cells                    2,355             3,373
+   Setup at SS, sign-off (ps)    +109.5            +117.5
+   Hold, sign-off (ps)           +9.3              +11.2
    ============================  ================  ===================
 
-No hold cell sits ahead of an SRAM input.
+On the flow's extraction of the final stage, run r13 reads +113.8 ps
+of setup at SS and +11.8 ps of hold at FF. No hold cell sits
+ahead of an SRAM input.
 
 12.5 Scan
 ---------
@@ -956,28 +967,29 @@ The derivative has the scan ports and shift mode of section 6, with 16
 chains shifted at 100 MHz. The chains are listed below from the stitch
 report.
 
-.. table:: Scan chains, run r12
+.. table:: Scan chains, run r13
 
    ===============  ======  ==============  =========================
    Chains           Flops   Lockup latches  scan_out against scan_in
    ===============  ======  ==============  =========================
-   0                1,069   0               inverted
-   1 to 10          1,068   0               same polarity
-   11, 12           1,068   2 each          same polarity
-   13 to 15         1,068   0               same polarity
+   0 to 10          1,068   0               same polarity
+   11, 12           1,067   2 each          inverted
+   13 to 15         1,067   0               inverted
    ===============  ======  ==============  =========================
 
-The chains hold 17,089 flops, about 1,068 a chain against about 800 in
-release 1.3. A load or unload therefore takes 1,069 shift cycles, or
-10.69 us at 100 MHz. In shift mode sign-off reads +4,777 ps of setup at
-SS and +11.9 ps of hold at FF. Test patterns are made for the derivative
-alone, since its chains differ from those of both other products.
+The chains hold 17,083 flops, about 1,068 a chain against about 800 in
+release 1.3. A load or unload therefore takes 1,068 shift cycles, or
+10.68 us at 100 MHz. The scan check shifted every chain of the final
+netlist without a mismatch. In shift mode the sign-off of run r13
+read +4,803 ps of setup at SS and +11.2 ps of hold at FF. Test patterns are made for the
+derivative alone, since its chains differ from those of both other
+products.
 
 12.6 Views and make targets
 ---------------------------
 
 The views are the files of section 10, built from the final layout of
-run r12 into ``build/r16/views/`` by ``make views GRADE=r16``. The target
+run r13 into ``build/r16/views/`` by ``make views GRADE=r16``. The target
 never starts a layout stage and reads each view back as section 10
 describes.
 ``make views-copy GRADE=r16`` copies the abstract and the three timing
@@ -991,7 +1003,7 @@ sign-off.
 
 A top that takes the derivative places it in an outline of 230.742 x
 174.960 um, in one of the orientations of section 2.1, and takes the
-netlist, DEF, GDS and views of run r12 as a whole. Its floorplan, pin
+netlist, DEF, GDS and views of run r13 as a whole. Its floorplan, pin
 hook-up and supply straps must be laid out for the derivative, since
 the die, the signal pins and the M9 straps all differ from release 1.3's.
 

@@ -1292,3 +1292,182 @@ grade, the electrical repair runs again behind each setup repair, and
 the x1 and x2 drivers of scan-enable nets that span more than 40 um are
 sized up after the tree, because case analysis hides the scan_en tree's
 slew from the repairs (Run r11: the 1.2 GHz speed grade, section 4).
+
+13. Reference Read Path of the Derivative
+=========================================
+
+At R = 16 the reference store registers the macros' read data in two
+halves, one in the mouth of each reference channel, and joins them at
+its output registers. Each half holds only the pass's 128-bit group
+slice from its own channel's macros, so 128 register outputs pass from
+the second channel to the first where the released store passed 256
+partial results. The store's ports, its latency of four cycles and the
+pass timing do not change. The split narrows the crossing under roots 1
+and 2, where the derivative's global route overflowed in run r12
+(section 13.4). At R = 4 and R = 8 the store keeps the released read of
+the whole word.
+
+13.1 Read timing
+----------------
+
+A request at edge t reads the macro at t+1. At t+3 each channel's half
+of ``read_word`` takes the group slice of the macro that was read, and
+the other half loads zero. At t+4 ``pss_reference`` and
+``amb_reference`` take the OR of the two halves at the first channel's
+mouth, which passes the slice that was read. The selects,
+``group_pipe[2]`` and ``sequence_pipe[2]``, are registers by the time
+the macro is read, and each sits between the macros and its channel's
+register. The registers of the read path are listed below.
+
+.. table:: Registers of the read path at R = 16
+
+   ==================  ====  ====  ======================  ==========================================
+   Register            Bits  Edge  Place                   Content
+   ==================  ====  ====  ======================  ==========================================
+   read_word[127:0]    128   t+3   first channel's mouth   root 0's or root 1's group slice
+   read_word[255:128]  128   t+3   second channel's mouth  root 2's group slice, or the ambiguity
+                                                           macro's byte on bits 135:128
+   pss_reference       128   t+4   first channel's mouth   read_word[127:0] OR read_word[255:128]
+   amb_reference       8     t+4   first channel's mouth   read_word[7:0] OR read_word[135:128]
+   ==================  ====  ====  ======================  ==========================================
+
+PSS reads (roots 0 to 2, in the sequencer's WINDOW state) and ambiguity
+reads (the ambiguity macro, in the ambiguity states) never fall in the
+same cycle, so an ambiguity read shares the second channel's half. It
+loads the byte that ``sequence_pipe[2]`` selects into the low 8 bits of
+that half and zeros above them. The released store loads both outputs
+from the whole word whatever macro was read, so after an ambiguity read
+its ``pss_reference`` holds a slice of the ambiguity word. The split
+store holds other values in such cycles. Its outputs may therefore
+differ from the released store's only in the cycles after a read of the
+other kind, and no reader takes an output in those cycles.
+
+13.2 Row count and register names
+---------------------------------
+
+The split is chosen by ``REF_READ_SPLIT`` in ``cse_pkg``, a constant
+that is set where ``ROWS`` is 16. Because it is derived from the row
+count, no second define is passed and none can be lost. The constant is
+tested inside the released ``always_ff`` blocks of ``cse_ref_store``.
+No generate scope is put around released statements, and the registers
+keep their released names, ``read_word`` among them. Synthesis prefixes
+a generate block's name to every register inside it, which would change
+the netlists at R = 8 and take the read registers out of the fence's
+query ``u_ref_store.read_word*`` (section 13.3). At R = 4 and R = 8 the
+store keeps the whole word, and their netlists do not change.
+
+13.3 Fences
+-----------
+
+The released read path has one fence across the first channel's mouth
+(section 6.2). At R = 16 the read registers from bit 128 up
+(``read_split_bit`` in ``flow/grade_r16.tcl``) take a second fence
+across the second channel's mouth. Each fence spans its channel between
+the pin strips and holds its channel's read registers, the cells that
+drive their data inputs and every cell on its macros' read data. The
+two fences are listed below with their extent from the macros' lower
+edge.
+
+.. table:: Read path fences at R = 16
+
+   ================  ===============================  =====  =====  ==========================================
+   Fence             Channel mouth                    Below  Above  Members
+   ================  ===============================  =====  =====  ==========================================
+   read_path         root 0 and root 1                12 um  6 um   read_word[127:0], cells on root 0's and
+                                                                    root 1's read data
+   read_path_second  root 2 and the ambiguity macro   2 um   9 um   read_word[255:128], cells on root 2's and
+                                                                    the ambiguity macro's read data
+   ================  ===============================  =====  =====  ==========================================
+
+The timing-driven placement stage stops when the fence's query finds no
+read register, or none on one side of bit 128. Without that stop, a
+read register named otherwise (under a generate scope, for instance)
+would leave the read path free with no more than a printed count.
+``make GRADE=r16 check-read-fence`` builds the fences on the
+scan-stitched placement as that stage does. The derivative's planted
+fault ``read_fence_no_register`` renames the read registers under a
+generate scope and must fail it.
+
+13.4 Crossings under roots 1 and 2
+----------------------------------
+
+In run r12 the global route kept 1 gcell edge over its derated capacity
+in the first route and 2 after the repair, on the middle band's upper
+edge under roots 1 and 2 (Run r12: the sixteen-row derivative, section
+3). There the second channel's 256 partial results crossed west into
+the first channel's read register, beside the 128 references that leave
+the output registers for the array. The cause was the width of the crossing. The read
+path was therefore changed, and the outline was kept.
+
+The nets between the two channels and the registers of the read path in
+the synthesized netlist of run r13 (``make GRADE=r16 read-path-nets``)
+are given below.
+
+.. table:: Read path in the synthesized netlist, run r13
+
+   ==================================================  =====
+   Figure                                              Count
+   ==================================================  =====
+   Nets west, out of the second channel's registers    128
+   Nets east, into the second channel's logic          30
+   Registers that drive the nets east                  8
+   Registers ``read_word``                             256
+   Registers ``pss_reference``                         128
+   Registers ``amb_reference``                         8
+   ==================================================  =====
+
+The nets east come from ``group_pipe[2]``, ``read_pending[2]``,
+``read_pending[3]`` and ``sequence_pipe[2][4:0]``. The read path holds
+392 registers, as the whole-word store does at R = 16. The scan and
+spare figures of the derivative are taken from this netlist.
+
+The global route's guides give the nets that cross the cut line between
+roots 1 and 2 within the 14 um band under the macros, by class
+(``make GRADE=r16 route-census``). Read data run from a macro's read
+data to a read register, read slices from a read register to the output
+registers, and references from the output registers to the next
+registers. The guides are those that the global route stage leaves, after
+the repair's reroute. Run r12 and run r13 compare as follows.
+
+.. table:: Nets across the cut line between roots 1 and 2, first global route
+
+   ==================================  =======  =======
+   Class                               Run r12  Run r13
+   ==================================  =======  =======
+   Read data                           161      0
+   Read slices                         0        90
+   References                          44       0
+   Array                               144      104
+   Clock                               11       18
+   Scan                                19       21
+   Others                              70       107
+   Total                               449      340
+   Gcell edges over, first route       1        0
+   Gcell edges over, after the repair  2        0
+   ==================================  =======  =======
+
+13.5 Setup at SS
+----------------
+
+The read path's setup in the functional mode at SS, on the extracted
+final layout of run r13 (``make GRADE=r16 read-path-timing``), is given
+by stage below. The macro's clock-to-output comes from its typical-only
+view with the SRAM derate, so it is an estimate.
+
+.. table:: Read path setup at SS per stage, run r13
+
+   =====================================  ==========================  =======  ==========
+   Stage                                  Worst endpoint              Delay    Slack
+   =====================================  ==========================  =======  ==========
+   Macro clock-to-output                  read_word[135]              239.8
+   Byte select, five cells                read_word[135]              220.8    +566.4 ps
+   Channel register setup                 read_word[135]              17.9
+   Read register clock-to-output          pss_reference[67]           76.8
+   Wire west with two inverters, and OR   pss_reference[67]           200.7    +637.6 ps
+   Output register setup                  pss_reference[67]           34.6
+   =====================================  ==========================  =======  ==========
+
+Delays are in ps. The worst path to a read register is the ambiguity
+byte's, from the ambiguity macro through the byte select. The worst path
+to an output register starts at the second channel's register
+``read_word[195]`` and crosses west under roots 2 and 1.
