@@ -65,3 +65,7 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-22,release-1.5 (fresh clone of 26495af) release 1.3,make signoff from empty build (PASS; frozen and record judged),109.5,0.0,9.3,0,0,8805.7,48756
 2026-12-22,release-1.5 (fresh clone of 26495af) grade,make signoff from empty build (PASS; frozen against release 1.3 and record judged),43.6,0.0,12.0,0,0,8838.9,48669
 2026-12-22,release-1.5 (fresh clone of 26495af) derivative,make signoff from empty build (PASS; record judged; global route 1 and 2 edges over as in r12),111.3,0.0,11.9,1,0,12002.2,68164
+2026-12-22,r13a (split read path with release 1.5's derivative settings),global route (0 edges over; 0 after the repair),97.1,0.0,27.9,0,not run,11705.8,65363
+2026-12-22,r13b (r13a with the default derating; 4 threads from r13a's tree),global route (0 edges over; 0 after the repair),106.8,0.0,27.2,0,not run,11715.9,65406
+2026-12-22,r13c (r13b without the gap under roots 1 and 2; trial),global route (0 edges over; 0 after the repair),88.7,0.0,28.4,0,not run,11780.3,65959
+2026-12-22,r13 (r13b at 8 threads),final and whole sign-off in the working build (PASS; record written),117.5,0.0,11.2,0,0,11857.1,67020
