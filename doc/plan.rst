@@ -1261,33 +1261,30 @@ section 7 with no delay buffer to take out. From the band's middle the
 tree's latency to the east grows more than the branch's, and map 2 leads
 by 62.1 ps at the tree, where the delay chains take over.
 
-.. table:: Pin groups
+.. table:: Pin groups, run r13
 
    ================================  =====  ==============================================
    Pins                              Edge   Place on the die
    ================================  =====  ==============================================
-   ``smp_``, rst_core_n              West   y 87.6 to 125.0 um, the middle band's height
+   ``smp_``, rst_core_n              West   y 87.6 to 111.5 um, within the middle band
    clk_core                          West   y 106.0 um, 18 um above the band's lower edge
-   ``pkt_``, clk_fab, rst_fab_n      North  x 148.9 um for rst_fab_n, in the second channel,
-                                            and x 191.6 to 225.7 um for the others, east of
-                                            the ambiguity macro
+   ``pkt_``, clk_fab, rst_fab_n      North  x 188.7 to 223.3 um, east of the ambiguity
+                                            macro
    ``scan_``                         South  x 19.9 to 80.1 um, between the capture macros
                                             and map 0
    ================================  =====  ==============================================
 
 The power grid follows the rules of section 6.3. The spare groups follow
-section 9, with 59 groups of 25 cells in the final layout. Their
+section 9, with 55 groups of 25 cells in the final layout of run r13. Their
 keep-outs at the two reference channels' mouths move up with the
 macros, to x 34 to 62 um and x 127 to 157 um, y 117 to 137 um.
 
-The global routes of the derivative keep a few gcell edges one track
-over their derated capacity along the north band's lower edge, each
-with free tracks, and the edges move with every change of the layout.
-M2 and M4 are derated by 0.28 and 0.18 instead of 0.30 and 0.20, and
-the flow accepts up to four such edges in each route for the derivative
-alone. Detailed routing ends with no violation. The miss stands in the
-pending list with its best figure (Run r12: the sixteen-row derivative,
-section 3). As in the speed
+With the read register split by channel (section 13), the global
+routes of the derivative keep every gcell edge within its derated
+capacity at the derating of the other products, in the first route and
+after the repair (run r13). Run r12, with the whole read word crossing
+under roots 1 and 2, had kept one and two edges one track over (Run
+r12: the sixteen-row derivative, section 3). As in the speed
 grade, the electrical repair runs again behind each setup repair, and
 the x1 and x2 drivers of scan-enable nets that span more than 40 um are
 sized up after the tree, because case analysis hides the scan_en tree's
