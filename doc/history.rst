@@ -15,7 +15,8 @@ repository, and each one was signed off by a fresh clone that ran
 ``make signoff`` with an empty ``build/``. Releases 1.0 to 1.3 are the
 1.0 GHz macro. Release 1.4 adds the 1.2 GHz speed grade ``cse_top_1g2``
 beside release 1.3, which it leaves as it is, and release 1.5 adds the
-sixteen-row derivative ``cse_top_r16`` beside both.
+sixteen-row derivative ``cse_top_r16`` beside both. Release 1.6 changes
+only the derivative, whose reference read path is split by channel.
 
 The releases and the runs that made their layouts are listed below.
 
@@ -24,16 +25,18 @@ The releases and the runs that made their layouts are listed below.
    =======  =======  ========  ===================================================  =======
    Release  Commit   Run       Content                                              Section
    =======  =======  ========  ===================================================  =======
-   1.5      26495af  r10, r11  release 1.3, the grade and the sixteen-row           2
+   1.6      31bd236  r10, r11  release 1.3, the grade and the derivative with its   2
+                     r13       reference read path split by channel
+   1.5      26495af  r10, r11  release 1.3, the grade and the sixteen-row           3
                      r12       derivative ``cse_top_r16``
-   1.4      003f763  r10, r11  release 1.3 and the 1.2 GHz grade ``cse_top_1g2``    3
-   1.3      ca09fbf  r10       release 1.2's layout with the clip status change,    4
+   1.4      003f763  r10, r11  release 1.3 and the 1.2 GHz grade ``cse_top_1g2``    4
+   1.3      ca09fbf  r10       release 1.2's layout with the clip status change,    5
                                wired from spare cells in metal alone
-   1.2      0d6f256  r09       53 groups of spare cells, the reference store's      5
+   1.2      0d6f256  r09       53 groups of spare cells, the reference store's      6
                                read path in a fence at the first reference
                                channel's mouth
-   1.1      1a5752f  r08       layout of run r08                                    6
-   1.0      b7db414  r07       layout of run r07                                    6
+   1.1      1a5752f  r08       layout of run r08                                    7
+   1.0      b7db414  r07       layout of run r07                                    7
    =======  =======  ========  ===================================================  =======
 
 Each release run has a record of its own, as has each run that decided
@@ -43,10 +46,63 @@ figures that a sign-off run writes with ``--record`` are kept in
 its figures with them.
 
 
-2. Release 1.5
+2. Release 1.6
 ==============
 
-2.1 Products
+2.1 Read path of the derivative
+-------------------------------
+
+Release 1.6 keeps the three products of release 1.5 and changes the
+derivative alone. Its reference store registers the read data in two
+halves, one in each reference channel's mouth, and joins them at its
+output registers, so 128 register outputs cross under roots 1 and 2
+where 256 partial results crossed before (Design Specification, section
+13). The structure is chosen by a package constant derived from the row
+count, so the R = 8 netlists do not change, and their synthesized
+netlists equal release 1.5's. The testbench is unchanged. The placement
+stage puts each half's registers and the cells on its macros' read data
+in a fence of its own, and it stops where the fence's query finds no
+register, which a planted fault of the derivative checks.
+
+2.2 Sign-off of the derivative
+------------------------------
+
+The derivative was laid out again as run r13, in release 1.5's outline
+with the macros in their places. Both global routes keep every gcell
+edge within the default derated capacity, and the flow's global-route
+check accepts no edge over for any product again. The whole sign-off
+run of the derivative in the working build, with ``--record``, ended
+``SIGNOFF PASS cse_top_r16: 30 passed``. Setup holds +117.5 ps at SS
+against the floor of +25 ps, hold +11.2 ps at FF, and the window stays
+at 49,244 cycles. The crossing census, the layouts judged at global
+route and the figures against run r12 are given in the record of run
+r13.
+
+2.3 Release run
+---------------
+
+Release 1.6 is commit 31bd236. A fresh clone of it with an empty
+``build/`` ran ``make signoff THREADS=8`` once, in 2 h 5 min 32 s, with
+17 GB of ``build/``. It rebuilt release 1.3's base and final DEFs and
+the grade's final DEF equal to those of runs r09, r10 and r11 byte for
+byte, so neither R = 8 product changed, and the derivative's final DEF
+equal to that of run r13. The three sign-off runs ran without
+``--record``, so that the record check compared each product's figures
+with those of its run, and ended::
+
+    SIGNOFF PASS cse_top: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cse_top_1g2: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cse_top_r16: 31 passed; not applicable: frozen, antenna, levels
+
+``record`` passed 22 of 22 in each product, ``rebuilt`` 4 of 4 and
+``lock`` 3 of 3. Every figure of the README's derivative column matched
+the release run. The run and its comparison are given in the Release
+1.6 record.
+
+3. Release 1.5
+==============
+
+3.1 Products
 ------------
 
 Release 1.5 adds the sixteen-row derivative ``cse_top_r16`` beside the
@@ -85,7 +141,7 @@ Its plan is given in the Design Specification, section 12, its run in
 the record of run r12, and its review in the Design Review Record,
 section 8.
 
-2.2 Sign-off of the derivative
+3.2 Sign-off of the derivative
 ------------------------------
 
 The derivative's figures are those of run r12. Its whole sign-off run in
@@ -102,11 +158,11 @@ cycles, 92 over 786,432/16, which is 49.2 us at 1.0 GHz.
 The target of no gcell edge over its derated capacity is missed: the
 first global route keeps 1 edge and the reroute after the repair 2
 edges one track over, each with free tracks, and detailed routing ends
-with no violation. The miss stands in ``signoff/pending`` with its best
-figure after fifteen layouts (record of run r12, section 3, and section
-10.1).
+with no violation. The miss stood in ``signoff/pending`` with its best
+figure after fifteen layouts (record of run r12, section 3) until
+release 1.6 closed it (section 2).
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 Release 1.5 is commit 26495af. A fresh clone of it with an empty
@@ -129,7 +185,7 @@ misstated there (hold cells and SRAM leads), which were corrected after
 it. The release run, its comparison with the README and the DRC draws
 that followed it are given in the Release 1.5 record.
 
-2.4 Landing test
+3.4 Landing test
 ----------------
 
 ``.ci/run`` calls ``make test`` on every landing, which at release 1.5
@@ -140,10 +196,10 @@ at 8 threads; its first lines installed python3-pytest from the
 distribution.
 
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 Products
+4.1 Products
 ------------
 
 Release 1.4 is made of two products from one commit. Both are built from
@@ -180,7 +236,7 @@ record of run r11. The sixth design review covers the plan (Design
 Review Record, section 7), and the Integration Notes, section 11, tell
 a chip how to pick one of the two macros.
 
-3.2 Sign-off of the grade
+4.2 Sign-off of the grade
 -------------------------
 
 The grade's figures are those of run r11, built by the flow of commit
@@ -196,13 +252,13 @@ the same checkout rebuilds. It found the ports, pins, pin order,
 outline, M8, V8 and M9 unchanged, with no exception. ``equiv`` and
 ``rtl`` judge the grade's netlist against ``rtl/``, the RTL of release
 1.3, and ``rtl`` rests 856 of its compare points on random cycles
-(section 10.4). Setup keeps +43.6 ps at SS against the grade's floor of
+(section 11.4). Setup keeps +43.6 ps at SS against the grade's floor of
 +25 ps, and hold keeps +12.0 ps at FF. Both are judged as goals of the
 grade's configuration. The planted faults (``faults`` 7 of 7) and the
 committed views (``rebuilt`` 4 of 4) are judged in the same run, and the
-grade's own checks pass (section 8).
+grade's own checks pass (section 9).
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 Release 1.4 is commit 003f763. A fresh clone of it with an empty
@@ -232,7 +288,7 @@ the first clone's failure (Release 1.4 record, section 1). The release
 run and its comparison with the README are given in the Release 1.4
 record.
 
-3.4 Landing test
+4.4 Landing test
 ----------------
 
 ``.ci/run`` calls ``make test`` on every landing. A fresh clone of the
@@ -242,10 +298,10 @@ release commit ran it through ``.ci/run`` in 4 min 36 s at 8 threads
 an empty HOME and the machine's full path in 5 min 8 s.
 
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Clip status change
+5.1 Clip status change
 ----------------------
 
 Release 1.3 adds two status bits and a revision to the layout of
@@ -276,7 +332,7 @@ to M7 and V1 to V6 changed. The run is described in the record of run
 r10, and the fifth design review covers the change (Design Review
 Record, section 6).
 
-4.2 RTL and outline freeze
+5.2 RTL and outline freeze
 --------------------------
 
 RTL freeze is declared at commit 3b40db0. From then on an RTL change
@@ -292,7 +348,7 @@ as it stands.
 The outline is frozen in the layout settings, and the floorplan stops
 when a netlist starts outside 50% to 58% utilization.
 
-4.3 Sign-off of run r10
+5.3 Sign-off of run r10
 -----------------------
 
 The figures of release 1.3 come from run r10 and from the whole
@@ -312,19 +368,19 @@ and outline are the same, and V7, M8, V8 and M9 are unchanged. The only
 listed exceptions are the 30 spare flops that became registers and the
 clock pins of the new registers. ``equiv`` proves the final netlist
 equal to the resynthesized patched RTL, and ``rtl`` compares it with the
-patched RTL, 857 of its compare points on random cycles (section 10.4).
+patched RTL, 857 of its compare points on random cycles (section 11.4).
 The planted faults of the own checks (``faults`` 8 of 8) and the
 committed hand-off views (``rebuilt`` 4 of 4) are judged in the same
-run, and the own checks pass (section 8).
+run, and the own checks pass (section 9).
 
 The hold slack keeps the 5 ps guard band in every mode and corner, and
 every SRAM clock leads its registers by 43.0 to 51.3 ps at the fast
 corner. The target of release 1.2 that was missed stays in
 ``signoff/pending``. The worst gcell edge at the mouth of the first
 reference channel keeps no free track, against two, on the base layout
-that release 1.3 keeps (section 10.1).
+that release 1.3 keeps (section 11.1).
 
-4.4 Sign-off with the shared configuration
+5.4 Sign-off with the shared configuration
 ------------------------------------------
 
 The tree of release 1.4 rebuilds release 1.3's base and final DEFs equal
@@ -341,7 +397,7 @@ rebuilt layout with this configuration and ``--record`` passed
 The figures it wrote equal those of run r10, so ``runs/signoff.csv``
 kept its release 1.3 rows.
 
-4.5 Release run
+5.5 Release run
 ---------------
 
 Release 1.3 is commit ca09fbf, which holds the figures of run r10. A
@@ -355,7 +411,7 @@ those of run r10 (22 of 22). The clone's base and final DEFs equal those
 of run r10 byte for byte (Release 1.3 record).
 
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit 0d6f256 (run r09), with the RTL of commit 3b40db0.
@@ -376,7 +432,7 @@ rebuild it. The tree of release 1.4 builds the same base layout as
 build/flow/13_final.odb``).
 
 
-6. Releases 1.1 and 1.0
+7. Releases 1.1 and 1.0
 =======================
 
 Release 1.1 is commit 1a5752f (run r08), and release 1.0 is commit
@@ -384,7 +440,7 @@ b7db414 (run r07). Each was signed off by a fresh clone's ``make
 signoff`` (Release 1.1 record and Release 1.0 record).
 
 
-7. Outline and Utilization
+8. Outline and Utilization
 ==========================
 
 The grade keeps release 1.3's outline and macros. The derivative has an
@@ -422,7 +478,7 @@ in a region of its own in the middle band, clear of the map channels and
 of the first reference channel's mouth (record of run r12, section 1).
 
 
-8. Own Checks
+9. Own Checks
 =============
 
 The sign-off command makes every check of the specification but the
@@ -499,8 +555,8 @@ sign-off timing run already times every path, those through the SRAM
 macros included, in one flat database.
 
 
-9. Hand-off Views
-=================
+10. Hand-off Views
+==================
 
 ``make views`` builds every view from the final layout into
 ``build/views/`` and reads each one back. The abstract and the three
@@ -549,15 +605,15 @@ The views and the targets that build them are listed below.
      - ``make views-selftest``
 
 
-10. Open Items
+11. Open Items
 ==============
 
-The points below were found and left open. Only the three of section
-10.1 are targets of a release. The margin part of the first and the
-third stand in ``signoff/pending``. None of them fails a check of the
+The points below were found and left open. Only the two of section
+11.1 are targets of a release. The margin part of the first stands in
+``signoff/pending``. None of them fails a check of the
 sign-off command.
 
-10.1 Targets of a release
+11.1 Targets of a release
 -------------------------
 
 - The worst gcell edges at the mouth of the first reference channel
@@ -573,19 +629,8 @@ sign-off command.
   placed, and the distance after the change is a figure for the next
   change (Design Review Record, section 6, R8). 19 HB4 hold cells are
   left, none near the map banks (R9 of the same section).
-- The derivative's first global route keeps 1 gcell edge and its
-  reroute after the repair 2 edges one track over the derated capacity,
-  on M2 and M4 at the north band's lower edge, each with free tracks,
-  against none. Detailed routing ends with no violation. Fifteen layouts
-  judged at global route moved the edges but left 0 to 5 in the first
-  route and 2 to 12 after the repair. The 256 partial results and 128
-  references that cross under roots 1 and 2 into the first channel's
-  mouth limit it. Closing it would need a taller middle band, which the
-  outline of 54% at about 4:3 does not leave, or a read path that selects
-  the pass's 128-bit slice before the second channel's data cross to the
-  first, an RTL change (record of run r12, section 3).
 
-10.2 Layout, timing and power
+11.2 Layout, timing and power
 -----------------------------
 
 - The new flops under the sums' clock gates capture about 50 ps ahead
@@ -624,7 +669,7 @@ sign-off command.
   with their DEFs unchanged. The repairs themselves still do not see
   that slew.
 
-10.3 The 1.2 GHz grade
+11.3 The 1.2 GHz grade
 ----------------------
 
 - The grade's spares serve a change of one or two gate levels only on
@@ -638,7 +683,7 @@ sign-off command.
   again with the grade's models (Integration Notes, section 11).
 - The channel margin of release 1.2 was not measured on the grade.
 
-10.4 Verification
+11.4 Verification
 -----------------
 
 - The sign-off's mutant draw held no mutant of the new logic. 17
@@ -673,7 +718,7 @@ sign-off command.
   release run passed as well, with the same caveat (Release 1.5 record,
   section 6).
 
-10.5 The sixteen-row derivative
+11.5 The sixteen-row derivative
 -------------------------------
 
 - Review T3 stays open in the derivative: a short SRAM root tap still
@@ -681,14 +726,16 @@ sign-off command.
   pin in the middle band's middle (record of run r12, section 4).
 - The plan review D1 asks that the derivative built without its row
   define fail ``goals``, but the sign-off command takes no fault on
-  ``goals``, as a second try after the release run showed again. The
-  fault stands on ``rtl``, which fails on it, a run of ``goals`` on a
-  copy without the define failed with the bench's row count at 8, and
-  the item stays in ``signoff/pending`` with a reason that starts with
-  'tool:' (record of run r12, section 6).
-- The flow's check of the global routes accepts up to four gcell edges
-  over in each route for the derivative alone, beside the miss of
-  section 10.1; the other two products accept none.
-- The idle ratio of 5.85% is an estimate, like the other products':
+  ``goals``, as tries after the release 1.5 run and for release 1.6
+  showed again. The fault stands on ``rtl``, which fails on it, a run of
+  ``goals`` on a copy without the define failed with the bench's row
+  count at 8, again for release 1.6, and the item stays in
+  ``signoff/pending`` with a reason that starts with 'tool:' (record of
+  run r12, section 6).
+- The derivative's spare cells take 1.64% of its cell area in run r13,
+  against 1.74% in run r12 and about 2% in the Design Specification,
+  section 9. Their number follows the cover of the flops' reach, which
+  is met (record of run r13, section 7).
+- The idle ratio of 5.49% (run r13) is an estimate, like the other products':
   the SRAM views are typical only and the SRAM estimates are left out
   of both powers that it compares.

@@ -69,3 +69,6 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-22,r13b (r13a with the default derating; 4 threads from r13a's tree),global route (0 edges over; 0 after the repair),106.8,0.0,27.2,0,not run,11715.9,65406
 2026-12-22,r13c (r13b without the gap under roots 1 and 2; trial),global route (0 edges over; 0 after the repair),88.7,0.0,28.4,0,not run,11780.3,65959
 2026-12-22,r13 (r13b at 8 threads),final and whole sign-off in the working build (PASS; record written),117.5,0.0,11.2,0,0,11857.1,67020
+2026-12-22,release-1.6 (fresh clone of 31bd236) release 1.3,make signoff from empty build (PASS; frozen and record judged),109.5,0.0,9.3,0,0,8805.7,48756
+2026-12-22,release-1.6 (fresh clone of 31bd236) grade,make signoff from empty build (PASS; frozen against release 1.3 and record judged),43.6,0.0,12.0,0,0,8838.9,48669
+2026-12-22,release-1.6 (fresh clone of 31bd236) derivative,make signoff from empty build (PASS; record judged; no gcell edge over in either global route),117.5,0.0,11.2,0,0,11857.1,67020

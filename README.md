@@ -72,12 +72,13 @@ path, `runs/r13-read-path.rst`).
 | 1.3 | ca09fbf | `cse_top` with the clip status change in metal alone | r10 |
 | 1.4 | 003f763 | `cse_top` release 1.3 and `cse_top_1g2` | r10, r11 |
 | 1.5 | 26495af | `cse_top` release 1.3, `cse_top_1g2` and the derivative `cse_top_r16` | r10, r11, r12 |
+| 1.6 | 31bd236 | `cse_top` release 1.3, `cse_top_1g2` and `cse_top_r16` with its read path split by channel | r10, r11, r13 |
 
 Each release was signed off by a fresh clone's `make signoff` with an
-empty `build/`. That of release 1.5 rebuilt the three final DEFs equal to
-runs r10, r11 and r12 byte for byte and passed 32, 32 and 31 checks, with
-the record check equal to each run's figures (Release 1.5 record,
-`runs/release-1.5.rst`). The missed margin target of release 1.2 at the
+empty `build/`. That of release 1.6 rebuilt the three final DEFs equal to
+runs r10, r11 and r13 byte for byte and passed 32, 32 and 31 checks, with
+the record check equal to each run's figures (Release 1.6 record,
+`runs/release-1.6.rst`). The missed margin target of release 1.2 at the
 first reference channel's mouth stays in `signoff/pending`. The
 derivative's global route miss of release 1.5 was closed in run r13 by
 splitting its reference read path by channel (Design Specification,
@@ -89,12 +90,13 @@ Release History (`doc/history.rst`).
 
 None of these fails a check of the sign-off command; the first misses a
 target of a release. Each is described
-in the Release History, section 10, or in the document named.
+in the Release History, section 11, or in the document named.
 
-- The worst gcell edge at the first reference channel's mouth keeps no free horizontal track, against release 1.2's target of two (section 10.1).
-- 148 flops lie beyond reach of a free spare flop after the clip status change (section 10.1).
-- The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 10.2 and 10.3).
-- The `rtl` and `drc` checks of sign-off judge a sample (section 10.4).
+- The worst gcell edge at the first reference channel's mouth keeps no free horizontal track, against release 1.2's target of two (section 11.1).
+- 148 flops lie beyond reach of a free spare flop after the clip status change (section 11.1).
+- The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 11.2 and 11.3).
+- The `rtl` and `drc` checks of sign-off judge a sample (section 11.4).
+- The derivative's spare cells take 1.64% of its cell area, under the rough 2% of the Design Specification, section 9, since their number follows the reach cover, which is met (section 11.5).
 - The plan review D1 asks that the derivative built without its row define fail `goals`, but the sign-off command takes no fault on `goals`; the fault stands on `rtl`, and a run of `goals` without the define failed with `bench_rows` 8. The row stands in `signoff/pending` with a reason starting 'tool:' (Run r12: the sixteen-row derivative, section 6).
 - Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5); three mutants survive with their reasons (Verification Test Plan, section 8).
 - A top that takes the grade is timed again with the grade's models (Integration Notes, section 11); the derivative has an outline and pins of its own (Integration Notes, section 12).
@@ -107,7 +109,7 @@ through the sign-off command, the testbench at the 1.2 GHz grade's period
 and at sixteen rows, the flow through detailed placement, the floorplan and scan check, the
 equivalence check of the placed netlist, and the early sign-off of the
 placed design. It takes about 6 minutes at 8 threads (Release History,
-section 2.4).
+section 3.4).
 
 | Target | What it builds or checks |
 |---|---|
@@ -123,6 +125,7 @@ section 2.4).
 | `make checks`, `make check-power-ratio-rtl` | the own checks: reset X check, scan shift, power ratio, SLVT share and figures, spare report; the power check's RTL run and its row count alone |
 | `make checks-selftest`, `make views-selftest` | each own check on a planted bad input, which it must fail |
 | `make equivalence`, `make equivalence-selftest` | equivalence of the placed netlist, and its check on an inverted output |
+| `make GRADE=r16 route-census`, `read-path-nets`, `read-path-timing`, `check-read-fence` | the nets across the corridor under roots 1 and 2 by class from the global route, the nets between the two reference channels after synthesis, the read path's setup by stage at SS, and the read fences built on the stitched placement, which fail where the query finds no register |
 | `make signoff` | every stage from the RTL to the GDS, the views and the own checks, then the whole sign-off run, for the 1.0 GHz macro, then the 1.2 GHz grade and the sixteen-row derivative |
 | `make GRADE=1g2 TARGET` | any target above but those of the metal-only change, for the 1.2 GHz grade in `build/1g2/`; its final stage is the routed layout with fill, and `make GRADE=1g2 signoff-timing` runs its slack and electrical checks alone, between layouts |
 | `make GRADE=r16 TARGET` | any target above but those of the metal-only change, for the sixteen-row derivative in `build/r16/`, with the settings of `flow/grade_r16.tcl`; its final stage is the routed layout with fill |
