@@ -96,8 +96,17 @@ with those of its run, and ended::
 
 ``record`` passed 22 of 22 in each product, ``rebuilt`` 4 of 4 and
 ``lock`` 3 of 3. Every figure of the README's derivative column matched
-the release run. The run and its comparison are given in the Release
+the release run. The run, its comparison and two further DRC draws of
+the derivative (seeds 2 and 3, both passing) are given in the Release
 1.6 record.
+
+2.4 Landing test
+----------------
+
+``.ci/run`` calls ``make test`` as in release 1.5 (section 3.4). A fresh
+clone of commit 2bbadc7, which differs from the release commit in
+documents only, ran it with an empty HOME and a bare environment in
+5 min 44 s at 8 threads.
 
 3. Release 1.5
 ==============

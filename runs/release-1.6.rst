@@ -153,8 +153,9 @@ the README's open items say.
   into it; the sign-off's drc and lvs checks read it.
 - The sign-off's drc check ran its deck on 87 of the derivative's 432
   windows and on 75 of 374 in the other two products, with the default
-  seed, and the deck has not run on the whole die. No further draw was
-  made for this release.
+  seed, and the deck has not run on the whole die. Two more draws of
+  the derivative followed (section 6); which windows the draws share was
+  not counted.
 - The sign-off's ``rtl`` check rested 857 (release 1.3), 856 (the grade)
   and 1,443 of 53,574 (the derivative) of its compare points on random
   cycles rather than a proof. ``equiv`` passed 6 of 6 in each product.
@@ -163,3 +164,32 @@ the README's open items say.
   the derivative's ``goals`` fault, which the command does not take.
 - The release run's peak memory was not measured; its ``build/`` took
   17 GB.
+- A fresh clone of commit 2bbadc7, which differs from the release commit
+  in documents only, ran ``.ci/run`` with an empty HOME and a bare
+  environment after the release run (22:00:36 to 22:06:20 UTC) and
+  exited 0 in 5 min 44 s. Its log shows the model's 44 tests, the bench,
+  coverage and mutants of release 1.3, the bench of the grade and of the
+  derivative at R = 16, the floorplan check's self-test and its items,
+  the placed netlist's equivalence and the early sign-off passing.
+
+6. Further DRC Draws
+====================
+
+``signoff run signoff/cse_top_r16.toml --only drc --seed N -j 4`` ran
+in the release clone on the derivative's layout, each with its own
+``--out``, two runs side by side (22:07:27 to 22:20:59 UTC). Each drew
+87 of the 432 windows.
+
+.. table:: DRC draws of the derivative after the release run
+
+   ===========  ====  ======  ====================================
+   Product      Seed  Result  Stock markers, not judged
+   ===========  ====  ======  ====================================
+   cse_top_r16  2     PASS    45,907 in 14 rules
+   cse_top_r16  3     PASS    45,793 in 15 rules
+   ===========  ====  ======  ====================================
+
+Each ended ``PASS drc 3 of 3 items passed``, with no violation beyond
+the stock markers. Release 1.3 and the grade were not drawn again:
+their layouts are those of release 1.4, whose draws are given in the
+Release 1.4 record, section 5.
