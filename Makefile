@@ -55,7 +55,7 @@ RTL_ORDERED  := rtl/cse_pkg.sv $(filter-out rtl/cse_pkg.sv,$(RTL_FILES))
 # The layout is built from the base RTL of release 1.2, which is rtl/
 # with the metal-only change taken out again; the change is then wired on
 # the routed base from spare cells
-ECO_PATCH    := eco/clip_status.patch
+ECO_PATCH    := eco/metal_change.patch
 BASE_DIR     := $(BUILD)/base
 BASE_RTL     := $(addprefix $(BASE_DIR)/,$(RTL_ORDERED))
 ECO_DIR      := $(BUILD)/eco

@@ -43,6 +43,7 @@ module cse_pkt_bridge (
   localparam logic [4:0] REPORT_FULL  = 5'(REPORT_DEPTH);
 
   logic        core_clear;
+  logic        core_block;
   logic        fab_port_rst;
   logic        core_port_rst_fab;
   logic        fab_clear;
@@ -80,6 +81,7 @@ module cse_pkt_bridge (
     .core_rst          (core_rst),
     .packet_rst        (packet_rst),
     .core_clear        (core_clear),
+    .core_block        (core_block),
     .fab_port_rst      (fab_port_rst),
     .core_port_rst_fab (core_port_rst_fab),
     .fab_clear         (fab_clear),
@@ -125,10 +127,10 @@ module cse_pkt_bridge (
   );
 
   // Landing stops at the core port reset, well before the far pointers
-  // jump. The stop is registered to keep the reset tree off the queue
-  // enables, and the clears override a landing in its first cycle.
+  // jump, and a cycle ahead of the read end's clear. The stop is
+  // registered to keep the reset tree off the queue enables.
   always_ff @(posedge clk_core) begin
-    land_block <= core_clear | core_port_rst;
+    land_block <= core_block | core_port_rst;
   end
 
   assign stage_rd_en = !stage_empty & !land_block & queue_ready;
@@ -160,7 +162,7 @@ module cse_pkt_bridge (
   assign report_used_next = report_used + {4'd0, report_wr_en};
 
   always_ff @(posedge clk_core) begin
-    report_ready <= !core_clear & (report_used_next < REPORT_FULL);
+    report_ready <= !core_block & (report_used_next < REPORT_FULL);
   end
 
   assign out_ready    = report_ready & !packet_rst;

@@ -34,7 +34,6 @@ module cse_pkt_fab_tx
   logic send_abort;
   logic send_beat;
   logic both_reset;
-  logic fab_reset_q;
   logic core_reset_q;
   logic fab_cut;
   logic core_cut;
@@ -52,9 +51,12 @@ module cse_pkt_fab_tx
   assign out_open_next = handover ? !pkt_out_tlast : out_open;
 
   // A fabric reset drops the beat on the port, so only the beats handed
-  // over count. A core reset leaves that beat until it is accepted, and the
-  // ABORT follows it unless the beat is a whole one-beat packet.
-  assign fab_cut  = fab_reset & !fab_reset_q & out_open_next;
+  // over count. Its cut is taken from the level, because the reset is
+  // asserted asynchronously and two flops can see its first edge at
+  // different clock edges. A core reset leaves that beat until it is
+  // accepted, and the ABORT follows it unless the beat is a whole one-beat
+  // packet.
+  assign fab_cut  = fab_reset & out_open_next;
   assign core_cut = core_reset & !core_reset_q & (out_open_next | (held & !pkt_out_tlast));
 
   assign send_abort = abort & free & !fab_reset;
@@ -64,7 +66,6 @@ module cse_pkt_fab_tx
   assign abort_next = (abort & !send_abort) | fab_cut | core_cut;
 
   always_ff @(posedge clk) begin
-    fab_reset_q  <= fab_reset;
     core_reset_q <= core_reset;
   end
 

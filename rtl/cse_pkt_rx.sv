@@ -167,7 +167,7 @@ module cse_pkt_rx
               OP_REF_LOAD: begin
                 if (in_last) begin
                   answer_valid <= 1'b1;
-                  answer_data  <= report(OP_ERROR, head_tag, {ERR_ARGUMENT, head_opcode, 32'd0});
+                  answer_data  <= report(OP_ERROR, head_tag, {head_busy_load ? ERR_BUSY : ERR_ARGUMENT, head_opcode, 32'd0});
                 end else begin
                   state      <= LOAD;
                   error      <= head_busy_load ? ERR_BUSY : 8'd0;

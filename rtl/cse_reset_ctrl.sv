@@ -14,6 +14,7 @@ module cse_reset_ctrl (
   output logic core_rst,
   output logic packet_rst,
   output logic core_clear,
+  output logic core_block,
 
   // clk_fab
   output logic fab_port_rst,
@@ -28,6 +29,8 @@ module cse_reset_ctrl (
   logic fab_port_rst_core;
   logic fab_rst_core;
   logic core_rst_fab;
+  logic fab_port_rst_core_q;
+  logic core_port_rst_fab_q;
 
   // ----------------------------------------------------------------------
   // Domain sequences
@@ -86,10 +89,23 @@ module cse_reset_ctrl (
   // and the ends in its own domain 16 cycles later from its logic reset.
   // Each end then leaves its clear with the cleared pointers of the far
   // end already synchronized, even after the shortest legal reset.
-  assign packet_rst = core_rst | fab_rst_core;
-  assign core_clear = packet_rst | fab_port_rst_core;
+  //
+  // A port reset from the other domain clears those ends one cycle after
+  // it closes the ports in front of them. The readies are registered, so a
+  // clear raised with the close would meet one more transfer.
+  always_ff @(posedge clk_core) begin
+    fab_port_rst_core_q <= fab_port_rst_core;
+  end
 
-  assign fab_clear = fab_rst | core_port_rst_fab | core_rst_fab;
+  always_ff @(posedge clk_fab) begin
+    core_port_rst_fab_q <= core_port_rst_fab;
+  end
+
+  assign packet_rst = core_rst | fab_rst_core;
+  assign core_block = packet_rst | fab_port_rst_core;
+  assign core_clear = packet_rst | (fab_port_rst_core & fab_port_rst_core_q);
+
   assign fab_block = fab_port_rst | core_port_rst_fab | core_rst_fab;
+  assign fab_clear = fab_rst | (core_port_rst_fab & core_port_rst_fab_q) | core_rst_fab;
 
 endmodule
