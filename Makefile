@@ -423,13 +423,15 @@ clean-flow:
 # Test of every landing
 # ----------------------------------------------------------------------
 
-# The model's own tests, the bench with coverage and mutants, the bench
+# The model's own tests, the packet bridge's reset simulation and its
+# planted faults, the bench with coverage and mutants, the bench
 # at the 1.2 GHz grade's period and at sixteen rows, the flow through placement with its
 # floorplan, equivalence and early sign-off checks. Each sign-off subset
 # writes to a folder of its own.
 .PHONY: test
 test:
 	$(PYTHON) -m pytest -q tests/test_model.py
+	$(MAKE) check-bridge check-bridge-selftest
 	signoff validate signoff/cse_top.toml
 	signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/landing
 	signoff validate signoff/cse_top_1g2.toml

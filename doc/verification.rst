@@ -224,11 +224,14 @@ read, a one-word REF_LOAD of macro 3 and CAND_READ. SEARCH and AMBIGUITY
 must be answered with BUSY and CAND_READ with the valid candidates. The
 duration of a check is not specified, so the STATUS value and the answer
 to the REF_LOAD are judged by whether they left ahead of AMB_RESULT
-(check running: ambiguity_busy set, BUSY) or after it. AMB_RESULT must
-equal the model's, invalid flags included. A second check with the same
-offsets must give the same result, which shows that the refused load wrote
-nothing and that the capture buffer stayed frozen. AMBIGUITY packets of 4
-and 11 beats must be answered with LENGTH.
+(check running: ambiguity_busy set, BUSY) or after it. A REF_LOAD of
+macro 3 with no word follows the one-word load and is judged the same
+way, so it must be answered with BUSY ahead of AMB_RESULT and with
+ARGUMENT after it. AMB_RESULT must equal the model's, invalid flags
+included. A second check with the same offsets must give the same result,
+which shows that the refused load wrote nothing and that the capture
+buffer stayed frozen. AMBIGUITY packets of 4 and 11 beats must be
+answered with LENGTH.
 
 Last, pkt_out_tready is held low while a third check runs, with its ACK
 and 11 CFG_READ answers queued ahead of its AMB_RESULT. These 13 beats
@@ -412,6 +415,8 @@ in section 8 of the Interface Specification.
    SEARCH with the NUM_LAGS written during the search         ARGUMENT, candidates still valid
    =========================================================  ===============================================
 
+A REF_LOAD of macro 0 with no word, sent during the case search, must be
+answered with BUSY, which comes ahead of ARGUMENT in the order of faults.
 The REF_LOAD faults leave macro 0 holding every word of the case, so the
 model's candidates at the end also show that the words before each fault
 were written and that the word past address 63 was not. Those candidates
@@ -724,3 +729,132 @@ The check also sets aside, and draws again, two mutants that show only on
 a RAM's idle pins or with scan_en high: the enable of PSS macro 1 in the
 reference store stuck at 1 and scan_en stuck at 0 at a clock gate's test
 pin. Functional mode holds scan_en and scan_mode low.
+
+9. Packet Bridge Simulation
+===========================
+
+``cse_bridge_tb`` is a testbench of ``cse_pkt_bridge`` alone, run in the
+four-state simulator by ``make check-bridge``. It moves a reset pin
+across every phase of the clocks and checks the order of events in a
+reset given in the Interface Specification, sections 3.1 and 3.2. The
+testbench of section 1 meets only the few phases that its two clocks
+give.
+
+9.1 Stimulus
+------------
+
+clk_core runs at 1.0 GHz and clk_fab at 500 MHz, and clk_fab rises
+130 ps ahead of every other clk_core rising edge. The testbench drives
+both sides of the bridge as listed below.
+
+.. table:: Sides of the bridge
+
+   ===============  ========  ==================================================================
+   Side             Clock     Behaviour
+   ===============  ========  ==================================================================
+   router, pkt_in   clk_fab   one-beat CFG_READ packets on every cycle, a new tag for each beat
+   router, pkt_out  clk_fab   pkt_out_tready as the test sets it, every beat recorded
+   core, commands   clk_core  in_ready held high
+   core, reports    clk_core  three-beat packets on every cycle, held until out_ready is high
+   ===============  ========  ==================================================================
+
+The core's report source acts like the packet encoder. While packet_rst
+is asserted it holds out_valid low and drops the packet that it was
+presenting, and packets that it has not begun wait for the reset to end.
+
+9.2 Delays
+----------
+
+A zero-delay simulation gives an asynchronous reset edge the same
+arrival at every flop, so it cannot show a design that depends on which
+flop sees the edge first. The bridge is therefore simulated from copies
+of its RTL in which every continuous assignment carries an inertial delay
+of 50 ps, written by ``tests/bridge/delay_assigns.py``. The kit cells of
+the reset synchronizer are copied from the cell models with the same
+delay. A flop fed straight from a net then sees a change up to a few
+assigns earlier than a flop fed through logic, as it would through gates.
+
+The script refuses a file that holds logic it cannot delay, so that no
+logic is left at zero delay unnoticed. It refuses always_comb,
+always_latch, an always block on levels, gate primitives, a net declared
+with an assignment, logic in a port connection, an assign that it cannot
+read, a timescale or include of the file's own, and an instance of a
+module that is neither among the files nor a cell model.
+
+The delay is a stand-in and not a timing model. Every assign has the
+same delay whatever it computes, logic written inside a clocked block
+counts as zero delay, and flops and clock nets have none. The check
+therefore shows that the bridge keeps its reset rules whichever of its
+flops sees an asynchronous edge first. It says nothing of recovery and
+removal timing in the layout.
+
+9.3 Tests
+---------
+
+In every test the pin falls at 200 phases after a clk_fab rising edge,
+from 0 to 1,990 ps in steps of 10 ps, and stays low for 20 clk_fab
+cycles. The tests are listed below.
+
+.. table:: Tests of the bridge simulation
+
+   ==========  ==============  ==================================================================
+   Test        Pin             Sequence and requirement
+   ==========  ==============  ==================================================================
+   abort       rst_fab_n       both resets first, which clears the framing flags. The router
+                               takes the first beat of a three-beat report A and then holds
+                               pkt_out_tready low. The pin falls five clk_fab cycles later, and
+                               once it rises the router raises pkt_out_tready and the core sends
+                               a two-beat report B. The router must see A0, ABORT with tlast,
+                               B0 and B1 with tlast, and nothing else
+   clear_core  rst_core_n      both ports run throughout. No transfer may meet a FIFO end in
+                               clear. Within 30 clk_fab cycles after each reset every port must
+                               move again, and the first beat taken at pkt_in must reach the
+                               core. Every end must be seen in clear during the test
+   clear_fab   rst_fab_n       as clear_core
+   clear_both  both together   as clear_core
+   ==========  ==============  ==================================================================
+
+A transfer meets an end in clear when both conditions below hold at a
+rising edge of the end's clock, on the values before the edge.
+
+.. table:: FIFO ends
+
+   =====================  ========  ================================  ==========
+   End                    Clock     Transfer                          Clear
+   =====================  ========  ================================  ==========
+   u_cmd_stage write      clk_fab   pkt_in_tvalid and pkt_in_tready   wr_clear
+   u_cmd_stage read       clk_core  rd_en                             rd_clear
+   u_report_fifo write    clk_core  out_valid and out_ready           wr_clear
+   u_report_fifo read     clk_fab   rd_en                             rd_clear
+   =====================  ========  ================================  ==========
+
+The report FIFO's write end is judged at the handshake and not at its
+write enable. In the first cycle of packet_rst only out_ready is masked,
+so the enable may still be high, and the clear drops that write.
+
+9.4 Verdict and planted faults
+------------------------------
+
+Each test prints one verdict line, ``BRIDGE PASS`` or ``BRIDGE FAIL``
+followed by its name, with its first five failures above it. The check
+fails on a FAIL line and on a test that printed no verdict. The four
+tests take under 1 s.
+
+``make check-bridge-selftest`` runs the check on copies of the RTL with
+one planted fault put back in each, and requires the tests listed below
+to fail. Both faults are mended in the RTL.
+
+.. table:: Planted faults of the bridge simulation
+
+   =======================  ===============================================  ===========  ===================================
+   Fault                    Change                                           Must fail    Result
+   =======================  ===============================================  ===========  ===================================
+   bridge_edge_cut          the fabric reset's cut taken from its rising     abort        10 of 200 phases, the pin 50 to
+                            edge, as a flop of the reset and the cut term                 140 ps ahead of a clk_fab edge
+                            sampled at the same edge
+   bridge_clear_with_close  the clears of the FIFO ends raised together      clear_core,  83, 200 and 100 transfers at an
+                            with the close of the ports in front of them     clear_fab    end in clear in clear_core,
+                                                                                          clear_fab and clear_both
+   =======================  ===============================================  ===========  ===================================
+
+Without the delays, bridge_edge_cut passes abort at all 200 phases.

@@ -92,6 +92,57 @@ check-xcheck-selftest:
 	@echo "SELFTEST PASS check-xcheck fails on pkt_out_tvalid without reset"
 
 # ----------------------------------------------------------------------
+# Packet bridge around a reset
+# ----------------------------------------------------------------------
+
+BRIDGE_ROOT    ?= .
+BRIDGE_DIR     ?= $(CHECKS_DIR)/bridge/run
+BRIDGE_MODULES := cse_pkg cse_pkt_bridge cse_reset_ctrl cse_reset_seq cse_reset_sync cse_sync \
+                  cse_pkt_fab_rx cse_pkt_fab_tx cse_async_fifo cse_cmd_queue
+BRIDGE_BENCH   := tests/bridge/cse_bridge_tb.sv
+BRIDGE_TESTS   := abort clear_core clear_fab clear_both
+BRIDGE_DELAY   := 50ps
+
+# The bridge alone, built with a delay on every assign as a stand-in for
+# gate delays. A zero-delay run cannot show which of two flops sees an
+# asynchronous reset edge first.
+.PHONY: check-bridge check-bridge-selftest
+check-bridge: $(CELL_MODELS)
+	@rm -rf $(BRIDGE_DIR) && mkdir -p $(BRIDGE_DIR)
+	$(PYTHON) tests/bridge/delay_assigns.py --delay $(BRIDGE_DELAY) --cells $(CELL_MODELS) --out $(BRIDGE_DIR)/rtl \
+	  $(foreach module,$(BRIDGE_MODULES),$(BRIDGE_ROOT)/rtl/$(module).sv)
+	@printf '%s\n' $(abspath $(addprefix $(BRIDGE_DIR)/rtl/,$(addsuffix .sv,$(BRIDGE_MODULES)) cells.v) $(BRIDGE_BENCH)) \
+	  > $(BRIDGE_DIR)/bench.f
+	@for test in $(BRIDGE_TESTS); do \
+	  { cat $(BRIDGE_DIR)/bench.f; echo "+test=$$test"; } > $(BRIDGE_DIR)/$$test.f; \
+	  $(call run_fourstate_sim,$(BRIDGE_DIR)/$$test.f,cse_bridge_tb,$(BRIDGE_DIR)/$$test.log); \
+	done
+	@failed=0; for test in $(BRIDGE_TESTS); do \
+	  log=$(BRIDGE_DIR)/$$test.log; \
+	  grep -h -E "^(  pin|BRIDGE )" $$log || echo "BRIDGE FAIL $$test: no verdict, see $$log"; \
+	  grep -q "^BRIDGE PASS $$test:" $$log && ! grep -q "^BRIDGE FAIL" $$log || failed=1; \
+	done; exit $$failed
+
+# Copies of the RTL with a planted fault put back must fail the tests
+# named. $(1) patch, $(2) tests, $(3) fault
+BRIDGE_FAULT   := $(CHECKS_DIR)/bridge/selftest
+
+define bridge_selftest
+@rm -rf $(BRIDGE_FAULT)/$(1) && mkdir -p $(BRIDGE_FAULT)/$(1)
+@cp -r rtl $(BRIDGE_FAULT)/$(1)/
+patch -s -d $(BRIDGE_FAULT)/$(1) -p1 < tests/faults/bridge_$(1).patch
+@if $(MAKE) --no-print-directory check-bridge BRIDGE_ROOT=$(BRIDGE_FAULT)/$(1) BRIDGE_DIR=$(BRIDGE_FAULT)/$(1)/run; then \
+  echo "SELFTEST FAIL check-bridge passed with $(3)"; exit 1; fi
+@for test in $(2); do grep -q "^BRIDGE FAIL $$test:" $(BRIDGE_FAULT)/$(1)/run/$$test.log \
+  || { echo "SELFTEST FAIL check-bridge with $(3) passed $$test"; exit 1; }; done
+@echo "SELFTEST PASS check-bridge fails $(2) with $(3)"
+endef
+
+check-bridge-selftest:
+	$(call bridge_selftest,edge_cut,abort,the fabric reset's cut taken from its edge)
+	$(call bridge_selftest,clear_with_close,clear_core clear_fab,the FIFO ends cleared with the close of their ports)
+
+# ----------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------
 
@@ -261,5 +312,5 @@ check-spares-selftest:
 
 .PHONY: checks checks-selftest
 checks: check-xcheck check-scan check-power-ratio check-slvt spare-report
-checks-selftest: check-xcheck-selftest check-scan-selftest check-power-ratio-selftest check-slvt-selftest \
-                 check-spares-selftest
+checks-selftest: check-xcheck-selftest check-bridge-selftest check-scan-selftest check-power-ratio-selftest \
+                 check-slvt-selftest check-spares-selftest
