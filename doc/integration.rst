@@ -301,14 +301,15 @@ rst_fab_n on the north edge. Both assert asynchronously and release
 through a two-flop synchronizer (Design Specification, section 5). Both
 clocks must run while either reset is asserted, and each reset must be
 held low for at least 16 cycles of the slower clock (Interface
-Specification, section 3). The power-on reset must assert both pins
-together, because only that clears the two packet framing flags (Interface
-Specification, section 3.2).
+Specification, section 3). The power-on reset must hold both pins low
+together for at least two cycles of the slower clock, because only that
+clears the two packet framing flags (Interface Specification, section 3.2).
 
 A reset closes its ports in three steps. The port registers of the ports
 that it closes go low at the first edge of their own clock after the pin
 falls, or within four edges in the other domain. The logic behind them
-enters reset 16 cycles of its own clock after the pin falls. When the pin
+enters reset at least one cycle after they close, and at most 16 cycles
+of its own clock after the pin falls. When the pin
 rises, the logic leaves reset after its synchronizer and the ports open
 one cycle later (Interface Specification, section 3.1). What each reset
 does alone at the ports is given below.
@@ -326,14 +327,15 @@ does alone at the ports is given below.
    or check                                        are sent in order
    Registers        cleared                        kept
    SRAM contents    undefined                      kept
-   Packets in the   lost                           lost
+   Packets in the   may be lost                    may be lost
    FIFOs
    ===============  =============================  =============================
 
-A report packet that a reset cuts is closed by one ABORT beat with tlast
+A report packet that a reset cuts is closed by an ABORT beat with tlast
 high, sent as the first beat after the reset. An input packet that a
-reset cuts is discarded up to its next tlast once the port reopens. The
-fabric router is expected to finish such a packet.
+reset cuts is discarded up to its next tlast once the port reopens. After
+a reset of one domain alone, the fabric router is expected to finish such
+a packet.
 
 6. Scan
 =======

@@ -80,10 +80,11 @@ high six bits, both signed.
 3. Clocks and Resets
 ====================
 
-``clk_core`` and ``clk_fab`` are asynchronous to each other. Both must run
-while either reset is asserted, and each reset must be held low for at
-least 16 cycles of the slower clock. The table below gives what each reset
-clears.
+``clk_core`` and ``clk_fab`` are asynchronous to each other. Either clock
+may run at any frequency up to its rating, at any ratio to the other. Both
+must run while either reset is asserted, and each reset must be held low
+for at least 16 cycles of the slower clock. The table below gives what
+each reset clears.
 
 .. table:: Reset scope
 
@@ -101,9 +102,10 @@ clears.
 
 A core reset abandons a search or ambiguity check. A fabric reset does not
 stop a search or check. Report requests that arise while the encoder is in
-reset wait until it leaves reset, and are then sent in order. Packets that
-were inside a FIFO, the decoder or the encoder when either reset was
-asserted are lost.
+reset wait until it leaves reset, and are then sent in order. Packets
+inside a FIFO, the decoder or the encoder when either reset is asserted,
+or that reach them before the logic enters reset, may be lost, and a
+command among them may still be executed.
 
 3.1 Port behaviour around a reset
 ---------------------------------
@@ -116,16 +118,16 @@ change between clock edges. The order of events in a reset is as follows.
    own domain this happens at the first clock edge after the reset pin
    falls, and in the other domain within four edges of that domain's
    clock.
-2. The logic behind those ports enters reset 16 cycles of its own clock
-   after the reset pin falls, so that both ends of each port agree on
-   every beat that was transferred before the port closed.
+2. The logic behind those ports enters reset at least one cycle after
+   they close, and at most 16 cycles of its own clock after the reset pin
+   falls, so that both ends of each port agree on every beat that was
+   transferred before the port closed.
 3. When the reset pin rises, the logic leaves reset after a two-flop
    synchronizer, and the ports open again one cycle later.
 
 A reset closes these ports. The core reset closes ``smp_tready`` and
 ``pkt_in_tready``. The fabric reset closes ``pkt_in_tready`` and
-``pkt_out_tvalid``. Beats that the block accepted before the port closed
-and that had not reached the decoder are lost. No beat is accepted while
+``pkt_out_tvalid``. No beat is accepted while
 the FIFO end or register that takes it is in reset, and the first beat that a port
 accepts after a reset is processed normally. After a fabric reset,
 ``pkt_in_tready`` may reopen a few clk_core cycles before the core packet
@@ -143,22 +145,29 @@ reset, where it falls at the first clk_fab edge as AXI4-Stream requires.
 --------------------------
 
 The fabric side keeps two framing flags that neither reset alone clears.
-They are cleared only while both resets are asserted together.
+They are cleared only while both resets are asserted together. Both resets
+count as asserted together when both pins are low for at least two cycles
+of the slower clock. The router is then assumed to reset too, and neither
+flag acts. A shorter overlap may act as two resets in a row.
 
 * ``in_open`` is set by an accepted input beat without ``tlast`` and
   cleared by one with ``tlast``. If it is set when either reset is
   asserted, the input framing discards every input beat that arrives after
   the reset, up to and including the next beat with ``tlast``. Discarded
   beats are accepted (``pkt_in_tready`` high) once the port has reopened.
-  The router is assumed to keep running through either reset and to finish
-  the packet that it had started.
+  The router is assumed to keep running through either reset alone and to
+  finish the packet that it had started.
 * ``out_open`` is set by a report beat without ``tlast`` handed to the
   router and cleared by one with ``tlast``. If it is set when either reset
-  is asserted, the output framing sends one ``ABORT`` beat (section 6.8)
+  is asserted, the output framing sends one ``ABORT`` beat (section 5)
   with ``tlast`` high as the first beat after the reset, which closes the
-  cut packet. A beat that was presented without a handshake when a core
-  reset was asserted is held until it is accepted. If that beat has no
-  ``tlast``, or ``out_open`` was set, the ABORT beat follows it.
+  cut packet. A beat presented without a handshake at a core reset is held
+  until it is accepted. If that beat has no ``tlast``, or ``out_open`` was
+  set, the ABORT beat follows it. For a core reset, ``out_open`` and the
+  presented beat are those at the clk_fab edge at which the reset closes
+  ``pkt_in_tready``. An ABORT that follows a packet ended with ``tlast``
+  closes nothing. A reset that comes before the ABORT of an earlier one is
+  taken may add another ABORT.
 
 A cut packet is therefore never parsed as the start of a new one, and every
 report packet that the router sees ends with ``tlast``.
@@ -211,7 +220,8 @@ handed to the report queue. A SEARCH or AMBIGUITY executed while that
 report still waits behind back-pressure is answered ``BUSY``. The sort of a
 new search waits until a CANDIDATES answer that is being sent is complete,
 and a new check waits likewise for the AMB_RESULT of the last one, so a
-payload never changes while it is sent.
+payload never changes while it is sent. An accepted AMBIGUITY clears
+``result_valid``.
 
 ``energy_clipped`` is set when an energy of a search exceeds 65,535 after
 the shift by SHIFT and is saturated. An energy of exactly 65,535 does not
@@ -242,9 +252,9 @@ The revision in ``ID[11:8]`` is given below.
    1         with ``energy_clipped`` and ``map_clipped`` in STATUS
    ========  ======================================================
 
-A search or check copies LAG_FIRST, NUM_LAGS, PRE and SHIFT when its command
-is accepted. Writes during a search or check are accepted and change only
-the registers, which the next command copies.
+A search copies LAG_FIRST, NUM_LAGS, PRE and SHIFT, and a check copies
+SHIFT, when its command is accepted. Writes during a search or check are
+accepted and change only the registers, which the next command copies.
 
 5. Packets
 ==========
@@ -262,6 +272,9 @@ and reports.
    [47:0]   argument  as given for each opcode
    =======  ========  ===========================================================
 
+Argument bits that no table lists are zero in reports and ignored in
+commands.
+
 The commands are listed below with their lengths in beats, header
 included. A command whose ``tlast`` does not fall on the beat that its
 length gives is answered with ``ERROR`` code ``LENGTH``. Beats after the
@@ -278,7 +291,7 @@ discarded when its ``tlast`` arrives. An unknown opcode is answered with
    0x02    CFG_READ       1          [39:32] address                            CFG_DATA or ERROR
    0x03    REF_LOAD       1 + 4n     [41:40] macro, [37:32] first word          ACK or ERROR
    0x04    SEARCH         1          [35:32] half-frames H, 1 to 15             ACK, then reports, or ERROR
-   0x05    AMBIGUITY      9          [3:0] unused; 8 offset beats follow        ACK, then AMB_RESULT, or ERROR
+   0x05    AMBIGUITY      9          none; 8 offset beats follow                ACK, then AMB_RESULT, or ERROR
    0x06    CAND_READ      1          none                                       CANDIDATES or ERROR
    ======  =============  =========  =========================================  ===============================
 
@@ -318,7 +331,8 @@ The error codes are given below.
                       back-pressure is answered BUSY, and ``energy_clipped`` and
                       ``map_clipped`` keep their values. Once the header is in the queue,
                       BUSY no longer applies to them, though the report may not yet have
-                      been transferred on pkt_out.
+                      been transferred on pkt_out. BUSY and NOT_READY are decided when the
+                      header beat is executed.
    0x04    ARGUMENT   a field or the programmed configuration is out of range
    0x05    NOT_READY  the data that the command needs does not exist yet
    ======  =========  =====================================================================
@@ -327,7 +341,8 @@ When a command has several faults, one ERROR is sent, with the first
 code in this order: ``OPCODE``, ``LENGTH``, ``BUSY``, ``NOT_READY``,
 ``ARGUMENT``. An unknown opcode is answered at its header beat. A command
 with a faulty length is answered at its ``tlast``, and nothing of it is
-executed, except the whole words of a REF_LOAD (section 5.2).
+executed, except the whole words of a REF_LOAD of a macro not in use
+(section 5.2).
 
 Commands are executed in the order in which they arrive. Each command gets
 exactly one answer (ACK, CFG_DATA, CANDIDATES or ERROR), and answers leave
@@ -366,13 +381,14 @@ that root, rotated and quantized by firmware, and reference j is
 hypothesis (bin) j. For the ambiguity macro, word k holds tap k of the 32
 sequences listed in section 7.
 
-A load is rejected with ``BUSY`` and writes nothing if it names a PSS macro
-while a search is running, or the ambiguity macro while an ambiguity check
-is running. A load that carries no whole word is answered with
+A load that names a macro in use (a PSS macro while a search is running,
+or the ambiguity macro while an ambiguity check is running) is answered
+with ``BUSY``. A load that carries no whole word is answered with
 ``ARGUMENT``. Words that would land past address 63 are not written, and
 the load is then answered with ``ARGUMENT``. A load whose ``tlast`` falls
 inside a word is answered with ``LENGTH``. In both cases the whole words
-at addresses up to 63 before the fault are written.
+at addresses up to 63 before the fault are written, unless the load names
+a macro in use, which writes nothing.
 
 5.3 SEARCH
 ----------
@@ -423,13 +439,17 @@ min(0, F - P) + 1``.
 A span over 512 is rejected when the search command arrives.
 
 At the start of each half-frame the buffer starts recording, and counts
-the beats it records. A strobe beat is accepted as the half-frame's
-strobe only if at least ``max(0, P - F)`` beats were recorded before it.
-An earlier strobe is recorded as an ordinary sample and skipped. After the
-accepted strobe the buffer records until sample F + L + 62 has been
-written, or stops at the strobe itself if that sample lies before it. It
-is then frozen, and any further beats are discarded. The last sample that
-the window needs is the later of the strobe and sample F + L + 62.
+the beats it records. Recording of the first half-frame starts before the
+ACK of the SEARCH is sent, and that of each later half-frame before the
+WINDOW_DONE of the one before. A strobe beat is accepted as the
+half-frame's strobe only if at least ``max(0, P - F)`` beats were recorded
+before it. An earlier strobe is recorded as an ordinary sample and
+skipped. A half-frame waits for its strobe without limit, and only a core
+reset ends such a search. After the accepted strobe the buffer records
+until sample F + L + 62 has been written, or stops at the strobe itself if
+that sample lies before it. It is then frozen, and any further beats are
+discarded. The last sample that the window needs is the later of the
+strobe and sample F + L + 62.
 
 6.2 Correlation
 ---------------
@@ -472,7 +492,7 @@ the map. The block then sends ``WINDOW_DONE`` with the half-frame number.
 The time from the last sample that the window needs (section 6.1) to the
 first beat of that ``WINDOW_DONE`` on ``pkt_out`` is at most
 ``192 x L x 32/R + 256`` clk_core cycles when the output port is not
-back-pressured. If more half-frames follow, recording starts again.
+back-pressured.
 
 6.5 Doppler combining and sort
 ------------------------------
