@@ -233,7 +233,9 @@ ifeq ($(GRADE),)
 # The patched RTL's logic for the registers that are new or that the
 # change names, cut at nets of the base that the solver proves equal,
 # mapped onto the spare cell types and placed on free spares
-ECO_REGISTERS   := u_pkt_rx.answer_data*
+ECO_REGISTERS   := u_pkt_rx.answer_data* u_bridge.u_fab_tx.abort* u_bridge.report_ready* u_bridge.land_block* \
+                   $(foreach end,wr_count wr_gray rd_count rd_gray,u_bridge.u_cmd_stage.$(end)* u_bridge.u_report_fifo.$(end)*)
+ECO_REMOVED     := u_bridge.u_fab_tx.fab_reset_q
 ECO_SPARE_TYPES := NAND2x1 NOR2x1 NAND3x1 NOR3x1 AOI22x1 OAI22x1 AO22x1 XOR2x2 INVx1 BUFx2
 ECO_LIBS         = $(filter-out %fakeram_256x64.lib %fakeram7_64x256.lib %fakeram7_256x256.lib,$(EQUIV_LIBS))
 
@@ -243,7 +245,8 @@ eco-patch-netlist: $(ECO_DIR)/patch.tcl
 $(ECO_DIR)/cone.v $(ECO_DIR)/cone.json &: $(call stamp,$(FLOW_DIR)/13_final.v $(ECO_SYNTH)/cse_top.v scripts/eco_cone.py)
 	@mkdir -p $(ECO_DIR)
 	$(PYTHON) scripts/eco_cone.py --base $(FLOW_DIR)/13_final.v --patched $(ECO_SYNTH)/cse_top.v \
-	  --lib $(ECO_LIBS) --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --solver "$(ECO_SOLVER)" --work $(ECO_DIR)/proofs \
+	  --lib $(ECO_LIBS) --registers $(foreach register,$(ECO_REGISTERS),'$(register)') \
+	  --removed $(ECO_REMOVED) --solver "$(ECO_SOLVER)" --work $(ECO_DIR)/proofs \
 	  --module $(ECO_DIR)/cone.v --json $(ECO_DIR)/cone.json | tee $(ECO_DIR)/cone.log
 
 $(ECO_DIR)/mapped.v: $(call stamp,$(ECO_DIR)/cone.v tools/eco_map.tcl)

@@ -606,7 +606,7 @@ A change that uses spares follows these rules.
   net. The chains must still differ by at most one flop, so the flops of
   one change are spread over the chains that may still grow, nearest
   hop first, preferring a hop under the flop's own clock gate (section
-  9.1 gives the costs, hold cells and buffers).
+  9.3 gives the costs, hold cells and buffers).
 - The cells and tie net used lose their dont-touch, and their inputs are
   cut from the tie net.
 - The change is proved on the final database: the patched netlist
@@ -674,8 +674,44 @@ energy pulse are low when their clocks stop. The testbench's last-pass case meas
 the last saturating add to SEARCH_DONE at one lag, and its STATUS read,
 sent on the cycle SEARCH_DONE completes, shows the clip.
 
+9.2 Reset order at the packet ports
+-----------------------------------
+
+Release 1.7 mends three faults of the packet ports (Interface
+Specification, sections 3.1, 3.2 and 5) on the same base, in metal and
+vias alone, together with the clip status change. The logic that changes
+is listed below.
+
+.. table:: Logic of the packet port change
+
+   ===============  =====  ===========================================================
+   Unit             Flops  Function
+   ===============  =====  ===========================================================
+   Reset control    2      ``core_port_rst_fab_q`` and ``fab_port_rst_core_q`` follow
+                           the synchronized port resets by one cycle. A port reset
+                           from the other domain clears the FIFO ends behind a port
+                           with the AND of the two, one cycle after the port closes
+   Output framing   none   the ABORT flag takes the fabric reset's level instead of
+                           its rising edge
+   Packet decode    none   a one-beat REF_LOAD that names a macro in use is answered
+                           BUSY
+   ===============  =====  ===========================================================
+
+The fabric port reset is asserted asynchronously. A flop that delays it
+and the ABORT flag could see its first edge at different clock edges, and
+the flag then missed the cut for the rest of the reset. The level holds
+for the whole reset, so the flag takes it at the next edge at the latest.
+The delaying flop (``u_fab_tx.fab_reset_q``) stays in the layout with its
+gates, unread, because a metal-only change moves no cell. The readies of
+the closed ports and the landing stop keep the undelayed term
+(``core_block`` on clk_core), so each port is closed at the edge before
+its FIFO end enters clear and stays closed until the clear falls.
+
+9.3 Wiring a change on spares
+-----------------------------
+
 The RTL in ``rtl/`` is the patched RTL. The base RTL of release 1.2 is
-kept as the difference between the two, ``eco/clip_status.patch``, which
+kept as the difference between the two, ``eco/metal_change.patch``, which
 the build applies in reverse to a copy of ``rtl/`` (``build/base/rtl``).
 Synthesis of the layout reads that copy, so every layout stage up to the
 base layout (``13_final``) rebuilds release 1.2 exactly, and the patched
@@ -685,54 +721,70 @@ release 1.2, and the build stops when it no longer applies.
 
 The change is derived and wired in four steps.
 
-1. The patched netlist's logic for every new register, and for the
-   registers that the change names (the CFG_DATA answer register of
-   packet decode), is traced back from each register input. A net stops
-   the trace when a SAT solver proves it equal to a net of the base
-   layout, or its complement, with registers, ports and macro pins as the
-   common inputs. Candidates come from random simulation. A named
-   register whose next state the solver proves unchanged is left alone,
-   and a register whose next state moved without being named stops the
-   flow.
-2. The traced logic is synthesized again onto the spare cell types
+1. Registers of the two netlists are paired by their RTL names, since
+   synthesis names a register after the cell type that it inferred too.
+   The patched netlist's logic for every new register, and for the
+   registers that the change names (the CFG_DATA answer register, the
+   ABORT flag and the eight pointers of the two packet FIFOs), is traced
+   back from each register input. A net stops the trace when a SAT solver
+   proves it equal to a net of the base layout, or its complement, with
+   registers, ports and macro pins as the common inputs. Candidates come
+   from random simulation. Where a change shows on no random value, as
+   one opcode does, the solver's solutions that set the two next states
+   apart take the first bits of the random values. A named register whose
+   next state the solver proves unchanged is left alone, a register whose
+   next state moved without being named stops the flow, and a register
+   that the change removes must be named as such (``ECO_REMOVED``).
+2. Before a changed register's logic is rebuilt, the step looks for a
+   base net in the few logic levels above it whose loads can take a net
+   of the patched netlist instead. Only loads whose gates feed no other
+   register are moved, and a move is kept only where every register and
+   port that the moved pins reach then matches the patched netlist on the
+   simulation values. Such a net root drives one new net to the moved
+   pins and keeps the base's own gates, where a rebuilt register would
+   take a gate of its own. The FIFO clears of the packet port change move
+   the loads of three base nets onto two new nets, for 32 pointer
+   registers. A move is not proved by the step, and sign-off's ``equiv``
+   proves the whole changed netlist.
+3. The traced logic is synthesized again onto the spare cell types
    (NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AO22, XOR2, INV and BUF).
-   AND2 and OR2 are left out, since a group holds one of each.
-3. Gates take free spares near the base nets they read, which weigh four
-   times the other ends, and each new flop takes a free spare flop next
-   to the gate that drives it. Of the base nets that carry a signal, the
-   one with the strongest driver is tapped, so that the base's own paths
-   feel little of the new load. Where no free OAI22 is near, its function
-   is built as an AO22 on the inputs' complements, with a spare inverter
-   for an input whose complement the base lacks, or else as two NOR2 and
-   an OR2 of one group. A flop behind a clock gate hangs on a leaf of a
-   base gate whose enable the solver proves equal to its own gate's in
-   the patched netlist, fed from the same unit gate. Other new flops take
-   a leaf of their unit's gate or of the ungated trunk. A leaf takes at
-   most two new flops where the unit has enough leaves. Each new flop
-   joins a chain so that the 16 chains end within one flop of each other,
-   at the nearest hop on a chain that may still grow. A hop that is not
-   under the new flop's own clock gate takes a spare HB4 on each side,
-   because the two trees share little of their paths. A scan wire longer
-   than 60 um is driven by a spare BUFx4 beside its source, to keep the
-   slew limit. The own scan check then shifts through every chain of the
-   changed netlist, and ``final.scan_chains.rpt`` gives the new lengths.
+   AND2 and OR2 are left out, since a group holds one of each. Gates take
+   free spares near the base nets they read, which weigh four times the
+   other ends, and each new flop takes a free spare flop next to the gate
+   that drives it. Of the base nets that carry a signal, the one with the
+   strongest driver is tapped, so that the base's own paths feel little
+   of the new load. Where no free OAI22 is near, its function is built as
+   an AO22 on the inputs' complements, with a spare inverter for an input
+   whose complement the base lacks, or else as two NOR2 and an OR2 of one
+   group. A flop behind a clock gate hangs on a leaf of a base gate whose
+   enable the solver proves equal to its own gate's in the patched
+   netlist, fed from the same unit gate. Other new flops take a leaf of
+   their unit's gate or of the ungated trunk. A leaf takes at most two new
+   flops where the unit has enough leaves. Each new flop joins a chain so
+   that the 16 chains end within one flop of each other, at the nearest
+   hop on a chain that may still grow. A hop that is not under the new
+   flop's own clock gate takes a spare HB4 on each side, because the two
+   trees share little of their paths. A scan wire longer than 60 um is
+   driven by a spare BUFx4 beside its source, to keep the slew limit. The
+   own scan check then shifts through every chain of the changed netlist,
+   and ``final.scan_chains.rpt`` gives the new lengths.
 4. The layout stage (``14_metal_eco``) checks that each spare taken is
    free, cuts its inputs from the tie net, clears its dont-touch, wires
-   the nets, cuts the chain hops and moves the changed answer registers'
-   inputs. The new flops take the RTL names, which no mask holds, so that
-   equivalence pairs them by name. Only the nets whose pins changed lose
-   their wires, and they are routed again on M2 to M7.
+   the nets, cuts the chain hops and moves the changed registers' inputs
+   and the net roots' loads. The new flops take the RTL names, which no
+   mask holds, so that equivalence pairs them by name. Only the nets whose
+   pins changed lose their wires, and they are routed again on M2 to M7.
 
 Sign-off proves the change against the base layout with a ``[frozen]``
 section: ports, placement, base layers, clock tree, pins, pin order and
-outline are kept, and so are V7, M8, V8 and M9. The new flops' clock pins are
-the only listed exception, as new sinks of the clock tree. ``equiv``
-compares the final netlist with the resynthesized patched RTL and ``rtl``
-with the patched RTL, and the timing checks cover both modes at every
-corner. The spare report reads the spares used from the layout stage and
-judges the reach on the groups as placed. Its distance from each unit to
-a group with a free flop after the change is the figure that a later
-change starts from.
+outline are kept, and so are V7, M8, V8 and M9. The spare flops that the
+change renames to its new registers are the only listed exceptions, as
+new sinks of the clock tree. ``equiv`` compares the final netlist with
+the resynthesized patched RTL and ``rtl`` with the patched RTL, and the
+timing checks cover both modes at every corner. The spare report reads
+the spares used from the layout stage and judges the reach on the groups
+as placed. Its distance from each unit to a group with a free flop after
+the change is the figure that a later change starts from.
 
 10. Sign-off Names
 ==================

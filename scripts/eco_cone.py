@@ -32,6 +32,15 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
 RANGE = re.compile(r"\[(\d+):(\d+)\]")
 
 
+# Synthesis names a register by its RTL name and the cell type it
+# inferred, which a change of the register's logic can alter
+REGISTER_TYPE = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+def register_key(name):
+    return REGISTER_TYPE.sub("", name)
+
+
 def bit_name(text):
     text = text.strip()
     return text[1:] if text.startswith("\\") else text.replace(" ", "")
@@ -51,6 +60,9 @@ class Netlist:
                 continue
             if words[0] in ("input", "output", "wire", "inout"):
                 self.declare(words[0], statement.strip()[len(words[0]):].strip())
+                continue
+            if words[0] == "assign":
+                # Aliases, which a reader of the mapped cone resolves itself
                 continue
             if len(words) < 3:
                 raise ValueError(f"{path}: cannot read statement '{statement.strip()[:80]}'")
@@ -167,7 +179,7 @@ def signatures(netlist, library, values_of, skip=lambda name: False):
         elif kind == "flop":
             for pin in library.outputs(cell):
                 if pin in pins:
-                    state = values_of("register", name)
+                    state = values_of("register", register_key(name))
                     values[pins[pin]] = (~state & MASK) if pin.startswith("QN") else state
         elif kind == "source":
             for pin in library.outputs(cell):
@@ -199,6 +211,27 @@ def signatures(netlist, library, values_of, skip=lambda name: False):
         return values[net]
 
     return values, driver, evaluate
+
+
+def witness_values(values_of, models):
+    """Random values with the solutions of the solver in their first bits."""
+    width = len(models)
+    low = (1 << width) - 1
+    bits = {}
+    for index, model in enumerate(models):
+        for key, value in model.items():
+            if value:
+                bits[key] = bits.get(key, 0) | (1 << index)
+
+    def witnessed(kind, name):
+        value = values_of(kind, name)
+        if (kind, name) in bits:
+            return (value & ~low & MASK) | bits[(kind, name)]
+        if kind in ("port", "register", "box", "source") and not (kind == "port" and name in HELD):
+            return value & ~low & MASK
+        return value
+
+    return witnessed
 
 
 def random_values(seed):
@@ -394,7 +427,7 @@ def sources_of(netlist, library, skip=lambda name: False):
         elif kind == "flop":
             for pin in library.outputs(cell):
                 if pin in pins:
-                    sources[pins[pin]] = ("register", name, pin.startswith("QN"))
+                    sources[pins[pin]] = ("register", register_key(name), pin.startswith("QN"))
         elif kind == "source":
             for pin in library.outputs(cell):
                 if pin in pins:
@@ -442,10 +475,281 @@ class Prover:
             return False
         sys.exit(f"eco_cone: the solver gave no answer on {first_net} against {second_net} (exit {run.returncode})")
 
+    def witnesses(self, first_net, second_net, count):
+        """Values of the common sources under which the two nets differ, up
+        to count different ones, from the solver's solutions."""
+        miter = Miter(self.library)
+        literals = []
+        for index, net in enumerate((first_net, second_net)):
+            netlist, driver, sources = self.sides[index]
+            literals.append(miter.net(netlist, driver, sources, net, index))
+        for key, variable in list(miter.shared.items()):
+            if key[0] == "held":
+                miter.clauses.append([variable] if key[1] else [-variable])
+        difference = miter.gate("xor", literals[0], literals[1])
+        shared = {key: variable for key, variable in miter.shared.items()
+                  if key[0] in ("port", "register", "box", "source")}
+        found = []
+        for _ in range(count):
+            cnf = self.folder / "witness.cnf"
+            miter.write(cnf, difference)
+            run = subprocess.run([*shlex.split(self.solver), str(cnf), str(self.folder / "witness.proof")],
+                                 capture_output=True, text=True)
+            self.calls += 1
+            if run.returncode == 20:
+                break
+            if run.returncode != 10:
+                sys.exit(f"eco_cone: the solver gave no answer on {first_net} against {second_net} (exit {run.returncode})")
+            true = set()
+            for line in run.stdout.splitlines():
+                if line.startswith("v "):
+                    true.update(int(v) for v in line.split()[1:] if int(v) > 0)
+            model = {key: variable in true for key, variable in shared.items()}
+            found.append(model)
+            miter.clauses.append([-v if model[k] else v for k, v in shared.items()])
+        return found
+
 
 # ----------------------------------------------------------------------
 # Cone of the change
 # ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Changes carried by one base net
+# ----------------------------------------------------------------------
+
+REWIRE_DEPTH = 4
+
+
+def rewire_search(base, patched, library, roots, base_flops, patched_flops, base_eval, patched_eval,
+                  by_value, is_spare):
+    """Changed registers whose new next state differs from the base only
+    through one base net. Where the loads of that net in their cones can
+    take a net of the patched netlist instead, a net root replaces them, so
+    that a single new net is driven rather than a gate for each register.
+    A move is accepted only where every register and port that the moved
+    pins reach ends equal to the patched netlist on the random values."""
+    changed = {r["register"]: r for r in roots if r["kind"] == "changed"}
+    if len(changed) < 2:
+        return []
+    kind = lambda name: library.kind(base.instances[name][0])
+    base_driver, base_loads = {}, {}
+    for name, (cell, pins) in base.instances.items():
+        if is_spare(name):
+            continue
+        outputs = library.outputs(cell)
+        for pin, net in pins.items():
+            if pin in outputs:
+                base_driver[net] = name
+            else:
+                base_loads.setdefault(net, []).append((name, pin))
+    patched_driver = {}
+    for name, (cell, pins) in patched.instances.items():
+        for pin in library.outputs(cell):
+            if pin in pins:
+                patched_driver[pins[pin]] = name
+    key_of_base = {name: key for key, (name, pins) in base_flops.items()}
+
+    def cone(netlist, driver, net, logic):
+        """Gates and nets within REWIRE_DEPTH logic levels above a net."""
+        gates, nets, frontier = set(), {net}, [net]
+        for _ in range(REWIRE_DEPTH):
+            following = []
+            for current in frontier:
+                name = driver.get(current)
+                if name is None or not logic(name) or name in gates:
+                    continue
+                gates.add(name)
+                cell, pins = netlist.instances[name]
+                for pin in library.inputs(cell):
+                    if pin in pins:
+                        nets.add(pins[pin])
+                        following.append(pins[pin])
+            frontier = following
+        return gates, nets
+
+    base_logic = lambda name: kind(name) == "logic"
+    patched_logic = lambda name: library.kind(patched.instances[name][0]) == "logic"
+    cone_gates, base_nets, new_nets = set(), set(), set()
+    for name, root in changed.items():
+        gates, nets = cone(base, base_driver, base.instances[name][1]["D"], base_logic)
+        cone_gates |= gates
+        base_nets |= nets
+        _, nets = cone(patched, patched_driver, root["net"], patched_logic)
+        for net in nets:
+            value = patched_eval(net)
+            if value not in by_value and (~value & MASK) not in by_value:
+                new_nets.add(net)
+
+    def evaluate(name, pin, scope_of):
+        names, code = library.evaluator(base.instances[name][0], pin)
+        pins = base.instances[name][1]
+        scope = {n: scope_of(name, n, pins.get(n)) for n in names}
+        scope["MASK"] = MASK
+        return eval(code, {}, scope)
+
+    def trial(net, value, moved):
+        """Nets that change when the moved pins read value, or None where a
+        change reaches anything but a named register or an output."""
+        values = {}
+
+        def scope_of(name, pin, pin_net):
+            if (name, pin) in moved:
+                return value
+            return values.get(pin_net, base_eval(pin_net) if pin_net else 0)
+
+        queue = sorted({name for name, pin in moved})
+        visits = 0
+        while queue:
+            name = queue.pop()
+            visits += 1
+            if visits > 5000:
+                return None
+            cell, pins = base.instances[name]
+            for pin in library.outputs(cell):
+                out = pins.get(pin)
+                if out is None:
+                    continue
+                new = evaluate(name, pin, scope_of)
+                if new == values.get(out, base_eval(out)):
+                    continue
+                values[out] = new
+                for load, load_pin in base_loads.get(out, []):
+                    if kind(load) == "logic":
+                        queue.append(load)
+                    elif kind(load) != "flop" or load_pin != "D":
+                        return None
+        return values
+
+    def reach(gate):
+        """Registers that a gate's output reaches through logic, or None
+        where it reaches anything else."""
+        found, stack, seen = set(), [gate], set()
+        while stack:
+            name = stack.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            if len(seen) > 2000:
+                return None
+            cell, pins = base.instances[name]
+            for pin in library.outputs(cell):
+                for load, load_pin in base_loads.get(pins.get(pin), []):
+                    if kind(load) == "logic":
+                        stack.append(load)
+                    elif kind(load) == "flop" and load_pin == "D":
+                        found.add(load)
+                    else:
+                        return None
+        return found
+
+    reaches = {name: reach(name) for name in cone_gates}
+    accepted = []
+    remaining = dict(changed)
+    while remaining:
+        best = None
+        for net in sorted(base_nets):
+            # Only loads whose gates feed no register but the changed ones
+            moved = frozenset((name, pin) for name, pin in base_loads.get(net, [])
+                              if name in cone_gates and reaches[name] is not None and reaches[name]
+                              and reaches[name] <= set(remaining))
+            if not moved:
+                continue
+            for new in sorted(new_nets):
+                for inverted in (False, True):
+                    value = patched_eval(new)
+                    value = (~value & MASK) if inverted else value
+                    values = trial(net, value, moved)
+                    if values is None:
+                        continue
+                    covered, wrong = [], False
+                    reached = {name for changed_net in values for name, pin in base_loads.get(changed_net, [])
+                               if kind(name) == "flop" and pin == "D"}
+                    for name in reached:
+                        key = key_of_base.get(name)
+                        target = patched_flops.get(key)
+                        if target is None or values[base.instances[name][1]["D"]] != patched_eval(target[2]["D"]):
+                            wrong = True
+                            break
+                        if name in remaining:
+                            covered.append(name)
+                        else:
+                            wrong = True
+                            break
+                    if wrong or any(port in values and values[port] != patched_eval(port) for port in base.outputs):
+                        continue
+                    if covered and (best is None or len(covered) > len(best[0])):
+                        best = (sorted(covered), net, new, inverted, sorted(moved))
+        if best is None:
+            break
+        covered, net, new, inverted, moved = best
+        accepted.append({"kind": "net", "register": f"loads of {net}", "net": new, "inverted": inverted,
+                         "base_net": net, "loads": [list(m) for m in moved], "registers": covered})
+        for name in covered:
+            remaining.pop(name)
+        base_nets.discard(net)
+    return accepted
+
+
+def difference_search(base, library, base_d, patched_d, base_eval, patched_eval, by_value):
+    """A changed register whose new next state only sets or only clears
+    its old one, where a term that is the AND of at most two base nets
+    does so, keeps its old logic: one gate joins the term to it beside the
+    register. The old next state arrives late, while the term's nets often
+    do not, so this costs far less time than a cone rebuilt from the
+    patched netlist."""
+    old = base_eval(base_d)
+    delta = old ^ patched_eval(patched_d)
+    if not delta:
+        return {}
+    if not delta & old:
+        form = "set"
+    elif not delta & ~old & MASK:
+        form = "clear"
+    else:
+        return {}
+    for inverted in (False, True):
+        nets = by_value.get((~delta & MASK) if inverted else delta, [])
+        if nets:
+            return {"form": form, "terms": [(base_d, False), (sorted(nets)[0], inverted)]}
+    covering = []
+    for value, nets in by_value.items():
+        for inverted, seen in ((False, value), (True, ~value & MASK)):
+            if seen & delta == delta:
+                covering.append((sorted(nets)[0], inverted, seen))
+    covering.sort(key=lambda item: (bin(item[2]).count("1"), item[0]))
+    for index, (first, first_inverted, first_value) in enumerate(covering[:3000]):
+        for second, second_inverted, second_value in covering[index + 1:3000]:
+            if first_value & second_value == delta:
+                return {"form": form, "terms": [(base_d, False), (first, first_inverted),
+                                                (second, second_inverted)]}
+    return {}
+
+
+def prove_difference(library, base, patched, solver, work, is_spare, root, found):
+    """The solver's proof that the old next state joined to the term is
+    the patched one, on a copy of the base with the join as gates."""
+    instances = dict(base.instances)
+    (old, _), *terms = found["terms"]
+    nets = []
+    for index, (net, inverted) in enumerate(terms):
+        if inverted:
+            instances[f"eco_check_not{index}"] = ("INVx1_ASAP7_75t_L", {"A": net, "Y": f"eco_check_not{index}"})
+            net = f"eco_check_not{index}"
+        nets.append(net)
+    term = nets[0]
+    if len(nets) == 2:
+        instances["eco_check_and"] = ("AND2x2_ASAP7_75t_L", {"A": nets[0], "B": nets[1], "Y": "eco_check_and"})
+        term = "eco_check_and"
+    if found["form"] == "set":
+        instances["eco_check_join"] = ("OR2x2_ASAP7_75t_L", {"A": old, "B": term, "Y": "eco_check_join"})
+    else:
+        instances["eco_check_inv"] = ("INVx1_ASAP7_75t_L", {"A": term, "Y": "eco_check_inv"})
+        instances["eco_check_join"] = ("AND2x2_ASAP7_75t_L", {"A": old, "B": "eco_check_inv", "Y": "eco_check_join"})
+    checked = Netlist.__new__(Netlist)
+    checked.path, checked.inputs, checked.outputs, checked.instances = base.path, base.inputs, base.outputs, instances
+    return Prover(library, patched, checked, solver, work, is_spare).equal(root["net"], "eco_check_join")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -454,6 +758,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--registers", nargs="*", default=[],
                         help="registers whose next state the change may move, as patterns")
+    parser.add_argument("--removed", nargs="*", default=[],
+                        help="registers of the base that the change takes out, as patterns; they stay unread")
     parser.add_argument("--solver", required=True, help="command that takes a CNF file and a proof file")
     parser.add_argument("--work", required=True, help="folder for the solver's files")
     parser.add_argument("--spare-prefix", default="spare_g")
@@ -476,28 +782,36 @@ def main():
     for net in sorted(base_driver) + sorted(base.inputs):
         by_value.setdefault(base_eval(net), []).append(net)
 
-    base_flops = {n: p for n, (c, p) in base.instances.items() if library.kind(c) == "flop" and not is_spare(n)}
-    patched_flops = {n: (c, p) for n, (c, p) in patched.instances.items() if library.kind(c) == "flop"}
+    # Registers match by RTL name; a changed one keeps its base instance
+    base_flops = {register_key(n): (n, p) for n, (c, p) in base.instances.items()
+                  if library.kind(c) == "flop" and not is_spare(n)}
+    patched_flops = {register_key(n): (n, c, p) for n, (c, p) in patched.instances.items() if library.kind(c) == "flop"}
     missing = sorted(set(base_flops) - set(patched_flops))
+    removed = [k for k in missing if any(fnmatch.fnmatchcase(k, pattern) for pattern in args.removed)]
+    missing = [k for k in missing if k not in removed]
     if missing:
         sys.exit(f"eco_cone: registers of the base missing from the patched netlist: {missing[:10]}")
+    unmatched = [p for p in args.removed if not any(fnmatch.fnmatchcase(k, p) for k in removed)]
+    if unmatched:
+        sys.exit(f"eco_cone: registers named as removed that the base lacks or the patched netlist keeps: {unmatched}")
 
     # Roots: new registers, and named registers whose next state the solver finds moved
     roots = []
     new_registers = []
     undeclared = []
     proved_same = 0
-    for name, (cell, pins) in sorted(patched_flops.items()):
-        if name not in base_flops:
+    for key, (name, cell, pins) in sorted(patched_flops.items()):
+        if key not in base_flops:
             new_registers.append({"name": name, "cell": cell, "q": pins.get("QN") or pins.get("Q")})
             roots.append({"kind": "new", "register": name, "net": pins["D"]})
             continue
-        declared = any(fnmatch.fnmatchcase(name, pattern) for pattern in args.registers)
-        differs = patched_eval(pins["D"]) != base_eval(base_flops[name]["D"])
+        base_name, base_pins = base_flops[key]
+        declared = any(fnmatch.fnmatchcase(key, pattern) for pattern in args.registers)
+        differs = patched_eval(pins["D"]) != base_eval(base_pins["D"])
         if differs and not declared:
             undeclared.append(name)
-        elif declared and (differs or not prover.equal(pins["D"], base_flops[name]["D"])):
-            roots.append({"kind": "changed", "register": name, "net": pins["D"]})
+        elif declared and (differs or not prover.equal(pins["D"], base_pins["D"])):
+            roots.append({"kind": "changed", "register": base_name, "net": pins["D"]})
         elif declared:
             proved_same += 1
     if undeclared:
@@ -506,12 +820,45 @@ def main():
         if not port.startswith("scan_out") and patched_eval(port) != base_eval(port):
             sys.exit(f"eco_cone: output {port} changed, which this flow does not patch")
 
+    # A change that only rare values reach, such as one opcode, is unseen
+    # on the random values; the solver's solutions where the next states
+    # differ then take the first bits of every source
+    hidden = [r for r in roots if r["kind"] == "changed"
+              and patched_eval(r["net"]) == base_eval(base_flops[register_key(r["register"])][1]["D"])]
+    if hidden:
+        models = []
+        for root in hidden:
+            models += prover.witnesses(root["net"], base_flops[register_key(root["register"])][1]["D"], 16)
+        values_of = witness_values(values_of, models)
+        base_values, base_driver, base_eval = signatures(base, library, values_of, is_spare)
+        patched_values, patched_driver, patched_eval = signatures(patched, library, values_of)
+        by_value = {}
+        for net in sorted(base_driver) + sorted(base.inputs):
+            by_value.setdefault(base_eval(net), []).append(net)
+        print(f"eco cone: {len(models)} solutions of {len(hidden)} changes unseen on random values")
+
+    net_roots = rewire_search(base, patched, library, roots, base_flops, patched_flops,
+                              base_eval, patched_eval, by_value, is_spare)
+    covered = {name for root in net_roots for name in root["registers"]}
+    roots = [r for r in roots if r["register"] not in covered] + net_roots
+    base_names = {name: pins for key, (name, pins) in base_flops.items()}
+    for root in roots:
+        if root["kind"] != "changed":
+            continue
+        found = difference_search(base, library, base_names[root["register"]]["D"], root["net"],
+                                  base_eval, patched_eval, by_value)
+        if found and prove_difference(library, base, patched, args.solver, args.work, is_spare, root, found):
+            root.update(found)
+
     # Back from each root to nets of the base, each match proved by the solver
     new_outputs = {r["q"]: r["name"] for r in new_registers}
     inputs = {}
     gates = {}
     visited = set()
-    stack = [r["net"] for r in roots]
+    stack = [r["net"] for r in roots if "terms" not in r]
+    for root in roots:
+        for net, inverted in root.get("terms", []):
+            inputs[f"base {net}"] = {"kind": "base", "net": net, "inverted": False, "twins": [net], "direct": True}
     while stack:
         net = stack.pop()
         if net in visited:
@@ -542,7 +889,7 @@ def main():
     # The complement of each base net where the base has one, so that a
     # gate of the change may take either polarity from the spares at hand
     for net, source in inputs.items():
-        if source["kind"] != "base":
+        if source["kind"] != "base" or source.get("direct"):
             continue
         value = base_eval(source["net"])
         flip = not source.get("inverted")
@@ -626,7 +973,16 @@ def main():
             if pin in pins:
                 tree = parse_function(library.cells[cell]["pins"][pin]["function"])
                 body.append(f"  assign {local(pins[pin])} = {verilog(tree, pins, local)};")
-    body += [f"  assign {r['port']} = {local(r['net'])};" for r in roots]
+    for root in roots:
+        if "terms" in root:
+            (old, _), *terms = root["terms"]
+            term = " & ".join(f"{'~' if inverted else ''}{local('base ' + net)}" for net, inverted in terms)
+            if root["form"] == "set":
+                body.append(f"  assign {root['port']} = {local('base ' + old)} | ({term});")
+            else:
+                body.append(f"  assign {root['port']} = {local('base ' + old)} & ~({term});")
+        else:
+            body.append(f"  assign {root['port']} = {'~' if root.get('inverted') else ''}{local(root['net'])};")
     lines += [f"  wire {w};" for w in sorted(inner.values(), key=lambda w: int(w[2:]))]
     lines += body + ["endmodule"]
     Path(args.module).write_text("\n".join(lines) + "\n")
@@ -634,6 +990,7 @@ def main():
     record = {
         "roots": roots,
         "new_registers": new_registers,
+        "removed_registers": [base_flops[k][0] for k in removed],
         "inputs": [{"port": port_of[n], **inputs[n]} for n in sorted(inputs)],
         "gates": sorted(gates.values()),
         "declared_unchanged": proved_same,
@@ -642,9 +999,16 @@ def main():
     Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
     print(f"eco cone: {len(roots)} roots ({len(new_registers)} new registers, "
           f"{len(roots) - len(new_registers)} changed, {proved_same} named and proved unchanged), "
-          f"{len(gates)} gates of the patched netlist, {len(inputs)} base nets, {prover.calls} proofs")
+          f"{len(gates)} gates of the patched netlist, {len(inputs)} base nets, {prover.calls} proofs"
+          + (f", {len(removed)} base registers left unread" if removed else ""))
+    for key in removed:
+        print(f"  removed  {base_flops[key][0]}")
     for root in roots:
-        print(f"  {root['kind']:8s} {root['register']}")
+        form = f" ({root['form']}s its next state by {' & '.join(('~' if i else '') + n for n, i in root['terms'][1:])})" \
+            if "terms" in root else ""
+        print(f"  {root['kind']:8s} {root['register']}{form}")
+        for name in root.get("registers", []):
+            print(f"           {name}")
 
 
 if __name__ == "__main__":

@@ -229,6 +229,8 @@ def main():
     for port, root in roots.items():
         if root["kind"] == "changed":
             anchor[port] = places.get(root["register"])
+        elif root["kind"] == "net":
+            anchor[port] = centroid([places.get(name) for name, pin in root["loads"]])
 
     # Targets, by relaxation over the gates and new registers
     register_d = {resolve(r["port"]): r["register"] for r in roots.values() if r["kind"] == "new"}
@@ -605,6 +607,8 @@ def main():
     for port, root in sorted(roots.items()):
         if root["kind"] == "changed":
             rewires.append((root["register"], "D", net_of[resolve(port)]))
+        elif root["kind"] == "net":
+            rewires += [(name, pin, net_of[resolve(port)]) for name, pin in root["loads"]]
 
     new_nets = sorted(set(new_nets))
 
