@@ -750,8 +750,9 @@ The change is derived and wired in four steps.
    (NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AO22, XOR2, INV and BUF).
    AND2 and OR2 are left out, since a group holds one of each. Gates take
    free spares near the base nets they read, which weigh four times the
-   other ends, and each new flop takes a free spare flop next to the gate
-   that drives it. Of the base nets that carry a signal, the one with the
+   other ends and one more for every two levels of logic above them, so
+   that a gate sits nearest its latest input. Each new flop takes a free
+   spare flop next to the gate that drives it. Of the base nets that carry a signal, the one with the
    strongest driver is tapped, so that the base's own paths feel little
    of the new load. Where no free OAI22 is near, its function is built as
    an AO22 on the inputs' complements, with a spare inverter for an input

@@ -522,13 +522,14 @@ REWIRE_DEPTH = 4
 
 
 def rewire_search(base, patched, library, roots, base_flops, patched_flops, base_eval, patched_eval,
-                  by_value, is_spare):
+                  by_value, is_spare, prove):
     """Changed registers whose new next state differs from the base only
     through one base net. Where the loads of that net in their cones can
     take a net of the patched netlist instead, a net root replaces them, so
     that a single new net is driven rather than a gate for each register.
-    A move is accepted only where every register and port that the moved
-    pins reach ends equal to the patched netlist on the random values."""
+    A move is a candidate where every register and port that the moved
+    pins reach ends equal to the patched netlist on the simulation values,
+    and is accepted once the solver proves each register that it covers."""
     changed = {r["register"]: r for r in roots if r["kind"] == "changed"}
     if len(changed) < 2:
         return []
@@ -646,8 +647,9 @@ def rewire_search(base, patched, library, roots, base_flops, patched_flops, base
     reaches = {name: reach(name) for name in cone_gates}
     accepted = []
     remaining = dict(changed)
+    refused = set()
     while remaining:
-        best = None
+        candidates = []
         for net in sorted(base_nets):
             # Only loads whose gates feed no register but the changed ones
             moved = frozenset((name, pin) for name, pin in base_loads.get(net, [])
@@ -657,6 +659,8 @@ def rewire_search(base, patched, library, roots, base_flops, patched_flops, base
                 continue
             for new in sorted(new_nets):
                 for inverted in (False, True):
+                    if (net, new, inverted) in refused:
+                        continue
                     value = patched_eval(new)
                     value = (~value & MASK) if inverted else value
                     values = trial(net, value, moved)
@@ -678,16 +682,22 @@ def rewire_search(base, patched, library, roots, base_flops, patched_flops, base
                             break
                     if wrong or any(port in values and values[port] != patched_eval(port) for port in base.outputs):
                         continue
-                    if covered and (best is None or len(covered) > len(best[0])):
-                        best = (sorted(covered), net, new, inverted, sorted(moved))
+                    if covered:
+                        candidates.append((-len(covered), net, new, inverted, sorted(covered), sorted(moved)))
+        best = None
+        for _, net, new, inverted, covered, moved in sorted(candidates):
+            root = {"kind": "net", "register": f"loads of {net}", "net": new, "inverted": inverted,
+                    "base_net": net, "loads": [list(m) for m in moved], "registers": covered}
+            if prove(root):
+                best = root
+                break
+            refused.add((net, new, inverted))
         if best is None:
             break
-        covered, net, new, inverted, moved = best
-        accepted.append({"kind": "net", "register": f"loads of {net}", "net": new, "inverted": inverted,
-                         "base_net": net, "loads": [list(m) for m in moved], "registers": covered})
-        for name in covered:
+        accepted.append(best)
+        for name in best["registers"]:
             remaining.pop(name)
-        base_nets.discard(net)
+        base_nets.discard(best["base_net"])
     return accepted
 
 
@@ -724,6 +734,83 @@ def difference_search(base, library, base_d, patched_d, base_eval, patched_eval,
                 return {"form": form, "terms": [(base_d, False), (first, first_inverted),
                                                 (second, second_inverted)]}
     return {}
+
+
+def prove_rewire(library, base, patched, base_flops, solver, work, is_spare, root):
+    """The solver's proof of a net root on a copy of the base in which the
+    moved pins read a copy of the patched net's logic. The copy's sources
+    are the base's registers, ports and macro pins, paired by name, and a
+    new register of the patched netlist stands in as a register alone."""
+    instances = dict(base.instances)
+    base_pins_of = {key: (name, pins) for key, (name, pins) in base_flops.items()}
+    driver = {}
+    for name, (cell, pins) in patched.instances.items():
+        for pin in library.outputs(cell) if library.kind(cell) != "box" else []:
+            if pin in pins:
+                driver[pins[pin]] = (name, cell, pin)
+    boxes = {}
+    for name, (cell, pins) in patched.instances.items():
+        if library.kind(cell) == "box":
+            for pin, net in pins.items():
+                boxes[net] = (name, pin)
+    renamed = {}
+
+    def copy(net):
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in renamed:
+                continue
+            if current in patched.inputs:
+                renamed[current] = current
+                continue
+            if current in boxes:
+                name, pin = boxes[current]
+                if name not in base.instances or pin not in base.instances[name][1]:
+                    return False
+                renamed[current] = base.instances[name][1][pin]
+                continue
+            if current not in driver:
+                return False
+            name, cell, pin = driver[current]
+            kind = library.kind(cell)
+            if kind == "flop":
+                key = register_key(name)
+                if key in base_pins_of and pin in base_pins_of[key][1]:
+                    renamed[current] = base_pins_of[key][1][pin]
+                else:
+                    renamed[current] = f"eco_check_{current}"
+                    instances[name] = (cell, {pin: renamed[current]})
+                continue
+            if kind == "source":
+                return False
+            pins = patched.instances[name][1]
+            missing = [pins[p] for p in library.inputs(cell) if p in pins and pins[p] not in renamed]
+            if missing:
+                stack.append(current)
+                stack.extend(missing)
+                continue
+            renamed[current] = f"eco_check_{current}"
+            instances[f"eco_check_{name}"] = (cell, {p: renamed[n] if p in library.inputs(cell) else f"eco_check_{n}"
+                                                     for p, n in pins.items()})
+        return True
+
+    if not copy(root["net"]):
+        return False
+    target = renamed[root["net"]]
+    if root["inverted"]:
+        instances["eco_check_not"] = ("INVx1_ASAP7_75t_L", {"A": target, "Y": "eco_check_not"})
+        target = "eco_check_not"
+    moved = {tuple(load) for load in root["loads"]}
+    for name, pin in moved:
+        cell, pins = instances[name]
+        instances[name] = (cell, {**pins, pin: target})
+    checked = Netlist.__new__(Netlist)
+    checked.path, checked.inputs, checked.outputs, checked.instances = base.path, base.inputs, base.outputs, instances
+    prover = Prover(library, patched, checked, solver, work, is_spare)
+    patched_d = {register_key(n): p["D"] for n, (c, p) in patched.instances.items() if library.kind(c) == "flop"}
+    return all(prover.equal(patched_d[register_key(name)], base.instances[name][1]["D"])
+               for name in root["registers"])
 
 
 def prove_difference(library, base, patched, solver, work, is_spare, root, found):
@@ -838,7 +925,9 @@ def main():
         print(f"eco cone: {len(models)} solutions of {len(hidden)} changes unseen on random values")
 
     net_roots = rewire_search(base, patched, library, roots, base_flops, patched_flops,
-                              base_eval, patched_eval, by_value, is_spare)
+                              base_eval, patched_eval, by_value, is_spare,
+                              lambda root: prove_rewire(library, base, patched, base_flops, args.solver,
+                                                        args.work, is_spare, root))
     covered = {name for root in net_roots for name in root["registers"]}
     roots = [r for r in roots if r["register"] not in covered] + net_roots
     base_names = {name: pins for key, (name, pins) in base_flops.items()}

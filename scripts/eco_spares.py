@@ -73,6 +73,32 @@ class Base:
     def cell(self, name):
         return self.netlist.instances[name][0]
 
+    def depth(self, net):
+        """Levels of logic from a register, port or macro to a net."""
+        if not hasattr(self, "depths"):
+            self.depths = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.depths:
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            cell = self.cell(driver[0]) if driver else None
+            if driver is None or self.library.kind(cell) != "logic":
+                self.depths[current] = 0
+                stack.pop()
+                continue
+            pins = self.netlist.instances[driver[0]][1]
+            inputs = [pins[p] for p in self.library.inputs(cell) if p in pins]
+            missing = [n for n in inputs if n not in self.depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.depths[current] = 1 + max((self.depths[n] for n in inputs), default=0)
+            stack.pop()
+        return self.depths[net]
+
     def pin_net(self, name, pin):
         return self.netlist.instances[name][1].get(pin)
 
@@ -322,14 +348,18 @@ def main():
             anchor[port] = places[chosen[register]]
 
     # A gate on a base net sits close to its driver, so that the base
-    # net's own paths gain little wire; base nets weigh four times
+    # net's own paths gain little wire. A base net weighs four times, and
+    # one more for every two levels of logic above it, so that a gate sits
+    # nearest the input that arrives last.
+    weight = {port: 4 + base.depth(source["net"]) // 2 for port, source in inputs.items()
+              if source["kind"] == "base"}
     target = {}
     for _ in range(50):
         for name, (cell, pins) in gates.items():
             points = []
             for net in pins.values():
                 if net in inputs and inputs[net]["kind"] == "base" and anchor.get(net):
-                    points += [anchor[net]] * 4
+                    points += [anchor[net]] * weight[net]
                 else:
                     points.append(anchor.get(net) or target.get(("net", net)))
             target[name] = centroid(points) or target.get(name)
