@@ -701,41 +701,6 @@ def rewire_search(base, patched, library, roots, base_flops, patched_flops, base
     return accepted
 
 
-def difference_search(base, library, base_d, patched_d, base_eval, patched_eval, by_value):
-    """A changed register whose new next state only sets or only clears
-    its old one, where a term that is the AND of at most two base nets
-    does so, keeps its old logic: one gate joins the term to it beside the
-    register. The old next state arrives late, while the term's nets often
-    do not, so this costs far less time than a cone rebuilt from the
-    patched netlist."""
-    old = base_eval(base_d)
-    delta = old ^ patched_eval(patched_d)
-    if not delta:
-        return {}
-    if not delta & old:
-        form = "set"
-    elif not delta & ~old & MASK:
-        form = "clear"
-    else:
-        return {}
-    for inverted in (False, True):
-        nets = by_value.get((~delta & MASK) if inverted else delta, [])
-        if nets:
-            return {"form": form, "terms": [(base_d, False), (sorted(nets)[0], inverted)]}
-    covering = []
-    for value, nets in by_value.items():
-        for inverted, seen in ((False, value), (True, ~value & MASK)):
-            if seen & delta == delta:
-                covering.append((sorted(nets)[0], inverted, seen))
-    covering.sort(key=lambda item: (bin(item[2]).count("1"), item[0]))
-    for index, (first, first_inverted, first_value) in enumerate(covering[:3000]):
-        for second, second_inverted, second_value in covering[index + 1:3000]:
-            if first_value & second_value == delta:
-                return {"form": form, "terms": [(base_d, False), (first, first_inverted),
-                                                (second, second_inverted)]}
-    return {}
-
-
 def prove_rewire(library, base, patched, base_flops, solver, work, is_spare, root):
     """The solver's proof of a net root on a copy of the base in which the
     moved pins read a copy of the patched net's logic. The copy's sources
@@ -811,31 +776,6 @@ def prove_rewire(library, base, patched, base_flops, solver, work, is_spare, roo
     patched_d = {register_key(n): p["D"] for n, (c, p) in patched.instances.items() if library.kind(c) == "flop"}
     return all(prover.equal(patched_d[register_key(name)], base.instances[name][1]["D"])
                for name in root["registers"])
-
-
-def prove_difference(library, base, patched, solver, work, is_spare, root, found):
-    """The solver's proof that the old next state joined to the term is
-    the patched one, on a copy of the base with the join as gates."""
-    instances = dict(base.instances)
-    (old, _), *terms = found["terms"]
-    nets = []
-    for index, (net, inverted) in enumerate(terms):
-        if inverted:
-            instances[f"eco_check_not{index}"] = ("INVx1_ASAP7_75t_L", {"A": net, "Y": f"eco_check_not{index}"})
-            net = f"eco_check_not{index}"
-        nets.append(net)
-    term = nets[0]
-    if len(nets) == 2:
-        instances["eco_check_and"] = ("AND2x2_ASAP7_75t_L", {"A": nets[0], "B": nets[1], "Y": "eco_check_and"})
-        term = "eco_check_and"
-    if found["form"] == "set":
-        instances["eco_check_join"] = ("OR2x2_ASAP7_75t_L", {"A": old, "B": term, "Y": "eco_check_join"})
-    else:
-        instances["eco_check_inv"] = ("INVx1_ASAP7_75t_L", {"A": term, "Y": "eco_check_inv"})
-        instances["eco_check_join"] = ("AND2x2_ASAP7_75t_L", {"A": old, "B": "eco_check_inv", "Y": "eco_check_join"})
-    checked = Netlist.__new__(Netlist)
-    checked.path, checked.inputs, checked.outputs, checked.instances = base.path, base.inputs, base.outputs, instances
-    return Prover(library, patched, checked, solver, work, is_spare).equal(root["net"], "eco_check_join")
 
 
 def main():
@@ -930,24 +870,13 @@ def main():
                                                         args.work, is_spare, root))
     covered = {name for root in net_roots for name in root["registers"]}
     roots = [r for r in roots if r["register"] not in covered] + net_roots
-    base_names = {name: pins for key, (name, pins) in base_flops.items()}
-    for root in roots:
-        if root["kind"] != "changed":
-            continue
-        found = difference_search(base, library, base_names[root["register"]]["D"], root["net"],
-                                  base_eval, patched_eval, by_value)
-        if found and prove_difference(library, base, patched, args.solver, args.work, is_spare, root, found):
-            root.update(found)
 
     # Back from each root to nets of the base, each match proved by the solver
     new_outputs = {r["q"]: r["name"] for r in new_registers}
     inputs = {}
     gates = {}
     visited = set()
-    stack = [r["net"] for r in roots if "terms" not in r]
-    for root in roots:
-        for net, inverted in root.get("terms", []):
-            inputs[f"base {net}"] = {"kind": "base", "net": net, "inverted": False, "twins": [net], "direct": True}
+    stack = [r["net"] for r in roots]
     while stack:
         net = stack.pop()
         if net in visited:
@@ -978,7 +907,7 @@ def main():
     # The complement of each base net where the base has one, so that a
     # gate of the change may take either polarity from the spares at hand
     for net, source in inputs.items():
-        if source["kind"] != "base" or source.get("direct"):
+        if source["kind"] != "base":
             continue
         value = base_eval(source["net"])
         flip = not source.get("inverted")
@@ -1062,16 +991,7 @@ def main():
             if pin in pins:
                 tree = parse_function(library.cells[cell]["pins"][pin]["function"])
                 body.append(f"  assign {local(pins[pin])} = {verilog(tree, pins, local)};")
-    for root in roots:
-        if "terms" in root:
-            (old, _), *terms = root["terms"]
-            term = " & ".join(f"{'~' if inverted else ''}{local('base ' + net)}" for net, inverted in terms)
-            if root["form"] == "set":
-                body.append(f"  assign {root['port']} = {local('base ' + old)} | ({term});")
-            else:
-                body.append(f"  assign {root['port']} = {local('base ' + old)} & ~({term});")
-        else:
-            body.append(f"  assign {root['port']} = {'~' if root.get('inverted') else ''}{local(root['net'])};")
+    body += [f"  assign {r['port']} = {'~' if r.get('inverted') else ''}{local(r['net'])};" for r in roots]
     lines += [f"  wire {w};" for w in sorted(inner.values(), key=lambda w: int(w[2:]))]
     lines += body + ["endmodule"]
     Path(args.module).write_text("\n".join(lines) + "\n")
@@ -1086,16 +1006,17 @@ def main():
         "solver_calls": prover.calls,
     }
     Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
+    net_roots = [r for r in roots if r["kind"] == "net"]
     print(f"eco cone: {len(roots)} roots ({len(new_registers)} new registers, "
-          f"{len(roots) - len(new_registers)} changed, {proved_same} named and proved unchanged), "
+          f"{len(roots) - len(new_registers) - len(net_roots)} changed, {len(net_roots)} nets moved for "
+          f"{sum(len(r['registers']) for r in net_roots)} changed registers, "
+          f"{proved_same} named and proved unchanged), "
           f"{len(gates)} gates of the patched netlist, {len(inputs)} base nets, {prover.calls} proofs"
           + (f", {len(removed)} base registers left unread" if removed else ""))
     for key in removed:
         print(f"  removed  {base_flops[key][0]}")
     for root in roots:
-        form = f" ({root['form']}s its next state by {' & '.join(('~' if i else '') + n for n, i in root['terms'][1:])})" \
-            if "terms" in root else ""
-        print(f"  {root['kind']:8s} {root['register']}{form}")
+        print(f"  {root['kind']:8s} {root['register']}")
         for name in root.get("registers", []):
             print(f"           {name}")
 
