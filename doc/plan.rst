@@ -742,10 +742,11 @@ The change is derived and wired in four steps.
    port that the moved pins reach then matches the patched netlist on the
    simulation values. Such a net root drives one new net to the moved
    pins and keeps the base's own gates, where a rebuilt register would
-   take a gate of its own. The FIFO clears of the packet port change move
-   the loads of three base nets onto two new nets, for 32 pointer
-   registers. A move is not proved by the step, and sign-off's ``equiv``
-   proves the whole changed netlist.
+   take a gate of its own. The solver then proves each register that the
+   move covers, on a copy of the base in which the moved pins read a copy
+   of the patched net's logic. The FIFO clears of the packet port change
+   move the loads of three base nets onto two new nets, for 32 pointer
+   registers.
 3. The traced logic is synthesized again onto the spare cell types
    (NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AO22, XOR2, INV and BUF).
    AND2 and OR2 are left out, since a group holds one of each. Gates take

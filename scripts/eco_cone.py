@@ -19,8 +19,10 @@ from liberty_models import read_cells  # noqa: E402
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
-# Inputs held in functional mode
+# Inputs held in functional mode. A proof holds scan_en alone, as the
+# sign-off's equivalence does, so that it stands in test mode too.
 HELD = {"scan_en": 0, "scan_mode": 0}
+PROVED_HELD = {"scan_en": 0}
 
 
 # ----------------------------------------------------------------------
@@ -436,9 +438,6 @@ def sources_of(netlist, library, skip=lambda name: False):
             for pin in library.outputs(cell):
                 if pin in pins:
                     driver[pins[pin]] = (name, cell, pin)
-    for net in HELD:
-        if net in sources:
-            sources[net] = ("held", HELD[net], False)
     return sources, driver
 
 
@@ -460,9 +459,10 @@ class Prover:
         for index, net in enumerate((first_net, second_net)):
             netlist, driver, sources = self.sides[index]
             literals.append(miter.net(netlist, driver, sources, net, index))
-        for key, variable in list(miter.shared.items()):
-            if key[0] == "held":
-                miter.clauses.append([variable] if key[1] else [-variable])
+        for name, value in PROVED_HELD.items():
+            if ("port", name) in miter.shared:
+                variable = miter.shared[("port", name)]
+                miter.clauses.append([variable] if value else [-variable])
         difference = miter.gate("xor", literals[0], -literals[1] if inverted else literals[1])
         self.calls += 1
         cnf = self.folder / "miter.cnf"
@@ -483,9 +483,10 @@ class Prover:
         for index, net in enumerate((first_net, second_net)):
             netlist, driver, sources = self.sides[index]
             literals.append(miter.net(netlist, driver, sources, net, index))
-        for key, variable in list(miter.shared.items()):
-            if key[0] == "held":
-                miter.clauses.append([variable] if key[1] else [-variable])
+        for name, value in HELD.items():
+            if ("port", name) in miter.shared:
+                variable = miter.shared[("port", name)]
+                miter.clauses.append([variable] if value else [-variable])
         difference = miter.gate("xor", literals[0], literals[1])
         shared = {key: variable for key, variable in miter.shared.items()
                   if key[0] in ("port", "register", "box", "source")}
@@ -645,6 +646,34 @@ def rewire_search(base, patched, library, roots, base_flops, patched_flops, base
         return found
 
     reaches = {name: reach(name) for name in cone_gates}
+
+    # Levels of patched logic that a new net needs above the nets that the
+    # base already has, on the simulation values
+    levels = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in levels:
+                stack.pop()
+                continue
+            value = patched_eval(current)
+            name = patched_driver.get(current)
+            if value in by_value or (~value & MASK) in by_value or name is None or not patched_logic(name):
+                levels[current] = 0
+                stack.pop()
+                continue
+            cell, pins = patched.instances[name]
+            inputs = [pins[p] for p in library.inputs(cell) if p in pins]
+            missing = [n for n in inputs if n not in levels]
+            if missing:
+                stack.extend(missing)
+                continue
+            levels[current] = 1 + max((levels[n] for n in inputs), default=0)
+            stack.pop()
+        return levels[net]
+
     accepted = []
     remaining = dict(changed)
     refused = set()
@@ -683,12 +712,15 @@ def rewire_search(base, patched, library, roots, base_flops, patched_flops, base
                     if wrong or any(port in values and values[port] != patched_eval(port) for port in base.outputs):
                         continue
                     if covered:
-                        candidates.append((-len(covered), net, new, inverted, sorted(covered), sorted(moved)))
+                        candidates.append((-len(covered), depth(new), net, new, inverted, sorted(covered),
+                                           sorted(moved)))
+        # The widest move first, and of those the one whose new net needs
+        # the fewest levels of new logic
         best = None
-        for _, net, new, inverted, covered, moved in sorted(candidates):
+        for _, _, net, new, inverted, covered, moved in sorted(candidates):
             root = {"kind": "net", "register": f"loads of {net}", "net": new, "inverted": inverted,
                     "base_net": net, "loads": [list(m) for m in moved], "registers": covered}
-            if prove(root):
+            if prove(root, accepted, set(covered)):
                 best = root
                 break
             refused.add((net, new, inverted))
@@ -701,11 +733,13 @@ def rewire_search(base, patched, library, roots, base_flops, patched_flops, base
     return accepted
 
 
-def prove_rewire(library, base, patched, base_flops, solver, work, is_spare, root):
+def prove_rewire(library, base, patched, base_flops, solver, work, is_spare, root, earlier, reached):
     """The solver's proof of a net root on a copy of the base in which the
     moved pins read a copy of the patched net's logic. The copy's sources
     are the base's registers, ports and macro pins, paired by name, and a
-    new register of the patched netlist stands in as a register alone."""
+    new register of the patched netlist stands in as a register alone.
+    A register that a move reaches and does not cover is a changed one
+    still to come, whose own proof then holds every move before it."""
     instances = dict(base.instances)
     base_pins_of = {key: (name, pins) for key, (name, pins) in base_flops.items()}
     driver = {}
@@ -760,22 +794,25 @@ def prove_rewire(library, base, patched, base_flops, solver, work, is_spare, roo
                                                      for p, n in pins.items()})
         return True
 
-    if not copy(root["net"]):
-        return False
-    target = renamed[root["net"]]
-    if root["inverted"]:
-        instances["eco_check_not"] = ("INVx1_ASAP7_75t_L", {"A": target, "Y": "eco_check_not"})
-        target = "eco_check_not"
-    moved = {tuple(load) for load in root["loads"]}
-    for name, pin in moved:
-        cell, pins = instances[name]
-        instances[name] = (cell, {**pins, pin: target})
+    # The moves accepted before stay in the copy, so that moves that meet
+    # are proved together
+    for index, move in enumerate(earlier + [root]):
+        if not copy(move["net"]):
+            return False
+        target = renamed[move["net"]]
+        if move["inverted"]:
+            instances[f"eco_check_not{index}"] = ("INVx1_ASAP7_75t_L", {"A": target, "Y": f"eco_check_not{index}"})
+            target = f"eco_check_not{index}"
+        for name, pin in move["loads"]:
+            cell, pins = instances[name]
+            instances[name] = (cell, {**pins, pin: target})
     checked = Netlist.__new__(Netlist)
     checked.path, checked.inputs, checked.outputs, checked.instances = base.path, base.inputs, base.outputs, instances
     prover = Prover(library, patched, checked, solver, work, is_spare)
     patched_d = {register_key(n): p["D"] for n, (c, p) in patched.instances.items() if library.kind(c) == "flop"}
-    return all(prover.equal(patched_d[register_key(name)], base.instances[name][1]["D"])
-               for name in root["registers"])
+    return all(register_key(name) in patched_d and
+               prover.equal(patched_d[register_key(name)], base.instances[name][1]["D"])
+               for name in sorted(reached))
 
 
 def main():
@@ -866,10 +903,34 @@ def main():
 
     net_roots = rewire_search(base, patched, library, roots, base_flops, patched_flops,
                               base_eval, patched_eval, by_value, is_spare,
-                              lambda root: prove_rewire(library, base, patched, base_flops, args.solver,
-                                                        args.work, is_spare, root))
+                              lambda root, earlier, reached: prove_rewire(library, base, patched, base_flops,
+                                                                          args.solver, args.work, is_spare, root,
+                                                                          earlier, reached))
     covered = {name for root in net_roots for name in root["registers"]}
     roots = [r for r in roots if r["register"] not in covered] + net_roots
+
+    # Base nets below a moved pin carry another function once the change
+    # is wired, so no cone may tap them
+    base_loads = {}
+    for name, (cell, pins) in base.instances.items():
+        for pin, net in pins.items():
+            if pin not in library.outputs(cell):
+                base_loads.setdefault(net, []).append(name)
+    disturbed = set()
+    stack = [name for root in net_roots for name, pin in root["loads"]]
+    seen = set()
+    while stack:
+        name = stack.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        cell, pins = base.instances[name]
+        if library.kind(cell) != "logic":
+            continue
+        for pin in library.outputs(cell):
+            if pin in pins:
+                disturbed.add(pins[pin])
+                stack += base_loads.get(pins[pin], [])
 
     # Back from each root to nets of the base, each match proved by the solver
     new_outputs = {r["q"]: r["name"] for r in new_registers}
@@ -890,7 +951,7 @@ def main():
         # Every proved twin of the first polarity that has one, so that the
         # spare step can take the strongest driver
         for inverted, candidates in ((False, by_value.get(value, [])), (True, by_value.get(~value & MASK, []))):
-            twins = [c for c in candidates[:6] if prover.equal(net, c, inverted)]
+            twins = [c for c in [c for c in candidates if c not in disturbed][:6] if prover.equal(net, c, inverted)]
             if twins:
                 found = {"kind": "base", "net": twins[0], "inverted": inverted, "twins": twins}
                 break
@@ -911,7 +972,7 @@ def main():
             continue
         value = base_eval(source["net"])
         flip = not source.get("inverted")
-        for candidate in by_value.get(~value & MASK, [])[:3]:
+        for candidate in [c for c in by_value.get(~value & MASK, []) if c not in disturbed][:3]:
             if candidate != source["net"] and prover.equal(net, candidate, flip):
                 source["complement"] = candidate
                 break
@@ -1000,6 +1061,10 @@ def main():
         "roots": roots,
         "new_registers": new_registers,
         "removed_registers": [base_flops[k][0] for k in removed],
+        # Registers whose inferred type the change altered take the patched
+        # netlist's names, so that equivalence pairs them by name
+        "renamed_registers": sorted([base_flops[k][0], patched_flops[k][0]] for k in base_flops
+                                    if k in patched_flops and base_flops[k][0] != patched_flops[k][0]),
         "inputs": [{"port": port_of[n], **inputs[n]} for n in sorted(inputs)],
         "gates": sorted(gates.values()),
         "declared_unchanged": proved_same,

@@ -698,7 +698,8 @@ def main():
         for spare, cell, element in rows:
             report.append(f"group {group:2d}: {spare} ({cell}) for {roles[spare]}")
     report.append(f"spares used: {len(chosen)} in {len(groups)} groups; new nets {len(new_nets)}; "
-                  f"rewired pins {len(rewires)}; chain lengths {min(lengths)} to {max(lengths)}")
+                  f"rewired pins {len(rewires)}; base registers renamed {len(cone.get('renamed_registers', []))}; "
+                  f"chain lengths {min(lengths)} to {max(lengths)}")
     lines.append("set eco_roles {")
     lines += [f"  {{{spare}}} {{{roles[spare]}}}" for spare in sorted(roles)]
     lines.append("}")
@@ -707,6 +708,8 @@ def main():
     lines.append("set eco_renames {")
     lines += [f"  {{{chosen[r]}}} {{{r.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}}}"
               for r in sorted(registers)]
+    lines += [f"  {{{old}}} {{{new.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}}}"
+              for old, new in cone.get("renamed_registers", [])]
     lines.append("}")
     lines.append(f"set eco_chain_lengths {{{' '.join(str(x) for x in lengths)}}}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")

@@ -26,16 +26,20 @@ gds   = "build/flow/final.gds"
 start  = "build/flow/13_final.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_g00_ff0", "spare_g04_ff1", "spare_g04_ff2", "spare_g05_ff2", "spare_g10_ff0",
+except = ["spare_g00_ff0", "spare_g04_ff0", "spare_g04_ff2", "spare_g05_ff2", "spare_g10_ff0",
           "spare_g10_ff1", "spare_g11_ff0", "spare_g13_ff0", "spare_g13_ff1", "spare_g14_ff0",
-          "spare_g16_ff0", "spare_g16_ff1", "spare_g17_ff0", "spare_g20_ff0", "spare_g21_ff0",
-          "spare_g24_ff1", "spare_g29_ff0", "spare_g32_ff0", "spare_g32_ff1", "spare_g33_ff0",
-          "spare_g34_ff0", "spare_g37_ff0", "spare_g37_ff1", "spare_g38_ff0", "spare_g40_ff0",
-          "spare_g42_ff0", "spare_g42_ff1", "spare_g46_ff0", "spare_g46_ff1", "spare_g51_ff0",
-          "spare_g51_ff1", "spare_g52_ff0", "u_bridge.u_reset.core_port_rst_fab_q*",
-          "u_bridge.u_reset.fab_port_rst_core_q*", "u_energy.clipped*", "u_map*.added*",
+          "spare_g14_ff1", "spare_g14_ff2", "spare_g16_ff0", "spare_g16_ff1", "spare_g17_ff0",
+          "spare_g20_ff0", "spare_g21_ff0", "spare_g24_ff1", "spare_g26_ff0", "spare_g29_ff0",
+          "spare_g29_ff1", "spare_g32_ff0", "spare_g32_ff1", "spare_g34_ff0", "spare_g37_ff0",
+          "spare_g37_ff1", "spare_g38_ff0", "spare_g40_ff0", "spare_g46_ff0", "spare_g46_ff1",
+          "spare_g51_ff0", "spare_g52_ff0", "u_bridge.u_reset.core_port_rst_fab_q*",
+          "u_bridge.u_reset.fab_port_rst_core_q*", "u_bridge.u_cmd_stage.wr_count*",
+          "u_bridge.u_cmd_stage.wr_gray*", "u_bridge.u_cmd_stage.rd_count*",
+          "u_bridge.u_cmd_stage.rd_gray*", "u_bridge.u_report_fifo.wr_count*",
+          "u_bridge.u_report_fifo.wr_gray*", "u_bridge.u_report_fifo.rd_count*",
+          "u_bridge.u_report_fifo.rd_gray*", "u_energy.clipped*", "u_map*.added*",
           "u_map*.saturated_pair*", "u_regs.*_clipped*"]
-reason = "the 32 spare flops that the change takes, listed by name, are renamed to the new registers, which carry the RTL names and join the clock tree as sinks; the 127 free spare flops stay frozen as every other cell; V7 and the supply layers stay"
+reason = "the 32 spare flops that the change takes, listed by name, are renamed to the new registers, which carry the RTL names and join the clock tree as sinks; the 32 pointers of the two packet FIFOs, whose inferred register type the change alters, take the names of the patched netlist; the 127 free spare flops stay frozen as every other cell; V7 and the supply layers stay"
 
 # ----------------------------------------------------------------------
 # Modes
