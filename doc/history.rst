@@ -25,6 +25,8 @@ The releases and the runs that made their layouts are listed below.
    =======  =======  ========  ===================================================  =======
    Release  Commit   Run       Content                                              Section
    =======  =======  ========  ===================================================  =======
+   1.7      --       r14       the 1.0 GHz macro with the packet port mends in      --
+                               metal alone, the grade and the derivative anew
    1.6      31bd236  r10, r11  release 1.3, the grade and the derivative with its   2
                      r13       reference read path split by channel
    1.5      26495af  r10, r11  release 1.3, the grade and the sixteen-row           3
@@ -38,6 +40,14 @@ The releases and the runs that made their layouts are listed below.
    1.1      1a5752f  r08       layout of run r08                                    7
    1.0      b7db414  r07       layout of run r07                                    7
    =======  =======  ========  ===================================================  =======
+
+Release 1.7 mends the reset order and a BUSY answer at the packet ports
+in all three products (Design Specification, section 9.2). The 1.0 GHz
+macro takes the mends in metal alone on release 1.2's base, together
+with the clip status change, and the grade and the derivative were laid
+out anew. Run r14 signed all three off in the working build (Run r14:
+reset order and BUSY at the packet ports). Its fresh-clone release run
+has not been made, so it has no commit in the table yet.
 
 Each release run has a record of its own, as has each run that decided
 something, and both are cited below by release or run. The
@@ -350,7 +360,7 @@ status change rests on a failing test, because the testbench's run
 ``clip`` fails on the RTL of release 1.2, whose STATUS shows nothing
 after a search that clips (record of run r10, section 1). ``rtl/``
 holds the patched RTL. The base RTL is ``rtl/`` with
-``eco/clip_status.patch`` taken out again, which the build does itself
+``eco/clip_status.patch`` (now ``eco/metal_change.patch``) taken out again, which the build does itself
 (Design Specification, section 9.1). The grade is built from ``rtl/``
 as it stands.
 
@@ -631,13 +641,11 @@ sign-off command.
   keeps. The east-west capacity between the two reference channels
   limits it (record of run r09, section 3). 13 of the 16 trial layouts
   of release 1.2 overflowed, though run r09 routes clean.
-- After the clip status change, 148 flops lie beyond reach of a group
-  with a free spare flop. They are in map banks 1 and 2 (control 21.8
-  and 22.2 um against 15 um, data 28.0 and 29.4 um against 25 um) and
-  in the sort's control (26.1 um). The reach is met on the groups as
+- After the metal-only changes of run r14, 19 flops lie beyond reach of
+  a group with a free spare flop (the spare report of run r14; 148 after
+  the clip status change of run r10). The reach is met on the groups as
   placed, and the distance after the change is a figure for the next
-  change (Design Review Record, section 6, R8). 19 HB4 hold cells are
-  left, none near the map banks (R9 of the same section).
+  change (Design Review Record, section 6, R8).
 
 11.2 Layout, timing and power
 -----------------------------

@@ -418,47 +418,55 @@ uses, cuts their inputs from the tie net and wires them into the logic. A
 flop that it uses takes its clock from the nearest leaf of its unit's
 tree, or from the group's clock gate with the gate's clock and enable
 wired, and joins a scan chain as the Design Specification describes.
-7.1 Clip status change
+7.1 Metal-only changes
 ----------------------
 
-Release 1.3 is the layout of release 1.2 with the clip status change wired
-in metal and vias alone (Design Specification, section 9.1). STATUS[5]
-``energy_clipped`` and STATUS[6] ``map_clipped`` are new, and ID reads
-0xC5E0_0108, with revision 1 in [11:8] (Interface Specification, section
-4). No port, pin, cell, placement, fill or tap moved, and V7, M8, V8 and M9
-are unchanged. The masks that changed are listed below with the shapes
-that the change removed and added on each, from ``make mask-diff`` on run
-r10.
+The 1.0 GHz macro is the layout of release 1.2 with two changes wired in
+metal and vias alone (Design Specification, sections 9.1 and 9.2). The
+clip status change of release 1.3 adds STATUS[5] ``energy_clipped`` and
+STATUS[6] ``map_clipped``, and ID reads 0xC5E0_0108, with revision 1 in
+[11:8] (Interface Specification, section 4). The packet port change of
+release 1.7 keeps the reset order of the packet ports and answers BUSY to
+a one-beat REF_LOAD of a macro in use. No port, pin, cell, placement,
+fill or tap moved, and V7, M8, V8 and M9 are unchanged. The masks that
+changed are listed below with the shapes that the two changes removed
+and added on each, from ``make mask-diff`` on run r14.
 
-.. table:: Masks changed by the clip status change (run r10)
+.. table:: Masks changed by the metal-only changes (run r14)
 
    ======  =======  =====
    Mask    Removed  Added
    ======  =======  =====
-   M1      943      1,118
-   M2      1,403    1,669
-   M3      982      1,504
-   M4      410      961
-   M5      160      533
-   M6      77       249
-   M7      34       100
-   V1      943      1,118
-   V2      1,881    2,368
-   V3      655      1,241
-   V4      271      829
-   V5      99       316
-   V6      80       230
+   M1      1,042    1,218
+   M2      1,503    1,805
+   M3      1,058    1,605
+   M4      406      988
+   M5      150      502
+   M6      66       220
+   M7      30       77
+   V1      1,042    1,218
+   V2      2,016    2,532
+   V3      665      1,335
+   V4      263      798
+   V5      79       281
+   V6      69       181
    ======  =======  =====
 
-The spares that the change uses keep their places and masters. The 30
+The spares that the changes use keep their places and masters. The 32
 flops among them carry the names of the RTL registers they implement
 (``u_map0.saturated_pair[0]$_DFFE_PP_``, for example), and the other
-spares used keep their spare names. ``build/flow/final.spares_used.txt``
+spares used keep their spare names. The 32 pointers of the two packet
+FIFOs keep their places and take the names of the patched netlist
+(``u_bridge.u_cmd_stage.wr_count[0]$_DFFE_PP_``, for example), and
+``u_bridge.u_fab_tx.fab_reset_q`` stays in place, unread.
+``build/flow/final.spares_used.txt``
 lists every spare used with its role, and the spare report gives the
-free spares left by type, group and unit. The 30 new flops are on the
-scan chains, which now hold 799 or 800 flops each. A top that reads
-release 1.3 takes its netlist, DEF, GDS and views as a whole, since the
-routing of the changed nets differs from release 1.2 on the masks above.
+free spares left by type, group and unit. The 32 new flops are on the
+scan chains, which now hold 799 or 800 flops each. A top takes the
+macro's netlist, DEF, GDS and views as a whole, since the routing of the
+changed nets differs from release 1.2 on the masks above, and from
+release 1.3 on the same masks, because the two changes are wired
+together on the base.
 
 
 8. Supply Current
@@ -561,9 +569,9 @@ and which the grade's sign-off compares with those just built.
 =======================
 
 ``cse_top_1g2`` is a speed grade of the macro with clk_core at 1.2 GHz
-(832 ps) in functional mode. It is a second layout of the RTL of release
-1.3, made in run r11, and is placed and wired as release 1.3 is, so a top
-built for either macro takes the other.
+(832 ps) in functional mode. It is a second layout of the RTL of the
+1.0 GHz macro, made anew in run r14, and is placed and wired as the
+1.0 GHz macro is, so a top built for either macro takes the other.
 
 11.1 Common properties
 ----------------------
@@ -575,7 +583,7 @@ The supply pins are the twenty M9 straps of section 3.1, and M8, V8 and
 M9 are those of release 1.3. Sign-off of the grade compares its final
 layout with that DEF for ports, pins, pin order, outline, M8, V8 and M9.
 
-The RTL is that of release 1.3. Function, ports, packets and registers
+The RTL is that of release 1.7. Function, ports, packets and registers
 are those of the Interface Specification, and ID reads 0xC5E0_0108 in
 both macros, with revision 1 in [11:8]. Software cannot tell the grades
 apart by reading ID. Sections 5 to 7 apply unchanged, but the chain

@@ -728,7 +728,8 @@ The change is derived and wired in four steps.
    ABORT flag and the eight pointers of the two packet FIFOs), is traced
    back from each register input. A net stops the trace when a SAT solver
    proves it equal to a net of the base layout, or its complement, with
-   registers, ports and macro pins as the common inputs. Candidates come
+   registers, ports and macro pins as the common inputs and scan_en held
+   low, as in sign-off's equivalence. Candidates come
    from random simulation. Where a change shows on no random value, as
    one opcode does, the solver's solutions that set the two next states
    apart take the first bits of the random values. A named register whose
@@ -737,16 +738,20 @@ The change is derived and wired in four steps.
    that the change removes must be named as such (``ECO_REMOVED``).
 2. Before a changed register's logic is rebuilt, the step looks for a
    base net in the few logic levels above it whose loads can take a net
-   of the patched netlist instead. Only loads whose gates feed no other
-   register are moved, and a move is kept only where every register and
-   port that the moved pins reach then matches the patched netlist on the
-   simulation values. Such a net root drives one new net to the moved
-   pins and keeps the base's own gates, where a rebuilt register would
-   take a gate of its own. The solver then proves each register that the
-   move covers, on a copy of the base in which the moved pins read a copy
-   of the patched net's logic. The FIFO clears of the packet port change
+   of the patched netlist instead. Only loads whose gates feed no register
+   but changed ones are moved, and a move is a candidate where every
+   register and port that the moved pins reach then matches the patched
+   netlist on the simulation values. Of the candidates that cover the most
+   registers, the one whose new net needs the fewest levels of new logic
+   is tried first. The solver proves each register that the move covers,
+   on a copy of the base in which the moved pins of this and every earlier
+   move read a copy of the patched nets' logic, and no traced cone taps a
+   base net below a moved pin. Such a net root drives one new net to the
+   moved pins and keeps the base's own gates, where a rebuilt register
+   would take a gate of its own. The FIFO clears of the packet port change
    move the loads of three base nets onto two new nets, for 32 pointer
-   registers.
+   registers. A register whose inferred type, and so its synthesized name,
+   the change alters takes the patched netlist's name.
 3. The traced logic is synthesized again onto the spare cell types
    (NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AO22, XOR2, INV and BUF).
    AND2 and OR2 are left out, since a group holds one of each. Gates take

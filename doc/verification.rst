@@ -664,9 +664,9 @@ for each of the three design files.
 ==========================
 
 Some code cannot be reached, or changed, from the ports in functional
-mode. The sign-off coverage check counts 1,022 of 1,025 lines at both row
-counts, and 460 of 463 branches at R = 8 (459 of 462 at R = 16). The
-branches that no stimulus takes are listed below.
+mode. In run r14 the sign-off coverage check counts 1,027 of 1,030 lines
+and 462 of 465 branches at R = 8, and 1,029 of 1,032 lines and 461 of 464
+branches at R = 16. The branches that no stimulus takes are listed below.
 
 .. table:: Branches that no stimulus takes
 
@@ -679,27 +679,29 @@ branches that no stimulus takes are listed below.
    cse_sort, phase wrap in FLUSH   FLUSH starts at phase 0 and ends at phase 1, so phase 2 is never reached
    ==============================  =========================================================================
 
-The sign-off mutants check draws the same 30 mutants over all modules
-and 20 in control logic at both row counts. The testbench catches 28 of
-the 30 and 18 of the 20 at R = 8, and 29 and 18 at R = 16. The four
-mutants that are not caught in both are listed below with their outcome.
-The three survivors at R = 16 change no port in functional mode within the
-reset lengths of section 3 of the Interface Specification, at either
-clk_core period.
+The sign-off mutants check draws 30 mutants over all modules and 20 in
+control logic for each row count, which differ in a few mutants of the
+array and the sequencer. In run r14 the testbench catches 28 of the 30
+and 15 of the 20 at R = 8, and 29 and 15 at R = 16. The mutants that are
+not caught at either row count are listed below with their outcome. The
+survivors at R = 16 change no port in functional mode within the reset
+lengths of section 3 of the Interface Specification, at either clk_core
+period, beyond what that section leaves open, and the packet bridge
+simulation of section 9 catches one of them.
 
-.. table:: Mutants not caught at both row counts
+.. table:: Mutants not caught at one row count or both
 
    ===========================  =========  ================  ===================================================
    Change                       R = 8      R = 16            Reason
    ===========================  =========  ================  ===================================================
    map bank 2's request_valid   survives   caught by         the extra reads return the word of the running
-   stuck at 1                              accumulate,       pass with the normal latency, and a write in the
-                                           ties,             same cycle takes the macro first. In the sort the
-                                           first_frame,      side fields hold the last pass of the window. At
-                                           ambiguity,        R = 8 that is group 3, whose forward flag is set,
-                                           core_reset,       so bank 2 issues no read. At R = 16 it is group 1,
-                                           collisions and    whose flag is clear, so bank 2 reads that pass's
-                                           clip_cases        word in place of the sort's words and the energies
+   stuck at 1                              first_frame       pass with the normal latency, and a write in the
+                                                             same cycle takes the macro first. In the sort the
+                                                             side fields hold the last pass of the window. At
+                                                             R = 8 that is group 3, whose forward flag is set,
+                                                             so bank 2 issues no read. At R = 16 it is group 1,
+                                                             whose flag is clear, so bank 2 reads that pass's
+                                                             word in place of the sort's words and the energies
                                                              of root 2 enter the sort wrong
    decoder's search_accept not  survives   survives          the pulse differs only in the cycle after the
    reset                                                     decoder's first reset edge, and only when a SEARCH
@@ -723,6 +725,25 @@ clk_core period.
    any state                                                 state. The check's clock gate stays open for the
                                                              next edge, which clears done while the sequencer
                                                              leaves AMB
+   fab_port_rst_core_q          survives   survives          the report FIFO's write end and the command
+   inverted                                                  stage's read end are then in clear only in the
+                                                             first cycle of a fabric reset, at the edge at
+                                                             which the core's report handshake and the landing
+                                                             may still move a beat. The beat is lost among those
+                                                             that the reset may lose, so no port shows it. The
+                                                             bridge simulation fails clear_fab with 200 and
+                                                             clear_both with 100 transfers at an end in clear
+   send_abort's !fab_reset      survives   survives          the ABORT is then loaded into the output register
+   stuck at 0, or the term                                   during a fabric reset, whose reset of
+   stuck at 1                                                pkt_out_tvalid comes first, and the flag clears.
+                                                             While out_open is set the level cut sets it again
+                                                             in every cycle of the reset, so the ABORT still
+                                                             follows the reset. Where only a core reset's ABORT
+                                                             was pending behind a beat that the fabric reset
+                                                             dropped, out_open is clear, and the ABORT that the
+                                                             mutant leaves out would close nothing (Interface
+                                                             Specification, section 3.2). The bridge simulation
+                                                             passes all four tests with it
    ===========================  =========  ================  ===================================================
 
 The check also sets aside, and draws again, two mutants that show only on

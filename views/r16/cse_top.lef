@@ -29,7 +29,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  200.448 174.876 200.472 174.96 ;
+        RECT  205.248 174.876 205.272 174.96 ;
     END
   END clk_fab
   PIN pkt_in_tdata[0]
@@ -37,7 +37,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.016 174.876 206.04 174.96 ;
+        RECT  197.28 174.876 197.304 174.96 ;
     END
   END pkt_in_tdata[0]
   PIN pkt_in_tdata[10]
@@ -45,7 +45,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.416 174.876 196.44 174.96 ;
+        RECT  209.088 174.876 209.112 174.96 ;
     END
   END pkt_in_tdata[10]
   PIN pkt_in_tdata[11]
@@ -53,7 +53,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  197.664 174.876 197.688 174.96 ;
+        RECT  209.472 174.876 209.496 174.96 ;
     END
   END pkt_in_tdata[11]
   PIN pkt_in_tdata[12]
@@ -61,7 +61,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.912 174.876 198.936 174.96 ;
+        RECT  207.84 174.876 207.864 174.96 ;
     END
   END pkt_in_tdata[12]
   PIN pkt_in_tdata[13]
@@ -69,7 +69,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.224 174.876 196.248 174.96 ;
+        RECT  209.376 174.876 209.4 174.96 ;
     END
   END pkt_in_tdata[13]
   PIN pkt_in_tdata[14]
@@ -77,7 +77,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.44 174.876 193.464 174.96 ;
+        RECT  202.08 174.876 202.104 174.96 ;
     END
   END pkt_in_tdata[14]
   PIN pkt_in_tdata[15]
@@ -85,7 +85,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.632 174.876 193.656 174.96 ;
+        RECT  200.544 174.876 200.568 174.96 ;
     END
   END pkt_in_tdata[15]
   PIN pkt_in_tdata[16]
@@ -93,7 +93,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.536 174.876 193.56 174.96 ;
+        RECT  200.64 174.876 200.664 174.96 ;
     END
   END pkt_in_tdata[16]
   PIN pkt_in_tdata[17]
@@ -101,7 +101,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  194.688 174.876 194.712 174.96 ;
+        RECT  201.696 174.876 201.72 174.96 ;
     END
   END pkt_in_tdata[17]
   PIN pkt_in_tdata[18]
@@ -109,7 +109,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  193.344 174.876 193.368 174.96 ;
+        RECT  200.448 174.876 200.472 174.96 ;
     END
   END pkt_in_tdata[18]
   PIN pkt_in_tdata[19]
@@ -117,7 +117,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.84 174.876 195.864 174.96 ;
+        RECT  202.176 174.876 202.2 174.96 ;
     END
   END pkt_in_tdata[19]
   PIN pkt_in_tdata[1]
@@ -125,7 +125,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  204.96 174.876 204.984 174.96 ;
+        RECT  199.968 174.876 199.992 174.96 ;
     END
   END pkt_in_tdata[1]
   PIN pkt_in_tdata[20]
@@ -133,7 +133,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  195.936 174.876 195.96 174.96 ;
+        RECT  202.272 174.876 202.296 174.96 ;
     END
   END pkt_in_tdata[20]
   PIN pkt_in_tdata[21]
@@ -141,7 +141,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  200.832 174.876 200.856 174.96 ;
+        RECT  205.632 174.876 205.656 174.96 ;
     END
   END pkt_in_tdata[21]
   PIN pkt_in_tdata[22]
@@ -149,7 +149,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.872 174.876 199.896 174.96 ;
+        RECT  205.536 174.876 205.56 174.96 ;
     END
   END pkt_in_tdata[22]
   PIN pkt_in_tdata[23]
@@ -157,7 +157,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.048 174.876 198.072 174.96 ;
+        RECT  204.192 174.876 204.216 174.96 ;
     END
   END pkt_in_tdata[23]
   PIN pkt_in_tdata[24]
@@ -165,7 +165,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.216 174.876 201.24 174.96 ;
+        RECT  204.096 174.876 204.12 174.96 ;
     END
   END pkt_in_tdata[24]
   PIN pkt_in_tdata[25]
@@ -173,7 +173,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.008 174.876 199.032 174.96 ;
+        RECT  205.92 174.876 205.944 174.96 ;
     END
   END pkt_in_tdata[25]
   PIN pkt_in_tdata[26]
@@ -181,7 +181,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.144 174.876 198.168 174.96 ;
+        RECT  204.288 174.876 204.312 174.96 ;
     END
   END pkt_in_tdata[26]
   PIN pkt_in_tdata[27]
@@ -189,7 +189,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  200.928 174.876 200.952 174.96 ;
+        RECT  206.016 174.876 206.04 174.96 ;
     END
   END pkt_in_tdata[27]
   PIN pkt_in_tdata[28]
@@ -197,7 +197,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  208.8 174.876 208.824 174.96 ;
+        RECT  198.336 174.876 198.36 174.96 ;
     END
   END pkt_in_tdata[28]
   PIN pkt_in_tdata[29]
@@ -205,7 +205,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.488 174.876 211.512 174.96 ;
+        RECT  197.184 174.876 197.208 174.96 ;
     END
   END pkt_in_tdata[29]
   PIN pkt_in_tdata[2]
@@ -213,7 +213,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  203.616 174.876 203.64 174.96 ;
+        RECT  197.472 174.876 197.496 174.96 ;
     END
   END pkt_in_tdata[2]
   PIN pkt_in_tdata[30]
@@ -221,7 +221,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.664 174.876 209.688 174.96 ;
+        RECT  196.896 174.876 196.92 174.96 ;
     END
   END pkt_in_tdata[30]
   PIN pkt_in_tdata[31]
@@ -229,7 +229,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.68 174.876 211.704 174.96 ;
+        RECT  196.992 174.876 197.016 174.96 ;
     END
   END pkt_in_tdata[31]
   PIN pkt_in_tdata[32]
@@ -237,7 +237,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.24 174.876 210.264 174.96 ;
+        RECT  197.088 174.876 197.112 174.96 ;
     END
   END pkt_in_tdata[32]
   PIN pkt_in_tdata[33]
@@ -245,7 +245,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.584 174.876 211.608 174.96 ;
+        RECT  198.816 174.876 198.84 174.96 ;
     END
   END pkt_in_tdata[33]
   PIN pkt_in_tdata[34]
@@ -253,7 +253,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  208.896 174.876 208.92 174.96 ;
+        RECT  198.624 174.876 198.648 174.96 ;
     END
   END pkt_in_tdata[34]
   PIN pkt_in_tdata[35]
@@ -261,7 +261,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  215.52 174.876 215.544 174.96 ;
+        RECT  214.56 174.876 214.584 174.96 ;
     END
   END pkt_in_tdata[35]
   PIN pkt_in_tdata[36]
@@ -269,7 +269,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  215.712 174.876 215.736 174.96 ;
+        RECT  216 174.876 216.024 174.96 ;
     END
   END pkt_in_tdata[36]
   PIN pkt_in_tdata[37]
@@ -277,7 +277,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  214.08 174.876 214.104 174.96 ;
+        RECT  214.752 174.876 214.776 174.96 ;
     END
   END pkt_in_tdata[37]
   PIN pkt_in_tdata[38]
@@ -285,7 +285,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  214.176 174.876 214.2 174.96 ;
+        RECT  214.656 174.876 214.68 174.96 ;
     END
   END pkt_in_tdata[38]
   PIN pkt_in_tdata[39]
@@ -293,7 +293,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  215.616 174.876 215.64 174.96 ;
+        RECT  216.192 174.876 216.216 174.96 ;
     END
   END pkt_in_tdata[39]
   PIN pkt_in_tdata[3]
@@ -301,7 +301,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  203.808 174.876 203.832 174.96 ;
+        RECT  200.16 174.876 200.184 174.96 ;
     END
   END pkt_in_tdata[3]
   PIN pkt_in_tdata[40]
@@ -309,7 +309,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  213.984 174.876 214.008 174.96 ;
+        RECT  216.096 174.876 216.12 174.96 ;
     END
   END pkt_in_tdata[40]
   PIN pkt_in_tdata[41]
@@ -317,7 +317,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  204.768 174.876 204.792 174.96 ;
+        RECT  218.112 174.876 218.136 174.96 ;
     END
   END pkt_in_tdata[41]
   PIN pkt_in_tdata[42]
@@ -325,7 +325,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  204.864 174.876 204.888 174.96 ;
+        RECT  218.208 174.876 218.232 174.96 ;
     END
   END pkt_in_tdata[42]
   PIN pkt_in_tdata[43]
@@ -333,7 +333,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  205.824 174.876 205.848 174.96 ;
+        RECT  219.456 174.876 219.48 174.96 ;
     END
   END pkt_in_tdata[43]
   PIN pkt_in_tdata[44]
@@ -341,7 +341,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  207.168 174.876 207.192 174.96 ;
+        RECT  219.552 174.876 219.576 174.96 ;
     END
   END pkt_in_tdata[44]
   PIN pkt_in_tdata[45]
@@ -349,7 +349,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  207.072 174.876 207.096 174.96 ;
+        RECT  218.016 174.876 218.04 174.96 ;
     END
   END pkt_in_tdata[45]
   PIN pkt_in_tdata[46]
@@ -357,7 +357,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.496 174.876 206.52 174.96 ;
+        RECT  219.648 174.876 219.672 174.96 ;
     END
   END pkt_in_tdata[46]
   PIN pkt_in_tdata[47]
@@ -365,7 +365,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  216.288 174.876 216.312 174.96 ;
+        RECT  211.392 174.876 211.416 174.96 ;
     END
   END pkt_in_tdata[47]
   PIN pkt_in_tdata[48]
@@ -373,7 +373,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  218.112 174.876 218.136 174.96 ;
+        RECT  211.008 174.876 211.032 174.96 ;
     END
   END pkt_in_tdata[48]
   PIN pkt_in_tdata[49]
@@ -381,7 +381,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  216.096 174.876 216.12 174.96 ;
+        RECT  211.488 174.876 211.512 174.96 ;
     END
   END pkt_in_tdata[49]
   PIN pkt_in_tdata[4]
@@ -389,7 +389,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  203.712 174.876 203.736 174.96 ;
+        RECT  198.72 174.876 198.744 174.96 ;
     END
   END pkt_in_tdata[4]
   PIN pkt_in_tdata[50]
@@ -397,7 +397,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  216.192 174.876 216.216 174.96 ;
+        RECT  212.832 174.876 212.856 174.96 ;
     END
   END pkt_in_tdata[50]
   PIN pkt_in_tdata[51]
@@ -405,7 +405,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  218.304 174.876 218.328 174.96 ;
+        RECT  212.16 174.876 212.184 174.96 ;
     END
   END pkt_in_tdata[51]
   PIN pkt_in_tdata[52]
@@ -413,7 +413,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  218.016 174.876 218.04 174.96 ;
+        RECT  212.928 174.876 212.952 174.96 ;
     END
   END pkt_in_tdata[52]
   PIN pkt_in_tdata[53]
@@ -421,7 +421,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  217.728 174.876 217.752 174.96 ;
+        RECT  214.464 174.876 214.488 174.96 ;
     END
   END pkt_in_tdata[53]
   PIN pkt_in_tdata[54]
@@ -429,7 +429,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  218.976 174.876 219 174.96 ;
+        RECT  214.944 174.876 214.968 174.96 ;
     END
   END pkt_in_tdata[54]
   PIN pkt_in_tdata[55]
@@ -437,7 +437,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  219.264 174.876 219.288 174.96 ;
+        RECT  214.848 174.876 214.872 174.96 ;
     END
   END pkt_in_tdata[55]
   PIN pkt_in_tdata[56]
@@ -445,7 +445,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  219.168 174.876 219.192 174.96 ;
+        RECT  213.216 174.876 213.24 174.96 ;
     END
   END pkt_in_tdata[56]
   PIN pkt_in_tdata[57]
@@ -453,7 +453,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  219.456 174.876 219.48 174.96 ;
+        RECT  215.232 174.876 215.256 174.96 ;
     END
   END pkt_in_tdata[57]
   PIN pkt_in_tdata[58]
@@ -461,7 +461,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  217.632 174.876 217.656 174.96 ;
+        RECT  213.312 174.876 213.336 174.96 ;
     END
   END pkt_in_tdata[58]
   PIN pkt_in_tdata[59]
@@ -469,7 +469,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  213.312 174.876 213.336 174.96 ;
+        RECT  217.056 174.876 217.08 174.96 ;
     END
   END pkt_in_tdata[59]
   PIN pkt_in_tdata[5]
@@ -477,7 +477,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.208 174.876 206.232 174.96 ;
+        RECT  197.664 174.876 197.688 174.96 ;
     END
   END pkt_in_tdata[5]
   PIN pkt_in_tdata[60]
@@ -485,7 +485,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  213.408 174.876 213.432 174.96 ;
+        RECT  218.4 174.876 218.424 174.96 ;
     END
   END pkt_in_tdata[60]
   PIN pkt_in_tdata[61]
@@ -493,7 +493,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  213.216 174.876 213.24 174.96 ;
+        RECT  218.304 174.876 218.328 174.96 ;
     END
   END pkt_in_tdata[61]
   PIN pkt_in_tdata[62]
@@ -501,7 +501,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.872 174.876 211.896 174.96 ;
+        RECT  218.496 174.876 218.52 174.96 ;
     END
   END pkt_in_tdata[62]
   PIN pkt_in_tdata[63]
@@ -509,7 +509,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.776 174.876 211.8 174.96 ;
+        RECT  218.592 174.876 218.616 174.96 ;
     END
   END pkt_in_tdata[63]
   PIN pkt_in_tdata[6]
@@ -517,7 +517,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.112 174.876 206.136 174.96 ;
+        RECT  200.064 174.876 200.088 174.96 ;
     END
   END pkt_in_tdata[6]
   PIN pkt_in_tdata[7]
@@ -525,7 +525,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.104 174.876 199.128 174.96 ;
+        RECT  209.184 174.876 209.208 174.96 ;
     END
   END pkt_in_tdata[7]
   PIN pkt_in_tdata[8]
@@ -533,7 +533,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.128 174.876 196.152 174.96 ;
+        RECT  207.648 174.876 207.672 174.96 ;
     END
   END pkt_in_tdata[8]
   PIN pkt_in_tdata[9]
@@ -541,7 +541,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.296 174.876 199.32 174.96 ;
+        RECT  207.744 174.876 207.768 174.96 ;
     END
   END pkt_in_tdata[9]
   PIN pkt_in_tlast
@@ -549,7 +549,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  208.224 174.876 208.248 174.96 ;
+        RECT  214.368 174.876 214.392 174.96 ;
     END
   END pkt_in_tlast
   PIN pkt_in_tready
@@ -557,7 +557,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.32 174.876 196.344 174.96 ;
+        RECT  205.728 174.876 205.752 174.96 ;
     END
   END pkt_in_tready
   PIN pkt_in_tvalid
@@ -565,7 +565,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  196.032 174.876 196.056 174.96 ;
+        RECT  205.44 174.876 205.464 174.96 ;
     END
   END pkt_in_tvalid
   PIN pkt_out_tdata[0]
@@ -573,7 +573,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.56 174.876 202.584 174.96 ;
+        RECT  222.432 174.876 222.456 174.96 ;
     END
   END pkt_out_tdata[0]
   PIN pkt_out_tdata[10]
@@ -581,7 +581,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.992 174.876 221.016 174.96 ;
+        RECT  221.376 174.876 221.4 174.96 ;
     END
   END pkt_out_tdata[10]
   PIN pkt_out_tdata[11]
@@ -589,7 +589,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.184 174.876 221.208 174.96 ;
+        RECT  221.088 174.876 221.112 174.96 ;
     END
   END pkt_out_tdata[11]
   PIN pkt_out_tdata[12]
@@ -597,7 +597,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.376 174.876 221.4 174.96 ;
+        RECT  220.8 174.876 220.824 174.96 ;
     END
   END pkt_out_tdata[12]
   PIN pkt_out_tdata[13]
@@ -605,7 +605,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.472 174.876 221.496 174.96 ;
+        RECT  221.184 174.876 221.208 174.96 ;
     END
   END pkt_out_tdata[13]
   PIN pkt_out_tdata[14]
@@ -613,7 +613,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.912 174.876 222.936 174.96 ;
+        RECT  211.68 174.876 211.704 174.96 ;
     END
   END pkt_out_tdata[14]
   PIN pkt_out_tdata[15]
@@ -621,7 +621,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.104 174.876 223.128 174.96 ;
+        RECT  211.776 174.876 211.8 174.96 ;
     END
   END pkt_out_tdata[15]
   PIN pkt_out_tdata[16]
@@ -629,7 +629,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.816 174.876 222.84 174.96 ;
+        RECT  212.352 174.876 212.376 174.96 ;
     END
   END pkt_out_tdata[16]
   PIN pkt_out_tdata[17]
@@ -637,7 +637,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.72 174.876 222.744 174.96 ;
+        RECT  211.968 174.876 211.992 174.96 ;
     END
   END pkt_out_tdata[17]
   PIN pkt_out_tdata[18]
@@ -645,7 +645,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.296 174.876 223.32 174.96 ;
+        RECT  211.872 174.876 211.896 174.96 ;
     END
   END pkt_out_tdata[18]
   PIN pkt_out_tdata[19]
@@ -653,7 +653,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.2 174.876 223.224 174.96 ;
+        RECT  212.448 174.876 212.472 174.96 ;
     END
   END pkt_out_tdata[19]
   PIN pkt_out_tdata[1]
@@ -661,7 +661,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.464 174.876 202.488 174.96 ;
+        RECT  222.528 174.876 222.552 174.96 ;
     END
   END pkt_out_tdata[1]
   PIN pkt_out_tdata[20]
@@ -669,7 +669,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.008 174.876 223.032 174.96 ;
+        RECT  212.256 174.876 212.28 174.96 ;
     END
   END pkt_out_tdata[20]
   PIN pkt_out_tdata[21]
@@ -677,7 +677,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.8 174.876 220.824 174.96 ;
+        RECT  203.616 174.876 203.64 174.96 ;
     END
   END pkt_out_tdata[21]
   PIN pkt_out_tdata[22]
@@ -685,7 +685,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.664 174.876 221.688 174.96 ;
+        RECT  204.576 174.876 204.6 174.96 ;
     END
   END pkt_out_tdata[22]
   PIN pkt_out_tdata[23]
@@ -693,7 +693,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.896 174.876 220.92 174.96 ;
+        RECT  204.864 174.876 204.888 174.96 ;
     END
   END pkt_out_tdata[23]
   PIN pkt_out_tdata[24]
@@ -701,7 +701,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.24 174.876 222.264 174.96 ;
+        RECT  204.672 174.876 204.696 174.96 ;
     END
   END pkt_out_tdata[24]
   PIN pkt_out_tdata[25]
@@ -709,7 +709,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.952 174.876 221.976 174.96 ;
+        RECT  204.768 174.876 204.792 174.96 ;
     END
   END pkt_out_tdata[25]
   PIN pkt_out_tdata[26]
@@ -717,7 +717,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.856 174.876 221.88 174.96 ;
+        RECT  203.52 174.876 203.544 174.96 ;
     END
   END pkt_out_tdata[26]
   PIN pkt_out_tdata[27]
@@ -725,7 +725,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  220.704 174.876 220.728 174.96 ;
+        RECT  203.712 174.876 203.736 174.96 ;
     END
   END pkt_out_tdata[27]
   PIN pkt_out_tdata[28]
@@ -733,7 +733,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.432 174.876 222.456 174.96 ;
+        RECT  221.568 174.876 221.592 174.96 ;
     END
   END pkt_out_tdata[28]
   PIN pkt_out_tdata[29]
@@ -741,7 +741,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.144 174.876 222.168 174.96 ;
+        RECT  221.664 174.876 221.688 174.96 ;
     END
   END pkt_out_tdata[29]
   PIN pkt_out_tdata[2]
@@ -749,7 +749,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.176 174.876 202.2 174.96 ;
+        RECT  222.24 174.876 222.264 174.96 ;
     END
   END pkt_out_tdata[2]
   PIN pkt_out_tdata[30]
@@ -765,7 +765,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.528 174.876 222.552 174.96 ;
+        RECT  221.856 174.876 221.88 174.96 ;
     END
   END pkt_out_tdata[31]
   PIN pkt_out_tdata[32]
@@ -773,7 +773,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.624 174.876 222.648 174.96 ;
+        RECT  221.76 174.876 221.784 174.96 ;
     END
   END pkt_out_tdata[32]
   PIN pkt_out_tdata[33]
@@ -789,7 +789,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.76 174.876 221.784 174.96 ;
+        RECT  221.952 174.876 221.976 174.96 ;
     END
   END pkt_out_tdata[34]
   PIN pkt_out_tdata[35]
@@ -797,7 +797,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.6 174.876 201.624 174.96 ;
+        RECT  196.512 174.876 196.536 174.96 ;
     END
   END pkt_out_tdata[35]
   PIN pkt_out_tdata[36]
@@ -805,7 +805,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.984 174.876 202.008 174.96 ;
+        RECT  196.32 174.876 196.344 174.96 ;
     END
   END pkt_out_tdata[36]
   PIN pkt_out_tdata[37]
@@ -813,7 +813,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.792 174.876 201.816 174.96 ;
+        RECT  195.84 174.876 195.864 174.96 ;
     END
   END pkt_out_tdata[37]
   PIN pkt_out_tdata[38]
@@ -821,7 +821,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.696 174.876 201.72 174.96 ;
+        RECT  196.8 174.876 196.824 174.96 ;
     END
   END pkt_out_tdata[38]
   PIN pkt_out_tdata[39]
@@ -829,7 +829,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.08 174.876 202.104 174.96 ;
+        RECT  196.416 174.876 196.44 174.96 ;
     END
   END pkt_out_tdata[39]
   PIN pkt_out_tdata[3]
@@ -837,7 +837,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.888 174.876 201.912 174.96 ;
+        RECT  220.896 174.876 220.92 174.96 ;
     END
   END pkt_out_tdata[3]
   PIN pkt_out_tdata[40]
@@ -845,7 +845,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.272 174.876 202.296 174.96 ;
+        RECT  196.032 174.876 196.056 174.96 ;
     END
   END pkt_out_tdata[40]
   PIN pkt_out_tdata[41]
@@ -853,7 +853,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.856 174.876 209.88 174.96 ;
+        RECT  195.552 174.876 195.576 174.96 ;
     END
   END pkt_out_tdata[41]
   PIN pkt_out_tdata[42]
@@ -861,7 +861,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.048 174.876 210.072 174.96 ;
+        RECT  195.36 174.876 195.384 174.96 ;
     END
   END pkt_out_tdata[42]
   PIN pkt_out_tdata[43]
@@ -869,7 +869,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.952 174.876 209.976 174.96 ;
+        RECT  195.264 174.876 195.288 174.96 ;
     END
   END pkt_out_tdata[43]
   PIN pkt_out_tdata[44]
@@ -877,7 +877,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  209.76 174.876 209.784 174.96 ;
+        RECT  195.936 174.876 195.96 174.96 ;
     END
   END pkt_out_tdata[44]
   PIN pkt_out_tdata[45]
@@ -885,7 +885,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.528 174.876 210.552 174.96 ;
+        RECT  195.168 174.876 195.192 174.96 ;
     END
   END pkt_out_tdata[45]
   PIN pkt_out_tdata[46]
@@ -893,7 +893,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.144 174.876 210.168 174.96 ;
+        RECT  195.456 174.876 195.48 174.96 ;
     END
   END pkt_out_tdata[46]
   PIN pkt_out_tdata[47]
@@ -901,7 +901,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.912 174.876 210.936 174.96 ;
+        RECT  196.608 174.876 196.632 174.96 ;
     END
   END pkt_out_tdata[47]
   PIN pkt_out_tdata[48]
@@ -909,7 +909,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.336 174.876 210.36 174.96 ;
+        RECT  196.128 174.876 196.152 174.96 ;
     END
   END pkt_out_tdata[48]
   PIN pkt_out_tdata[49]
@@ -917,7 +917,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.624 174.876 210.648 174.96 ;
+        RECT  195.744 174.876 195.768 174.96 ;
     END
   END pkt_out_tdata[49]
   PIN pkt_out_tdata[4]
@@ -925,7 +925,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.656 174.876 202.68 174.96 ;
+        RECT  221.28 174.876 221.304 174.96 ;
     END
   END pkt_out_tdata[4]
   PIN pkt_out_tdata[50]
@@ -933,7 +933,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.816 174.876 210.84 174.96 ;
+        RECT  196.224 174.876 196.248 174.96 ;
     END
   END pkt_out_tdata[50]
   PIN pkt_out_tdata[51]
@@ -941,7 +941,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.432 174.876 210.456 174.96 ;
+        RECT  196.704 174.876 196.728 174.96 ;
     END
   END pkt_out_tdata[51]
   PIN pkt_out_tdata[52]
@@ -949,7 +949,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  210.72 174.876 210.744 174.96 ;
+        RECT  195.648 174.876 195.672 174.96 ;
     END
   END pkt_out_tdata[52]
   PIN pkt_out_tdata[53]
@@ -957,7 +957,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  204.48 174.876 204.504 174.96 ;
+        RECT  212.64 174.876 212.664 174.96 ;
     END
   END pkt_out_tdata[53]
   PIN pkt_out_tdata[54]
@@ -965,7 +965,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  204.384 174.876 204.408 174.96 ;
+        RECT  212.736 174.876 212.76 174.96 ;
     END
   END pkt_out_tdata[54]
   PIN pkt_out_tdata[55]
@@ -973,7 +973,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  204.288 174.876 204.312 174.96 ;
+        RECT  212.544 174.876 212.568 174.96 ;
     END
   END pkt_out_tdata[55]
   PIN pkt_out_tdata[56]
@@ -981,7 +981,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  203.04 174.876 203.064 174.96 ;
+        RECT  211.296 174.876 211.32 174.96 ;
     END
   END pkt_out_tdata[56]
   PIN pkt_out_tdata[57]
@@ -989,7 +989,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.752 174.876 202.776 174.96 ;
+        RECT  211.2 174.876 211.224 174.96 ;
     END
   END pkt_out_tdata[57]
   PIN pkt_out_tdata[58]
@@ -997,7 +997,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.848 174.876 202.872 174.96 ;
+        RECT  211.104 174.876 211.128 174.96 ;
     END
   END pkt_out_tdata[58]
   PIN pkt_out_tdata[59]
@@ -1005,7 +1005,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.392 174.876 199.416 174.96 ;
+        RECT  208.416 174.876 208.44 174.96 ;
     END
   END pkt_out_tdata[59]
   PIN pkt_out_tdata[5]
@@ -1013,7 +1013,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.944 174.876 202.968 174.96 ;
+        RECT  222.624 174.876 222.648 174.96 ;
     END
   END pkt_out_tdata[5]
   PIN pkt_out_tdata[60]
@@ -1021,7 +1021,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.584 174.876 199.608 174.96 ;
+        RECT  208.512 174.876 208.536 174.96 ;
     END
   END pkt_out_tdata[60]
   PIN pkt_out_tdata[61]
@@ -1029,7 +1029,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.68 174.876 199.704 174.96 ;
+        RECT  208.32 174.876 208.344 174.96 ;
     END
   END pkt_out_tdata[61]
   PIN pkt_out_tdata[62]
@@ -1037,7 +1037,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.488 174.876 199.512 174.96 ;
+        RECT  208.224 174.876 208.248 174.96 ;
     END
   END pkt_out_tdata[62]
   PIN pkt_out_tdata[63]
@@ -1045,7 +1045,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  199.776 174.876 199.8 174.96 ;
+        RECT  208.608 174.876 208.632 174.96 ;
     END
   END pkt_out_tdata[63]
   PIN pkt_out_tdata[6]
@@ -1053,7 +1053,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  202.368 174.876 202.392 174.96 ;
+        RECT  222.144 174.876 222.168 174.96 ;
     END
   END pkt_out_tdata[6]
   PIN pkt_out_tdata[7]
@@ -1061,7 +1061,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.28 174.876 221.304 174.96 ;
+        RECT  221.472 174.876 221.496 174.96 ;
     END
   END pkt_out_tdata[7]
   PIN pkt_out_tdata[8]
@@ -1069,7 +1069,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.088 174.876 221.112 174.96 ;
+        RECT  220.704 174.876 220.728 174.96 ;
     END
   END pkt_out_tdata[8]
   PIN pkt_out_tdata[9]
@@ -1077,7 +1077,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  221.568 174.876 221.592 174.96 ;
+        RECT  220.992 174.876 221.016 174.96 ;
     END
   END pkt_out_tdata[9]
   PIN pkt_out_tlast
@@ -1085,7 +1085,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  197.472 174.876 197.496 174.96 ;
+        RECT  206.592 174.876 206.616 174.96 ;
     END
   END pkt_out_tlast
   PIN pkt_out_tready
@@ -1093,7 +1093,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.336 174.876 198.36 174.96 ;
+        RECT  206.784 174.876 206.808 174.96 ;
     END
   END pkt_out_tready
   PIN pkt_out_tvalid
@@ -1101,7 +1101,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  198.24 174.876 198.264 174.96 ;
+        RECT  206.688 174.876 206.712 174.96 ;
     END
   END pkt_out_tvalid
   PIN rst_core_n
@@ -1109,7 +1109,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 111.48 0.084 111.504 ;
+        RECT  0 124.44 0.084 124.464 ;
     END
   END rst_core_n
   PIN rst_fab_n
@@ -1117,7 +1117,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.64 174.876 188.664 174.96 ;
+        RECT  189.984 174.876 190.008 174.96 ;
     END
   END rst_fab_n
   PIN scan_en
@@ -1269,7 +1269,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.864 0 72.888 0.084 ;
+        RECT  72.672 0 72.696 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1277,7 +1277,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.056 0 73.08 0.084 ;
+        RECT  72.768 0 72.792 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1285,7 +1285,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.96 0 72.984 0.084 ;
+        RECT  72.864 0 72.888 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1293,7 +1293,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.152 0 73.176 0.084 ;
+        RECT  72.96 0 72.984 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1301,7 +1301,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.344 0 73.368 0.084 ;
+        RECT  73.248 0 73.272 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1309,7 +1309,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.632 0 73.656 0.084 ;
+        RECT  73.056 0 73.08 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1325,7 +1325,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.824 0 73.848 0.084 ;
+        RECT  73.632 0 73.656 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1333,7 +1333,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.92 0 73.944 0.084 ;
+        RECT  73.728 0 73.752 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1341,7 +1341,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.112 0 74.136 0.084 ;
+        RECT  73.92 0 73.944 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1349,7 +1349,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.304 0 74.328 0.084 ;
+        RECT  74.112 0 74.136 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1357,7 +1357,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.592 0 74.616 0.084 ;
+        RECT  74.208 0 74.232 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1365,7 +1365,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.496 0 74.52 0.084 ;
+        RECT  74.304 0 74.328 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1373,7 +1373,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.688 0 74.712 0.084 ;
+        RECT  74.4 0 74.424 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1381,7 +1381,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.784 0 74.808 0.084 ;
+        RECT  74.592 0 74.616 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1389,7 +1389,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  74.88 0 74.904 0.084 ;
+        RECT  74.496 0 74.52 0.084 ;
     END
   END scan_out[9]
   PIN smp_hf_strobe
@@ -1397,7 +1397,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.528 0.084 105.552 ;
+        RECT  0 104.664 0.084 104.688 ;
     END
   END smp_hf_strobe
   PIN smp_tdata[0]
@@ -1413,7 +1413,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.92 0.084 88.944 ;
+        RECT  0 89.208 0.084 89.232 ;
     END
   END smp_tdata[10]
   PIN smp_tdata[11]
@@ -1421,7 +1421,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.536 0.084 88.56 ;
+        RECT  0 88.728 0.084 88.752 ;
     END
   END smp_tdata[11]
   PIN smp_tdata[12]
@@ -1429,7 +1429,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.824 0.084 88.848 ;
+        RECT  0 88.632 0.084 88.656 ;
     END
   END smp_tdata[12]
   PIN smp_tdata[13]
@@ -1437,7 +1437,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.728 0.084 88.752 ;
+        RECT  0 88.824 0.084 88.848 ;
     END
   END smp_tdata[13]
   PIN smp_tdata[14]
@@ -1445,7 +1445,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.264 0.084 90.288 ;
+        RECT  0 88.536 0.084 88.56 ;
     END
   END smp_tdata[14]
   PIN smp_tdata[15]
@@ -1453,7 +1453,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.496 0.084 89.52 ;
+        RECT  0 90.36 0.084 90.384 ;
     END
   END smp_tdata[15]
   PIN smp_tdata[16]
@@ -1461,7 +1461,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.592 0.084 89.616 ;
+        RECT  0 90.552 0.084 90.576 ;
     END
   END smp_tdata[16]
   PIN smp_tdata[17]
@@ -1469,7 +1469,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.688 0.084 89.712 ;
+        RECT  0 89.112 0.084 89.136 ;
     END
   END smp_tdata[17]
   PIN smp_tdata[18]
@@ -1477,7 +1477,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.744 0.084 90.768 ;
+        RECT  0 89.592 0.084 89.616 ;
     END
   END smp_tdata[18]
   PIN smp_tdata[19]
@@ -1485,7 +1485,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.784 0.084 89.808 ;
+        RECT  0 90.264 0.084 90.288 ;
     END
   END smp_tdata[19]
   PIN smp_tdata[1]
@@ -1493,7 +1493,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 87.672 0.084 87.696 ;
+        RECT  0 87.96 0.084 87.984 ;
     END
   END smp_tdata[1]
   PIN smp_tdata[20]
@@ -1501,7 +1501,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.4 0.084 89.424 ;
+        RECT  0 89.688 0.084 89.712 ;
     END
   END smp_tdata[20]
   PIN smp_tdata[21]
@@ -1509,7 +1509,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.88 0.084 89.904 ;
+        RECT  0 89.976 0.084 90 ;
     END
   END smp_tdata[21]
   PIN smp_tdata[22]
@@ -1517,7 +1517,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.976 0.084 90 ;
+        RECT  0 90.456 0.084 90.48 ;
     END
   END smp_tdata[22]
   PIN smp_tdata[23]
@@ -1525,7 +1525,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.208 0.084 89.232 ;
+        RECT  0 90.072 0.084 90.096 ;
     END
   END smp_tdata[23]
   PIN smp_tdata[24]
@@ -1533,7 +1533,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.936 0.084 90.96 ;
+        RECT  0 89.784 0.084 89.808 ;
     END
   END smp_tdata[24]
   PIN smp_tdata[25]
@@ -1541,7 +1541,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.032 0.084 91.056 ;
+        RECT  0 90.648 0.084 90.672 ;
     END
   END smp_tdata[25]
   PIN smp_tdata[26]
@@ -1549,7 +1549,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.84 0.084 90.864 ;
+        RECT  0 91.128 0.084 91.152 ;
     END
   END smp_tdata[26]
   PIN smp_tdata[27]
@@ -1557,7 +1557,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.168 0.084 90.192 ;
+        RECT  0 90.84 0.084 90.864 ;
     END
   END smp_tdata[27]
   PIN smp_tdata[28]
@@ -1565,7 +1565,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.456 0.084 90.48 ;
+        RECT  0 89.016 0.084 89.04 ;
     END
   END smp_tdata[28]
   PIN smp_tdata[29]
@@ -1573,7 +1573,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.632 0.084 88.656 ;
+        RECT  0 89.304 0.084 89.328 ;
     END
   END smp_tdata[29]
   PIN smp_tdata[2]
@@ -1581,7 +1581,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 87.96 0.084 87.984 ;
+        RECT  0 87.672 0.084 87.696 ;
     END
   END smp_tdata[2]
   PIN smp_tdata[30]
@@ -1589,7 +1589,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.304 0.084 89.328 ;
+        RECT  0 89.88 0.084 89.904 ;
     END
   END smp_tdata[30]
   PIN smp_tdata[31]
@@ -1597,7 +1597,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.072 0.084 90.096 ;
+        RECT  0 90.168 0.084 90.192 ;
     END
   END smp_tdata[31]
   PIN smp_tdata[32]
@@ -1605,7 +1605,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.552 0.084 90.576 ;
+        RECT  0 89.496 0.084 89.52 ;
     END
   END smp_tdata[32]
   PIN smp_tdata[33]
@@ -1613,7 +1613,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.648 0.084 90.672 ;
+        RECT  0 90.744 0.084 90.768 ;
     END
   END smp_tdata[33]
   PIN smp_tdata[34]
@@ -1621,7 +1621,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 90.36 0.084 90.384 ;
+        RECT  0 90.936 0.084 90.96 ;
     END
   END smp_tdata[34]
   PIN smp_tdata[35]
@@ -1629,7 +1629,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.128 0.084 91.152 ;
+        RECT  0 91.32 0.084 91.344 ;
     END
   END smp_tdata[35]
   PIN smp_tdata[36]
@@ -1637,7 +1637,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.32 0.084 91.344 ;
+        RECT  0 91.224 0.084 91.248 ;
     END
   END smp_tdata[36]
   PIN smp_tdata[37]
@@ -1645,7 +1645,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.224 0.084 91.248 ;
+        RECT  0 91.416 0.084 91.44 ;
     END
   END smp_tdata[37]
   PIN smp_tdata[38]
@@ -1653,7 +1653,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.416 0.084 91.44 ;
+        RECT  0 91.512 0.084 91.536 ;
     END
   END smp_tdata[38]
   PIN smp_tdata[39]
@@ -1661,7 +1661,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.512 0.084 91.536 ;
+        RECT  0 91.608 0.084 91.632 ;
     END
   END smp_tdata[39]
   PIN smp_tdata[3]
@@ -1677,7 +1677,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.608 0.084 91.632 ;
+        RECT  0 91.032 0.084 91.056 ;
     END
   END smp_tdata[40]
   PIN smp_tdata[41]
@@ -1733,7 +1733,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.152 0.084 88.176 ;
+        RECT  0 87.768 0.084 87.792 ;
     END
   END smp_tdata[47]
   PIN smp_tdata[4]
@@ -1741,7 +1741,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.248 0.084 88.272 ;
+        RECT  0 88.152 0.084 88.176 ;
     END
   END smp_tdata[4]
   PIN smp_tdata[5]
@@ -1749,7 +1749,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 87.768 0.084 87.792 ;
+        RECT  0 88.248 0.084 88.272 ;
     END
   END smp_tdata[5]
   PIN smp_tdata[6]
@@ -1765,7 +1765,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.112 0.084 89.136 ;
+        RECT  0 88.92 0.084 88.944 ;
     END
   END smp_tdata[7]
   PIN smp_tdata[8]
@@ -1773,7 +1773,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 89.016 0.084 89.04 ;
+        RECT  0 88.44 0.084 88.464 ;
     END
   END smp_tdata[8]
   PIN smp_tdata[9]
@@ -1781,7 +1781,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.44 0.084 88.464 ;
+        RECT  0 89.4 0.084 89.424 ;
     END
   END smp_tdata[9]
   PIN smp_tready
@@ -1789,7 +1789,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.088 0.084 104.112 ;
+        RECT  0 105.144 0.084 105.168 ;
     END
   END smp_tready
   PIN smp_tvalid
@@ -1797,7 +1797,7 @@ MACRO cse_top
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.28 0.084 104.304 ;
+        RECT  0 104.856 0.084 104.88 ;
     END
   END smp_tvalid
   PIN VDD

@@ -7,7 +7,7 @@ roots at 32 frequency hypotheses in an array of R x 4 complex
 multiply-accumulate cells, adds the energies of several half-frames into a
 lag-by-bin map for each root, keeps the eight strongest candidates, and
 checks each of them against SSS and CRS references. One flow builds three
-products from the same RTL: `cse_top` release 1.3 at 1.0 GHz, its 1.2 GHz
+products from the same RTL: `cse_top` release 1.7 at 1.0 GHz, its 1.2 GHz
 speed grade `cse_top_1g2`, which drops into the same place of a chip, and
 the sixteen-row derivative `cse_top_r16` at 1.0 GHz (R = 16, a window of
 49,152 cycles). The first two have R = 8 and about 49,000 placed
@@ -16,11 +16,11 @@ cell area in spares for metal-only changes and nine SRAM macros.
 
 ![Placement of cse_top by unit](doc/placement-small.png)
 
-The picture shows the placement of run r10 (215 x 162 um, `make
+The picture shows the placement of run r14 (215 x 162 um, `make
 placement-image`) with the cells shaded by unit and the spares in black.
 The routed layout is `doc/layout.png` (`make image`). The grade's
 pictures are `doc/placement-1g2.png` and `doc/layout-1g2.png`, and the
-derivative's `doc/placement-r16.png` and `doc/layout-r16.png` (run r13,
+derivative's `doc/placement-r16.png` and `doc/layout-r16.png` (run r14,
 231 x 175 um).
 
 ## Targets and results
@@ -28,39 +28,39 @@ derivative's `doc/placement-r16.png` and `doc/layout-r16.png` (run r13,
 Each target is given below against the layout and whole sign-off run of
 each product. A row names another run where it has one. The SRAM timing
 views are typical only, so every figure on a path through an SRAM is an
-estimate. The figures of `cse_top_r16` are those of run r13, with the
-reference read path split by channel (Run r13: the derivative's read
-path, `runs/r13-read-path.rst`).
+estimate. Every figure is that of run r14, which laid out the three
+products with the packet port mends (Run r14: reset order and BUSY at the
+packet ports, `runs/r14-packet-ports.rst`).
 
-| Target | Specification | `cse_top`, 1.0 GHz (run r10) | `cse_top_1g2`, 1.2 GHz (run r11) | `cse_top_r16`, 1.0 GHz (run r13) |
+| Target | Specification | `cse_top`, 1.0 GHz (run r14) | `cse_top_1g2`, 1.2 GHz (run r14) | `cse_top_r16`, 1.0 GHz (run r14) |
 |---|---|---|---|---|
-| Drop-in and metal-only change | release 1.3: base layers, placement, ports, pins and outline of release 1.2 kept; grade: ports, pins, pin order, outline, M8, V8 and M9 of release 1.3 kept | `frozen` 12 of 12; no cell resized or moved, the 30 spare flops renamed to their registers listed by name; 417 nets rerouted; masks M1 to M7 and V1 to V6 changed, V7 to M9 kept | `frozen` 7 of 7 against release 1.3's final layout, no exception; abstract LEF equal to release 1.3's | not a drop-in: an outline of its own (no `frozen` table); same port names and pin edges and groups |
+| Drop-in and metal-only change | release 1.3: base layers, placement, ports, pins and outline of release 1.2 kept; grade: ports, pins, pin order, outline, M8, V8 and M9 of release 1.3 kept | `frozen` 12 of 12 against release 1.2; no cell resized or moved, the 32 spare flops renamed to their registers and the 32 packet FIFO pointers renamed, listed by name; 445 nets rerouted; masks M1 to M7 and V1 to V6 changed, V7 to M9 kept | `frozen` 7 of 7 against the 1.0 GHz final layout, no exception; abstract LEF equal to the 1.0 GHz macro's | not a drop-in: an outline of its own (no `frozen` table); same port names and pin edges and groups |
 | Function | Interface Specification, revision 1 | bench runs pass at RTL and on both netlists, `clip` and `clip_cases` among them | bench at 0.832 ns: 16 of 16 items, the twelve runs among them, on RTL and on both netlists | bench at R = 16: 16 of 16 items, the twelve runs among them, on RTL and on both netlists; ID[7:0] reads 16 |
-| Clock clk_core | setup uncertainty 30 ps, hold 8 ps; release 1.3 at 1.0 GHz with setup at least +100 ps, the grade at 832 ps with setup at least +25 ps, both at SS | setup +109.5 ps (func, SS), hold +9.3 ps (FF) | setup +43.6 ps (func, SS), hold +12.0 ps (FF) | 1.0 GHz, setup at least +25 ps (goal): +117.5 ps (func, SS), hold +11.2 ps (FF) |
+| Clock clk_core | setup uncertainty 30 ps, hold 8 ps; release 1.3 at 1.0 GHz with setup at least +100 ps, the grade at 832 ps with setup at least +25 ps, both at SS | setup +116.2 ps (func, SS), hold +9.2 ps (FF) | setup +46.9 ps (func, SS), hold +10.1 ps (FF) | 1.0 GHz, setup at least +25 ps (goal): +90.8 ps (func, SS), hold +9.9 ps (FF) |
 | Clock clk_fab | 500 MHz, setup uncertainty 60 ps, hold 8 ps | met within the figures above | met within the figures above | met within the figures above |
 | Crossings and asynchronous inputs | bounded within one core cycle | 1,000 ps | 832 ps (`max_delay_ns` 0.832) | 1,000 ps |
-| Scan shift mode | 100 MHz | setup +4.80 ns (SS) | setup +4.78 ns (SS) | setup +4.80 ns (SS) |
-| Hold guard band | 5 ps at sign-off in every mode and corner (Design Specification, section 7) | +9.3 ps at FF, +14.9 ps at TT, +28.1 ps at SS | +12.0 ps at FF, +18.3 ps at TT, +33.1 ps at SS | +11.2 ps at FF, +17.9 ps at TT, +32.2 ps at SS |
-| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 43.0 to 51.3 ps | 45.2 to 50.6 ps (r11 flow) | 44.0 to 49.0 ps (r13 flow) |
-| Hold cells | at most 5,000 | 2,355, two of them on SRAM write data (r10 flow) | 2,516, none on SRAM inputs (r11 flow) | 3,373, none on SRAM inputs (r13 flow); at most 7,000 for the derivative |
-| Placed cells | at most 50,000, spares included | 48,756 | 48,669 | 67,020 against an estimate of about 69,000 (ceiling 140,000) |
-| Spare cells | about 2% of cell area, every flop within reach of a group as placed (Design Specification, section 9) | 164 used in 36 groups, 129 free flops left, reach met | 1,325 cells in 53 groups, 159 free flops, reach met (r11 spare report) | 1,375 cells in 55 groups (1.64% of cell area), 165 free flops, reach met (r13 spare report) |
+| Scan shift mode | 100 MHz | setup +4.80 ns (SS) | setup +4.79 ns (SS) | setup +4.78 ns (SS) |
+| Hold guard band | 5 ps at sign-off in every mode and corner (Design Specification, section 7) | +9.2 ps at FF, +14.8 ps at TT, +27.9 ps at SS | +10.1 ps at FF, +17.4 ps at TT, +31.4 ps at SS | +9.9 ps at FF, +16.9 ps at TT, +30.4 ps at SS |
+| SRAM clock lead | 40 to 55 ps at FF on the final extraction, each macro | 43.0 to 51.3 ps (r14 flow) | 43.1 to 51.1 ps (r14 flow) | 44.5 to 50.0 ps (r14 flow) |
+| Hold cells | at most 5,000 | 2,355, two of them on SRAM write data (r14 flow) | 2,513, none on SRAM inputs (r14 flow) | 3,779, none on SRAM inputs (r14 flow); at most 7,000 for the derivative |
+| Placed cells | at most 50,000, spares included | 48,756 | 48,860 | 67,987 against an estimate of about 69,000 (ceiling 140,000) |
+| Spare cells | about 2% of cell area, every flop within reach of a group as placed (Design Specification, section 9) | 177 used in 36 groups, 127 free flops left, reach met (r14 spare report) | 1,300 cells in 52 groups (2.08%), 156 free flops, reach met (r14 spare report) | 1,500 cells in 60 groups (1.77% of cell area), 180 free flops, reach met (r14 spare report) |
 | Derates | 5% OCV, 10% on the typical-only SRAMs | `sdc` items pass | `sdc` items pass | `sdc` items pass |
 | West and north budgets | `smp_` 400 ps and `pkt_` 900 ps, in and out | met | met | met |
 | Row count | 4 to 16, nearest 50,000 cells | R = 8 (synth-rows) | R = 8 | R = 16, from the derivative's settings; `bench_rows` 16 |
-| Throughput and window latency | 786,432/R cycles per window, at most 256 cycles over it | 98,363 cycles from last sample to WINDOW_DONE, 59 cycles over | 98,364 cycles, 60 over, 81.8 us at 1.2 GHz (98.4 us for release 1.3 at 1.0 GHz) | 49,244 cycles, 92 over 49,152, 49.2 us at 1.0 GHz |
-| Outline | 4:3 at 54% starting utilization, die 34,800 to 34,940 um2 | 215.244 x 162.000 um (34,869.5 um2), 53.9% before the spares | the same outline, 54.3% | 230.742 x 174.960 um (40,370.6 um2), 54.0% at about 4:3, its own |
-| Global routing | no gcell edge over its derated capacity | none in the base; the change's routing ends with no violation | none | none in the first route or after the repair (run r13; run r12 kept 1 and 2 edges over) |
+| Throughput and window latency | 786,432/R cycles per window, at most 256 cycles over it | 98,363 cycles from last sample to WINDOW_DONE, 59 cycles over | 98,364 cycles, 60 over, 81.8 us at 1.2 GHz (98.4 us at 1.0 GHz) | 49,244 cycles, 92 over 49,152, 49.2 us at 1.0 GHz |
+| Outline | 4:3 at 54% starting utilization, die 34,800 to 34,940 um2 | 215.244 x 162.000 um (34,869.5 um2), 53.9% before the spares | the same outline | 230.742 x 174.960 um (40,370.6 um2), 54.0% at about 4:3, its own |
+| Global routing | no gcell edge over its derated capacity | none in the base; the change's routing ends with no violation | none | none in the first route or after the repair |
 | Margin at the first reference channel's mouth | release 1.2's target: worst gcell edge at least 2 tracks under its derated capacity | **missed**: 0 free horizontal, 2 free vertical, on the base that release 1.3 keeps (r09 channel margin) | not a target of the grade; not measured | not a target of the derivative; not measured |
 | Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| SLVT share | at most 28% of cells | 0% (0 of 48,756 cells) | 2.97% (1,444 of 48,669 cells, own check) | 0% (0 of 67,020 cells, own check) |
-| Static IR drop | at most 3% per rail | 0.93% on VDD (6.5 mV), 0.96% on VSS, fed at the M9 pins | 1.12% on VDD (7.8 mV), 1.02% on VSS, fed at the M9 pins, with the SRAM powers times 1.2 | 0.95% on VDD (6.65 mV), 1.01% on VSS (7.1 mV), fed at the M9 pins |
-| Idle power | at most 14% of full load, clock tree included, from the testbench's own activity | 10.92% (2.28 mW idle, 20.87 mW full load, estimate) | 9.21% (2.31 mW idle, 25.04 mW full load, estimate, own check) | 5.49% (1.99 mW idle, 36.33 mW full load, estimate, own check) |
+| SLVT share | at most 28% of cells | 0% (0 of 48,756 cells) | 3.50% (1,712 of 48,860 cells, own check) | 0% (0 of 67,987 cells, own check) |
+| Static IR drop | at most 3% per rail | 0.93% on VDD (6.5 mV), 0.96% on VSS, fed at the M9 pins | 1.24% on VDD (8.7 mV), 1.15% on VSS, fed at the M9 pins, with the SRAM powers times 1.2 | 0.96% on VDD (6.7 mV), 1.02% on VSS (7.15 mV), fed at the M9 pins |
+| Idle power | at most 14% of full load, clock tree included, from the testbench's own activity | 10.92% (2.28 mW idle, 20.87 mW full load, estimate) | 9.50% (2.41 mW idle, 25.38 mW full load, estimate, own check) | 5.97% (2.21 mW idle, 37.08 mW full load, estimate, own check) |
 | Full scan | 16 balanced chains, clock gating throughout | 16 chains of 799 to 800 flops, shift simulation passes | 16 chains of 799 to 800 flops, shift simulation passes | 16 chains of 1,067 to 1,068 flops, shift simulation passes |
-| Timing models | no more optimistic than flat timing | model less flat -5.84 to -0.04 ps | model less flat -5.60 to -0.03 ps (r11 views) | model less flat -3.97 to -0.03 ps (r13 views) |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations (39,432 stock markers not judged), LVS 7 of 7 | 0 violations (38,918 stock markers not judged), LVS 7 of 7 | 0 violations (47,120 stock markers not judged), LVS 7 of 7 |
-| Coverage and mutants | 90% lines and branches; mutants 85% of all, 70% of control | 99.7% lines, 99.4% branches; mutants 93.3% and 90.0% | 99.7% lines, 99.4% branches, at 0.832 ns; mutants 93.3% and 90.0% | 99.7% lines, 99.4% branches at R = 16; mutants 96.7% and 90.0% |
-| Power, typical corner, sustained workload | not a target | 79.8 mW, as in release 1.2 | 94.8 mW, of which the SRAM estimate is the larger part | 87.4 mW, of which the SRAM estimate is 60.0 mW |
+| Timing models | no more optimistic than flat timing | model less flat -5.83 to -0.04 ps | model less flat -4.83 to -0.03 ps | model less flat -4.76 to -0.02 ps |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations (39,392 stock markers not judged), LVS 7 of 7 | 0 violations (38,752 stock markers not judged), LVS 7 of 7 | 0 violations (47,810 stock markers not judged), LVS 7 of 7 |
+| Coverage and mutants | 90% lines and branches; mutants 85% of all, 70% of control | 99.7% lines, 99.4% branches; mutants 93.3% and 75.0% | 99.7% lines, 99.4% branches, at 0.832 ns; mutants 93.3% and 75.0% | 99.7% lines, 99.4% branches at R = 16; mutants 96.7% and 75.0% |
+| Power, typical corner, sustained workload | not a target | 79.8 mW | 95.1 mW, of which the SRAM estimate is 73.6 mW | 88.1 mW, of which the SRAM estimate is 60.0 mW |
 
 ## Status
 
@@ -73,18 +73,22 @@ path, `runs/r13-read-path.rst`).
 | 1.4 | 003f763 | `cse_top` release 1.3 and `cse_top_1g2` | r10, r11 |
 | 1.5 | 26495af | `cse_top` release 1.3, `cse_top_1g2` and the derivative `cse_top_r16` | r10, r11, r12 |
 | 1.6 | 31bd236 | `cse_top` release 1.3, `cse_top_1g2` and `cse_top_r16` with its read path split by channel | r10, r11, r13 |
+| 1.7 | (this commit; release run not made) | `cse_top` release 1.7 with the packet port mends in metal alone, `cse_top_1g2` and `cse_top_r16` laid out anew | r14 |
 
-Each release was signed off by a fresh clone's `make signoff` with an
-empty `build/`. That of release 1.6 rebuilt the three final DEFs equal to
-runs r10, r11 and r13 byte for byte and passed 32, 32 and 31 checks, with
-the record check equal to each run's figures (Release 1.6 record,
-`runs/release-1.6.rst`). The missed margin target of release 1.2 at the
-first reference channel's mouth stays in `signoff/pending`. The
-derivative's global route miss of release 1.5 was closed in run r13 by
-splitting its reference read path by channel (Design Specification,
-section 13). RTL freeze is
-declared at commit 3b40db0. Each release's sign-off is described in the
-Release History (`doc/history.rst`).
+Releases 1.0 to 1.6 were each signed off by a fresh clone's `make
+signoff` with an empty `build/`. Release 1.7 was signed off by the whole
+sign-off runs of run r14 in the working build, with `--record`:
+`SIGNOFF PASS cse_top: 31 passed`, `SIGNOFF PASS cse_top_1g2: 31
+passed` and `SIGNOFF PASS cse_top_r16: 30 passed`. Its fresh-clone
+release run has **not** been made yet. Run r14's metal-only change is
+wired by the change's step of release 1.7, which also rewires the clip
+status change, so release 1.3's own layout (run r10) is rebuilt only at
+commit 31bd236 (release 1.6), whose scripts and `eco/clip_status.patch`
+make it. The missed margin target of release 1.2 at the first reference
+channel's mouth stays in `signoff/pending`. The RTL changed after the
+freeze of commit 3b40db0 only by the read split of release 1.6 and the
+packet port mends of release 1.7. Each release's sign-off is described in
+the Release History (`doc/history.rst`).
 
 ## Open items
 
@@ -93,12 +97,12 @@ target of a release. Each is described
 in the Release History, section 11, or in the document named.
 
 - The worst gcell edge at the first reference channel's mouth keeps no free horizontal track, against release 1.2's target of two (section 11.1).
-- 148 flops lie beyond reach of a free spare flop after the clip status change (section 11.1).
+- 19 flops lie beyond reach of a free spare flop after the metal-only changes of run r14 (section 11.1).
 - The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 11.2 and 11.3).
 - The `rtl` and `drc` checks of sign-off judge a sample (section 11.4).
-- The derivative's spare cells take 1.64% of its cell area, under the rough 2% of the Design Specification, section 9, since their number follows the reach cover, which is met (section 11.5).
+- The derivative's spare cells take 1.77% of its cell area, under the rough 2% of the Design Specification, section 9, since their number follows the reach cover, which is met (section 11.5).
 - The plan review D1 asks that the derivative built without its row define fail `goals`, but the sign-off command takes no fault on `goals`; the fault stands on `rtl`, and a run of `goals` without the define failed with `bench_rows` 8. The row stands in `signoff/pending` with a reason starting 'tool:' (Run r12: the sixteen-row derivative, section 6).
-- Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5); three mutants survive with their reasons (Verification Test Plan, section 8).
+- Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5); mutants survive in the bench, six at R = 8 and five at R = 16, with their reasons (Verification Test Plan, section 8).
 - A top that takes the grade is timed again with the grade's models (Integration Notes, section 11); the derivative has an outline and pins of its own (Integration Notes, section 12).
 
 ## Build and test
@@ -108,7 +112,7 @@ runs the reference model's tests, the testbench with coverage and mutants
 through the sign-off command, the testbench at the 1.2 GHz grade's period
 and at sixteen rows, the flow through detailed placement, the floorplan and scan check, the
 equivalence check of the placed netlist, and the early sign-off of the
-placed design. It takes about 6 minutes at 8 threads (Release History,
+placed design, and the packet bridge simulation with its planted faults. It takes about 6 minutes at 8 threads (Release History,
 section 3.4).
 
 | Target | What it builds or checks |
@@ -124,6 +128,7 @@ section 3.4).
 | `make hold-census`, `make spare-report`, `make channel-margin` | reports of the hold cells by path class and unit, of the spare cells by type and group with their ties and each unit's reach to a free spare flop, and of the free tracks of the gcell edges at the first reference channel's mouth |
 | `make checks`, `make check-power-ratio-rtl` | the own checks: reset X check, scan shift, power ratio, SLVT share and figures, spare report; the power check's RTL run and its row count alone |
 | `make checks-selftest`, `make views-selftest` | each own check on a planted bad input, which it must fail |
+| `make check-bridge`, `make check-bridge-selftest` | the packet bridge alone around a reset, with a delay on every assign and the pin swept over the clk_fab cycle, and the same on copies with each reset-order fault planted back |
 | `make equivalence`, `make equivalence-selftest` | equivalence of the placed netlist, and its check on an inverted output |
 | `make GRADE=r16 route-census`, `read-path-nets`, `read-path-timing`, `check-read-fence` | the nets across the corridor under roots 1 and 2 by class from the global route, the nets between the two reference channels after synthesis, the read path's setup by stage at SS, and the read fences built on the stitched placement, which fail where the query finds no register |
 | `make signoff` | every stage from the RTL to the GDS, the views and the own checks, then the whole sign-off run, for the 1.0 GHz macro, then the 1.2 GHz grade and the sixteen-row derivative |
