@@ -101,7 +101,7 @@ in the Release History, section 11, or in the document named.
 - The flow's repairs do not see the slew on the scan-enable tree, which the final stage now reports, and further layout, timing and power items stay open (sections 11.2 and 11.3).
 - The `rtl` and `drc` checks of sign-off judge a sample (section 11.4).
 - The derivative's spare cells take 1.77% of its cell area, under the rough 2% of the Design Specification, section 9, since their number follows the reach cover, which is met (section 11.5).
-- The plan review D1 asks that the derivative built without its row define fail `goals`, but the sign-off command takes no fault on `goals`; the fault stands on `rtl`, and a run of `goals` without the define failed with `bench_rows` 8. The row stands in `signoff/pending` with a reason starting 'tool:' (Run r12: the sixteen-row derivative, section 6).
+- The plan review D1 asks that the derivative built without its row define fail `goals`, but the sign-off command takes no fault on `goals` (asked again with signoff 1.6d at 15:20 UTC on 2026-12-23, with the same answer); the fault stands on `rtl`, and a run of `goals` without the define failed with `bench_rows` 8. The row stands in `signoff/pending` with a reason starting 'tool:' (Run r12: the sixteen-row derivative, section 6).
 - Design review items S4 (a report field for a status bit) and T3 (no automatic remedy for a short SRAM root tap) stay open (Design Review Record, sections 4 and 5); mutants survive in the bench, six at R = 8 and five at R = 16, with their reasons (Verification Test Plan, section 8).
 - A top that takes the grade is timed again with the grade's models (Integration Notes, section 11); the derivative has an outline and pins of its own (Integration Notes, section 12).
 
