@@ -183,6 +183,11 @@ $(FLOW_DIR)/%.odb:
 	$(if $(filter 10_global_route,$*),$(call check_global_route_log,$(FLOW_DIR)/$*.log) || { rm -f $@; exit 1; })
 	@tail -n 4 $(FLOW_DIR)/$*.log
 
+# The routed layout with fill: for the 1.0 GHz macro the base layout of
+# release 1.2, for a speed grade the final one. Set before the first rule
+# that names it, since make expands a rule's inputs where it reads them.
+FINAL_STAGE := $(call setting,final_stage)
+
 # Nets across the corridor under roots 1 and 2 by class, from the global
 # route's guides, the nets between the two reference channels in the
 # synthesized netlist, and the read path's setup by stage at SS
@@ -215,10 +220,7 @@ LIB_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS     := fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
-# Fill, DEF and netlist of the routed layout: for the 1.0 GHz macro the
-# base layout of release 1.2, for a speed grade the final one
-FINAL_STAGE := $(call setting,final_stage)
-
+# Fill, DEF and netlist of the routed layout (FINAL_STAGE above)
 $(FLOW_DIR)/$(FINAL_STAGE).odb: $(call stamp,$(FLOW_DIR)/12_eco.odb flow/13_final.tcl flow/figures.tcl $(TREE))
 	$(call run_layout,flow/13_final.tcl,$(FLOW_DIR)/13_final.log) || { tail -n 30 $(FLOW_DIR)/13_final.log; exit 1; }
 	$(call check_layout_log,$(FLOW_DIR)/13_final.log) || { rm -f $@; exit 1; }
