@@ -20,8 +20,8 @@ the slow, typical and fast corners of the kit.
 The ports, registers and packets are specified in the Echizen-CSE
 Interface Specification, and the floorplan, clocking and test structure
 in the Echizen-CSE Design Specification. Every figure below was read from
-the views and reports of run r09, the current layout, unless the text
-or a table names another run.
+the views and reports of run r14, which made all three delivered
+layouts, unless the text or a table names another run.
 
 The notes cover three products of the same RTL, which are ``cse_top`` at
 1.0 GHz in sections 2 to 10, its 1.2 GHz speed grade ``cse_top_1g2`` in
@@ -148,16 +148,16 @@ so the top may route on M9 between the pins at the normal M9 spacing.
 The insertion delay of each clock is given below, from the
 clock-tree-path arcs of the timing models at zero input slew. The models
 hold the same arcs for input slews up to about 320 ps, which add up to
-47 ps at the slow corner.
+47 ps to a rising edge and 60 ps to a falling edge at the slow corner.
 
-.. table:: Clock pins and insertion delay, run r09
+.. table:: Clock pins and insertion delay
 
    ========  ======  ===============  ==============  ==============
    Clock     Corner  Pin load (fF)    Earliest (ps)   Latest (ps)
    ========  ======  ===============  ==============  ==============
-   clk_core  SS      3.53             142.8           279.8
-   clk_core  TT      3.71             111.4           211.0
-   clk_core  FF      3.99             93.6            172.1
+   clk_core  SS      3.53             142.8           280.3
+   clk_core  TT      3.71             111.4           211.3
+   clk_core  FF      3.99             93.6            172.4
    clk_fab   SS      0.74             255.8           271.8
    clk_fab   TT      0.77             189.6           201.1
    clk_fab   FF      0.82             150.8           159.9
@@ -214,22 +214,22 @@ arrival as its minimum. An output gets the budget less the early arrival
 as its maximum and the late arrival, negated, as its minimum. The
 reference arrivals are given below.
 
-.. table:: Reference clock arrivals of the stand-alone constraints, run r09
+.. table:: Reference clock arrivals of the stand-alone constraints
 
    ======  ========  ============  ===========
    Corner  Clock     Early (ps)    Late (ps)
    ======  ========  ============  ===========
-   SS      clk_core  247.736       295.131
-   SS      clk_fab   248.709       287.664
-   TT      clk_core  184.442       220.266
-   TT      clk_fab   184.537       212.892
-   FF      clk_core  149.563       177.053
-   FF      clk_fab   147.079       168.755
+   SS      clk_core  245.685       297.458
+   SS      clk_fab   248.552       287.873
+   TT      clk_core  185.231       219.675
+   TT      clk_fab   184.538       212.893
+   FF      clk_core  150.185       176.587
+   FF      clk_fab   147.110       168.743
    ======  ========  ============  ===========
 
 Inputs time as under the sign-off constraints, within 0.01 ps. Outputs come
-out up to 36.7 ps tighter at the slow corner, 25.3 ps at the typical and
-20.2 ps at the fast, because a plain number loses the reconvergence
+out up to 37.6 ps tighter at the slow corner, 19.5 ps at the typical and
+14.8 ps at the fast, because a plain number loses the reconvergence
 credit that the reference register shares with the launching one. In
 shift mode the static timer passes no clock edge through the clock gates
 while scan_en is high, so the registers behind them are unclocked there.
@@ -257,7 +257,7 @@ session. The hold arcs of an input are raised by the delay of its own
 net. The setup arcs are raised by the delay of their clock's net (0.37
 to 0.45 ps on clk_core), and the early clock-to-output arcs are lowered
 by it. Where a port net is long, the adjusted model reads less slack
-than the block on both sides, by up to 5.8 ps in run r09.
+than the block on both sides, by up to 5.8 ps.
 
 The resets are bounded without clock latency (section 4.2). The writer
 times them against their clock instead, so it folds the insertion delay
@@ -272,17 +272,17 @@ of its clock, a reset arc is pessimistic by the insertion delay.
 
 Each model was read back as the only cell of a top, timed under the
 stand-alone functional constraints of its corner, and compared with the
-layout tool's flat timing of the final layout of run r09 under the same
+layout tool's flat timing of the final layout under the same
 constraints, by ``make views THREADS=8``. The range of model slack less
 flat slack over every port check is given below, with the two resets
 also shown alone.
 
-.. table:: Model slack less flat slack at the port checks, run r09
+.. table:: Model slack less flat slack at the port checks
 
    ======  ===========  ==========  =============  ===============  ==============
    Corner  Checks       Least (ps)  Greatest (ps)  rst_core_n (ps)  rst_fab_n (ps)
    ======  ===========  ==========  =============  ===============  ==============
-   SS      436          -4.24       -0.04          -0.24            -0.10
+   SS      436          -4.24       -0.04          -0.23            -0.11
    TT      436          -5.83       -0.04          -0.20            -0.10
    FF      436          -5.45       -0.04          -0.18            -0.09
    ======  ===========  ==========  =============  ===============  ==============
@@ -360,19 +360,22 @@ edge and are hooked up as listed below.
 
 In shift mode the scan pins have 2,000 ps in and out and the reset pins
 2,000 ps in, against the mean clock arrival, and the functional ports keep
-their functional budgets. The chains of run r09 are listed below, from
-the stitch report. The spare flops are on no chain (section 7).
+their functional budgets. The chains are listed below, from the chain
+report of the final layout, which holds the 32 flops of the metal-only
+changes (section 7.1). The free spare flops are on no chain (section 7).
 
-.. table:: Scan chains, run r09
+.. table:: Scan chains
 
-   ========  ======  ==============  =========================
-   Chains    Flops   Lockup latches  scan_out against scan_in
-   ========  ======  ==============  =========================
-   0 to 4    798     0               same polarity
-   5         797     0               inverted
-   6, 7      797     2 each          inverted
-   8 to 15   797     0               inverted
-   ========  ======  ==============  =========================
+   =========  ======  ==============  =========================
+   Chains     Flops   Lockup latches  scan_out against scan_in
+   =========  ======  ==============  =========================
+   0, 1       800     0               same polarity
+   2 to 5     799     0               inverted
+   6, 7       799     2 each          inverted
+   8          800     0               same polarity
+   9 to 13    799     0               inverted
+   14, 15     800     0               same polarity
+   =========  ======  ==============  =========================
 
 The flops are SDFH cells, which have only a QN output, so the chain
 inverts at every flop (Design Specification, section 8). A chain of an
@@ -381,7 +384,7 @@ scan_in. Where a chain passes from one clock domain to the other, a
 lockup latch (DLLx1, or DLLx2 where placement upsized it) on the
 launching clock holds the bit for half a cycle. Chains 6 and 7 each pass
 from clk_core to clk_fab and back, and every chain starts and ends on a
-clk_core flop. A full load of the chains takes 798 shift cycles.
+clk_core flop. A full load of the chains takes 800 shift cycles.
 
 7. Spare Cells
 ==============
@@ -473,13 +476,13 @@ together on the base.
 =================
 
 The current of the block is derived from the power of the whole sign-off
-of run r09. That power is the average over the testbench's sustained
+of run r14. That power is the average over the testbench's sustained
 workload (232.7 us, two windows back to back and then idle), in functional
 mode at the typical corner (TT, 0.70 V, 25 C). The current is that power
 divided by 0.70 V, and the same current flows in VDD and returns in VSS.
 The figures are given below.
 
-.. table:: Block current per rail, TT, sustained workload, run r09
+.. table:: Block current per rail, TT, sustained workload
 
    ====================  ==========  ============
    Part                  Power (mW)  Current (mA)
@@ -492,7 +495,7 @@ The figures are given below.
 The SRAM share is an estimate. It holds the SRAM powers of the
 specification (44.0 mW, Design Specification, section 4) and the 17.8 mW
 that the SRAM views give. With ideal supplies at the M9 pins, the static
-drop inside the block is 6.5 mV (0.93%) on VDD and 6.75 mV (0.96%) on
+drop inside the block is 6.48 mV (0.93%) on VDD and 6.75 mV (0.96%) on
 VSS. Activity came from a simulation without cell delays, so glitch
 power is left out. Sign-off gives no power at the slow or fast corner.
 
@@ -613,60 +616,67 @@ and derates are those of section 4.2, and shift mode is that of section
    ================================  ========  =======  =====
 
 The insertion delays below come from the clock-tree-path arcs of the
-timing models at zero input slew, as in section 4.1.
+timing models at zero input slew, as in section 4.1. The pin loads are
+3.07 fF (clk_core) and 0.79 fF (clk_fab) at SS, against 3.53 and 0.74 fF
+for the 1.0 GHz macro.
 
 .. table:: Clock insertion delay, earliest to latest (ps)
 
-   ========  ======  ================  =========================
-   Clock     Corner  1.0 GHz, run r09  Grade, run r11
-   ========  ======  ================  =========================
-   clk_core  SS      142.8 to 279.8    142.7 to 285.6
-   clk_core  TT      111.4 to 211.0    114.7 to 214.5
-   clk_core  FF      93.6 to 172.1     96.4 to 174.9
-   clk_fab   SS      255.8 to 271.8    265.2 to 282.6
-   clk_fab   TT      189.6 to 201.1    197.4 to 209.5
-   clk_fab   FF      150.8 to 159.9    157.8 to 167.4
-   ========  ======  ================  =========================
+   ========  ======  ================  ================
+   Clock     Corner  1.0 GHz           Grade
+   ========  ======  ================  ================
+   clk_core  SS      142.8 to 280.3    151.8 to 289.9
+   clk_core  TT      111.4 to 211.3    118.5 to 217.7
+   clk_core  FF      93.6 to 172.4     99.4 to 177.2
+   clk_fab   SS      255.8 to 271.8    253.7 to 270.3
+   clk_fab   TT      189.6 to 201.1    188.5 to 199.3
+   clk_fab   FF      150.8 to 159.9    150.5 to 158.5
+   ========  ======  ================  ================
 
 The port budgets count from the mean clock arrival at the port
-registers. The means of both grades on the flow's extraction of the final
-stage, and the spread of the grade's port registers about them, are
-given below. On the same extraction the grade's SRAM clock branches lead
-the registers by 45.2 to 50.6 ps at FF, against 43.0 to 51.3 ps in run
-r10.
+registers. The means of both macros on the flow's extraction of the
+final stage, and the spread of the grade's port registers about them,
+are given below. On the same extraction the grade's SRAM clock branches
+lead the registers by 43.1 to 51.1 ps at FF, against 43.0 to 51.3 ps in
+the 1.0 GHz macro.
 
-.. table:: Mean clock arrival at the port registers, runs r10 and r11
+.. table:: Mean clock arrival at the port registers
 
-   ========  =========  ============  ============  =============  =============  ======================================
-   Clock     Registers  SS, r10 (ps)  FF, r10 (ps)  SS, r11 (ps)   FF, r11 (ps)   Spread about the mean in r11 (ps)
-   ========  =========  ============  ============  =============  =============  ======================================
-   clk_core  83         296.7         149.7         302.7          152.8          -7.9 to +3.8 at SS, -5.4 to +3.5 at FF
-   clk_fab   414        287.5         147.1         299.8          154.1          -3.3 to +2.4 at SS, -1.4 to +1.6 at FF
-   ========  =========  ============  ============  =============  =============  ======================================
+   ========  =========  ============  ============  =============  =============  ========================================
+   Clock     Registers  SS, 1.0 GHz   FF, 1.0 GHz   SS, grade      FF, grade      Spread about the grade's mean (ps)
+                        (ps)          (ps)          (ps)           (ps)
+   ========  =========  ============  ============  =============  =============  ========================================
+   clk_core  83         296.7         149.7         303.5          153.7          -10.0 to +12.2 at SS, -5.4 to +6.4 at FF
+   clk_fab   414        287.5         147.1         286.4          146.4          -3.8 to +2.7 at SS, -1.2 to +1.0 at FF
+   ========  =========  ============  ============  =============  =============  ========================================
 
 The timing models and stand-alone constraints of the grade are written
 at 832 ps as in sections 4.3 and 4.4 and read back with the same limits.
 Their clock arcs, pin loads, port arcs and reference arrivals are those
 of the grade, and their reset arcs are taken against the 832 ps bound.
 Over the port checks of the three corners, model slack less flat slack
-lies within -5.60 to -0.03 ps, against -5.83 to -0.04 ps in run r09.
+lies within -4.83 to -0.03 ps, against -5.83 to -0.04 ps for the 1.0 GHz
+macro. The reset arcs read 0.79 to 0.81 ps less than the block on
+rst_core_n and 0.09 to 0.15 ps less on rst_fab_n.
 
 The current of the grade is derived as in section 8. Its static drop
 takes the SRAM powers of the specification times 1.2 (9.6, 4.8 and
-2.4 mW for each macro of the three sizes). Run r10 gave the same block
-power and static drop as run r09 (Run r10: clip status as a metal-only
-change, section 4). The figures are compared below.
+2.4 mW for each macro of the three sizes). The figures are compared
+below.
 
 .. table:: Power, current per rail and static drop, TT, sustained workload
 
-   ======================  ================  ======================
-   Figure                  1.0 GHz, run r09  Grade, run r11
-   ======================  ================  ======================
-   Block (mW)              79.8              94.8
-   Current per rail (mA)   114.0             135.5
-   Static drop on VDD      0.93%             1.12%
-   Static drop on VSS      0.96%             1.02%
-   ======================  ================  ======================
+   ======================  ================  ================
+   Figure                  1.0 GHz           Grade
+   ======================  ================  ================
+   Block (mW)              79.8              95.1
+   Current per rail (mA)   114.0             135.9
+   Static drop on VDD      0.93%             1.24%
+   Static drop on VSS      0.96%             1.15%
+   ======================  ================  ================
+
+The grade's worst drop on both rails lies at the clock root buffer
+beside clk_core on the west edge.
 
 Synthesis of the grade mapped the combinational logic to LVT and SLVT
 cells at 832 ps and took SLVT where timing asked for it. Flops, clock
@@ -677,13 +687,13 @@ hold cell sits ahead of an SRAM input. Cells and slack are given below.
 .. table:: Cells and slack, func mode
 
    ==========================  ================  ==============
-   Figure                      1.0 GHz, run r10  Grade, run r11
+   Figure                      1.0 GHz           Grade
    ==========================  ================  ==============
-   Placed cells                48,756            48,669
-   SLVT share of cells         0%                2.97%
-   Hold cells                  2,355             2,516
-   Setup at SS, sign-off (ps)  +109.5            +43.6 ps
-   Hold, sign-off (ps)         +9.3              +12.0 ps
+   Placed cells                48,756            48,860
+   SLVT share of cells         0%                3.50%
+   Hold cells                  2,355             2,513
+   Setup at SS, sign-off (ps)  +116.2            +46.9
+   Hold, sign-off (ps)         +9.2              +10.1
    ==========================  ================  ==============
 
 Below M8 the grid keeps the widths and pitches of section 3.2, but the
@@ -691,8 +701,8 @@ M5 straps start at an offset of 2.7 um instead of 0.3 um, 2.4 um further
 east, to free routing tracks at the east entrance of the read path's
 region. M6 and M7 keep their places. The abstract of either macro closes
 M1 to M8 over the whole die, as its read-back requires, so the shift
-leaves the obstructions unchanged. The grade's committed abstract of run
-r11 equals release 1.3's line for line, pins, supply shapes and
+leaves the obstructions unchanged. The grade's committed abstract equals
+that of the 1.0 GHz macro line for line, pins, supply shapes and
 obstructions included, and the two abstracts differ in nothing.
 
 11.3 Choice of macro
@@ -724,18 +734,15 @@ and every M9 strap is connected as section 3.1 requires.
 ``cse_top_r16`` is the RTL of ``cse_top`` built with 16 rows in the
 correlator array (define ``CSE_ROWS=16``), at the 1.0 GHz targets of
 sections 4 and 6. It correlates a window in half the cycles of
-``cse_top``. Its layout was made in run r13, in ``build/r16`` with the
+``cse_top``. Its layout was made in run r14, in ``build/r16`` with the
 settings of ``flow/grade_r16.tcl`` over those of ``flow/settings.tcl``, in
-an outline of its own. The derivative therefore does not drop into the
-place of release 1.3 or of the speed grade.
-
-Run r13 replaced the layout of run r12 because the reference read path
-was split by channel (Design Specification, section 13). Its abstract
-differs from that of run r12 only in where 201 of the 225 pins lie along
-their edges, and the outline, layers and obstructions are equal. The
-pins are placed beside their registers. Every figure in this section was
-read from the views and reports of run r13 unless the text or a table
-names another run.
+an outline of its own, with the reference read path split by channel
+(Design Specification, section 13). The derivative therefore does not
+drop into the place of release 1.3 or of the speed grade. Its pins are
+placed beside their registers. Every figure in this section was read
+from the views and reports of run r14, like those of the other two
+products that it is compared with, unless the text or a table names
+another run.
 
 12.1 Function and identification
 --------------------------------
@@ -744,8 +751,8 @@ Function, ports, packets and registers are those of the Interface
 Specification with R = 16. The module and the macro keep the name
 ``cse_top`` in every view. A chip and its firmware tell the three
 products apart by the figures below. The measured windows are those of
-the testbench's workload in runs r10, r11 and r13, from the last sample
-that a window needs to its ``WINDOW_DONE``.
+the testbench's workload in the sign-off of each product, from the last
+sample that a window needs to its ``WINDOW_DONE``.
 
 .. table:: Products of the block
 
@@ -771,14 +778,15 @@ holds only one of them.
 
 The passes of a window take 786,432/R cycles (Interface Specification,
 section 6.2), 49,152 at R = 16. The testbench measured 92 cycles of
-latency above them, against 59 in run r10, mainly because the unload of
+latency above them, against 59 for ``cse_top``, mainly because the unload of
 the last pass takes 64 cycles instead of 32. The Interface
 Specification, section 6.4, allows 256.
 
 Sections 5 and 9 apply unchanged. The derivative was placed anew and
-has had no metal-only change. Its 55 groups of 25 spare cells are all
-free, and their 165 flops are on no chain. The clip status
-change of section 7 is part of its RTL.
+has had no metal-only change. Its 60 groups of 25 spare cells (1,500
+cells) are all free, and their 180 flops are on no chain. The clip
+status change and the packet port change of section 7.1 are part of its
+RTL.
 
 12.2 Outline and pins
 ---------------------
@@ -794,17 +802,17 @@ The signal pins keep the edges, groups, layers and shapes of section
 are listed below by group, with the span of their centres, y on the west
 edge and x on the north and south edges, in um from the die origin.
 
-.. table:: Signal pins by group, release 1.3 against run r13
+.. table:: Signal pins by group, release 1.3 against the derivative
 
    =====  ===================================  =====  =====  ===================  ===================
    Edge   Pins                                 Count  Layer  Release 1.3          Derivative
    =====  ===================================  =====  =====  ===================  ===================
-   West   ``smp_`` ports                       51     M4     87.588 to 95.172     87.588 to 105.540
+   West   ``smp_`` ports                       51     M4     87.588 to 95.172     87.588 to 105.156
    West   clk_core                             1      M4     111.972              106.020
-   West   rst_core_n                           1      M4     112.068              111.492
-   North  ``pkt_`` ports                       134    M5     133.932 to 209.580   193.356 to 223.308
-   North  clk_fab                              1      M5     188.652              200.460
-   North  rst_fab_n                            1      M5     189.612              188.652
+   West   rst_core_n                           1      M4     112.068              124.452
+   North  ``pkt_`` ports                       134    M5     133.932 to 209.580   195.180 to 222.636
+   North  clk_fab                              1      M5     188.652              205.260
+   North  rst_fab_n                            1      M5     189.612              189.996
    South  scan_in, scan_out, scan_mode,        34     M5     19.884 to 64.620     19.884 to 80.076
           scan_en
    =====  ===================================  =====  =====  ===================  ===================
@@ -814,9 +822,9 @@ clk_core is held in its middle, so that the root clock gates and the
 SRAM clock branches start there. The north pins, rst_fab_n included,
 lie east of the ambiguity macro. The south pins lie between the capture
 macros and map 0. Within each group the pins were placed next to their
-registers. Only 16 of the 223 signal pins keep the place that they have
+registers. Only 15 of the 223 signal pins keep the place that they have
 in release 1.3 (scan_in[0] to scan_in[5], scan_in[10] to scan_in[15],
-and smp_tdata[16], [17], [44] and [47]). A top must take every position
+and smp_tdata[27], [40] and [44]). A top must take every position
 from the derivative's abstract and cannot reuse the pin plan of release
 1.3.
 
@@ -827,7 +835,7 @@ VDD and VSS are each eleven straps on M9, 1.6 um wide and running the
 full core height from y = 1.071 to 173.889 um. They repeat every 21.6 um
 as in section 3.1, and their left edges are given below.
 
-.. table:: Supply pins on M9, run r13
+.. table:: Supply pins on M9 of the derivative
 
    =====  =============================  ==========================
    Net    Left edge of strap k (um)      Straps
@@ -844,8 +852,7 @@ apart, with their lower edges at y = 3.28 + 21.6 k for VSS and
 6.88 + 21.6 k for VDD (k = 0 to 7). The layers below M8 keep the use,
 widths and pitches of section 3.2, with the M5 straps at release 1.3's
 offset. The abstract closes M1 to M8 over the whole die and leaves M9
-open between the pins. The supply straps of run r13 lie on every layer
-where those of run r12 lie.
+open between the pins.
 
 The current is derived as in section 8, from the power of the whole
 sign-off at the typical corner over the testbench's sustained workload
@@ -856,37 +863,37 @@ with ideal supplies at the M9 pins, are compared below.
 
 .. table:: Power, current per rail and static drop, TT, sustained workload
 
-   ======================  ================  ======================
-   Figure                  1.0 GHz, run r09  Derivative, run r13
-   ======================  ================  ======================
-   Standard cells (mW)     18.0              27.4
+   ======================  ================  ================
+   Figure                  1.0 GHz           Derivative
+   ======================  ================  ================
+   Standard cells (mW)     18.0              28.1
    SRAMs, estimate (mW)    61.8              60.0
-   Block (mW)              79.8              87.4
-   Current per rail (mA)   114.0             124.9
-   Static drop on VDD      6.5 mV, 0.93%     6.65 mV, 0.95%
-   Static drop on VSS      6.75 mV, 0.96%    7.10 mV, 1.01%
-   ======================  ================  ======================
+   Block (mW)              79.8              88.1
+   Current per rail (mA)   114.0             125.8
+   Static drop on VDD      6.48 mV, 0.93%    6.70 mV, 0.96%
+   Static drop on VSS      6.75 mV, 0.96%    7.15 mV, 1.02%
+   ======================  ================  ================
 
-The worst drop on both rails lies at the macro of root 1 in the north
-band, as in run r12. The
+The derivative's worst drop lies in the north band, on VDD at the macro
+of root 2 and on VSS at that of root 1. The
 power of the standard cells in two parts of the same workload
 is given below, from the power check of the final netlist with its
 extracted parasitics. Full load is the two windows back to back
 (99.1 us), and idle is the time after the candidate read with the packet
 port alive and no search pending (20.1 us).
 
-.. table:: Standard-cell power at full load and idle, TT, run r13
+.. table:: Standard-cell power at full load and idle, TT
 
    ====================  ===============  ==========
    Part                  Full load (mW)   Idle (mW)
    ====================  ===============  ==========
-   Clock tree            8.55             1.41
+   Clock tree            8.77             1.63
    Registers             16.28            0.45
-   Combinational logic   11.50            0.13
-   Standard cells        36.33            1.99
+   Combinational logic   12.03            0.13
+   Standard cells        37.08            2.21
    ====================  ===============  ==========
 
-Idle draws 5.49% of the full-load standard-cell power, within the 14%
+Idle draws 5.97% of the full-load standard-cell power, within the 14%
 of the Design Specification, section 7. The SRAM views add 20.0 mW at
 full load and 1.2 mW at idle, without the powers of the specification.
 
@@ -901,49 +908,54 @@ slew, as in section 4.1.
 .. table:: Clock pin load and insertion delay
 
    ========  ======  ===============  ===============  ===============  ===============
-   Clock     Corner  Load, r09 (fF)   Delay, r09 (ps)  Load, r13 (fF)   Delay, r13 (ps)
+   Clock     Corner  Load, 1.0 GHz    Delay, 1.0 GHz   Load,            Delay,
+                     (fF)             (ps)             derivative (fF)  derivative (ps)
    ========  ======  ===============  ===============  ===============  ===============
-   clk_core  SS      3.53             142.8 to 279.8   2.71             140.5 to 283.2
-   clk_core  TT      3.71             111.4 to 211.0   2.89             114.6 to 210.7
-   clk_core  FF      3.99             93.6 to 172.1    3.16             99.5 to 170.7
-   clk_fab   SS      0.74             255.8 to 271.8   0.95             266.4 to 282.2
-   clk_fab   TT      0.77             189.6 to 201.1   0.98             197.4 to 209.4
-   clk_fab   FF      0.82             150.8 to 159.9   1.03             157.1 to 166.9
+   clk_core  SS      3.53             142.8 to 280.3   2.60             150.0 to 302.1
+   clk_core  TT      3.71             111.4 to 211.3   2.78             122.1 to 226.5
+   clk_core  FF      3.99             93.6 to 172.4    3.05             106.5 to 184.2
+   clk_fab   SS      0.74             255.8 to 271.8   0.93             298.9 to 317.1
+   clk_fab   TT      0.77             189.6 to 201.1   0.95             221.6 to 233.9
+   clk_fab   FF      0.82             150.8 to 159.9   1.00             176.0 to 185.6
    ========  ======  ===============  ===============  ===============  ===============
 
 The port budgets count from the mean clock arrival at the port
 registers. The means on the flow's extraction of the final stage, and
-the spread of the port registers about them, are given below against
-run r10. On the same extraction the SRAM clock branches lead the
-registers by 44.0 to 49.0 ps at FF, against 43.0 to 51.3 ps in run r10.
+the spread of the derivative's port registers about them, are given
+below against the 1.0 GHz macro. On the same extraction the SRAM clock
+branches lead the registers by 44.5 to 50.0 ps at FF, against 43.0 to
+51.3 ps in the 1.0 GHz macro.
 
-.. table:: Mean clock arrival at the port registers, runs r10 and r13
+.. table:: Mean clock arrival at the port registers
 
-   ========  =========  ============  ============  ============  ============  ===========================
-   Clock     Registers  SS, r10 (ps)  FF, r10 (ps)  SS, r13 (ps)  FF, r13 (ps)  Spread about the mean, r13
-   ========  =========  ============  ============  ============  ============  ===========================
-   clk_core  83         296.7         149.7         300.0         152.4         -10.9 to +11.1 ps at SS,
-                                                                                -4.6 to +4.0 ps at FF
-   clk_fab   414        287.5         147.1         300.4         153.6         -4.3 to +2.0 ps at SS,
-                                                                                -1.8 to +2.8 ps at FF
-   ========  =========  ============  ============  ============  ============  ===========================
+   ========  =========  ============  ============  =============  =============  ===========================
+   Clock     Registers  SS, 1.0 GHz   FF, 1.0 GHz   SS,            FF,            Spread about the
+                        (ps)          (ps)          derivative     derivative     derivative's mean
+                                                    (ps)           (ps)
+   ========  =========  ============  ============  =============  =============  ===========================
+   clk_core  83         296.7         149.7         313.1          159.2          -6.5 to +8.4 ps at SS,
+                                                                                  -2.6 to +5.7 ps at FF
+   clk_fab   414        287.5         147.1         336.1          171.9          -4.6 to +2.9 ps at SS,
+                                                                                  -2.3 to +1.8 ps at FF
+   ========  =========  ============  ============  =============  =============  ===========================
 
-The means lie 3.3 ps (clk_core) and 12.9 ps (clk_fab) later at SS than
-in run r10. A top must still take the arrivals from the derivative's
-models and not reuse those of release 1.3.
+The derivative's means lie 16.4 ps (clk_core) and 48.6 ps (clk_fab) later
+at SS than those of the 1.0 GHz macro. A top must therefore take the
+arrivals from the derivative's models and not reuse those of release
+1.3.
 
 The timing models and stand-alone constraints are written and read back
 as in sections 4.3 and 4.4, with the same limits. The range of model
 slack less flat slack over the port checks is given below.
 
-.. table:: Model slack less flat slack at the port checks, run r13
+.. table:: Model slack less flat slack at the port checks of the derivative
 
    ======  ======  ==========  =============  ===============  ==============
    Corner  Checks  Least (ps)  Greatest (ps)  rst_core_n (ps)  rst_fab_n (ps)
    ======  ======  ==========  =============  ===============  ==============
-   SS      436     -3.56       -0.03          -0.12            -0.10
-   TT      436     -3.97       -0.04          -0.10            -0.10
-   FF      436     -3.84       -0.05          -0.10            -0.09
+   SS      436     -4.07       -0.02          -0.11            -0.10
+   TT      436     -4.76       -0.03          -0.10            -0.10
+   FF      436     -4.34       -0.04          -0.09            -0.10
    ======  ======  ==========  =============  ===============  ==============
 
 No model reads more slack than the block at a port check, and a top
@@ -956,18 +968,18 @@ sign-off.
 .. table:: Cells and slack, func mode
 
    ============================  ================  ===================
-   Figure                        1.0 GHz, run r10  Derivative, run r13
+   Figure                        1.0 GHz           Derivative
    ============================  ================  ===================
-   Placed cells                  48,756            67,020
-   Standard-cell area (um2)      8,805.7           11,857.1
+   Placed cells                  48,756            67,987
+   Standard-cell area (um2)      8,805.7           11,972.4
    SLVT share of cells           0%                0%
-   Hold cells                    2,355             3,373
-   Setup at SS, sign-off (ps)    +109.5            +117.5
-   Hold, sign-off (ps)           +9.3              +11.2
+   Hold cells                    2,355             3,779
+   Setup at SS, sign-off (ps)    +116.2            +90.8
+   Hold, sign-off (ps)           +9.2              +9.9
    ============================  ================  ===================
 
-On the flow's extraction of the final stage, run r13 reads +113.8 ps
-of setup at SS and +11.8 ps of hold at FF. No hold cell sits
+On the flow's extraction of the final stage, the derivative reads +85.1
+ps of setup at SS and +10.4 ps of hold at FF. No hold cell sits
 ahead of an SRAM input.
 
 12.5 Scan
@@ -977,21 +989,22 @@ The derivative has the scan ports and shift mode of section 6, with 16
 chains shifted at 100 MHz. The chains are listed below from the stitch
 report.
 
-.. table:: Scan chains, run r13
+.. table:: Scan chains of the derivative
 
    ===============  ======  ==============  =========================
    Chains           Flops   Lockup latches  scan_out against scan_in
    ===============  ======  ==============  =========================
    0 to 10          1,068   0               same polarity
-   11, 12           1,067   2 each          inverted
+   11               1,068   2               same polarity
+   12               1,067   2               inverted
    13 to 15         1,067   0               inverted
    ===============  ======  ==============  =========================
 
-The chains hold 17,083 flops, about 1,068 a chain against about 800 in
+The chains hold 17,084 flops, about 1,068 a chain against about 800 in
 release 1.3. A load or unload therefore takes 1,068 shift cycles, or
 10.68 us at 100 MHz. The scan check shifted every chain of the final
-netlist without a mismatch. In shift mode the sign-off of run r13
-read +4,803 ps of setup at SS and +11.2 ps of hold at FF. Test patterns are made for the
+netlist without a mismatch. In shift mode the sign-off read +4,777 ps
+of setup at SS and +9.9 ps of hold at FF. Test patterns are made for the
 derivative alone, since its chains differ from those of both other
 products.
 
@@ -999,7 +1012,7 @@ products.
 ---------------------------
 
 The views are the files of section 10, built from the final layout of
-run r13 into ``build/r16/views/`` by ``make views GRADE=r16``. The target
+the derivative into ``build/r16/views/`` by ``make views GRADE=r16``. The target
 never starts a layout stage and reads each view back as section 10
 describes.
 ``make views-copy GRADE=r16`` copies the abstract and the three timing
@@ -1013,7 +1026,7 @@ sign-off.
 
 A top that takes the derivative places it in an outline of 230.742 x
 174.960 um, in one of the orientations of section 2.1, and takes the
-netlist, DEF, GDS and views of run r13 as a whole. Its floorplan, pin
+netlist, DEF, GDS and views of the derivative as a whole. Its floorplan, pin
 hook-up and supply straps must be laid out for the derivative, since
 the die, the signal pins and the M9 straps all differ from release 1.3's.
 

@@ -823,8 +823,8 @@ The goal ``window_latency_cycles`` is ``window_cycles - 786,432/R``, at most
 11. Speed Grade
 ===============
 
-The speed grade ``cse_top_1g2`` is a layout of its own of release 1.3's
-RTL with clk_core at 832 ps (1.2 GHz) in func mode. It keeps release
+The speed grade ``cse_top_1g2`` is a layout of its own of the RTL in
+``rtl/`` with clk_core at 832 ps (1.2 GHz) in func mode. It keeps release
 1.3's outline, ports, pins, pin order and M8, V8 and M9, so that a top
 built for either macro takes the other. clk_fab stays at 2.0 ns, shift
 at 10 ns and the port budgets in ns. The scan ports get 416 ps in func
@@ -832,6 +832,11 @@ mode, the crossings and reset inputs 832 ps, and the IR analysis section
 4's SRAM powers times 1.2. The other targets are those of the 1.0 GHz
 macro, but setup at SS in func mode must keep +25 ps, room for a later
 change on spares, of which the clip status change took 6.8 ps.
+
+The delivered grade is the layout of run r14, made anew from release
+1.7's RTL, and every figure of this section that describes it comes
+from that run's reports. The planning figures, taken from release 1.3's
+layout before the grade existed, name their run.
 
 11.1 Settings and build
 -----------------------
@@ -894,10 +899,12 @@ and resized cells, so the repairs after the tree size and buffer in LVT,
 ``phase[0]``'s drivers and the sequencer's path to the gate copy among
 them, and hold is repaired after them (section 7).
 
-Run r11 keeps +40.6 ps (array MAC) to +62.4 ps (map loop) in these
-classes on the flow's final extraction at 832 ps, and the map loop's
-worst path fell from 20 levels and 814.1 ps of data to 17 levels and
-697.1 ps. Its run record compares each class with the plan.
+The delivered grade keeps +42.0 ps (array MAC) to +70.1 ps (sort) in
+these classes on the flow's final extraction at 832 ps, and over +80 ps
+in the ambiguity check and packet classes, by ``scripts/timing_plan.tcl``
+on the final layout. The map loop's worst path has 16 levels and 695.2
+ps of data, against 20 levels and 814.1 ps in the plan. The record of
+run r11, the grade's first layout, compares each class with the plan.
 
 11.3 Vt plan and leakage
 ------------------------
@@ -939,9 +946,9 @@ clock, which gives the figures below.
 
 At the cap the ratio stays 2.3 points under 14%. A new clock tree may
 differ as release 1.2's did from release 1.1's, by 0.27 mW at idle
-(power record, section 4), 1.3 points at 1.2 GHz. Run r11's final layout
-holds 1,444 SLVT cells (2.97%), and its power check reads 9.21% (2.31 mW
-idle over 25.04 mW at full load, estimate), with 0.109 mW of leakage at
+(power record, section 4), 1.3 points at 1.2 GHz. The delivered grade
+holds 1,712 SLVT cells (3.50%), and its power check reads 9.50% (2.41 mW
+idle over 25.38 mW at full load, estimate), with 0.113 mW of leakage at
 idle.
 
 11.4 SRAM paths and clock leads at 832 ps
@@ -972,8 +979,9 @@ moves setup alone. The tightest setup, 245.9 ps into reference root 1,
 is ten times the floor of +25 ps, and the whole window, 33 to 41 ps at
 SS, moves it by a sixth at most, so a shorter lead buys nothing the
 grade needs. The enable of map 1's gate copy keeps +9.1 ps, but the copy
-takes its clock above the lead chains, so it is repaired as logic. Run r11's leads at FF on the flow's final extraction are 45.2 to 50.6
-ps, and no hold cell stands ahead of an SRAM input.
+takes its clock above the lead chains, so it is repaired as logic. The
+delivered grade's leads at FF on the flow's final extraction are 43.1
+to 51.1 ps, and no hold cell stands ahead of an SRAM input.
 
 11.5 Floorplan, pins and grid
 -----------------------------
@@ -999,8 +1007,8 @@ it, and stops when a port is missing there, stands twice or has more
 than one shape. The scan chains are stitched after the first placement
 (section 8) to the scan ports where they stand. Sign-off judges the
 final layout against release 1.3's final DEF for ports, pins, pin order,
-outline and equal M8, V8 and M9, and passed for run r11 with no
-exception. The grade's abstract equals release 1.3's.
+outline and equal M8, V8 and M9, and passed for the delivered grade
+with no exception. The grade's abstract equals release 1.3's.
 
 11.6 Spare cells at 832 ps
 --------------------------
@@ -1029,11 +1037,12 @@ The repair lifts the classes near the period to +25 ps or more, where a
 tap fits and a level does not. The control and status registers keep
 75.5 ps to hundreds of ps, enough for a status bit or a small counter,
 but a change of what STATUS or ID reads also passes the answer register.
-In run r11 the classes near the period keep +40.6 ps (array MAC) to
-+62.4 ps (map loop) on the flow's extraction, so a tap fits on every
-path and one gate level fits on the map loop and most others. The grade
-holds 1,325 spare cells in 53 groups (2.12% of cell area) with 159 free
-flops, and every unit is within reach.
+In the delivered grade the classes near the period keep +42.0 ps (array
+MAC) to +70.1 ps (sort) on the flow's extraction, so a tap fits on
+every path, and a NAND2 level (22.6 ps) leaves about 20 ps for its wire
+on the worst class. The grade holds 1,300 spare cells in 52 groups
+(2.08% of cell area) with 156 free flops, and every unit is within
+reach.
 
 12. Sixteen-Row Derivative
 ==========================
@@ -1046,6 +1055,11 @@ cells in an outline of its own. Ports, registers, packets and outcomes
 are those of the Interface Specification. The module and the macro keep
 the name ``cse_top``. Firmware tells the products apart by ``ID[7:0]``,
 which holds R and reads 16 (ID reads 0xC5E0_0110 against 0xC5E0_0108).
+
+The delivered derivative is the layout of run r14, and every figure of
+sections 12 and 13 that describes the final layout comes from that
+run's reports. The figures that explain a choice by an earlier layout
+(runs r12 and r13) name their run.
 
 12.1 Settings and build
 -----------------------
@@ -1090,7 +1104,7 @@ hold floor is the guard band of section 7.
    ===============================  ==============================================
 
 The figures of the final layout (placed cells, timing, power and static
-drop) are given in the record of run r12.
+drop) are given in the README and in the Integration Notes, section 12.
 
 12.2 Row count
 --------------
@@ -1117,11 +1131,15 @@ and sign-off's goals check must fail on it.
 
 A pass still computes one lag of one root on four antennas in 64 cycles,
 now for a group of 16 hypotheses. The figures that change with R are
-given below. The synthesis figures are those of ``rtl/`` at 1,000 ps
-with LVT cells. For R = 8 they come from the synthesis that release
+given below. The synthesis figures are those of the RTL of run r12,
+the derivative's first layout, at 1,000 ps with LVT cells, the plan's
+starting point. For R = 8 they come from the synthesis that release
 1.3's change and equivalence checks use (section 9.1), which reads the
 same RTL. The synthesized cell counts include the nine macros, and the
-areas leave out their 15,701.2 um2 of library area.
+areas leave out their 15,701.2 um2 of library area. The RTL of release
+1.7, synthesized in run r14 in the same two ways, gives 41,671 cells,
+12,792 registers and 1,269 clock gates at R = 8, and 58,166 cells,
+17,088 registers and 1,406 clock gates at R = 16.
 
 .. table:: Figures by row count
 
@@ -1138,7 +1156,7 @@ areas leave out their 15,701.2 um2 of library area.
    Energy unit and map bank busy         half the cycles of a window   each cycle of a window
    Map fields added a pass               8 of 16                       16 of 16
    Map macro reads                       one for two passes            one a pass
-   Window latency over 786,432/R         59 (run r10)                  92 (testbench), about 91
+   Window latency over 786,432/R         59 (testbench)                92 (testbench), about 91
    Cells at synthesis                    41,566                        58,414
    Registers at synthesis                12,791                        17,093
    Standard-cell area at synthesis       7,028.9 um2                   9,656.9 um2
@@ -1243,7 +1261,8 @@ placement are mostly clock tree and hold cells, which grow with the
 flops. Scaled by the registers of the netlist that each layout read
 (17,093 against 12,761), they give about 4,840 cells and 67,700 in all.
 Release 1.3's final layout holds 1.173 times its synthesized standard
-cells, and the same ratio gives about 68,500. The locked ceiling of
+cells, and the same ratio gives about 68,500. The delivered final layout
+holds 67,987. The locked ceiling of
 140,000 is about twice the estimate of about 69,000 made from the trial
 synthesis of R = 16 (Run synth-rows: Row Count, 58,611 cells).
 
@@ -1320,28 +1339,28 @@ section 7 with no delay buffer to take out. From the band's middle the
 tree's latency to the east grows more than the branch's, and map 2 leads
 by 62.1 ps at the tree, where the delay chains take over.
 
-.. table:: Pin groups, run r13
+.. table:: Pin groups
 
    ================================  =====  ==============================================
    Pins                              Edge   Place on the die
    ================================  =====  ==============================================
-   ``smp_``, rst_core_n              West   y 87.6 to 111.5 um, within the middle band
+   ``smp_``, rst_core_n              West   y 87.6 to 124.5 um, within the middle band
    clk_core                          West   y 106.0 um, 18 um above the band's lower edge
-   ``pkt_``, clk_fab, rst_fab_n      North  x 188.7 to 223.3 um, east of the ambiguity
+   ``pkt_``, clk_fab, rst_fab_n      North  x 190.0 to 222.6 um, east of the ambiguity
                                             macro
    ``scan_``                         South  x 19.9 to 80.1 um, between the capture macros
                                             and map 0
    ================================  =====  ==============================================
 
 The power grid follows the rules of section 6.3. The spare groups follow
-section 9, with 55 groups of 25 cells in the final layout of run r13. Their
+section 9, with 60 groups of 25 cells in the final layout. Their
 keep-outs at the two reference channels' mouths move up with the
 macros, to x 34 to 62 um and x 127 to 157 um, y 117 to 137 um.
 
 With the read register split by channel (section 13), the global
 routes of the derivative keep every gcell edge within its derated
 capacity at the derating of the other products, in the first route and
-after the repair (run r13). Run r12, with the whole read word crossing
+after the repair (runs r13 and r14). Run r12, with the whole read word crossing
 under roots 1 and 2, had kept one and two edges one track over (Run
 r12: the sixteen-row derivative, section 3). As in the speed
 grade, the electrical repair runs again behind each setup repair, and
@@ -1456,16 +1475,16 @@ the output registers for the array. The cause was the width of the crossing. The
 path was therefore changed, and the outline was kept.
 
 The nets between the two channels and the registers of the read path in
-the synthesized netlist of run r13 (``make GRADE=r16 read-path-nets``)
-are given below.
+the synthesized netlist of the delivered derivative (``make GRADE=r16
+read-path-nets``) are given below.
 
-.. table:: Read path in the synthesized netlist, run r13
+.. table:: Read path in the synthesized netlist
 
    ==================================================  =====
    Figure                                              Count
    ==================================================  =====
    Nets west, out of the second channel's registers    128
-   Nets east, into the second channel's logic          30
+   Nets east, into the second channel's logic          27
    Registers that drive the nets east                  8
    Registers ``read_word``                             256
    Registers ``pss_reference``                         128
@@ -1506,24 +1525,26 @@ the repair's reroute. Run r12 and run r13 compare as follows.
 ----------------
 
 The read path's setup in the functional mode at SS, on the extracted
-final layout of run r13 (``make GRADE=r16 read-path-timing``), is given
-by stage below. The macro's clock-to-output comes from its typical-only
-view with the SRAM derate, so it is an estimate.
+final layout (``make GRADE=r16 read-path-timing``), is given by stage
+below. The macro's clock-to-output comes from its typical-only view with
+the SRAM derate, so it is an estimate.
 
-.. table:: Read path setup at SS per stage, run r13
+.. table:: Read path setup at SS per stage
 
    =====================================  ==========================  =======  ==========
    Stage                                  Worst endpoint              Delay    Slack
    =====================================  ==========================  =======  ==========
    Macro clock-to-output                  read_word[135]              239.8
-   Byte select, five cells                read_word[135]              220.8    +566.4 ps
-   Channel register setup                 read_word[135]              17.9
-   Read register clock-to-output          pss_reference[67]           76.8
-   Wire west with two inverters, and OR   pss_reference[67]           200.7    +637.6 ps
-   Output register setup                  pss_reference[67]           34.6
+   Byte select, five cells                read_word[135]              205.6    +594.7 ps
+   Channel register setup                 read_word[135]              17.8
+   Read register clock-to-output          pss_reference[127]          95.0
+   Buffer and join (NAND2)                pss_reference[127]          186.5    +623.8 ps
+   Output register setup                  pss_reference[127]          37.8
    =====================================  ==========================  =======  ==========
 
 Delays are in ps. The worst path to a read register is the ambiguity
 byte's, from the ambiguity macro through the byte select. The worst path
-to an output register starts at the second channel's register
-``read_word[195]`` and crosses west under roots 2 and 1.
+to an output register starts at the first channel's register
+``read_word[127]`` and passes one buffer and the join's NAND2 in the
+first channel's mouth. The worst path from the second channel's
+registers, which cross west under roots 2 and 1, keeps more slack.
