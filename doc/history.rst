@@ -25,7 +25,7 @@ The releases and the runs that made their layouts are listed below.
    =======  =======  ========  ===================================================  =======
    Release  Commit   Run       Content                                              Section
    =======  =======  ========  ===================================================  =======
-   1.7      --       r14       the 1.0 GHz macro with the packet port mends in      --
+   1.7      ae1a2d7  r14       the 1.0 GHz macro with the packet port mends in      1
                                metal alone, the grade and the derivative anew
    1.6      31bd236  r10, r11  release 1.3, the grade and the derivative with its   2
                      r13       reference read path split by channel
@@ -46,8 +46,14 @@ in all three products (Design Specification, section 9.2). The 1.0 GHz
 macro takes the mends in metal alone on release 1.2's base, together
 with the clip status change, and the grade and the derivative were laid
 out anew. Run r14 signed all three off in the working build (Run r14:
-reset order and BUSY at the packet ports). Its fresh-clone release run
-has not been made, so it has no commit in the table yet.
+reset order and BUSY at the packet ports). The release run cloned commit
+ae1a2d7 into an empty build and ran ``make signoff THREADS=8`` once
+(2 h 22 min 41 s): ``SIGNOFF PASS cse_top: 32 passed``, ``SIGNOFF PASS
+cse_top_1g2: 32 passed`` and ``SIGNOFF PASS cse_top_r16: 31 passed``,
+with ``frozen`` 12 of 12 against release 1.2's base and ``equiv`` 6 of 6
+in the 1.0 GHz macro. Its final DEFs equal run r14's byte for byte, and
+its sign-off figures equal run r14's but for the bench's run time
+(Release 1.7 record, sections 2 and 3).
 
 Each release run has a record of its own, as has each run that decided
 something, and both are cited below by release or run. The

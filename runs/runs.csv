@@ -75,3 +75,6 @@ date,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC,cell area um2,cell
 2026-12-23,r14 release 1.7 (1.0 GHz metal-only change on the release 1.2 base),final and whole sign-off in the working build (PASS; record written),116.2,0.0,9.2,0,0,8805.7,48756
 2026-12-23,r14 grade,final and whole sign-off in the working build (PASS; record written),46.9,0.0,10.1,0,0,8870.6,48860
 2026-12-23,r14 derivative,final and whole sign-off in the working build (PASS; record written),90.8,0.0,9.9,0,0,11972.4,67987
+2026-12-23,release-1.7 (fresh clone of ae1a2d7) release 1.7,make signoff from empty build (PASS; frozen and record judged),116.2,0.0,9.2,0,0,8805.7,48756
+2026-12-23,release-1.7 (fresh clone of ae1a2d7) grade,make signoff from empty build (PASS; frozen against release 1.3 and record judged),46.9,0.0,10.1,0,0,8870.6,48860
+2026-12-23,release-1.7 (fresh clone of ae1a2d7) derivative,make signoff from empty build (PASS; record judged; no gcell edge over in either global route),90.8,0.0,9.9,0,0,11972.4,67987

@@ -73,14 +73,14 @@ packet ports, `runs/r14-packet-ports.rst`).
 | 1.4 | 003f763 | `cse_top` release 1.3 and `cse_top_1g2` | r10, r11 |
 | 1.5 | 26495af | `cse_top` release 1.3, `cse_top_1g2` and the derivative `cse_top_r16` | r10, r11, r12 |
 | 1.6 | 31bd236 | `cse_top` release 1.3, `cse_top_1g2` and `cse_top_r16` with its read path split by channel | r10, r11, r13 |
-| 1.7 | (this commit; release run not made) | `cse_top` release 1.7 with the packet port mends in metal alone, `cse_top_1g2` and `cse_top_r16` laid out anew | r14 |
+| 1.7 | ae1a2d7 | `cse_top` release 1.7 with the packet port mends in metal alone, `cse_top_1g2` and `cse_top_r16` laid out anew | r14 |
 
-Releases 1.0 to 1.6 were each signed off by a fresh clone's `make
-signoff` with an empty `build/`. Release 1.7 was signed off by the whole
-sign-off runs of run r14 in the working build, with `--record`:
-`SIGNOFF PASS cse_top: 31 passed`, `SIGNOFF PASS cse_top_1g2: 31
-passed` and `SIGNOFF PASS cse_top_r16: 30 passed`. Its fresh-clone
-release run has **not** been made yet. Run r14's metal-only change is
+Releases 1.0 to 1.7 were each signed off by a fresh clone's `make
+signoff` with an empty `build/`. The release run of release 1.7 (commit
+ae1a2d7, 2 h 23 min) ended `SIGNOFF PASS cse_top: 32 passed`, `SIGNOFF
+PASS cse_top_1g2: 32 passed` and `SIGNOFF PASS cse_top_r16: 31 passed`,
+with the final DEFs and every sign-off figure but the bench's run time equal to run r14's
+(Release 1.7 record, section 3). Run r14's metal-only change is
 wired by the change's step of release 1.7, which also rewires the clip
 status change, so release 1.3's own layout (run r10) is rebuilt only at
 commit 31bd236 (release 1.6), whose scripts and `eco/clip_status.patch`
