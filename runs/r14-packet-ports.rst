@@ -37,8 +37,9 @@ The whole sign-off of each product in the working build, with
     SIGNOFF PASS cse_top_r16: 30 passed; not applicable: frozen, antenna, levels, record
 
 The 1.0 GHz macro passed ``frozen`` 12 of 12 against the base of release
-1.2 and ``equiv`` 6 of 6 against the patched RTL. No fresh-clone release
-run of these commits was made.
+1.2 and ``equiv`` 6 of 6 against the patched RTL. The fresh-clone
+release run of commit ae1a2d7 reproduced these layouts and figures
+(Release 1.7 record).
 
 2. Tests Before the Mends
 =========================
