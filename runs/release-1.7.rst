@@ -130,7 +130,10 @@ shows the same.
 =====================
 
 The README's targets table was compared with the release run's sign-off
-reports, and each figure in its three columns matched. The pending list
+reports, own checks and flow logs, row by row, and each figure in its
+three columns matched but one. The 1.0 GHz column gave "445 nets
+rerouted", which is the metal-only stage's count of changed nets, while
+the sign-off report counts 453 nets rerouted; the README now gives both. The pending list
 holds the channel margin of release 1.2 and the derivative's ``goals``
 fault, with a reason that starts with 'tool:', as the README's open
 items say.

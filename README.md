@@ -34,7 +34,7 @@ packet ports, `runs/r14-packet-ports.rst`).
 
 | Target | Specification | `cse_top`, 1.0 GHz (run r14) | `cse_top_1g2`, 1.2 GHz (run r14) | `cse_top_r16`, 1.0 GHz (run r14) |
 |---|---|---|---|---|
-| Drop-in and metal-only change | release 1.3: base layers, placement, ports, pins and outline of release 1.2 kept; grade: ports, pins, pin order, outline, M8, V8 and M9 of release 1.3 kept | `frozen` 12 of 12 against release 1.2; no cell resized or moved, the 32 spare flops renamed to their registers and the 32 packet FIFO pointers renamed, listed by name; 445 nets rerouted; masks M1 to M7 and V1 to V6 changed, V7 to M9 kept | `frozen` 7 of 7 against the 1.0 GHz final layout, no exception; abstract LEF equal to the 1.0 GHz macro's | not a drop-in: an outline of its own (no `frozen` table); same port names and pin edges and groups |
+| Drop-in and metal-only change | release 1.3: base layers, placement, ports, pins and outline of release 1.2 kept; grade: ports, pins, pin order, outline, M8, V8 and M9 of release 1.3 kept | `frozen` 12 of 12 against release 1.2; no cell resized or moved, the 32 spare flops renamed to their registers and the 32 packet FIFO pointers renamed, listed by name; 445 nets changed by the metal-only stage (453 rerouted by sign-off's count); masks M1 to M7 and V1 to V6 changed, V7 to M9 kept | `frozen` 7 of 7 against the 1.0 GHz final layout, no exception; abstract LEF equal to the 1.0 GHz macro's | not a drop-in: an outline of its own (no `frozen` table); same port names and pin edges and groups |
 | Function | Interface Specification, revision 1 | bench runs pass at RTL and on both netlists, `clip` and `clip_cases` among them | bench at 0.832 ns: 16 of 16 items, the twelve runs among them, on RTL and on both netlists | bench at R = 16: 16 of 16 items, the twelve runs among them, on RTL and on both netlists; ID[7:0] reads 16 |
 | Clock clk_core | setup uncertainty 30 ps, hold 8 ps; release 1.3 at 1.0 GHz with setup at least +100 ps, the grade at 832 ps with setup at least +25 ps, both at SS | setup +116.2 ps (func, SS), hold +9.2 ps (FF) | setup +46.9 ps (func, SS), hold +10.1 ps (FF) | 1.0 GHz, setup at least +25 ps (goal): +90.8 ps (func, SS), hold +9.9 ps (FF) |
 | Clock clk_fab | 500 MHz, setup uncertainty 60 ps, hold 8 ps | met within the figures above | met within the figures above | met within the figures above |
