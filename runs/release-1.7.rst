@@ -145,8 +145,9 @@ items say.
   into it; the sign-off's drc and lvs checks read it.
 - The sign-off's drc check ran its deck on 75 of the 374 windows of
   the 1.0 GHz macro and of the grade and on 87 of the derivative's 432,
-  with the default seed, and the deck has not run on the whole die. One
-  more draw of the 1.0 GHz macro followed (section 6).
+  with the default seed, and the deck has not run on the whole die. Two
+  more draws of each product followed (section 6); which windows the
+  draws share was not counted.
 - The sign-off's ``rtl`` check rested 858 of 40,678 (1.0 GHz), 857 of
   40,675 (the grade) and 1,444 of 53,577 (the derivative) of its compare
   points on 20,000 random cycles rather than a proof, compared with
@@ -166,3 +167,28 @@ items say.
   the three products (with coverage and mutants of the 1.0 GHz macro),
   the floorplan check's self-test and items, the placed netlist's
   equivalence and the early sign-off of the placed design passing.
+
+6. Further DRC Draws
+====================
+
+``signoff run signoff/NAME.toml --only drc --seed N -j 4`` ran in the
+release clone on each product's layout, each with its own ``--out``,
+after the release run (17:34:39 to 18:27:09 UTC, up to two draws side
+by side; the last alone at ``-j 8``). Each drew as many windows as the default draw: 75 of 374 for
+the 1.0 GHz macro and the grade, 87 of 432 for the derivative.
+
+.. table:: DRC draws after the release run
+
+   ===========  ====  ======  ====================================
+   Product      Seed  Result  Stock markers, not judged
+   ===========  ====  ======  ====================================
+   cse_top      2     PASS    37,337 in 16 rules
+   cse_top      3     PASS    38,438 in 14 rules
+   cse_top_1g2  2     PASS    36,804 in 16 rules
+   cse_top_1g2  3     PASS    38,704 in 16 rules
+   cse_top_r16  2     PASS    46,234 in 14 rules
+   cse_top_r16  3     PASS    46,973 in 14 rules
+   ===========  ====  ======  ====================================
+
+Each ended ``PASS drc 3 of 3 items passed``, with no violation beyond
+the stock markers.
